@@ -1,0 +1,415 @@
+IOCA interface
+==============
+
+The IOCA takes posted DMA writes from one root-complex port on an AXI4 write
+slave and makes them coherent in a four-socket fabric. It owns each line it
+writes, merges the written bytes into its own copy and keeps the line until the
+line is evicted or snooped away. This note gives what is seen at the ports and
+in the registers, which is what the testbench checks.
+
+Widths, opcodes, credit counts and register offsets are also in the RTL
+package (``ioca_pkg``). Physical addresses are 52 bits. A line is 64 bytes, so a
+line address is ``addr[51:6]`` (46 bits). A line travels as two 256-bit beats:
+beat 0 holds bytes 0 to 31 and beat 1 bytes 32 to 63.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - main clock, 900 MHz. Every AXI and fabric port is synchronous to it.
+   * - ``rst_n``
+     - in
+     - main reset, active low, asserted asynchronously and released through a
+       synchronizer
+   * - ``apb_clk``
+     - in
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - APB reset, active low, asserted asynchronously and released through a
+       synchronizer
+
+The AXI interface has no reset of its own. As AMBA AXI requires, ``rst_n`` also
+resets the AXI master in the root port, so bursts outstanding when ``rst_n`` is
+asserted are abandoned on both sides.
+
+AXI4 write slave
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``axi_awvalid``, ``axi_awready``
+     - in, out
+     - AW handshake
+   * - ``axi_awid[7:0]``
+     - in
+     - write ID
+   * - ``axi_awaddr[51:0]``
+     - in
+     - start address
+   * - ``axi_awlen[7:0]``
+     - in
+     - beats minus one
+   * - ``axi_awsize[2:0]``
+     - in
+     - must be 5 (32 bytes)
+   * - ``axi_awburst[1:0]``
+     - in
+     - must be INCR (1)
+   * - ``axi_wvalid``, ``axi_wready``
+     - in, out
+     - W handshake
+   * - ``axi_wdata[255:0]``, ``axi_wstrb[31:0]``, ``axi_wlast``
+     - in
+     - write data, byte strobes, last beat
+   * - ``axi_bvalid``, ``axi_bready``
+     - out, in
+     - B handshake
+   * - ``axi_bid[7:0]``, ``axi_bresp[1:0]``
+     - out
+     - ID and response (OKAY 0, SLVERR 2)
+
+Supported bursts are INCR bursts of 32-byte beats that start on a 32-byte
+boundary and do not cross a 4 KB boundary. Any other burst is accepted, its W
+beats are taken and dropped, and it is answered with SLVERR. It counts in
+``CNT_ERRORS``. A burst is split into line requests, one for each line it
+touches. The strobes of its beats give the bytes written, and a line that the
+burst covers only in part keeps its other bytes.
+
+W beats may arrive before their AW, and ``axi_wready`` may wait for the AW.
+``axi_awready`` and ``axi_wready`` are low while the main domain is in reset,
+while ``fab_link_up`` or ``fab_link_ack`` is low, and while ``CTRL.DRAIN`` is
+set. A burst whose AW was accepted before ``CTRL.DRAIN`` was set still takes
+its W beats and completes.
+
+A B response is sent once every line of its burst has merged, so the bytes of
+an acknowledged write are in the agent's copy of each line and in all data the
+agent supplies from then on. Bursts on one ID get their B responses in AW
+order, SLVERR responses included. Between IDs the order of B responses is free.
+
+Ordering of writes:
+
+- Line requests reach the lookup in AW order, and writes to one line are
+  merged in that order, whatever their IDs. Two writes to the same byte
+  therefore leave the value of the later AW.
+- Writes on one ID become visible in AW order: a snoop or write-back never
+  shows a write without every earlier write of the same ID. This is the PCIe
+  posted-write rule.
+- Writes on different IDs to different lines become visible in any order.
+
+Fabric channels
+---------------
+
+The fabric has six credit-based channels. A sender may send one message each
+cycle for which it holds a credit. The receiver returns one credit for each
+cycle its credit pulse is high. Each message is a single cycle with ``valid``
+high, except data, which is one cycle for each beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - direction
+     - ports
+     - credits
+   * - request
+     - out
+     - ``fab_req_valid``, ``fab_req_opcode[2:0]``, ``fab_req_addr[45:0]``
+       (line address), ``fab_req_txn[5:0]``; credit in ``fab_req_credit``
+     - given by the home
+   * - response out
+     - out
+     - ``fab_rsp_out_valid``, ``fab_rsp_out_opcode[2:0]``,
+       ``fab_rsp_out_id[5:0]``; credit in ``fab_rsp_out_credit``
+     - given by the home
+   * - data out
+     - out
+     - ``fab_dat_out_valid``, ``fab_dat_out_data[255:0]``,
+       ``fab_dat_out_be[31:0]``, ``fab_dat_out_id[5:0]``,
+       ``fab_dat_out_snp``, ``fab_dat_out_beat``; credit in
+       ``fab_dat_out_credit``
+     - given by the home, one a beat
+   * - snoop
+     - in
+     - ``fab_snp_valid``, ``fab_snp_opcode[1:0]``, ``fab_snp_addr[45:0]``,
+       ``fab_snp_id[5:0]``; credit out ``fab_snp_credit``
+     - 4
+   * - response in
+     - in
+     - ``fab_rsp_in_valid``, ``fab_rsp_in_opcode[1:0]``,
+       ``fab_rsp_in_txn[5:0]``; credit out ``fab_rsp_in_credit``
+     - 8
+   * - data in
+     - in
+     - ``fab_dat_in_valid``, ``fab_dat_in_data[255:0]``,
+       ``fab_dat_in_txn[5:0]``, ``fab_dat_in_beat``; credit out
+       ``fab_dat_in_credit``
+     - 8, one a beat
+
+The agent holds a buffer for every credit it advertises, so the home is never
+stalled while it has credit. Inbound credits return within a few cycles of the
+message, because fills are written into their line slot as they arrive.
+
+Request opcodes (agent to home) and their completions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - code
+     - sent for
+     - completion
+   * - ``RDOWN``
+     - 1
+     - a write to a line held in I or S, except as below
+     - two data-in beats with the line (the fill), which grant ownership
+   * - ``ITOM``
+     - 2
+     - a write from I or S whose 64 strobes for the line are all present and
+       set
+     - ``GNT_OWN`` on response in, no data
+   * - ``UPGRADE``
+     - 3
+     - any write to a line held in O
+     - ``GNT_OWN`` if the home still lists the agent as owner, otherwise a fill
+       as for ``RDOWN``
+   * - ``WRITEBACK``
+     - 4
+     - a dirty (M or O) line leaving the agent: a victim or a drain. Two
+       data-out beats with ``fab_dat_out_snp`` low and ``fab_dat_out_id`` equal
+       to the request's txn go with it, in the same cycle or later.
+     - ``GNT_WB_DONE`` on response in
+   * - ``EVICT``
+     - 5
+     - a clean (E or S) line leaving the agent, no data
+     - ``GNT_WB_DONE`` on response in
+
+``fab_req_txn`` is the tracker entry that sent the request. Completions carry
+it back in ``fab_rsp_in_txn`` or ``fab_dat_in_txn``. One entry has at most one
+ownership request and one write-back or eviction outstanding. The two beats of
+a fill may come in either order and may interleave with other fills.
+
+Once the agent has a ``GNT_OWN`` or both beats of a fill, it sends
+``COMP_ACK`` on response out with the txn in ``fab_rsp_out_id``. The home must
+not send a snoop for that line to this agent between sending the grant or fill
+and receiving the ``COMP_ACK``. A snoop therefore never overtakes a grant.
+Before the grant, a snoop for a line with an ownership request outstanding is
+allowed and is answered from the state the line had before the request.
+
+Snoop opcodes (home to agent) are ``SNP_FWD`` (1), which asks for the data for
+another requester, and ``SNP_INV`` (2), which takes the line away. The response
+goes on response out with the snoop's ID. A response with data is followed by
+two data-out beats with ``fab_dat_out_snp`` high and ``fab_dat_out_id`` equal to
+the snoop ID, sent in the same cycle as the response or later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line as the agent holds it
+     - ``SNP_FWD``
+     - ``SNP_INV``
+   * - I, or an ownership request from I not yet granted
+     - ``RSP_I``, stays I
+     - ``RSP_I``, stays I
+   * - S, or a request from S not yet granted
+     - ``RSP_S``, stays S
+     - ``RSP_I``, goes to I
+   * - E (granted by a fill, write not yet merged)
+     - ``RSP_DATA_S``, goes to S
+     - ``RSP_I``, goes to I
+   * - O, or an ``UPGRADE`` not yet granted
+     - ``RSP_DATA_O``, stays O
+     - ``RSP_DATA_I``, goes to I
+   * - M
+     - ``RSP_DATA_O``, goes to O
+     - ``RSP_DATA_I``, goes to I
+   * - owned after an ``ITOM`` grant, write not yet merged (the line's bytes
+       are not all valid)
+     - ``RSP_PARTIAL_I``, goes to I
+     - ``RSP_PARTIAL_I``, goes to I
+   * - leaving by write-back, its beats still in the agent
+     - ``RSP_DATA_I``, stays I
+     - ``RSP_DATA_I``, stays I
+   * - leaving by write-back, its beats already sent
+     - ``RSP_WB_PENDING``
+     - ``RSP_WB_PENDING``
+
+Data sent with ``RSP_DATA_*`` has every byte enable set. ``RSP_PARTIAL_I``
+sends its two beats with the byte enables of the valid bytes only, which may
+be none. Response codes are ``COMP_ACK`` 0, ``RSP_I`` 1, ``RSP_S`` 2,
+``RSP_DATA_O`` 3, ``RSP_DATA_S`` 4, ``RSP_DATA_I`` 5, ``RSP_PARTIAL_I`` 6 and
+``RSP_WB_PENDING`` 7. A write that a snoop meets before it has merged is not
+lost: it asks for ownership again (``UPGRADE`` from O, ``RDOWN`` or ``ITOM``
+from S or I) and merges after the new grant.
+
+A snoop that meets a merge which has already read the arrays waits for it, at
+most two cycles, and its data then includes the merged bytes. With response-out
+credit in hand and no earlier snoop, ``COMP_ACK`` or such merge waiting, the
+response is on ``fab_rsp_out`` in the fifth cycle after the snoop: if
+``fab_snp_valid`` is sampled at clock edge n, ``fab_rsp_out_valid`` is sampled
+high at edge n+5 at the latest.
+
+Fabric link
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``fab_link_up``
+     - out
+     - the agent is out of reset, its tag RAM is cleared, and it takes part in
+       the fabric
+   * - ``fab_link_ack``
+     - in
+     - the home has taken the agent in (high), or has dropped every message and
+       directory entry of the agent (low)
+
+After ``rst_n`` is released the agent clears its tag RAM (64 cycles) and waits
+until ``fab_link_ack`` is low. It then raises ``fab_link_up``. The home answers
+by raising ``fab_link_ack``. From the first cycle in which both are high the
+agent returns its full inbound credit count on each channel (one pulse a
+cycle), starts its outbound credit counters at zero, and accepts AXI traffic.
+
+While ``fab_link_up`` is low the home sends nothing to the agent. It drops
+every transaction of the agent and lists the agent as holding no line. It
+lowers ``fab_link_ack`` only once no message to the agent is in flight, so a
+message from before a reset never reaches the agent afterwards. The agent
+ignores every inbound channel while either signal is low.
+
+Resets of one domain
+--------------------
+
+A main-domain reset (``rst_n`` alone) is destructive. Every retained line and
+all work in flight are discarded, ``fab_link_up`` falls at once, and the AXI
+ports accept nothing until the link is up again. Dirty data held in the agent is
+lost, so software drains the agent first (``CTRL.DRAIN``) when the data must be
+kept. While the main domain is in reset, APB accesses to main-domain registers
+complete with PSLVERR and have no effect.
+
+An APB-domain reset (``apb_rst_n`` alone) clears the APB side of the register
+interface, including a transfer in progress, and leaves traffic running. The
+control and status registers are in the main domain and keep their values.
+
+In the first cycle after either reset ends, an access on the other interface
+completes normally.
+
+APB registers
+-------------
+
+APB transfers take wait states (``apb_pready`` low) while a main-domain register
+is reached across the clock crossing. Offsets not listed read 0 and complete
+with PSLVERR. Writes to read-only registers are ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - domain
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - APB
+     - 0x10CA0001
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - main
+     - bit 0 ``DRAIN``; bit 1 ``MBIST_START`` (write 1 starts MBIST when
+       ``STATUS.DRAINED`` is set, otherwise ignored; reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - main
+     - bit 0 ``LINK_UP``; bit 1 ``DRAINED``; bit 2 ``MBIST_BUSY``; bit 3
+       ``MBIST_DONE``; bit 4 ``MBIST_FAIL``; bits 11:8 ``MBIST_MACRO``
+   * - 0x010
+     - ``CNT_LINES``
+     - RO
+     - main
+     - lines merged
+   * - 0x014
+     - ``CNT_SNOOPS``
+     - RO
+     - main
+     - snoops answered
+   * - 0x018
+     - ``CNT_WRITEBACKS``
+     - RO
+     - main
+     - ``WRITEBACK`` requests sent
+   * - 0x01C
+     - ``CNT_ERRORS``
+     - RO
+     - main
+     - bursts answered with SLVERR
+
+Counters wrap at 32 bits and are cleared by the main reset.
+
+Setting ``DRAIN`` stops AXI. The agent completes the bursts already accepted,
+writes back every M and O line, evicts every E and S line, and sets ``DRAINED``
+once its tracker is empty, every line is I and every write-back and eviction has
+completed. Snoops are answered throughout. Clearing ``DRAIN`` lets AXI traffic
+resume.
+
+Test and MBIST
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``test_mode``
+     - in
+     - 1 in scan and MBIST; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - scan shift enable
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - sixteen scan chains. ``scan_out`` is low until the chains are stitched in
+       the layout.
+   * - ``mbist_start``
+     - in
+     - asynchronous; a rising edge while ``test_mode`` is high starts MBIST
+   * - ``mbist_done``
+     - out
+     - high from the end of an MBIST run until the next start or reset
+   * - ``mbist_fail``
+     - out
+     - with ``mbist_done``: some macro failed
+
+MBIST runs March C- on all twelve macros in turn, the beat-buffer register
+files through both ports: up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
+down(r1, w0), up(r0). ``STATUS.MBIST_MACRO`` gives the first failing macro: 0
+to 3 line data, 4 byte-valid masks, 5 tags, 6 to 9 beat buffer, 10 and 11
+tracker payload. MBIST overwrites every macro, so when it ends the agent clears
+its tag RAM again. While MBIST runs the agent holds no line and answers every
+snoop with ``RSP_I``.
+
+Throughput
+----------
+
+With a line request every three cycles or faster, ownership coming back 64
+cycles after each request, and at most a third of the lines snooped, the agent
+merges at least one line every three cycles. The workload run of the testbench
+prints ``FIGURE merge_cycles_per_1000_lines N`` over its sustained window, and
+N must be at most 3000.
