@@ -1,0 +1,328 @@
+IOCA implementation plan
+========================
+
+The IOCA is the coherent write agent between one root-complex port of the I/O
+bridge and the coherent fabric of a four-socket server. A bridge holds two of
+them. Inbound DMA writes arrive on a 256-bit AXI4 write-only slave. The agent
+gets ownership of each 64-byte line from the home directory, merges the written
+bytes into a retained copy of the line, and keeps the line in M, O or E until it
+is evicted or snooped away. The port-level behaviour is specified in the IOCA
+interface note. This note is the implementation plan: units, pipelines,
+memories, protocol decisions, clocks, test, floorplan and budgets.
+
+The block is built flat, as one level named ``ioca``, in ASAP7 at 900 MHz. With
+about 48,000 cells and 12 SRAM macros it does not need partitions, and one
+level keeps the clock tree, timing and IR analysis in one database. Flat timing
+across a hierarchy is therefore the block's own timing: there is no second level
+to join.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+     - macros
+   * - ``axi_ingress``
+     - AW queue, line splitter, W beats into the beat buffer, strobe store, B
+       ordering per ID, unsupported-burst detection
+     -
+   * - ``beat_buffer``
+     - 64 beats of 256 bits and their free list
+     - four ``fakeregfile_64x64``
+   * - ``lookup``
+     - arbitration, tag RAM and its clearing, the tag loop, PLRU replacement,
+       pending-way bits
+     - ``fakeram7_64x256``
+   * - ``tracker``
+     - ``TRACKER_DEPTH`` entries, each with its line and victim, a CAM on both
+       addresses, request issue, grants, fills, write-back completions, the
+       per-ID dependency matrix
+     - two ``fakeram7_64x28``
+   * - ``merge``
+     - fill writes, read-modify-write merges of the line and its byte-valid mask
+     - four ``fakeram_256x128``, one ``fakeram_256x64``
+   * - ``evict``
+     - victim and drain write-backs, a two-line buffer that stages outgoing
+       beats
+     -
+   * - ``snoop``
+     - snoop queue, the S0 to S4 pipeline, responses and forwarded data
+     -
+   * - ``fabric_link``
+     - credit counters, channel registers, link handshake
+     -
+   * - ``apb_regs``
+     - APB slave, control and status, clock-domain crossing, event counters
+     -
+   * - ``mbist``
+     - March C- over all twelve macros, from APB or the test pins
+     -
+   * - wrappers
+     - ``sram_*`` (one per macro type, with the MBIST mux), ``clock_gate``,
+       ``sync_cell``, ``reset_sync``
+     -
+
+Line flow
+---------
+
+1. An AW burst is split into line requests as it is accepted. A request holds
+   the line address, the AXI ID, whether the burst covers the whole line by
+   address, whether it is the burst's last line, and later its beat slots. Its
+   64-bit byte mask is assembled from the strobes of its beats.
+2. Every line request takes a tracker entry at lookup, hits in M included. The
+   entry lives until the line has merged and, for a miss with a dirty victim,
+   until the victim's write-back has completed.
+3. Lookup reads the tag RAM in L0. In L1 the bypass mux, the four-way compare,
+   the tracker override and the MOESI next state are computed, and the result is
+   registered and fed back to the L1 of the next lookup to the same set (the
+   tag loop). A lookup that allocates an entry writes its way's tag with state
+   M in the next cycle. For a miss this is the victim way.
+4. A hit in M needs no request. A miss, or a hit in O or S, asks for ownership:
+   ``ITOM`` from I or S when the line's 64 strobes are all present and set,
+   ``UPGRADE`` from O, and ``RDOWN`` in every other case. A line that the burst
+   covers by address waits for its beats before its request is chosen.
+5. A dirty victim is read once into the write-back buffer and sent with its
+   ``WRITEBACK``. A clean one sends ``EVICT``. The slot can be filled as soon as
+   the victim's data has been read.
+6. Every fill is written into its slot when it arrives, and its credit returns
+   at once. The merge unit merges a line once it owns the line, its beats are
+   present and every older line request of the same AXI ID has merged. When the
+   line is already the oldest of its ID as the fill arrives, fill and merge are
+   one write.
+7. A B response leaves when the last line of its burst merges. Merges are in
+   order per ID, so B responses are too.
+
+Protocol decisions
+------------------
+
+The plan as first written left several cases open or wrong. We settled them as
+follows, and the IOCA interface note states each at the ports.
+
+- **Every request holds an entry.** A queued hit in M took no tracker entry in
+  the first plan, so its way was not protected by the pending-way bits and a
+  later miss in the same set could evict it before the queued write merged. A
+  snooped queued hit also had to ask for ownership through a free entry, and a
+  tracker full of younger writes of its ID deadlocked. With an entry for every
+  request both cases go away, and the hit asks for ownership again through its
+  own entry.
+- **Snoops see live entries first.** An invalidation of a line with a live
+  entry used to clear the tag, and nothing wrote it back to M after the merge.
+  Snoops now match the tracker CAM in S1, beside the tag read, with a bypass for
+  an entry allocated the cycle before. On a match only the entry's state
+  changes, and the tag RAM keeps the M written at install, which is the state
+  the line holds once the entry merges.
+- **Same-line requests are serialized.** A lookup that hits the line or victim
+  address of a live entry waits until that entry is freed. Writes to one line
+  therefore merge in AW order, whatever their IDs.
+- **Grants are acknowledged.** Grants, fills and snoops travel on separate
+  channels, so a snoop could overtake a grant and leave two owners. The agent
+  sends ``COMP_ACK`` once it has a grant or both beats of a fill, and the home
+  sends no snoop for that line until it has the acknowledgement.
+- **Upgrades from O have their own opcode.** A snoop before the grant of an
+  upgrade is answered from O, with the data. If the snoop was an invalidation,
+  the home answers the ``UPGRADE`` with a fill instead of a bare grant.
+- **The link is acknowledged.** After a main-domain reset the agent raises
+  ``fab_link_up`` only while ``fab_link_ack`` is low, that is, once the home has
+  dropped every message and directory entry of the agent. Old fills can no
+  longer land in new entries. On the AXI side the root port's master shares
+  ``rst_n``, as AMBA AXI requires.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organisation
+   * - line data
+     - ``fakeram_256x128``
+     - 4
+     - 256 line slots ({set, way}) by 128 bits. Lanes 0 to 15 of a beat go to
+       D0 (bytes 0 to 15) and D1 (bytes 32 to 47), lanes 16 to 31 to D2 (bytes
+       16 to 31) and D3 (bytes 48 to 63).
+   * - byte-valid masks
+     - ``fakeram_256x64``
+     - 1
+     - one bit per byte of each line slot
+   * - tags and state
+     - ``fakeram7_64x256``
+     - 1
+     - one set per word, four ways of {tag 40, state 3}, 84 bits unused. There
+       is no write mask, so every write carries the whole set from the tag loop.
+   * - beat buffer
+     - ``fakeregfile_64x64``
+     - 4
+     - 64 beats of 256 bits, both clocks on ``clk``
+   * - tracker payload
+     - ``fakeram7_64x28``
+     - 2
+     - one word per entry: AXI ID, burst information, line slot, beat slots,
+       last-line flag
+
+Every macro sits behind its wrapper, which holds the MBIST mux and keeps the
+macro's enables low in every cycle without an access. The kit has no usable
+simulation model for ``fakeram7_64x256``, ``fakeram7_64x28`` or
+``fakeregfile_64x64``, and the ``fakeram_*`` models OR a write into the old
+word, so we use our own models of all five macro types.
+
+At one line every three cycles each single-port macro has three access slots a
+line. At full load, with a forward snoop on a third of the lines and a dirty
+victim on every miss, the tag RAM needs about 2.7 accesses a line and the data
+macros about 2.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - tag RAM
+     - data and byte-valid
+     - beat buffer
+   * - write hit on M
+     - read
+     - read and write
+     - two beat reads
+   * - miss or upgrade
+     - read, then the install write
+     - fill write, merged with the write when the line is the oldest of its ID
+     - two beat reads
+   * - the same, granted out of order
+     - the same
+     - fill write, then read and write at the merge
+     - two beat reads
+   * - dirty victim
+     - none (replaced at install)
+     - one read
+     -
+   * - forward or invalidating snoop
+     - read, write on a state change
+     - one read
+     -
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``apb_clk``
+     - case analysis
+   * - ``func``
+     - 1.111 ns
+     - 10 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``mbist``
+     - 1.111 ns
+     - 10 ns
+     - ``test_mode`` 1, ``scan_en`` 0
+
+``clk`` and ``apb_clk`` are asynchronous. APB commands reach the main domain
+through a four-phase handshake on two-flop synchronizers, and status returns
+the same way with its data held stable. Each half of the handshake is reset by
+either domain's reset, so a reset of one side never leaves a phantom command.
+Each reset has its own synchronizer, which asserts at once and releases on the
+clock. The synchronized reset forces every clock-gate enable on, so synchronous
+resets reach gated flops, and it gates ``axi_awready``, ``axi_wready``, the
+inbound credit returns and ``fab_link_up`` directly.
+
+At-speed capture uses launch-on-capture: a pair of functional clock pulses
+after the shift, as transition tests need ("Test methods identify small delay
+defects", section "Limitations Of Traditional At-Speed Testing"). Capture is
+therefore timed by ``func``, and ``scan_en`` is timed at shift speed only. The
+same article shows that small delay defects are caught on long paths, so the
+transition patterns should be generated along the paths that the timing
+reports list as critical.
+
+No clock path passes more than two gates. A root gate near the clock pin stops
+everything but the always-on input stage when the agent is idle. Branch gates
+near their register groups carry the unit and register-group enables. The wide
+port registers are gated by their own valid inputs. At least 92% of the flops
+must be behind a gate.
+
+Test
+----
+
+- Sixteen scan chains of about 750 flops each, stitched by location after
+  global placement. The APB domain has its own chain, so no chain changes
+  clock. ASAP7's scan flops have no asynchronous reset and only QN, so the RTL
+  uses synchronous resets outside the reset synchronizers and the chains invert.
+- The MBIST controller runs March C- on each macro, including both ports of
+  the beat-buffer register files. Its paths to the macros are timed at 900 MHz
+  in ``mbist``.
+
+Floorplan
+---------
+
+The data path is built as two byte-lane slices that run from south to north.
+
+- Slice A holds lanes 0 to 15 of every beat. Its AXI W pins sit on the south
+  edge below it, beat-buffer macros BB0 and BB1 above them, then the merge
+  channel between D0 (mirrored, pins east) and D1 (pins west), and
+  ``fab_dat_*`` lanes 0 to 15 on the north edge above the channel.
+- Slice B holds lanes 16 to 31 in the same way with BB2, BB3, D2 and D3.
+- Between the slices sit the tag RAM with the lookup logic at its pin edge, the
+  tracker and the snoop unit below the north request, snoop and response pins,
+  and the byte-valid and payload macros beside the merge control.
+- The west strip holds APB, MBIST, the test logic and the reset synchronizers.
+  The clock enters at the southwest corner.
+
+Signals use M1 to M7. M8 and M9 carry power in a mesh fed by bumps on a 50 um
+pitch, VDD and VSS in a checkerboard.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - basis
+   * - period
+     - 1111 ps at SS, 0.63 V, 100 C
+     - 900 MHz
+   * - tag loop
+     - RAM 240 ps (218 ps plus the 10% derate on its typical-only view), about
+       400 ps of bypass, compare and next state, 33 ps uncertainty and the
+       flop's setup
+     - about 400 ps left for wires and placement
+   * - AXI input
+     - 1111 - 400 - 33 = 678 ps to the first register
+     - registered ports
+   * - fabric in and out
+     - 1111 - 590 - 33 = 488 ps in, 1111 - 560 - 33 = 518 ps out
+     - registered ports
+   * - clock insertion at SS
+     - root gate 40, M7 trunk 140, tree 100, branch gate 45, leaf nets 15,
+       about 340 ps against 350
+     - LVT and SLVT clock cells, two gates
+   * - snoop response
+     - 5 cycles, none spare
+     - S0 to S4
+   * - tracker depth
+     - 24 against 71 / 3 = 23.7 lines in flight
+     - an entry lives from lookup to merge, about 71 cycles
+   * - beat buffer
+     - 64 beats against about 50 in flight
+     - 25 lines of two beats
+   * - power
+     - idle at most 15% and quarter load at most 40% of full-load
+       standard-cell power
+     - routed netlist, three bench runs
+   * - static IR drop
+     - 2.4% at full-load power, which is 3% at 1.25 times
+     - bumps on a 50 um pitch
+   * - SLVT
+     - at most 25% of cells
+     - leakage budget of the bridge
