@@ -63,7 +63,6 @@ package ioca_pkg;
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
-  localparam logic [11:0] REG_MBIST = 12'h00C;
   localparam logic [11:0] REG_CNT_LINES = 12'h010;
   localparam logic [11:0] REG_CNT_SNOOPS = 12'h014;
   localparam logic [11:0] REG_CNT_WRITEBACKS = 12'h018;
