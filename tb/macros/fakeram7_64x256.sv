@@ -1,49 +1,33 @@
-// Simulation model of the fakeram7_64x256 single-port macro.
+// Simulation model of the fakeram7_64x256 macro.
 module fakeram7_64x256 (
-  input  logic             clk,
-  input  logic             ce_in,
-  input  logic             we_in,
-  input  logic [5:0]       addr_in,
-  input  logic [255:0]     wd_in,
-  output logic [255:0]     rd_out
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
 );
 
-  logic [255:0] memory [64];
-
-  // FAULT INJECTION
-  // A testbench sets fault_word to a word address to make one bit of it stuck.
+  // STUCK-AT FAULT
+  // A testbench sets fault_word to a word address to make one bit of that
+  // word read and write as fault_value.
   int   fault_word = -1;
   int   fault_bit = 0;
   logic fault_value = 1'b0;
 
-  logic [255:0] stored;
-
-  always_comb begin
-    stored = wd_in;
-    if (int'(addr_in) == fault_word) begin
-      stored[fault_bit] = fault_value;
-    end
-  end
-
-  // ACCESS
-  // The Liberty gives read data only for a read, so a write or an idle cycle leaves rd_out unknown.
-  always @(posedge clk) begin
-    if (ce_in === 1'b0) begin
-      rd_out <= 'x;
-    end
-    else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
-      rd_out <= memory[addr_in];
-    end
-    else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
-      memory[addr_in] <= stored;
-      rd_out <= 'x;
-    end
-    else begin
-      for (int word = 0; word < 64; word++) begin
-        memory[word] <= 'x;
-      end
-      rd_out <= 'x;
-    end
-  end
+  macro_model_1rw #(
+    .WORDS (64),
+    .BITS  (256)
+  ) u_model (
+    .clk         (clk),
+    .ce_in       (ce_in),
+    .we_in       (we_in),
+    .addr_in     (addr_in),
+    .wd_in       (wd_in),
+    .rd_out      (rd_out),
+    .fault_word  (fault_word),
+    .fault_bit   (fault_bit),
+    .fault_value (fault_value)
+  );
 
 endmodule

@@ -13,23 +13,18 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
 
-  logic fault_active;
-  int   fault_word;
-  int   fault_bit;
-  logic fault_value;
-
-  macro_fault u_fault (
-    .active    (fault_active),
-    .word      (fault_word),
-    .bit_index (fault_bit),
-    .value     (fault_value)
-  );
+  // STUCK-AT FAULT
+  // A testbench sets fault_word to a word address to make one bit of that
+  // word read and write as fault_value.
+  int   fault_word = -1;
+  int   fault_bit = 0;
+  logic fault_value = 1'b0;
 
   function automatic logic [63:0] with_fault(logic [5:0] address, logic [63:0] data);
     logic [63:0] result;
 
     result = data;
-    if (fault_active && int'(address) == fault_word && fault_bit < 64) begin
+    if (int'(address) == fault_word && fault_bit >= 0 && fault_bit < 64) begin
       result[fault_bit] = fault_value;
     end
     return result;

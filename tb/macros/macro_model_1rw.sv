@@ -9,28 +9,21 @@ module macro_model_1rw #(
   input  logic            we_in,
   input  logic [AW-1:0]   addr_in,
   input  logic [BITS-1:0] wd_in,
-  output logic [BITS-1:0] rd_out
+  output logic [BITS-1:0] rd_out,
+
+  // STUCK-AT FAULT
+  input  int              fault_word,
+  input  int              fault_bit,
+  input  logic            fault_value
 );
 
   logic [BITS-1:0] memory [WORDS];
-
-  logic fault_active;
-  int   fault_word;
-  int   fault_bit;
-  logic fault_value;
-
-  macro_fault u_fault (
-    .active    (fault_active),
-    .word      (fault_word),
-    .bit_index (fault_bit),
-    .value     (fault_value)
-  );
 
   function automatic logic [BITS-1:0] with_fault(logic [AW-1:0] address, logic [BITS-1:0] data);
     logic [BITS-1:0] result;
 
     result = data;
-    if (fault_active && int'(address) == fault_word && fault_bit < BITS) begin
+    if (int'(address) == fault_word && fault_bit >= 0 && fault_bit < BITS) begin
       result[fault_bit] = fault_value;
     end
     return result;
