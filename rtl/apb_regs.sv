@@ -1,0 +1,255 @@
+// APB register slave whose control, status and counters live in the main clock domain.
+module apb_regs
+  import ioca_pkg::*;
+(
+  // APB DOMAIN
+  input  logic        apb_clk,
+  input  logic        apb_rst_n_sync,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  // MAIN DOMAIN
+  input  logic        clk,
+  input  logic        main_rst,
+  output logic        ctrl_drain,
+  output logic        mbist_start,
+  input  logic        stat_link_up,
+  input  logic        stat_drained,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic        mbist_fail,
+  input  logic [3:0]  mbist_fail_macro,
+  input  logic        ev_line_merged,
+  input  logic        ev_snoop,
+  input  logic        ev_writeback,
+  input  logic        ev_axi_error
+);
+
+  // APB DOMAIN SIGNALS
+  logic        main_rst_apb;                     // main reset seen on apb_clk
+  logic        ack_apb;
+  logic        request_rst;
+  logic        access;
+  logic        access_q;
+  logic        main_access;
+  logic        is_id;
+  logic        is_main;
+  logic        launch;
+  logic        req_q;
+  logic        release_q;                        // waiting for ack to fall
+  logic [2:0]  cmd_index;                        // paddr[4:2]
+  logic        cmd_write;
+  logic [1:0]  cmd_data;                         // the writable CTRL bits
+
+  // MAIN DOMAIN SIGNALS
+  logic        apb_rst_n_main;                   // APB reset seen on clk
+  logic        req_main;
+  logic        answer_rst;
+  logic        ack_q;
+  logic        fresh_q;                          // first cycle after a reset
+  logic        error_q;
+  logic [31:0] rdata_q;
+  logic        execute;
+  logic        ctrl_write;
+  logic [31:0] read_data;
+  logic [31:0] count_lines;
+  logic [31:0] count_snoops;
+  logic [31:0] count_writebacks;
+  logic [31:0] count_errors;
+
+  // CROSSINGS
+  sync_cell u_main_rst_sync (
+    .clk (apb_clk),
+    .d   (main_rst),
+    .q   (main_rst_apb)
+  );
+
+  sync_cell u_ack_sync (
+    .clk (apb_clk),
+    .d   (ack_q),
+    .q   (ack_apb)
+  );
+
+  sync_cell u_apb_rst_sync (
+    .clk (clk),
+    .d   (apb_rst_n_sync),
+    .q   (apb_rst_n_main)
+  );
+
+  sync_cell u_req_sync (
+    .clk (clk),
+    .d   (req_q),
+    .q   (req_main)
+  );
+
+  // APB DECODE
+  assign access = apb_psel & apb_penable & ~apb_pready;
+  assign is_id = apb_paddr == REG_ID;
+  assign is_main = (apb_paddr == REG_CTRL)
+                 | (apb_paddr == REG_STATUS)
+                 | (apb_paddr == REG_CNT_LINES)
+                 | (apb_paddr == REG_CNT_SNOOPS)
+                 | (apb_paddr == REG_CNT_WRITEBACKS)
+                 | (apb_paddr == REG_CNT_ERRORS);
+
+  // A main register is decided in the second access cycle. The main reset
+  // then reaches this side before that cycle whenever it was released by the
+  // start of the transfer.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n_sync) begin
+      access_q <= 1'b0;
+    end else begin
+      access_q <= access;
+    end
+  end
+
+  assign main_access = access & access_q & is_main;
+
+  // REQUEST HALF
+  assign request_rst = ~apb_rst_n_sync | main_rst_apb;
+  assign launch = ~request_rst & ~req_q & ~release_q & ~ack_apb & main_access;
+
+  always_ff @(posedge apb_clk) begin
+    if (request_rst) begin
+      req_q <= 1'b0;
+      release_q <= 1'b0;
+    end else if (launch) begin
+      req_q <= 1'b1;
+    end else if (req_q && ack_apb) begin
+      req_q <= 1'b0;
+      release_q <= 1'b1;
+    end else if (release_q && !ack_apb) begin
+      release_q <= 1'b0;
+    end
+  end
+
+  // The command is held while req is high and is never reset, so a reset in
+  // flight cannot change it under a request that the main side still sees.
+  always_ff @(posedge apb_clk) begin
+    if (launch) begin
+      cmd_index <= apb_paddr[4:2];
+      cmd_write <= apb_pwrite;
+      cmd_data <= apb_pwdata[1:0];
+    end
+  end
+
+  // APB RESPONSE
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n_sync) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= 32'd0;
+    end else begin
+      apb_pready <= 1'b0;
+      if (access && !is_main) begin
+        apb_pready <= 1'b1;
+        apb_pslverr <= ~is_id;
+        apb_prdata <= is_id ? ID_VALUE : 32'd0;
+      end else if (main_access && main_rst_apb) begin
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b1;
+        apb_prdata <= 32'd0;
+      end else if (main_access && req_q && ack_apb) begin
+        apb_pready <= 1'b1;
+        apb_pslverr <= error_q;
+        apb_prdata <= rdata_q;
+      end
+    end
+  end
+
+  // ANSWER HALF
+  // A request that is already up when a reset ends may predate it, so it is
+  // answered with an error and has no effect.
+  assign answer_rst = main_rst | ~apb_rst_n_main;
+  assign execute = ~answer_rst & ~fresh_q & ~ack_q & req_main;
+
+  always_ff @(posedge clk) begin
+    if (answer_rst) begin
+      ack_q <= 1'b0;
+      fresh_q <= 1'b1;
+      error_q <= 1'b0;
+      rdata_q <= 32'd0;
+    end else if (fresh_q) begin
+      fresh_q <= 1'b0;
+      if (req_main) begin
+        ack_q <= 1'b1;
+        error_q <= 1'b1;
+        rdata_q <= 32'd0;
+      end
+    end else if (execute) begin
+      ack_q <= 1'b1;
+      error_q <= 1'b0;
+      rdata_q <= cmd_write ? 32'd0 : read_data;
+    end else if (ack_q && !req_main) begin
+      ack_q <= 1'b0;
+    end
+  end
+
+  // READ MUX
+  always_comb begin
+    case (cmd_index)
+      REG_CTRL[4:2]: read_data = {31'd0, ctrl_drain};
+      REG_STATUS[4:2]: read_data = {20'd0, mbist_fail_macro, 3'd0, mbist_fail, mbist_done, mbist_busy, stat_drained, stat_link_up};
+      REG_CNT_LINES[4:2]: read_data = count_lines;
+      REG_CNT_SNOOPS[4:2]: read_data = count_snoops;
+      REG_CNT_WRITEBACKS[4:2]: read_data = count_writebacks;
+      REG_CNT_ERRORS[4:2]: read_data = count_errors;
+      default: read_data = 32'd0;
+    endcase
+  end
+
+  // CONTROL
+  assign ctrl_write = execute & cmd_write & (cmd_index == REG_CTRL[4:2]);
+
+  always_ff @(posedge clk) begin
+    if (main_rst) begin
+      ctrl_drain <= 1'b0;
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= ctrl_write & cmd_data[1] & stat_drained;
+      if (ctrl_write) begin
+        ctrl_drain <= cmd_data[0];
+      end
+    end
+  end
+
+  // EVENT COUNTERS
+  always_ff @(posedge clk) begin
+    if (main_rst) begin
+      count_lines <= 32'd0;
+    end else if (ev_line_merged) begin
+      count_lines <= count_lines + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_rst) begin
+      count_snoops <= 32'd0;
+    end else if (ev_snoop) begin
+      count_snoops <= count_snoops + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_rst) begin
+      count_writebacks <= 32'd0;
+    end else if (ev_writeback) begin
+      count_writebacks <= count_writebacks + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_rst) begin
+      count_errors <= 32'd0;
+    end else if (ev_axi_error) begin
+      count_errors <= count_errors + 32'd1;
+    end
+  end
+
+endmodule
