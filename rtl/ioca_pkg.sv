@@ -69,4 +69,88 @@ package ioca_pkg;
   localparam logic [11:0] REG_CNT_ERRORS = 12'h01C;
   localparam logic [31:0] ID_VALUE = 32'h10CA_0001;
 
+  // INTERNAL SIZES
+  localparam int BEATS = 64;            // beat buffer depth
+  localparam int BEAT_W = 6;            // beat slot index
+  localparam int SLOT_W = 8;            // line slot {set, way}
+  localparam int WAY_W = 2;
+  localparam int TAG_WORD_W = 256;
+  localparam int WAY_BITS = 43;         // {tag, state} of one way
+
+  // LOOKUP OPERATIONS
+  localparam logic [2:0] OP_NEW = 3'd1;
+  localparam logic [2:0] OP_REPLAY = 3'd2;
+  localparam logic [2:0] OP_SNOOP = 3'd3;
+  localparam logic [2:0] OP_DRAIN = 3'd4;
+  localparam logic [2:0] OP_NULL = 3'd5;
+
+  // lookup outcome for a line request
+  localparam logic [2:0] OUT_BLOCKED = 3'd0;
+  localparam logic [2:0] OUT_SET_FULL = 3'd1;
+  localparam logic [2:0] OUT_OWN = 3'd2;
+  localparam logic [2:0] OUT_NEED = 3'd3;
+  localparam logic [2:0] OUT_MISS = 3'd4;
+
+  // line as a snoop sees it
+  localparam logic [2:0] CL_I = 3'd0;
+  localparam logic [2:0] CL_S = 3'd1;
+  localparam logic [2:0] CL_E = 3'd2;
+  localparam logic [2:0] CL_O = 3'd3;
+  localparam logic [2:0] CL_M = 3'd4;
+  localparam logic [2:0] CL_P = 3'd5;   // owned after ITOM, mask incomplete
+
+  // read jobs on the line data
+  localparam logic JOB_VICTIM = 1'b0;
+  localparam logic JOB_SNOOP = 1'b1;
+
+  // Snoop response, next class and whether data goes with it.
+  function automatic logic [6:0] snoop_outcome(input logic [2:0] line_class, input logic [1:0] opcode);
+    logic [2:0] response;
+    logic [2:0] next_class;
+    logic       data;
+
+    response = RSP_I;
+    next_class = line_class;
+    data = 1'b0;
+    if (opcode == SNP_FWD) begin
+      case (line_class)
+        CL_S: response = RSP_S;
+        CL_E: begin
+          response = RSP_DATA_S;
+          next_class = CL_S;
+          data = 1'b1;
+        end
+        CL_O: begin
+          response = RSP_DATA_O;
+          data = 1'b1;
+        end
+        CL_M: begin
+          response = RSP_DATA_O;
+          next_class = CL_O;
+          data = 1'b1;
+        end
+        CL_P: begin
+          response = RSP_PARTIAL_I;
+          next_class = CL_I;
+          data = 1'b1;
+        end
+        default: response = RSP_I;
+      endcase
+    end else begin
+      next_class = CL_I;
+      case (line_class)
+        CL_O, CL_M: begin
+          response = RSP_DATA_I;
+          data = 1'b1;
+        end
+        CL_P: begin
+          response = RSP_PARTIAL_I;
+          data = 1'b1;
+        end
+        default: response = RSP_I;
+      endcase
+    end
+    return {data, next_class, response};
+  endfunction
+
 endpackage

@@ -1,0 +1,180 @@
+// Two-line write-back buffer that stages victim, drain and snoop data for the data-out channel.
+module evict
+  import ioca_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 24
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+
+  // CAPTURE FROM THE ARRAYS
+  output logic                     buf_free,
+  input  logic                     cap_alloc,
+  input  logic                     cap_valid,
+  input  logic                     cap_kind,
+  input  logic [TXN_W-1:0]         cap_txn,
+  input  logic [SNP_ID_W-1:0]      cap_snoop_id,
+  input  logic [511:0]             cap_data,
+  input  logic [63:0]              cap_be,
+
+  // WRITE-BACK REQUESTS ALREADY SENT
+  input  logic [TRACKER_DEPTH-1:0] vic_req_sent,
+
+  // SNOOP ON A BUFFERED VICTIM
+  input  logic                     attach_valid,
+  input  logic [TXN_W-1:0]         attach_txn,
+  input  logic [SNP_ID_W-1:0]      attach_id,
+  output logic                     attach_ok,
+
+  // DATA OUT
+  output logic                     dout_valid,
+  output logic [255:0]             dout_data,
+  output logic [31:0]              dout_be,
+  output logic [5:0]               dout_id,
+  output logic                     dout_snp,
+  output logic                     dout_beat,
+  input  logic                     dout_taken,
+
+  output logic                     empty
+);
+
+  localparam int IDX_W = $clog2(TRACKER_DEPTH);
+
+  // BUFFER STATE
+  logic                busy_q [2];
+  logic                wb_q [2];                 // write-back beats still to send
+  logic [1:0]          wb_sent_q [2];
+  logic [TXN_W-1:0]    txn_q [2];
+  logic                snp_q [2];                // snoop beats still to send
+  logic [1:0]          snp_sent_q [2];
+  logic [SNP_ID_W-1:0] snp_id_q [2];
+  logic [511:0]        data_q [2];
+  logic [63:0]         be_q [2];
+  logic                cap_buf_q;
+
+  logic                alloc_buf;
+  logic [1:0]          attach_hit;
+  logic [1:0]          can_send;
+  logic                send_buf;
+  logic                send_snoop;
+  logic                send_beat;
+
+  // ALLOCATION
+  assign buf_free = !busy_q[0] || !busy_q[1];
+  assign alloc_buf = busy_q[0];
+
+  always_ff @(posedge clk) begin
+    if (cap_alloc) begin
+      cap_buf_q <= alloc_buf;
+    end
+  end
+
+  // ATTACH
+  // A buffered victim whose beats have not all left is sent once more for the
+  // snoop, with the snoop's ID.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      attach_hit[b] = busy_q[b] && wb_q[b] && !snp_q[b] && txn_q[b] == attach_txn;
+    end
+  end
+
+  assign attach_ok = attach_valid && |attach_hit;
+
+  // SEND CHOICE
+  // Snoop beats go before write-back beats of the same buffer, and a
+  // write-back waits for its request to have left.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      can_send[b] = busy_q[b] && !(cap_valid && cap_buf_q == 1'(b))
+                    && (snp_q[b] || (wb_q[b] && vic_req_sent[txn_q[b][IDX_W-1:0]]));
+    end
+    send_buf = !can_send[0];
+    send_snoop = snp_q[send_buf];
+    send_beat = send_snoop ? snp_sent_q[send_buf][0] : wb_sent_q[send_buf][0];
+  end
+
+  assign dout_valid = |can_send;
+  assign dout_data = send_beat ? data_q[send_buf][511:256] : data_q[send_buf][255:0];
+  assign dout_be = send_snoop ? (send_beat ? be_q[send_buf][63:32] : be_q[send_buf][31:0]) : '1;
+  assign dout_id = send_snoop ? snp_id_q[send_buf] : txn_q[send_buf];
+  assign dout_snp = send_snoop;
+  assign dout_beat = send_beat;
+
+  // BUFFERS
+  for (genvar g = 0; g < 2; g++) begin : g_buffer
+    logic capture;
+    logic gclk_data;
+
+    assign capture = cap_valid && cap_buf_q == 1'(g);
+
+    clock_gate u_cg_data (
+      .clk         (clk),
+      .enable      (capture | rst),
+      .test_enable (scan_en),
+      .gated_clk   (gclk_data)
+    );
+
+    logic [511:0] data_r;
+    logic [63:0]  be_r;
+
+    always_ff @(posedge gclk_data) begin
+      data_r <= cap_data;
+      be_r <= cap_be;
+    end
+
+    assign data_q[g] = data_r;
+    assign be_q[g] = be_r;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy_q[g] <= 1'b0;
+        wb_q[g] <= 1'b0;
+        snp_q[g] <= 1'b0;
+        wb_sent_q[g] <= '0;
+        snp_sent_q[g] <= '0;
+        txn_q[g] <= '0;
+        snp_id_q[g] <= '0;
+      end else begin
+        if (cap_alloc && alloc_buf == 1'(g)) begin
+          busy_q[g] <= 1'b1;
+        end
+        if (capture) begin
+          wb_q[g] <= cap_kind == JOB_VICTIM;
+          snp_q[g] <= cap_kind == JOB_SNOOP;
+          wb_sent_q[g] <= '0;
+          snp_sent_q[g] <= '0;
+          txn_q[g] <= cap_txn;
+          snp_id_q[g] <= cap_snoop_id;
+        end
+        if (attach_ok && attach_hit[g]) begin
+          snp_q[g] <= 1'b1;
+          snp_sent_q[g] <= '0;
+          snp_id_q[g] <= attach_id;
+        end
+        if (dout_taken && send_buf == 1'(g)) begin
+          if (send_snoop) begin
+            snp_sent_q[g] <= {snp_sent_q[g][0], 1'b1};
+            if (snp_sent_q[g][0]) begin
+              snp_q[g] <= 1'b0;
+              if (!wb_q[g]) begin
+                busy_q[g] <= 1'b0;
+              end
+            end
+          end else begin
+            wb_sent_q[g] <= {wb_sent_q[g][0], 1'b1};
+            if (wb_sent_q[g][0]) begin
+              wb_q[g] <= 1'b0;
+              if (!snp_q[g] && !(attach_ok && attach_hit[g])) begin
+                busy_q[g] <= 1'b0;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign empty = !busy_q[0] && !busy_q[1];
+
+endmodule

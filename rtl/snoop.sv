@@ -1,0 +1,138 @@
+// Snoop queue filled straight from the fabric pins, and the queue of snoop responses.
+module snoop
+  import ioca_pkg::*;
+(
+  input  logic                clk,
+  input  logic                clk_core,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                link_ok,
+
+  // FABRIC SNOOP IN
+  input  logic                fab_snp_valid,
+  input  logic [1:0]          fab_snp_opcode,
+  input  logic [LINE_W-1:0]   fab_snp_addr,
+  input  logic [SNP_ID_W-1:0] fab_snp_id,
+
+  // QUEUE HEAD TO THE LOOKUP
+  output logic                head_valid,
+  output logic [1:0]          head_opcode,
+  output logic [LINE_W-1:0]   head_addr,
+  output logic [SNP_ID_W-1:0] head_id,
+  input  logic                head_pop,
+
+  // RESPONSES FROM THE LOOKUP
+  input  logic                rsp_push,
+  input  logic [2:0]          rsp_opcode,
+  input  logic [SNP_ID_W-1:0] rsp_id,
+
+  // RESPONSE TO THE FABRIC LINK
+  output logic                out_valid,
+  output logic [2:0]          out_opcode,
+  output logic [SNP_ID_W-1:0] out_id,
+  input  logic                out_taken,
+
+  output logic                pending
+);
+
+  localparam int DEPTH = SNP_CREDITS;
+
+  // SNOOP QUEUE
+  // The slots are the input registers of the snoop channel. The home never
+  // has more snoops in flight than its credits, so the queue cannot overflow.
+  logic                valid_q [DEPTH];
+  logic [1:0]          opcode_q [DEPTH];
+  logic [LINE_W-1:0]   addr_q [DEPTH];
+  logic [SNP_ID_W-1:0] id_q [DEPTH];
+  logic [2:0]          count_q;
+  logic                arrive;
+  logic [2:0]          write_slot;
+
+  logic                gclk_queue;
+
+  assign arrive = fab_snp_valid && link_ok;
+  assign write_slot = count_q - {2'd0, head_pop};
+
+  clock_gate u_cg_queue (
+    .clk         (clk),
+    .enable      (arrive | head_pop | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_queue)
+  );
+
+  always_ff @(posedge gclk_queue) begin
+    if (rst) begin
+      count_q <= '0;
+      for (int s = 0; s < DEPTH; s++) begin
+        valid_q[s] <= 1'b0;
+      end
+    end else begin
+      count_q <= write_slot + {2'd0, arrive};
+      for (int s = 0; s < DEPTH; s++) begin
+        if (head_pop) begin
+          if (s < DEPTH - 1) begin
+            valid_q[s] <= valid_q[s+1];
+            opcode_q[s] <= opcode_q[s+1];
+            addr_q[s] <= addr_q[s+1];
+            id_q[s] <= id_q[s+1];
+          end else begin
+            valid_q[s] <= 1'b0;
+          end
+        end
+        if (arrive && write_slot == 3'(s)) begin
+          valid_q[s] <= 1'b1;
+          opcode_q[s] <= fab_snp_opcode;
+          addr_q[s] <= fab_snp_addr;
+          id_q[s] <= fab_snp_id;
+        end
+      end
+    end
+  end
+
+  assign head_valid = valid_q[0];
+  assign head_opcode = opcode_q[0];
+  assign head_addr = addr_q[0];
+  assign head_id = id_q[0];
+
+  // RESPONSE QUEUE
+  logic                rvalid_q [DEPTH];
+  logic [2:0]          ropcode_q [DEPTH];
+  logic [SNP_ID_W-1:0] rid_q [DEPTH];
+  logic [2:0]          rcount_q;
+  logic [2:0]          rwrite_slot;
+
+  assign rwrite_slot = rcount_q - {2'd0, out_taken};
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      rcount_q <= '0;
+      for (int s = 0; s < DEPTH; s++) begin
+        rvalid_q[s] <= 1'b0;
+      end
+    end else begin
+      rcount_q <= rwrite_slot + {2'd0, rsp_push};
+      for (int s = 0; s < DEPTH; s++) begin
+        if (out_taken) begin
+          if (s < DEPTH - 1) begin
+            rvalid_q[s] <= rvalid_q[s+1];
+            ropcode_q[s] <= ropcode_q[s+1];
+            rid_q[s] <= rid_q[s+1];
+          end else begin
+            rvalid_q[s] <= 1'b0;
+          end
+        end
+        if (rsp_push && rwrite_slot == 3'(s)) begin
+          rvalid_q[s] <= 1'b1;
+          ropcode_q[s] <= rsp_opcode;
+          rid_q[s] <= rsp_id;
+        end
+      end
+    end
+  end
+
+  assign out_valid = rvalid_q[0];
+  assign out_opcode = ropcode_q[0];
+  assign out_id = rid_q[0];
+  assign pending = count_q != 3'd0 || rcount_q != 3'd0;
+
+endmodule

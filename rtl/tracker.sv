@@ -1,0 +1,994 @@
+// Request tracker: one entry per line request and per victim, from lookup to merge and write-back completion.
+module tracker
+  import ioca_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 24
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+
+  // LINE REQUEST QUEUE HEAD
+  input  logic [AXI_ID_W-1:0]      lreq_id,
+  input  logic [1:0]               lreq_has,
+  input  logic [BEAT_W-1:0]        lreq_beat0,
+  input  logic [BEAT_W-1:0]        lreq_beat1,
+  input  logic                     lreq_full,
+  input  logic                     lreq_last,
+
+  // LOOKUP L0
+  output logic                     alloc_valid,
+  output logic [TXN_W-1:0]         alloc_entry,
+  output logic                     payload_busy,
+  input  logic                     l0_fire,
+  input  logic [2:0]               l0_kind,
+  input  logic [LINE_W-1:0]        l0_addr,
+  input  logic [TXN_W-1:0]         l0_entry,
+
+  // LOOKUP L1
+  output logic                     blk_valid,
+  output logic [TXN_W-1:0]         blk_entry,
+  output logic                     blk_victim_side,
+  output logic                     snp_kill,
+  output logic                     snp_ent_valid,
+  output logic [TXN_W-1:0]         snp_ent_entry,
+  output logic [2:0]               snp_ent_class,
+  output logic [WAY_W-1:0]         snp_ent_way,
+  output logic                     snp_vic_valid,
+  output logic [TXN_W-1:0]         snp_vic_entry,
+  output logic                     snp_vic_dirty,
+  output logic [WAY_W-1:0]         snp_vic_way,
+
+  // LOOKUP L2
+  input  logic                     l2_valid,
+  input  logic [2:0]               l2_kind,
+  input  logic [TXN_W-1:0]         l2_entry,
+  input  logic [2:0]               l2_outcome,
+  input  logic [2:0]               l2_prior,
+  input  logic [WAY_W-1:0]         l2_way,
+  input  logic                     l2_vic_valid,
+  input  logic                     l2_vic_dirty,
+  input  logic [TAG_W-1:0]         l2_vic_tag,
+  input  logic [TXN_W-1:0]         l2_blk_entry,
+  input  logic                     l2_blk_victim_side,
+  input  logic                     l2_snp_update,
+  input  logic [TXN_W-1:0]         l2_snp_entry,
+  input  logic [2:0]               l2_snp_class,
+  input  logic                     snoop_in_pipe,
+  output logic [TRACKER_DEPTH-1:0] vic_read_done,
+  output logic [TRACKER_DEPTH-1:0] vic_req_sent,
+
+  // REPLAY
+  output logic                     replay_valid,
+  output logic [TXN_W-1:0]         replay_entry,
+  output logic [LINE_W-1:0]        replay_addr,
+  input  logic                     replay_take,
+
+  // PENDING-WAY RELEASE
+  output logic                     release_valid,
+  output logic [SLOT_W-1:0]        release_slot,
+
+  // FABRIC REQUEST
+  output logic                     req_valid,
+  output logic [2:0]               req_opcode,
+  output logic [LINE_W-1:0]        req_addr,
+  output logic [TXN_W-1:0]         req_txn,
+  input  logic                     req_ready,
+
+  // RESPONSE IN
+  input  logic                     rsp_in_valid,
+  input  logic [1:0]               rsp_in_opcode,
+  input  logic [TXN_W-1:0]         rsp_in_txn,
+
+  // COMPLETION ACKNOWLEDGE
+  output logic                     ack_valid,
+  output logic [TXN_W-1:0]         ack_txn,
+  input  logic                     ack_taken,
+
+  // FILL PATH
+  input  logic                     fill_valid,
+  input  logic [TXN_W-1:0]         fill_txn,
+  input  logic                     fill_beat,
+  output logic [SLOT_W-1:0]        fill_slot,
+  output logic                     fill_merge,
+  output logic [27:0]              fill_payload,
+  input  logic                     fill_done_valid,
+  input  logic [TXN_W-1:0]         fill_done_entry,
+  input  logic                     fill_done_beat,
+  input  logic                     fill_done_merged,
+
+  // MERGE REQUEST
+  output logic                     mreq_valid,
+  output logic [TXN_W-1:0]         mreq_entry,
+  output logic [SLOT_W-1:0]        mreq_slot,
+  output logic [27:0]              mreq_payload,
+  output logic [1:0]               mreq_mask,
+  input  logic                     mreq_take,
+  input  logic                     merge_done_valid,
+  input  logic [TXN_W-1:0]         merge_done_entry,
+
+  // BYTE-VALID CLEAR AFTER AN ITOM GRANT
+  output logic                     bvc_valid,
+  output logic [SLOT_W-1:0]        bvc_slot,
+  input  logic                     bvc_done,
+
+  // VICTIM DATA
+  input  logic                     vread_done_valid,
+  input  logic [TXN_W-1:0]         vread_done_txn,
+
+  // B RESPONSES
+  input  logic                     b_room,
+  output logic                     b_push,
+  output logic [AXI_ID_W-1:0]      b_id,
+  output logic [1:0]               b_resp,
+
+  // STATUS AND EVENTS
+  output logic                     empty,
+  output logic                     lines_empty,
+  output logic                     busy,
+  output logic                     ev_line_merged,
+  output logic                     ev_writeback,
+  output logic                     ev_axi_error,
+
+  // PAYLOAD RAM MBIST
+  input  logic [1:0]               bist_sel,
+  input  logic                     bist_ce,
+  input  logic                     bist_we,
+  input  logic [7:0]               bist_addr,
+  input  logic                     bist_data,
+  input  logic                     bist_check,
+  input  logic                     bist_expect,
+  output logic [1:0]               bist_err
+);
+
+  localparam int N = TRACKER_DEPTH;
+  localparam int IDX_W = $clog2(TRACKER_DEPTH);
+
+  // line part of an entry
+  localparam logic [3:0] E_FREE = 4'd0;
+  localparam logic [3:0] E_LOOKUP = 4'd1;        // op in the lookup pipeline
+  localparam logic [3:0] E_WAIT = 4'd2;          // behind another entry or a full set
+  localparam logic [3:0] E_REPLAY = 4'd3;        // ready to look up again
+  localparam logic [3:0] E_NEED = 4'd4;          // ownership to be requested
+  localparam logic [3:0] E_SENT = 4'd5;          // ownership requested
+  localparam logic [3:0] E_OWN = 4'd6;           // owned, not merged
+  localparam logic [3:0] E_MERGING = 4'd7;
+  localparam logic [3:0] E_MERGED = 4'd8;
+  localparam logic [3:0] E_NULL = 4'd9;          // unsupported burst, no line
+  localparam logic [3:0] E_DRAIN = 4'd10;        // drain op in the lookup pipeline
+  localparam logic [3:0] E_VICTIM = 4'd11;       // victim part only
+
+  // owned as
+  localparam logic [1:0] OWN_E = 2'd0;
+  localparam logic [1:0] OWN_M = 2'd1;
+  localparam logic [1:0] OWN_P = 2'd2;
+
+  // ENTRY STATE
+  logic [3:0]          state_q [N];
+  logic [LINE_W-1:0]   addr_q [N];
+  logic [TAG_W-1:0]    vtag_q [N];
+  logic [AXI_ID_W-1:0] id_q [N];
+  logic [WAY_W-1:0]    way_q [N];
+  logic [2:0]          prior_q [N];              // CL_I, CL_S or CL_O
+  logic [1:0]          own_q [N];
+  logic [2:0]          req_kind_q [N];
+  logic [N-1:0]        full_q;
+  logic [N-1:0]        last_q;
+  logic [N-1:0]        line_tail_q;              // youngest request of its line
+  logic [N-1:0]        id_tail_q;                // youngest request of its AXI ID
+  logic [N-1:0]        pred_done_q;              // every older request of its ID merged
+  logic [TXN_W-1:0]    pred_q [N];
+  logic [TXN_W-1:0]    wait_entry_q [N];
+  logic [N-1:0]        wait_victim_q;
+  logic [N-1:0]        wait_any_q;
+  logic [1:0]          fill_got_q [N];
+  logic [1:0]          fill_busy_q [N];
+  logic [1:0]          merged_q [N];
+  logic [N-1:0]        ack_q;
+  logic [N-1:0]        bvc_q;
+  logic [N-1:0]        vic_live_q;
+  logic [N-1:0]        vic_dirty_q;
+  logic [N-1:0]        vic_req_q;                // write-back or eviction requested
+  logic [N-1:0]        vic_read_q;
+
+  // DECODED STATE
+  logic [N-1:0]        valid;
+  logic [N-1:0]        line_live;
+  logic [N-1:0]        active;                   // holds a line state a snoop sees
+  logic [N-1:0]        merge_locked;
+  logic [N-1:0]        is_lookup;
+
+  // ALLOCATION
+  logic                next_valid_q;
+  logic [TXN_W-1:0]    next_entry_q;
+  logic                alloc_line;
+  logic                alloc_any;
+  logic [N-1:0]        cam_line;
+  logic [N-1:0]        cam_victim;
+  logic [N-1:0]        tail_match;
+  logic [N-1:0]        id_match;
+  logic                pred_found;
+  logic [TXN_W-1:0]    pred_entry;
+
+  // L1
+  logic                l1_valid_q;
+  logic [2:0]          l1_kind_q;
+  logic [N-1:0]        l1_line_q;
+  logic [N-1:0]        l1_victim_q;
+  logic                l1_tail_valid_q;
+  logic [TXN_W-1:0]    l1_tail_entry_q;
+
+  // RELEASE HISTORY
+  logic [N-1:0]        rel_line;
+  logic [N-1:0]        rel_victim;
+  logic                rel_any;
+  logic [N-1:0]        rel_line_q [2];
+  logic [N-1:0]        rel_victim_q [2];
+  logic [1:0]          rel_any_q;
+
+  // COMMIT
+  logic [N-1:0]        commit_ready;
+  logic                commit;
+  logic [TXN_W-1:0]    commit_entry;
+
+  // MERGE PICK
+  logic [N-1:0]        merge_ready;
+  logic                merge_pick;
+  logic [TXN_W-1:0]    merge_entry;
+  logic                m1_valid_q;
+  logic [TXN_W-1:0]    m1_entry_q;
+  logic [SLOT_W-1:0]   m1_slot_q;
+  logic [1:0]          m1_mask_q;
+  logic [1:0]          ctx_mask_q;
+  logic                ctx_valid_q;
+  logic [TXN_W-1:0]    ctx_entry_q;
+  logic [SLOT_W-1:0]   ctx_slot_q;
+  logic [27:0]         ctx_payload_q;
+
+  // REQUEST ISSUE
+  logic [N-1:0]        vic_req_ready;
+  logic [N-1:0]        own_req_ready;
+  logic                issue;
+  logic [TXN_W-1:0]    issue_entry;
+  logic                issue_victim;
+  logic [2:0]          issue_opcode;
+  logic                rb_valid_q;
+  logic [TXN_W-1:0]    rb_entry_q;
+  logic                rb_victim_q;
+  logic [2:0]          rb_opcode_q;
+  logic                rb_free;
+
+  // OTHER PICKS
+  logic [N-1:0]        replay_ready;
+  logic                rp_valid_q;
+  logic [TXN_W-1:0]    rp_entry_q;
+  logic [LINE_W-1:0]   rp_addr_q;
+  logic [N-1:0]        bvc_ready;
+  logic [N-1:0]        ack_ready;
+
+  // PAYLOAD RAMS
+  logic [27:0]         payload_wdata;
+  logic                p0_ce;
+  logic                p0_we;
+  logic [5:0]          p0_addr;
+  logic                p1_ce;
+  logic                p1_we;
+  logic [5:0]          p1_addr;
+  logic [27:0]         p1_rdata;
+
+  // First set bit of a vector, lowest index first.
+  function automatic logic [TXN_W:0] first_one(input logic [N-1:0] vector);
+    logic [TXN_W:0] result;
+
+    result = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (vector[e]) begin
+        result = {1'b1, TXN_W'(e)};
+      end
+    end
+    return result;
+  endfunction
+
+  // DECODE
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      valid[e] = state_q[e] != E_FREE;
+      line_live[e] = state_q[e] == E_LOOKUP || state_q[e] == E_WAIT || state_q[e] == E_REPLAY
+                     || state_q[e] == E_NEED || state_q[e] == E_SENT || state_q[e] == E_OWN
+                     || state_q[e] == E_MERGING || state_q[e] == E_MERGED;
+      active[e] = state_q[e] == E_NEED || state_q[e] == E_SENT || state_q[e] == E_OWN;
+      merge_locked[e] = state_q[e] == E_MERGING || state_q[e] == E_MERGED;
+      is_lookup[e] = state_q[e] == E_LOOKUP;
+      vic_read_done[e] = vic_read_q[e];
+      vic_req_sent[e] = vic_req_q[e];
+    end
+  end
+
+  // NEXT FREE ENTRY
+  // The pick excludes the entry taken in this cycle, so one entry can be
+  // allocated every cycle.
+  logic [N-1:0] free_now;
+  logic [TXN_W:0] free_pick;
+
+  always_comb begin
+    free_now = ~valid;
+    if (alloc_any) begin
+      free_now[next_entry_q[IDX_W-1:0]] = 1'b0;
+    end
+    free_pick = first_one(free_now);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid_q <= 1'b0;
+      next_entry_q <= '0;
+    end else begin
+      next_valid_q <= free_pick[TXN_W];
+      next_entry_q <= free_pick[TXN_W-1:0];
+    end
+  end
+
+  assign alloc_valid = next_valid_q;
+  assign alloc_entry = next_entry_q;
+  assign alloc_line = l0_fire && l0_kind == OP_NEW;
+  assign alloc_any = l0_fire && (l0_kind == OP_NEW || l0_kind == OP_NULL || l0_kind == OP_DRAIN);
+
+  // CAM AT L0
+  // The youngest request of the same line is the one a new request waits
+  // behind. Victim addresses share the set bits of their own line.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      cam_line[e] = line_live[e] && addr_q[e] == l0_addr;
+      cam_victim[e] = vic_live_q[e] && vtag_q[e] == l0_addr[LINE_W-1:SET_W]
+                      && addr_q[e][SET_W-1:0] == l0_addr[SET_W-1:0];
+      tail_match[e] = cam_line[e] && line_tail_q[e];
+      id_match[e] = valid[e] && id_tail_q[e] && id_q[e] == lreq_id;
+    end
+  end
+
+  logic [TXN_W:0] tail_pick;
+  logic [TXN_W:0] pred_pick;
+
+  assign tail_pick = first_one(tail_match);
+  assign pred_pick = first_one(id_match);
+  assign pred_found = pred_pick[TXN_W];
+  assign pred_entry = pred_pick[TXN_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_valid_q <= 1'b0;
+    end else begin
+      l1_valid_q <= l0_fire;
+    end
+    l1_kind_q <= l0_kind;
+    l1_line_q <= cam_line;
+    l1_victim_q <= cam_victim;
+    l1_tail_valid_q <= tail_pick[TXN_W] && l0_kind == OP_NEW;
+    l1_tail_entry_q <= tail_pick[TXN_W-1:0];
+  end
+
+  // L1 BLOCKING
+  logic [N-1:0] victim_now;
+  logic [TXN_W:0] victim_pick;
+
+  always_comb begin
+    victim_now = l1_victim_q & vic_live_q;
+    victim_pick = first_one(victim_now);
+    blk_valid = 1'b0;
+    blk_entry = victim_pick[TXN_W-1:0];
+    blk_victim_side = 1'b1;
+    if (l1_kind_q == OP_NEW && l1_tail_valid_q) begin
+      blk_valid = 1'b1;
+      blk_entry = l1_tail_entry_q;
+      blk_victim_side = 1'b0;
+    end else if (l1_kind_q == OP_NEW || l1_kind_q == OP_REPLAY) begin
+      blk_valid = victim_pick[TXN_W];
+    end
+  end
+
+  // L1 SNOOP MATCH
+  // An entry still in lookup has its op in L2 now, and its state is taken
+  // from there.
+  logic [N-1:0] snoop_match;
+  logic [N-1:0] snoop_kill_match;
+  logic [TXN_W:0] snoop_pick;
+  logic [2:0] l2_class;
+  logic l2_active;
+
+  always_comb begin
+    l2_active = l2_valid && (l2_kind == OP_NEW || l2_kind == OP_REPLAY)
+                && (l2_outcome == OUT_OWN || l2_outcome == OUT_NEED || l2_outcome == OUT_MISS);
+    case (l2_outcome)
+      OUT_OWN: l2_class = CL_M;
+      OUT_NEED: l2_class = l2_prior;
+      default: l2_class = CL_I;
+    endcase
+    for (int e = 0; e < N; e++) begin
+      snoop_match[e] = l1_line_q[e] && (active[e] || (is_lookup[e] && l2_active && l2_entry == TXN_W'(e)));
+      snoop_kill_match[e] = l1_line_q[e] && merge_locked[e];
+    end
+    snoop_pick = first_one(snoop_match);
+    snp_kill = |snoop_kill_match;
+    snp_ent_valid = snoop_pick[TXN_W];
+    snp_ent_entry = snoop_pick[TXN_W-1:0];
+    snp_ent_way = way_q[snp_ent_entry[IDX_W-1:0]];
+    snp_ent_class = prior_q[snp_ent_entry[IDX_W-1:0]];
+    if (is_lookup[snp_ent_entry[IDX_W-1:0]]) begin
+      snp_ent_class = l2_class;
+      snp_ent_way = l2_way;
+    end else if (state_q[snp_ent_entry[IDX_W-1:0]] == E_OWN) begin
+      case (own_q[snp_ent_entry[IDX_W-1:0]])
+        OWN_E: snp_ent_class = CL_E;
+        OWN_M: snp_ent_class = CL_M;
+        default: snp_ent_class = CL_P;
+      endcase
+    end
+    snp_vic_valid = victim_pick[TXN_W];
+    snp_vic_entry = victim_pick[TXN_W-1:0];
+    snp_vic_dirty = vic_dirty_q[snp_vic_entry[IDX_W-1:0]];
+    snp_vic_way = way_q[snp_vic_entry[IDX_W-1:0]];
+  end
+
+  // RELEASES
+  // A request blocked on an entry that was released while its lookup was in
+  // flight replays at once instead of waiting for an event that has passed.
+  always_comb begin
+    rel_line = '0;
+    rel_victim = '0;
+    rel_any = commit;
+    if (commit) begin
+      rel_line[commit_entry[IDX_W-1:0]] = 1'b1;
+    end
+    if (rsp_in_valid && rsp_in_opcode == GNT_WB_DONE) begin
+      rel_victim[rsp_in_txn[IDX_W-1:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rel_line_q[0] <= '0;
+      rel_line_q[1] <= '0;
+      rel_victim_q[0] <= '0;
+      rel_victim_q[1] <= '0;
+      rel_any_q <= '0;
+    end else begin
+      rel_line_q[0] <= rel_line;
+      rel_line_q[1] <= rel_line_q[0];
+      rel_victim_q[0] <= rel_victim;
+      rel_victim_q[1] <= rel_victim_q[0];
+      rel_any_q <= {rel_any_q[0], rel_any};
+    end
+  end
+
+  logic l2_blk_released;
+
+  always_comb begin
+    if (l2_blk_victim_side) begin
+      l2_blk_released = rel_victim[l2_blk_entry[IDX_W-1:0]] || rel_victim_q[0][l2_blk_entry[IDX_W-1:0]]
+                        || rel_victim_q[1][l2_blk_entry[IDX_W-1:0]] || !vic_live_q[l2_blk_entry[IDX_W-1:0]];
+    end else begin
+      l2_blk_released = rel_line[l2_blk_entry[IDX_W-1:0]] || rel_line_q[0][l2_blk_entry[IDX_W-1:0]]
+                        || rel_line_q[1][l2_blk_entry[IDX_W-1:0]];
+    end
+  end
+
+  // COMMIT
+  // One merged entry leaves each cycle, in order per ID because a request
+  // merges only after its predecessor.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      commit_ready[e] = (state_q[e] == E_MERGED || (state_q[e] == E_NULL && pred_done_q[e]))
+                        && !ack_q[e] && (b_room || !last_q[e]);
+    end
+  end
+
+  logic [TXN_W:0] commit_pick;
+
+  assign commit_pick = first_one(commit_ready);
+  assign commit = commit_pick[TXN_W];
+  assign commit_entry = commit_pick[TXN_W-1:0];
+
+  assign b_push = commit && last_q[commit_entry[IDX_W-1:0]];
+  assign b_id = id_q[commit_entry[IDX_W-1:0]];
+  assign b_resp = state_q[commit_entry[IDX_W-1:0]] == E_NULL ? AXI_RESP_SLVERR : AXI_RESP_OKAY;
+  assign ev_line_merged = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED;
+  assign ev_axi_error = commit && state_q[commit_entry[IDX_W-1:0]] == E_NULL;
+  assign release_valid = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED;
+  assign release_slot = {addr_q[commit_entry[IDX_W-1:0]][SET_W-1:0], way_q[commit_entry[IDX_W-1:0]]};
+
+  // MERGE PICK
+  // A read-modify-write merge starts only while no snoop is in the lookup
+  // pipeline, because a snoop there may still take the line from the entry.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      merge_ready[e] = state_q[e] == E_OWN && pred_done_q[e] && !bvc_q[e] && fill_busy_q[e] == 2'b00;
+    end
+  end
+
+  logic [TXN_W:0] merge_pick_result;
+
+  assign merge_pick_result = first_one(merge_ready);
+  assign merge_pick = merge_pick_result[TXN_W] && !m1_valid_q && !ctx_valid_q && !snoop_in_pipe
+                      && !alloc_line;
+  assign merge_entry = merge_pick_result[TXN_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m1_valid_q <= 1'b0;
+      ctx_valid_q <= 1'b0;
+    end else begin
+      m1_valid_q <= merge_pick;
+      if (m1_valid_q) begin
+        ctx_valid_q <= 1'b1;
+      end else if (mreq_take) begin
+        ctx_valid_q <= 1'b0;
+      end
+    end
+    if (merge_pick) begin
+      m1_entry_q <= merge_entry;
+      m1_slot_q <= {addr_q[merge_entry[IDX_W-1:0]][SET_W-1:0], way_q[merge_entry[IDX_W-1:0]]};
+      m1_mask_q <= ~merged_q[merge_entry[IDX_W-1:0]];
+    end
+    if (m1_valid_q) begin
+      ctx_entry_q <= m1_entry_q;
+      ctx_slot_q <= m1_slot_q;
+      ctx_payload_q <= p1_rdata;
+      ctx_mask_q <= m1_mask_q;
+    end
+  end
+
+  assign mreq_valid = ctx_valid_q;
+  assign mreq_entry = ctx_entry_q;
+  assign mreq_slot = ctx_slot_q;
+  assign mreq_payload = ctx_payload_q;
+  assign mreq_mask = ctx_mask_q;
+
+  // FILL PATH LOOKUP BY TXN
+  assign fill_slot = {addr_q[fill_txn[IDX_W-1:0]][SET_W-1:0], way_q[fill_txn[IDX_W-1:0]]};
+  assign fill_merge = pred_done_q[fill_txn[IDX_W-1:0]];
+  assign payload_busy = fill_valid;
+
+  // REQUEST ISSUE
+  // Victims go first, since each holds a write-back buffer or a slot.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      vic_req_ready[e] = vic_live_q[e] && !vic_req_q[e] && state_q[e] != E_DRAIN && !is_lookup[e];
+      own_req_ready[e] = state_q[e] == E_NEED && (!vic_live_q[e] || !vic_dirty_q[e] || vic_read_q[e]);
+    end
+  end
+
+  logic [TXN_W:0] vic_req_pick;
+  logic [TXN_W:0] own_req_pick;
+
+  assign vic_req_pick = first_one(vic_req_ready);
+  assign own_req_pick = first_one(own_req_ready);
+  assign rb_free = !rb_valid_q || req_ready;
+  assign issue = rb_free && (vic_req_pick[TXN_W] || own_req_pick[TXN_W]);
+  assign issue_victim = vic_req_pick[TXN_W];
+  assign issue_entry = issue_victim ? vic_req_pick[TXN_W-1:0] : own_req_pick[TXN_W-1:0];
+
+  always_comb begin
+    if (issue_victim) begin
+      issue_opcode = vic_dirty_q[issue_entry[IDX_W-1:0]] ? REQ_WRITEBACK : REQ_EVICT;
+    end else if (prior_q[issue_entry[IDX_W-1:0]] == CL_O) begin
+      issue_opcode = REQ_UPGRADE;
+    end else if (full_q[issue_entry[IDX_W-1:0]]) begin
+      issue_opcode = REQ_ITOM;
+    end else begin
+      issue_opcode = REQ_RDOWN;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rb_valid_q <= 1'b0;
+    end else if (rb_free) begin
+      rb_valid_q <= issue;
+    end
+    if (issue) begin
+      rb_entry_q <= issue_entry;
+      rb_victim_q <= issue_victim;
+      rb_opcode_q <= issue_opcode;
+    end
+  end
+
+  assign req_valid = rb_valid_q;
+  assign req_opcode = rb_opcode_q;
+  assign req_txn = rb_entry_q;
+  assign req_addr = rb_victim_q ? {vtag_q[rb_entry_q[IDX_W-1:0]], addr_q[rb_entry_q[IDX_W-1:0]][SET_W-1:0]} : addr_q[rb_entry_q[IDX_W-1:0]];
+  assign ev_writeback = rb_valid_q && req_ready && rb_opcode_q == REQ_WRITEBACK;
+
+  // REPLAY OFFER
+  logic [TXN_W:0] replay_pick;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      replay_ready[e] = state_q[e] == E_REPLAY;
+    end
+    if (rp_valid_q) begin
+      replay_ready[rp_entry_q[IDX_W-1:0]] = 1'b0;
+    end
+    replay_pick = first_one(replay_ready);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rp_valid_q <= 1'b0;
+    end else if (!rp_valid_q || replay_take) begin
+      rp_valid_q <= replay_pick[TXN_W];
+    end
+    if (!rp_valid_q || replay_take) begin
+      rp_entry_q <= replay_pick[TXN_W-1:0];
+      rp_addr_q <= addr_q[replay_pick[IDX_W-1:0]];
+    end
+  end
+
+  assign replay_valid = rp_valid_q;
+  assign replay_entry = rp_entry_q;
+  assign replay_addr = rp_addr_q;
+
+  // BYTE-VALID CLEAR AND COMPLETION ACKNOWLEDGE
+  logic [TXN_W-1:0] bvc_entry;
+  logic [TXN_W:0] bvc_pick;
+  logic [TXN_W:0] ack_pick;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      bvc_ready[e] = bvc_q[e];
+      ack_ready[e] = ack_q[e];
+    end
+    bvc_pick = first_one(bvc_ready);
+    ack_pick = first_one(ack_ready);
+  end
+
+  assign bvc_valid = bvc_pick[TXN_W];
+  assign bvc_entry = bvc_pick[TXN_W-1:0];
+  assign bvc_slot = {addr_q[bvc_entry[IDX_W-1:0]][SET_W-1:0], way_q[bvc_entry[IDX_W-1:0]]};
+  assign ack_valid = ack_pick[TXN_W];
+  assign ack_txn = ack_pick[TXN_W-1:0];
+
+  // ENTRY ADDRESSES
+  // Address, tag and ID fields change only at allocation and at install, so
+  // each entry's copy sits behind its own gate.
+  logic [N-1:0] fields_write;
+  logic [N-1:0] victim_write;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      fields_write[e] = alloc_any && next_entry_q == TXN_W'(e);
+      victim_write[e] = l2_valid && l2_entry == TXN_W'(e) && l2_vic_valid
+                        && (l2_kind == OP_DRAIN || l2_outcome == OUT_MISS);
+    end
+  end
+
+  for (genvar g = 0; g < N; g++) begin : g_fields
+    logic gclk_fields;
+    logic gclk_victim;
+
+    clock_gate u_cg_fields (
+      .clk         (clk),
+      .enable      (fields_write[g] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (gclk_fields)
+    );
+
+    clock_gate u_cg_victim (
+      .clk         (clk),
+      .enable      (victim_write[g] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (gclk_victim)
+    );
+
+    logic [LINE_W-1:0]   addr_r;
+    logic [AXI_ID_W-1:0] id_r;
+    logic                full_r;
+    logic                last_r;
+    logic [TAG_W-1:0]    vtag_r;
+
+    always_ff @(posedge gclk_fields) begin
+      addr_r <= l0_addr;
+      id_r <= lreq_id;
+      full_r <= lreq_full;
+      last_r <= lreq_last || l0_kind == OP_NULL;
+    end
+
+    always_ff @(posedge gclk_victim) begin
+      vtag_r <= l2_vic_tag;
+    end
+
+    assign addr_q[g] = addr_r;
+    assign id_q[g] = id_r;
+    assign full_q[g] = full_r;
+    assign last_q[g] = last_r;
+    assign vtag_q[g] = vtag_r;
+  end
+
+  // ENTRY STATE
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (rst) begin
+        state_q[e] <= E_FREE;
+        way_q[e] <= '0;
+        prior_q[e] <= CL_I;
+        own_q[e] <= OWN_E;
+        req_kind_q[e] <= REQ_RDOWN;
+        line_tail_q[e] <= 1'b0;
+        id_tail_q[e] <= 1'b0;
+        pred_done_q[e] <= 1'b1;
+        pred_q[e] <= '0;
+        wait_entry_q[e] <= '0;
+        wait_victim_q[e] <= 1'b0;
+        wait_any_q[e] <= 1'b0;
+        fill_got_q[e] <= '0;
+        fill_busy_q[e] <= '0;
+        merged_q[e] <= '0;
+        ack_q[e] <= 1'b0;
+        bvc_q[e] <= 1'b0;
+        vic_live_q[e] <= 1'b0;
+        vic_dirty_q[e] <= 1'b0;
+        vic_req_q[e] <= 1'b0;
+        vic_read_q[e] <= 1'b0;
+      end else begin
+
+        // allocation at L0
+        if (alloc_any && next_entry_q == TXN_W'(e)) begin
+          case (l0_kind)
+            OP_NULL: state_q[e] <= E_NULL;
+            OP_DRAIN: state_q[e] <= E_DRAIN;
+            default: state_q[e] <= E_LOOKUP;
+          endcase
+          line_tail_q[e] <= l0_kind == OP_NEW;
+          id_tail_q[e] <= l0_kind != OP_DRAIN;
+          pred_done_q[e] <= l0_kind == OP_DRAIN || !pred_found;
+          pred_q[e] <= pred_entry;
+          wait_any_q[e] <= 1'b0;
+          fill_got_q[e] <= '0;
+          merged_q[e] <= '0;
+          ack_q[e] <= 1'b0;
+          bvc_q[e] <= 1'b0;
+          vic_live_q[e] <= 1'b0;
+          vic_req_q[e] <= 1'b0;
+          vic_read_q[e] <= 1'b0;
+        end
+        if (alloc_line && tail_pick[TXN_W] && tail_pick[TXN_W-1:0] == TXN_W'(e)) begin
+          line_tail_q[e] <= 1'b0;
+        end
+        if (alloc_any && l0_kind != OP_DRAIN && pred_found && pred_entry == TXN_W'(e)) begin
+          id_tail_q[e] <= 1'b0;
+        end
+
+        // replay taken at L0
+        if (replay_take && l0_entry == TXN_W'(e)) begin
+          state_q[e] <= E_LOOKUP;
+        end
+
+        // lookup result at L2
+        if (l2_valid && l2_entry == TXN_W'(e) && (l2_kind == OP_NEW || l2_kind == OP_REPLAY)) begin
+          way_q[e] <= l2_way;
+          prior_q[e] <= l2_prior;
+          case (l2_outcome)
+            OUT_BLOCKED: begin
+              state_q[e] <= l2_blk_released ? E_REPLAY : E_WAIT;
+              wait_entry_q[e] <= l2_blk_entry;
+              wait_victim_q[e] <= l2_blk_victim_side;
+              wait_any_q[e] <= 1'b0;
+            end
+            OUT_SET_FULL: begin
+              state_q[e] <= (rel_any || rel_any_q != 2'b00) ? E_REPLAY : E_WAIT;
+              wait_any_q[e] <= 1'b1;
+            end
+            OUT_OWN: begin
+              state_q[e] <= E_OWN;
+              own_q[e] <= OWN_M;
+            end
+            OUT_NEED: begin
+              state_q[e] <= E_NEED;
+            end
+            default: begin
+              state_q[e] <= E_NEED;
+              prior_q[e] <= CL_I;
+              vic_live_q[e] <= l2_vic_valid;
+              vic_dirty_q[e] <= l2_vic_dirty;
+            end
+          endcase
+        end
+        if (l2_valid && l2_entry == TXN_W'(e) && l2_kind == OP_DRAIN) begin
+          way_q[e] <= l2_way;
+          state_q[e] <= l2_vic_valid ? E_VICTIM : E_FREE;
+          vic_live_q[e] <= l2_vic_valid;
+          vic_dirty_q[e] <= l2_vic_dirty;
+        end
+
+        // snoop result at L2
+        if (l2_snp_update && l2_snp_entry == TXN_W'(e)) begin
+          prior_q[e] <= l2_snp_class == CL_O ? CL_O : (l2_snp_class == CL_S ? CL_S : CL_I);
+          if (state_q[e] == E_OWN) begin
+            state_q[e] <= E_NEED;
+          end
+        end
+
+        // releases of waiting requests
+        if (state_q[e] == E_WAIT) begin
+          if (wait_any_q[e] ? rel_any
+              : (wait_victim_q[e] ? rel_victim[wait_entry_q[e][IDX_W-1:0]] : rel_line[wait_entry_q[e][IDX_W-1:0]])) begin
+            state_q[e] <= E_REPLAY;
+          end
+        end
+        if (commit && pred_q[e] == commit_entry) begin
+          pred_done_q[e] <= 1'b1;
+        end
+
+        // request issue
+        if (issue && issue_entry == TXN_W'(e)) begin
+          if (issue_victim) begin
+            vic_req_q[e] <= 1'b1;
+          end else begin
+            state_q[e] <= E_SENT;
+            req_kind_q[e] <= issue_opcode;
+            fill_got_q[e] <= '0;
+          end
+        end
+
+        // grants and write-back completions
+        if (rsp_in_valid && rsp_in_txn == TXN_W'(e)) begin
+          if (rsp_in_opcode == GNT_OWN && state_q[e] == E_SENT) begin
+            state_q[e] <= E_OWN;
+            if (req_kind_q[e] == REQ_ITOM) begin
+              own_q[e] <= OWN_P;
+              bvc_q[e] <= 1'b1;
+            end else begin
+              own_q[e] <= OWN_M;
+              ack_q[e] <= 1'b1;
+            end
+          end
+          if (rsp_in_opcode == GNT_WB_DONE) begin
+            vic_live_q[e] <= 1'b0;
+            if (state_q[e] == E_VICTIM) begin
+              state_q[e] <= E_FREE;
+            end
+          end
+        end
+
+        // fill beats
+        if (fill_valid && fill_txn == TXN_W'(e)) begin
+          fill_got_q[e][fill_beat] <= 1'b1;
+          fill_busy_q[e][fill_beat] <= 1'b1;
+          if (fill_got_q[e][!fill_beat] && state_q[e] == E_SENT) begin
+            state_q[e] <= E_OWN;
+            own_q[e] <= OWN_E;
+            ack_q[e] <= 1'b1;
+          end
+        end
+        if (fill_done_valid && fill_done_entry == TXN_W'(e)) begin
+          fill_busy_q[e][fill_done_beat] <= 1'b0;
+          if (fill_done_merged) begin
+            merged_q[e][fill_done_beat] <= 1'b1;
+            if (merged_q[e][!fill_done_beat] && state_q[e] == E_OWN) begin
+              state_q[e] <= E_MERGED;
+            end
+          end
+        end
+
+        // merges
+        if (merge_pick && merge_entry == TXN_W'(e)) begin
+          state_q[e] <= E_MERGING;
+        end
+        if (merge_done_valid && merge_done_entry == TXN_W'(e)) begin
+          state_q[e] <= E_MERGED;
+        end
+
+        // byte-valid clear, acknowledge
+        if (bvc_done && bvc_entry == TXN_W'(e)) begin
+          bvc_q[e] <= 1'b0;
+          ack_q[e] <= 1'b1;
+        end
+        if (ack_taken && ack_txn == TXN_W'(e)) begin
+          ack_q[e] <= 1'b0;
+        end
+
+        // victim data
+        if (vread_done_valid && vread_done_txn == TXN_W'(e)) begin
+          vic_read_q[e] <= 1'b1;
+        end
+
+        // commit
+        if (commit && commit_entry == TXN_W'(e)) begin
+          line_tail_q[e] <= 1'b0;
+          id_tail_q[e] <= 1'b0;
+          state_q[e] <= vic_live_q[e] ? E_VICTIM : E_FREE;
+          if (rsp_in_valid && rsp_in_opcode == GNT_WB_DONE && rsp_in_txn == TXN_W'(e)) begin
+            state_q[e] <= E_FREE;
+          end
+        end
+      end
+    end
+  end
+
+  // PAYLOAD RAMS
+  // Both hold the same word, so the fill path reads one while the merge path
+  // reads the other.
+  assign payload_wdata = {14'd0, lreq_has, lreq_beat1, lreq_beat0};
+
+  always_comb begin
+    p0_ce = 1'b0;
+    p0_we = 1'b0;
+    p0_addr = fill_txn;
+    p1_ce = 1'b0;
+    p1_we = 1'b0;
+    p1_addr = merge_entry;
+    if (alloc_line) begin
+      p0_ce = 1'b1;
+      p0_we = 1'b1;
+      p0_addr = next_entry_q;
+      p1_ce = 1'b1;
+      p1_we = 1'b1;
+      p1_addr = next_entry_q;
+    end else begin
+      if (fill_valid) begin
+        p0_ce = 1'b1;
+      end
+      if (merge_pick) begin
+        p1_ce = 1'b1;
+      end
+    end
+  end
+
+  sram_64x28 u_payload0 (
+    .clk         (clk),
+    .ce          (p0_ce),
+    .we          (p0_we),
+    .addr        (p0_addr),
+    .wdata       (payload_wdata),
+    .rdata       (fill_payload),
+    .bist_sel    (bist_sel[0]),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_err    (bist_err[0])
+  );
+
+  sram_64x28 u_payload1 (
+    .clk         (clk),
+    .ce          (p1_ce),
+    .we          (p1_we),
+    .addr        (p1_addr),
+    .wdata       (payload_wdata),
+    .rdata       (p1_rdata),
+    .bist_sel    (bist_sel[1]),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_check  (bist_check),
+    .bist_expect (bist_expect),
+    .bist_err    (bist_err[1])
+  );
+
+  // STATUS
+  logic [N-1:0] waiting;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      waiting[e] = (state_q[e] == E_FREE || state_q[e] == E_SENT || state_q[e] == E_WAIT
+                    || state_q[e] == E_VICTIM || (state_q[e] == E_OWN && !pred_done_q[e])
+                    || (state_q[e] == E_NULL && !pred_done_q[e]))
+                   && !ack_q[e] && !bvc_q[e] && (!vic_live_q[e] || vic_req_q[e]);
+    end
+  end
+
+  assign empty = ~|valid;
+  logic [N-1:0] null_entry;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      null_entry[e] = state_q[e] == E_NULL;
+    end
+  end
+
+  assign lines_empty = ~|(line_live | null_entry);
+  assign busy = ~&waiting || rp_valid_q || rb_valid_q || m1_valid_q || ctx_valid_q || l1_valid_q;
+
+endmodule
