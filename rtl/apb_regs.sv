@@ -32,12 +32,8 @@ module apb_regs
 );
 
   // APB DOMAIN SIGNALS
-  logic        main_rst_apb;                     // main reset seen on apb_clk
   logic        ack_apb;
-  logic        request_rst;
   logic        access;
-  logic        access_q;
-  logic        main_access;
   logic        is_id;
   logic        is_main;
   logic        launch;
@@ -52,7 +48,6 @@ module apb_regs
   logic        req_main;
   logic        answer_rst;
   logic        ack_q;
-  logic        fresh_q;                          // first cycle after a reset
   logic        error_q;
   logic [31:0] rdata_q;
   logic        execute;
@@ -64,12 +59,6 @@ module apb_regs
   logic [31:0] count_errors;
 
   // CROSSINGS
-  sync_cell u_main_rst_sync (
-    .clk (apb_clk),
-    .d   (main_rst),
-    .q   (main_rst_apb)
-  );
-
   sync_cell u_ack_sync (
     .clk (apb_clk),
     .d   (ack_q),
@@ -98,25 +87,12 @@ module apb_regs
                  | (apb_paddr == REG_CNT_WRITEBACKS)
                  | (apb_paddr == REG_CNT_ERRORS);
 
-  // A main register is decided in the second access cycle. The main reset
-  // then reaches this side before that cycle whenever it was released by the
-  // start of the transfer.
+  // REQUEST HALF
+  // A new request waits until the answer to the previous one has fallen.
+  assign launch = ~req_q & ~release_q & ~ack_apb & access & is_main;
+
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n_sync) begin
-      access_q <= 1'b0;
-    end else begin
-      access_q <= access;
-    end
-  end
-
-  assign main_access = access & access_q & is_main;
-
-  // REQUEST HALF
-  assign request_rst = ~apb_rst_n_sync | main_rst_apb;
-  assign launch = ~request_rst & ~req_q & ~release_q & ~ack_apb & main_access;
-
-  always_ff @(posedge apb_clk) begin
-    if (request_rst) begin
       req_q <= 1'b0;
       release_q <= 1'b0;
     end else if (launch) begin
@@ -151,11 +127,7 @@ module apb_regs
         apb_pready <= 1'b1;
         apb_pslverr <= ~is_id;
         apb_prdata <= is_id ? ID_VALUE : 32'd0;
-      end else if (main_access && main_rst_apb) begin
-        apb_pready <= 1'b1;
-        apb_pslverr <= 1'b1;
-        apb_prdata <= 32'd0;
-      end else if (main_access && req_q && ack_apb) begin
+      end else if (access && req_q && ack_apb) begin
         apb_pready <= 1'b1;
         apb_pslverr <= error_q;
         apb_prdata <= rdata_q;
@@ -164,30 +136,25 @@ module apb_regs
   end
 
   // ANSWER HALF
-  // A request that is already up when a reset ends may predate it, so it is
-  // answered with an error and has no effect.
-  assign answer_rst = main_rst | ~apb_rst_n_main;
-  assign execute = ~answer_rst & ~fresh_q & ~ack_q & req_main;
+  // The main reset does not clear this half. A request that meets the main
+  // reset is answered with an error and executes nothing, so the transfer
+  // ends without a phantom command and without waiting for the reset to end.
+  // An answer already given stays stable until the request falls, because
+  // the APB side may be sampling it.
+  assign answer_rst = ~apb_rst_n_main;
+  assign execute = ~answer_rst & req_main & ~ack_q & ~main_rst;
 
   always_ff @(posedge clk) begin
     if (answer_rst) begin
       ack_q <= 1'b0;
-      fresh_q <= 1'b1;
       error_q <= 1'b0;
       rdata_q <= 32'd0;
-    end else if (fresh_q) begin
-      fresh_q <= 1'b0;
-      if (req_main) begin
-        ack_q <= 1'b1;
-        error_q <= 1'b1;
-        rdata_q <= 32'd0;
-      end
-    end else if (execute) begin
-      ack_q <= 1'b1;
-      error_q <= 1'b0;
-      rdata_q <= cmd_write ? 32'd0 : read_data;
-    end else if (ack_q && !req_main) begin
+    end else if (!req_main) begin
       ack_q <= 1'b0;
+    end else if (!ack_q) begin
+      ack_q <= 1'b1;
+      error_q <= main_rst;
+      rdata_q <= (main_rst || cmd_write) ? 32'd0 : read_data;
     end
   end
 
