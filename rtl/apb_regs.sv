@@ -39,9 +39,9 @@ module apb_regs
   logic        launch;
   logic        req_q;
   logic        release_q;                        // waiting for ack to fall
-  logic [2:0]  cmd_index;                        // paddr[4:2]
-  logic        cmd_write;
-  logic [1:0]  cmd_data;                         // the writable CTRL bits
+  logic [2:0]  command_index;                    // paddr[4:2]
+  logic        command_write;
+  logic [1:0]  command_data;                     // the writable CTRL bits
 
   // MAIN DOMAIN SIGNALS
   logic        apb_rst_n_main;                   // APB reset seen on clk
@@ -109,9 +109,9 @@ module apb_regs
   // flight cannot change it under a request that the main side still sees.
   always_ff @(posedge apb_clk) begin
     if (launch) begin
-      cmd_index <= apb_paddr[4:2];
-      cmd_write <= apb_pwrite;
-      cmd_data <= apb_pwdata[1:0];
+      command_index <= apb_paddr[4:2];
+      command_write <= apb_pwrite;
+      command_data <= apb_pwdata[1:0];
     end
   end
 
@@ -136,11 +136,9 @@ module apb_regs
   end
 
   // ANSWER HALF
-  // The main reset does not clear this half. A request that meets the main
-  // reset is answered with an error and executes nothing, so the transfer
-  // ends without a phantom command and without waiting for the reset to end.
-  // An answer already given stays stable until the request falls, because
-  // the APB side may be sampling it.
+  // The main reset leaves this half running. A request that meets the reset is
+  // answered with an error and executes nothing, so the transfer neither hangs
+  // nor leaves a phantom command. A given answer stays stable until req falls.
   assign answer_rst = ~apb_rst_n_main;
   assign execute = ~answer_rst & req_main & ~ack_q & ~main_rst;
 
@@ -154,13 +152,13 @@ module apb_regs
     end else if (!ack_q) begin
       ack_q <= 1'b1;
       error_q <= main_rst;
-      rdata_q <= (main_rst || cmd_write) ? 32'd0 : read_data;
+      rdata_q <= (main_rst || command_write) ? 32'd0 : read_data;
     end
   end
 
   // READ MUX
   always_comb begin
-    case (cmd_index)
+    case (command_index)
       REG_CTRL[4:2]: read_data = {31'd0, ctrl_drain};
       REG_STATUS[4:2]: read_data = {20'd0, mbist_fail_macro, 3'd0, mbist_fail, mbist_done, mbist_busy, stat_drained, stat_link_up};
       REG_CNT_LINES[4:2]: read_data = count_lines;
@@ -172,16 +170,16 @@ module apb_regs
   end
 
   // CONTROL
-  assign ctrl_write = execute & cmd_write & (cmd_index == REG_CTRL[4:2]);
+  assign ctrl_write = execute & command_write & (command_index == REG_CTRL[4:2]);
 
   always_ff @(posedge clk) begin
     if (main_rst) begin
       ctrl_drain <= 1'b0;
       mbist_start <= 1'b0;
     end else begin
-      mbist_start <= ctrl_write & cmd_data[1] & stat_drained;
+      mbist_start <= ctrl_write & command_data[1] & stat_drained;
       if (ctrl_write) begin
-        ctrl_drain <= cmd_data[0];
+        ctrl_drain <= command_data[0];
       end
     end
   end
