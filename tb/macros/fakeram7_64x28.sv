@@ -1,4 +1,4 @@
-// Simulation model of the fakeram7_64x28 macro.
+// Simulation model of the fakeram7_64x28 macro that stores its writes and reads in the next cycle.
 module fakeram7_64x28 (
   input  logic         clk,
   input  logic         ce_in,
@@ -8,6 +8,8 @@ module fakeram7_64x28 (
   output logic [27:0]  rd_out
 );
 
+  logic [27:0] memory [64];
+
   // STUCK-AT FAULT
   // A testbench sets fault_word to a word address to make one bit of that
   // word read and write as fault_value.
@@ -15,19 +17,34 @@ module fakeram7_64x28 (
   int   fault_bit = 0;
   logic fault_value = 1'b0;
 
-  macro_model_1rw #(
-    .WORDS (64),
-    .BITS  (28)
-  ) u_model (
-    .clk         (clk),
-    .ce_in       (ce_in),
-    .we_in       (we_in),
-    .addr_in     (addr_in),
-    .wd_in       (wd_in),
-    .rd_out      (rd_out),
-    .fault_word  (fault_word),
-    .fault_bit   (fault_bit),
-    .fault_value (fault_value)
-  );
+  function automatic logic [27:0] with_fault(logic [5:0] address, logic [27:0] data);
+    logic [27:0] result;
+
+    result = data;
+    if (int'(address) == fault_word && fault_bit >= 0 && fault_bit < 28) begin
+      result[fault_bit] = fault_value;
+    end
+    return result;
+  endfunction
+
+  // ACCESS
+  // Unknown controls corrupt the whole array, as in the kit model. The Liberty
+  // times rd_out from every clock edge, so only the cycle after a read holds
+  // data and every other cycle gives X.
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0 && $isunknown({ce_in, we_in, addr_in})) begin
+      foreach (memory[index]) begin
+        memory[index] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in && we_in) begin
+      memory[addr_in] <= with_fault(addr_in, wd_in);
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= with_fault(addr_in, memory[addr_in]);
+    end else begin
+      rd_out <= 'x;
+    end
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-// Simulation model of the fakeregfile_64x64 macro with its own read and write ports.
+// Simulation model of the fakeregfile_64x64 macro with separate read and write ports.
 module fakeregfile_64x64 (
   input  logic        wclk,
   input  logic        wen_in,
