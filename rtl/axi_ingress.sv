@@ -39,10 +39,8 @@ module axi_ingress
   output logic [255:0]          bb_wdata,
 
   // STROBE STORE READS
-  input  logic [BEAT_W-1:0]     strobe_slot_merge,
-  output logic [31:0]           strobe_merge,
-  input  logic [BEAT_W-1:0]     strobe_slot_fill,
-  output logic [31:0]           strobe_fill,
+  input  logic [BEAT_W-1:0]     strobe_slot,
+  output logic [31:0]           strobe,
 
   // LINE REQUEST QUEUE HEAD
   output logic                  lreq_valid,
@@ -314,8 +312,7 @@ module axi_ingress
     assign strobe_q[g] = strobe_r;
   end
 
-  assign strobe_merge = strobe_q[strobe_slot_merge];
-  assign strobe_fill = strobe_q[strobe_slot_fill];
+  assign strobe = strobe_q[strobe_slot];
 
   // LINE REQUEST QUEUE
   assign lq_write = lq_count_q - {2'd0, lreq_pop};

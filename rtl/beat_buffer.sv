@@ -10,6 +10,7 @@ module beat_buffer
   output logic [6:0]        free_count,
   input  logic              slot_take,
   input  logic [BEATS-1:0]  release_mask,
+  input  logic [1:0]        release_count,
 
   // WRITE PORT
   input  logic              we,
@@ -42,7 +43,6 @@ module beat_buffer
   logic             pick;
   logic [BEAT_W-1:0] pick_slot;
   logic             pick_found;
-  logic [6:0]       released;
   logic [BEATS-1:0] available;
 
   assign available = free_q | release_mask;
@@ -55,10 +55,6 @@ module beat_buffer
         pick_found = 1'b1;
         pick_slot = BEAT_W'(b);
       end
-    end
-    released = '0;
-    for (int b = 0; b < BEATS; b++) begin
-      released = released + 7'(release_mask[b]);
     end
   end
 
@@ -78,7 +74,7 @@ module beat_buffer
       end else if (slot_take) begin
         next_valid_q <= 1'b0;
       end
-      count_q <= count_q + released - 7'(slot_take);
+      count_q <= count_q + 7'(release_count) - 7'(slot_take);
     end
   end
 

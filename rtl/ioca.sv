@@ -151,10 +151,9 @@ module ioca
   logic                     bb_re;
   logic [BEAT_W-1:0]        bb_raddr;
   logic [255:0]             bb_rdata;
-  logic [BEAT_W-1:0]        strobe_slot_merge;
-  logic [31:0]              strobe_merge;
-  logic [BEAT_W-1:0]        strobe_slot_fill;
-  logic [31:0]              strobe_fill;
+  logic [BEAT_W-1:0]        strobe_slot;
+  logic [31:0]              strobe;
+  logic [1:0]               beat_release_count;
 
   // LINE REQUESTS
   logic                     lreq_valid;
@@ -358,10 +357,8 @@ module ioca
     .bb_we             (bb_we),
     .bb_waddr          (bb_waddr),
     .bb_wdata          (bb_wdata),
-    .strobe_slot_merge (strobe_slot_merge),
-    .strobe_merge      (strobe_merge),
-    .strobe_slot_fill  (strobe_slot_fill),
-    .strobe_fill       (strobe_fill),
+    .strobe_slot       (strobe_slot),
+    .strobe            (strobe),
     .lreq_valid        (lreq_valid),
     .lreq_addr         (lreq_addr),
     .lreq_id           (lreq_id),
@@ -388,6 +385,7 @@ module ioca
     .free_count   (free_count),
     .slot_take    (slot_take),
     .release_mask (beat_release),
+    .release_count (beat_release_count),
     .we           (bb_we),
     .waddr        (bb_waddr),
     .wdata        (bb_wdata),
@@ -650,11 +648,10 @@ module ioca
     .bb_re             (bb_re),
     .bb_raddr          (bb_raddr),
     .bb_rdata          (bb_rdata),
-    .strobe_slot_merge (strobe_slot_merge),
-    .strobe_merge      (strobe_merge),
-    .strobe_slot_fill  (strobe_slot_fill),
-    .strobe_fill       (strobe_fill),
+    .strobe_slot       (strobe_slot),
+    .strobe            (strobe),
     .beat_release      (beat_release),
+    .beat_release_count (beat_release_count),
     .busy              (merge_busy),
     .bist_sel          (bist_sel[4:0]),
     .bist_ce           (bist_ce),

@@ -61,11 +61,10 @@ module merge
   input  logic [255:0]          bb_rdata,
 
   // STROBE STORE
-  output logic [BEAT_W-1:0]     strobe_slot_merge,
-  input  logic [31:0]           strobe_merge,
-  output logic [BEAT_W-1:0]     strobe_slot_fill,
-  input  logic [31:0]           strobe_fill,
+  output logic [BEAT_W-1:0]     strobe_slot,
+  input  logic [31:0]           strobe,
   output logic [BEATS-1:0]      beat_release,
+  output logic [1:0]            beat_release_count,
 
   output logic                  busy,
 
@@ -161,7 +160,6 @@ module merge
   assign f1_beat_slot = f1_beat_q ? fill_payload[11:6] : fill_payload[5:0];
   assign f1_has = fill_payload[12 + f1_beat_q];
   assign f1_read = f1_valid_q && f1_merge_q && f1_has;
-  assign strobe_slot_fill = f1_beat_slot;
 
   logic gclk_f1;
   logic gclk_f2;
@@ -206,7 +204,7 @@ module merge
     f2_has_q <= f1_has;
     f2_beat_slot_q <= f1_beat_slot;
     f2_data_q <= f1_data_q;
-    f2_strobe_q <= f1_read ? strobe_fill : 32'd0;
+    f2_strobe_q <= f1_read ? strobe : 32'd0;
   end
 
   // F2: FILL WRITE
@@ -252,14 +250,23 @@ module merge
       r_beat0_q <= mreq_payload[5:0];
       r_beat1_q <= mreq_payload[11:6];
       r_use_q <= mreq_use;
-      s0_q <= mreq_use[0] ? strobe_merge : 32'd0;
+      s0_q <= mreq_use[0] ? strobe : 32'd0;
     end
     if (r1_valid_q) begin
-      s1_q <= r_use_q[1] ? strobe_merge : 32'd0;
+      s1_q <= r_use_q[1] ? strobe : 32'd0;
     end
   end
 
-  assign strobe_slot_merge = r1_valid_q ? r_beat1_q : mreq_payload[5:0];
+  // STROBE READ
+  // A fill in F1 never meets a merge in R0 or R1, so the two share one port.
+  always_comb begin
+    strobe_slot = mreq_payload[5:0];
+    if (f1_valid_q) begin
+      strobe_slot = f1_beat_slot;
+    end else if (r1_valid_q) begin
+      strobe_slot = r_beat1_q;
+    end
+  end
   assign merge_done_valid = r2_valid_q;
   assign merge_done_entry = r_entry_q;
 
@@ -281,14 +288,19 @@ module merge
   // BEAT SLOT RELEASE
   always_comb begin
     beat_release = '0;
+    beat_release_count = '0;
     if (f2_valid_q && f2_merge_q && f2_has_q) begin
       beat_release[f2_beat_slot_q] = 1'b1;
+      beat_release_count = 2'd1;
     end
     if (r2_valid_q && r_use_q[0]) begin
       beat_release[r_beat0_q] = 1'b1;
     end
     if (r2_valid_q && r_use_q[1]) begin
       beat_release[r_beat1_q] = 1'b1;
+    end
+    if (r2_valid_q) begin
+      beat_release_count = 2'(r_use_q[0]) + 2'(r_use_q[1]);
     end
   end
 

@@ -222,6 +222,7 @@ module tracker
   logic [N-1:0]        rel_line;
   logic [N-1:0]        rel_victim;
   logic                rel_any;
+  logic                victim_done;
   logic [N-1:0]        rel_line_q [2];
   logic [N-1:0]        rel_victim_q [2];
   logic [1:0]          rel_any_q;
@@ -260,6 +261,7 @@ module tracker
 
   // OTHER PICKS
   logic [N-1:0]        replay_ready;
+  logic [TXN_W:0]      replay_pick;
   logic                rp_valid_q;
   logic [TXN_W-1:0]    rp_entry_q;
   logic [LINE_W-1:0]   rp_addr_q;
@@ -432,6 +434,8 @@ module tracker
   // RELEASES
   // A request blocked on an entry that was released while its lookup was in
   // flight replays at once instead of waiting for an event that has passed.
+  assign victim_done = rsp_in_valid && rsp_in_opcode == GNT_WB_DONE;
+
   always_comb begin
     rel_line = '0;
     rel_victim = '0;
@@ -439,7 +443,7 @@ module tracker
     if (commit) begin
       rel_line[commit_entry[IDX_W-1:0]] = 1'b1;
     end
-    if (rsp_in_valid && rsp_in_opcode == GNT_WB_DONE) begin
+    if (victim_done) begin
       rel_victim[rsp_in_txn[IDX_W-1:0]] = 1'b1;
     end
   end
@@ -595,11 +599,20 @@ module tracker
   assign req_valid = rb_valid_q;
   assign req_opcode = rb_opcode_q;
   assign req_txn = rb_entry_q;
-  assign req_addr = rb_victim_q ? {vtag_q[rb_entry_q[IDX_W-1:0]], addr_q[rb_entry_q[IDX_W-1:0]][SET_W-1:0]} : addr_q[rb_entry_q[IDX_W-1:0]];
+  // ENTRY ADDRESS PORT
+  // The request stage and the replay offer share one read of the address
+  // fields. The request has it while it waits for credit.
+  logic [IDX_W-1:0]  port_entry;
+  logic [LINE_W-1:0] port_line;
+  logic [TAG_W-1:0]  port_vtag;
+
+  assign port_entry = rb_valid_q ? rb_entry_q[IDX_W-1:0] : replay_pick[IDX_W-1:0];
+  assign port_line = addr_q[port_entry];
+  assign port_vtag = vtag_q[port_entry];
+  assign req_addr = rb_victim_q ? {port_vtag, port_line[SET_W-1:0]} : port_line;
   assign ev_writeback = rb_valid_q && req_ready && rb_opcode_q == REQ_WRITEBACK;
 
   // REPLAY OFFER
-  logic [TXN_W:0] replay_pick;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -614,12 +627,14 @@ module tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       rp_valid_q <= 1'b0;
-    end else if (!rp_valid_q || replay_take) begin
+    end else if ((!rp_valid_q || replay_take) && !rb_valid_q) begin
       rp_valid_q <= replay_pick[TXN_W];
+    end else if (replay_take) begin
+      rp_valid_q <= 1'b0;
     end
-    if (!rp_valid_q || replay_take) begin
+    if ((!rp_valid_q || replay_take) && !rb_valid_q) begin
       rp_entry_q <= replay_pick[TXN_W-1:0];
-      rp_addr_q <= addr_q[replay_pick[IDX_W-1:0]];
+      rp_addr_q <= port_line;
     end
   end
 
@@ -810,7 +825,8 @@ module tracker
         // releases of waiting requests
         if (state_q[e] == E_WAIT) begin
           if (wait_any_q[e] ? rel_any
-              : (wait_victim_q[e] ? rel_victim[wait_entry_q[e][IDX_W-1:0]] : rel_line[wait_entry_q[e][IDX_W-1:0]])) begin
+              : (wait_victim_q[e] ? (victim_done && wait_entry_q[e] == rsp_in_txn)
+                                  : (commit && wait_entry_q[e] == commit_entry))) begin
             state_q[e] <= E_REPLAY;
           end
         end
