@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module apb_regs_tb;
   import ioca_pkg::*;
 
@@ -33,7 +35,9 @@ module apb_regs_tb;
   int errors = 0;
   int start_pulses = 0;
 
-  always #0.5555 clk = ~clk;
+  localparam realtime MAIN_PERIOD = 1.111;
+
+  always #(MAIN_PERIOD / 2) clk = ~clk;
   always #5 apb_clk = ~apb_clk;
 
   reset_sync u_main_reset (
@@ -336,7 +340,8 @@ module apb_regs_tb;
   // Each round runs one transfer and, at a random point of it, a main reset
   // or an APB reset of random length. A transfer ended with PSLVERR must
   // leave no trace, read data must be a whole register value, and no start
-  // may come out after a reset has begun.
+  // may come out once a reset has reached the main side (four main cycles,
+  // which covers the synchronizer and the start register).
   task automatic random_resets(int rounds);
     for (int round = 0; round < rounds; round++) begin
       result_t result;
@@ -395,8 +400,9 @@ module apb_regs_tb;
         check(result.rdata == ID_VALUE && !result.slverr, "ID read around a reset");
       end
       if (kind != 0 && reset_time > 0.0) begin
-        check(last_start < reset_time + 4.0 || !result.slverr && !result.aborted && kind == 1,
-              $sformatf("round %0d: mbist_start after a reset began", round));
+        check(last_start < reset_time + 4 * MAIN_PERIOD || !result.slverr && !result.aborted && kind == 1,
+              $sformatf("round %0d: mbist_start at %0t after a reset began at %0t (reset %0d, transfer %0d, PSLVERR %b, aborted %b)",
+                        round, last_start, reset_time, kind, operation, result.slverr, result.aborted));
       end
     end
   endtask

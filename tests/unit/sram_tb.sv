@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module sram_tb;
 
   logic clk = 1'b0;
