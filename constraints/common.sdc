@@ -1,0 +1,83 @@
+# Read from the repository's root, after a mode file has set main_period, test_mode_value and scan_en_value.
+
+# CLOCKS
+create_clock -name clk -period $main_period [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# test_mode selects the test paths of the clock gates, reset synchronizers and MBIST muxes, and is static in every mode.
+set_case_analysis $test_mode_value [get_ports test_mode]
+# scan_en is static within a mode: shift holds it at 1, capture and MBIST at 0.
+set_case_analysis $scan_en_value [get_ports scan_en]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have a typical view only, so their own delays get 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# PORT DRIVERS AND LOADS
+# Every input, the clocks included, is taken as driven by a BUFx4 at the neighbouring block's port.
+# No input is driven harder than drive 8, and BUFx4 is the port buffer the neighbours use on their outputs.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# An output drives one port buffer of the neighbouring block (0.6 fF) over up to 20 um of M4 and M5 (3.4 fF).
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set main_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival apb_clk]
+
+set axi_inputs [get_ports axi_* -filter "direction == input"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$main_clock -max 400 $axi_inputs
+set_input_delay {*}$main_clock -min 0 $axi_inputs
+set_output_delay {*}$main_clock -max 400 $axi_outputs
+set_output_delay {*}$main_clock -min 0 $axi_outputs
+
+set fabric_inputs [get_ports fab_* -filter "direction == input"]
+set fabric_outputs [get_ports fab_* -filter "direction == output"]
+set_input_delay {*}$main_clock -max 590 $fabric_inputs
+set_input_delay {*}$main_clock -min 0 $fabric_inputs
+set_output_delay {*}$main_clock -max 560 $fabric_outputs
+set_output_delay {*}$main_clock -min 0 $fabric_outputs
+
+set apb_inputs [get_ports apb_p* -filter "direction == input"]
+set apb_outputs [get_ports apb_p* -filter "direction == output"]
+set_input_delay {*}$apb_clock -max 4000 $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
+set_output_delay {*}$apb_clock -max 4000 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# Test pins come from the tester through the bridge on the main clock, with 40% of its period outside.
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set test_outputs [get_ports {scan_out* mbist_done mbist_fail}]
+set test_budget [expr {0.4 * $main_period}]
+set_input_delay {*}$main_clock -max $test_budget $test_inputs
+set_input_delay {*}$main_clock -min 0 $test_inputs
+set_output_delay {*}$main_clock -max $test_budget $test_outputs
+set_output_delay {*}$main_clock -min 0 $test_outputs
+
+# ASYNCHRONOUS INPUTS
+# rst_n, apb_rst_n and mbist_start have no clock outside and enter through their own synchronizers. A zero delay
+# on the synchronizer's clock lets every path from them be timed, and the bound below replaces that check.
+set_input_delay {*}$main_clock 0 [get_ports {rst_n mbist_start}]
+set_input_delay {*}$apb_clock 0 [get_ports apb_rst_n]
+# Their wires are bounded to one main-clock period, so that the first stage sees a settled level.
+set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n apb_rst_n mbist_start}]
+# A level that is sampled at any phase has no hold check.
+set_false_path -hold -from [get_ports {rst_n apb_rst_n mbist_start}]
+
+# CLOCK DOMAIN CROSSINGS
+# APB commands and status cross through four-phase handshakes on two-flop synchronizers, with the data held
+# stable while the request is up. Each wire into a first stage or a held register is bounded to one main-clock period.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks apb_clk] -to [get_clocks clk]
+# A synchronizer's first stage samples at any phase of the other clock, so crossings have no hold check.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+# The same bound for status and acknowledge from the main domain into the APB synchronizers.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks apb_clk]
+# No hold check on the way back either, for the same reason.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
