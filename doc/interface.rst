@@ -244,6 +244,9 @@ the snoop ID, sent in the same cycle as the response or later.
    * - leaving by write-back, its beats already sent
      - ``RSP_WB_PENDING``
      - ``RSP_WB_PENDING``
+   * - leaving by ``EVICT``, completion not yet received
+     - ``RSP_I``
+     - ``RSP_I``
 
 Data sent with ``RSP_DATA_*`` has every byte enable set. ``RSP_PARTIAL_I``
 sends its two beats with the byte enables of the valid bytes only, which may
@@ -259,6 +262,31 @@ credit in hand and no earlier snoop, ``COMP_ACK`` or such merge waiting, the
 response is on ``fab_rsp_out`` in the fifth cycle after the snoop: if
 ``fab_snp_valid`` is sampled at clock edge n, ``fab_rsp_out_valid`` is sampled
 high at edge n+5 at the latest.
+
+Rules for the home
+------------------
+
+The agent is correct only with a home that keeps these rules. The testbench's
+home keeps them, and the protocol models check the pair.
+
+- The channels are not ordered with respect to each other, and the agent does
+  not rely on order within a channel either.
+- The home handles one transaction per line at a time: the request, its snoops,
+  the grant or fill and the ``COMP_ACK``. It sends no grant or fill for a line
+  while a snoop for that line is outstanding to the agent.
+- ``WRITEBACK`` and ``EVICT`` are taken at any time, even while the line is
+  busy. A ``WRITEBACK`` is complete once its two beats have arrived, and
+  ``GNT_WB_DONE`` never comes before that. If the home still lists the agent as
+  owner, the beats become memory. Otherwise a snoop has already taken the data,
+  the beats are dropped, and ``GNT_WB_DONE`` is still sent.
+- ``RSP_WB_PENDING`` from an agent that the home still lists as owner makes the
+  home wait for that write-back's beats before it completes the snoop's
+  transaction.
+- A snoop response and a ``WRITEBACK`` of the same line can reach the home in
+  either order. ``RSP_DATA_O`` or ``RSP_DATA_I`` after the write-back is legal.
+- ``UPGRADE`` is answered with ``GNT_OWN`` only if the home lists the agent as
+  owner when it processes the request, and with a fill otherwise.
+- A snoop response with data is complete once its two beats have arrived.
 
 Fabric link
 -----------
@@ -298,7 +326,8 @@ all work in flight are discarded, ``fab_link_up`` falls at once, and the AXI
 ports accept nothing until the link is up again. Dirty data held in the agent is
 lost, so software drains the agent first (``CTRL.DRAIN``) when the data must be
 kept. While the main domain is in reset, APB accesses to main-domain registers
-complete with PSLVERR and have no effect.
+complete with PSLVERR and have no effect. That answer comes from the main side,
+so ``clk`` must keep running while ``rst_n`` is low.
 
 An APB-domain reset (``apb_rst_n`` alone) clears the APB side of the register
 interface, including a transfer in progress, and leaves traffic running. The
