@@ -130,6 +130,97 @@ follows, and the IOCA interface note states each at the ports.
   longer land in new entries. On the AXI side the root port's master shares
   ``rst_n``, as AMBA AXI requires.
 
+Pipeline rules
+--------------
+
+The protocol models below forced these rules on the tracker, snoop and merge
+units. Each came from a counterexample or from a deadlock the models reported.
+
+- The tag RAM port takes, in priority order, the tag write from the tag loop
+  (install or snoop state change), the snoop's S1 read and the lookup's L0
+  read. The tag loop bypasses the whole set word from the operation that was in
+  the loop in the cycle before, and from that one only.
+- A lookup that finds the line or victim of a live entry, no free entry, or no
+  way without a pending bit is replayed from the line-request queue. It never
+  holds the tag loop, because a held lookup would block the snoop that the home
+  may be waiting for. The younger lookup that read the tag RAM in the same cycle
+  is dropped too, to keep AW order.
+- The S2 decision uses the tracker entries as they are in S2: the S1 CAM result
+  plus a bypass of the entry that the tag loop allocated during S1. A match on
+  an entry freed since S1 is dropped.
+- A snoop that matches an entry which has merged, or merges in that cycle,
+  writes its new state into the tag word, as for a stable line. Without this
+  the tag RAM kept the M of the install after an invalidation, and the next
+  write hit without ownership.
+- A snoop in S2 waits while a merge of its line is in its array read or the
+  cycle after, at most two cycles, and then sees the merged data in S3. No
+  merge is issued while S2 holds a snoop to its line.
+- A buffered victim's beats do not leave, and its buffer is not released, while
+  a snoop to the victim's line is in S2, or in S3 reading that buffer.
+- The ownership request of a miss with a dirty victim leaves only after the
+  victim's data has been read into the write-back buffer, so a fill can never
+  overwrite an unread victim. An entry with a victim, clean or dirty, lives
+  until the victim's ``GNT_WB_DONE``.
+- The request opcode is chosen at allocation and again when a snoop takes a
+  granted line away. An unmerged write whose line drops to O sends ``UPGRADE``,
+  and one whose line drops to S or I sends ``ITOM`` or ``RDOWN``.
+
+Protocol models
+---------------
+
+Two Murphi models are run by ``make model``, outside CI. Both check ownership
+(at most one writable copy of a line, and no copy beside it), data (every
+response, write-back, fill and final image equals a reference copy built from
+the merged writes), order (a write merges only after every older write of its
+ID) and deadlock (the stuck detector, and the liveness property that every
+write can still reach its B).
+
+- The message model has the home, two agents of this kind, lines X and Y, and
+  two writes on one ID in each agent, one of which crosses the other agent's
+  order. A message that a state does not expect is an error. It explores about
+  1.8 million states in about 70 s.
+- The pipeline model has one set of two ways, two tracker entries, three lines,
+  three writes on one ID and two snoops, cycle by cycle, with the tag loop, its
+  bypass, the tracker override, the merge and snoop pipelines and grants in
+  either order. It explores about 100,000 states in a few seconds.
+
+What they left out: credits and buffer depths, fill beats as separate messages,
+the drain, resets, the link handshake and MBIST (message model); full-line
+writes and ``ITOM``, data-macro port conflicts, more than one set and more than
+one ID (pipeline model). The first message model tried every mix of full and
+partial writes and ran for 23 minutes without an error, so it was cut down to a
+full-line first write and a partial second write in each agent.
+
+Each counterexample is a directed case of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - model
+     - what failed
+   * - P1
+     - pipeline
+     - An invalidation matched an entry that had merged but was still live.
+       The tag write was suppressed, the tag RAM kept M, and the next write to
+       the line merged without ownership.
+   * - P2
+     - pipeline
+     - A merge was issued in the cycle a snoop in S2 took its line away, so
+       the merge wrote a line the agent no longer owned.
+   * - P3
+     - pipeline
+     - A buffered victim's beats left and its buffer was released while a
+       snoop was about to read it in S3.
+   * - M1
+     - messages
+     - A snoop response and a write-back of the same line reached the home in
+       the other order. This is legal, and the home must accept it.
+   * - M2
+     - messages
+     - With the home freeing a line at its grant, a snoop arrived between the
+       grant and the ``COMP_ACK``.
+
 Memories
 --------
 
