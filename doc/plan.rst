@@ -178,11 +178,11 @@ write can still reach its B).
 - The message model has the home, two agents of this kind, lines X and Y, and
   two writes on one ID in each agent, one of which crosses the other agent's
   order. A message that a state does not expect is an error. It explores about
-  1.8 million states in about 70 s.
+  1.8 million states in about 90 s on four threads.
 - The pipeline model has one set of two ways, two tracker entries, three lines,
-  three writes on one ID and two snoops, cycle by cycle, with the tag loop, its
+  three writes on one ID and three snoops, cycle by cycle, with the tag loop, its
   bypass, the tracker override, the merge and snoop pipelines and grants in
-  either order. It explores about 100,000 states in a few seconds.
+  either order. It explores about 380,000 states in about 12 s.
 
 What they left out: credits and buffer depths, fill beats as separate messages,
 the drain, resets, the link handshake and MBIST (message model); full-line
