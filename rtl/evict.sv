@@ -15,6 +15,7 @@ module evict
   input  logic                     cap_kind,
   input  logic [TXN_W-1:0]         cap_txn,
   input  logic [SNP_ID_W-1:0]      cap_snoop_id,
+  input  logic [2:0]               cap_seq,
   input  logic [511:0]             cap_data,
   input  logic [63:0]              cap_be,
 
@@ -25,7 +26,11 @@ module evict
   input  logic                     attach_valid,
   input  logic [TXN_W-1:0]         attach_txn,
   input  logic [SNP_ID_W-1:0]      attach_id,
+  input  logic [2:0]               attach_seq,
   output logic                     attach_ok,
+
+  // RESPONSES WITH DATA THAT HAVE LEFT
+  input  logic [2:0]               data_sent,
 
   // DATA OUT
   output logic                     dout_valid,
@@ -49,6 +54,9 @@ module evict
   logic                snp_q [2];                // snoop beats still to send
   logic [1:0]          snp_sent_q [2];
   logic [SNP_ID_W-1:0] snp_id_q [2];
+  logic [2:0]          snp_seq_q [2];
+  logic                snp_go_q [2];             // the snoop's response has left
+  logic                sent_now [2];
   logic [511:0]        data_q [2];
   logic [63:0]         be_q [2];
   logic                cap_buf_q;
@@ -81,16 +89,24 @@ module evict
 
   assign attach_ok = attach_valid && |attach_hit;
 
+  // A snoop's beats follow its response. At most four responses are out at
+  // once, so a short distance from the sent count means this one has left.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      sent_now[b] = snp_go_q[b] || (3'(data_sent - snp_seq_q[b]) != 3'd0 && 3'(data_sent - snp_seq_q[b]) <= 3'd4);
+    end
+  end
+
   // SEND CHOICE
   // Snoop beats go before write-back beats of the same buffer, and a
   // write-back waits for its request to have left.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       can_send[b] = busy_q[b] && !(cap_valid && cap_buf_q == 1'(b))
-                    && (snp_q[b] || (wb_q[b] && vic_req_sent[txn_q[b][IDX_W-1:0]]));
+                    && ((snp_q[b] && sent_now[b]) || (wb_q[b] && vic_req_sent[txn_q[b][IDX_W-1:0]]));
     end
     send_buf = !can_send[0];
-    send_snoop = snp_q[send_buf];
+    send_snoop = snp_q[send_buf] && sent_now[send_buf];
     send_beat = send_snoop ? snp_sent_q[send_buf][0] : wb_sent_q[send_buf][0];
   end
 
@@ -135,7 +151,12 @@ module evict
         snp_sent_q[g] <= '0;
         txn_q[g] <= '0;
         snp_id_q[g] <= '0;
+        snp_seq_q[g] <= '0;
+        snp_go_q[g] <= 1'b0;
       end else begin
+        if (snp_q[g] && sent_now[g]) begin
+          snp_go_q[g] <= 1'b1;
+        end
         if (cap_alloc && alloc_buf == 1'(g)) begin
           busy_q[g] <= 1'b1;
         end
@@ -146,11 +167,15 @@ module evict
           snp_sent_q[g] <= '0;
           txn_q[g] <= cap_txn;
           snp_id_q[g] <= cap_snoop_id;
+          snp_seq_q[g] <= cap_seq;
+          snp_go_q[g] <= 1'b0;
         end
         if (attach_ok && attach_hit[g]) begin
           snp_q[g] <= 1'b1;
           snp_sent_q[g] <= '0;
           snp_id_q[g] <= attach_id;
+          snp_seq_q[g] <= attach_seq;
+          snp_go_q[g] <= 1'b0;
         end
         if (dout_taken && send_buf == 1'(g)) begin
           if (send_snoop) begin

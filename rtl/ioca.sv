@@ -236,6 +236,11 @@ module ioca
   logic [TXN_W-1:0]         job_txn;
   logic [SNP_ID_W-1:0]      job_snoop_id;
   logic                     job_partial;
+  logic [2:0]               job_seq;
+  logic [2:0]               attach_seq;
+  logic [2:0]               cap_seq;
+  logic                     rsp_data;
+  logic [2:0]               data_sent;
   logic                     attach_valid;
   logic [TXN_W-1:0]         attach_txn;
   logic [SNP_ID_W-1:0]      attach_id;
@@ -317,7 +322,7 @@ module ioca
   // stops while the agent has no work. The input stage wakes it a cycle after
   // the first transfer.
   assign root_enable = ingress_busy || lookup_busy || tracker_busy || merge_busy || link_busy
-                       || snoop_pending || !evict_empty || mbist_busy;
+                       || snoop_pending || !evict_empty || mbist_busy || mbist_run_end;
 
   clock_gate u_cg_root (
     .clk         (clk),
@@ -475,13 +480,16 @@ module ioca
     .job_txn            (job_txn),
     .job_snoop_id       (job_snoop_id),
     .job_partial        (job_partial),
+    .job_seq            (job_seq),
     .attach_valid       (attach_valid),
     .attach_txn         (attach_txn),
     .attach_id          (attach_id),
+    .attach_seq         (attach_seq),
     .attach_ok          (attach_ok),
     .rsp_push           (rsp_push),
     .rsp_opcode         (rsp_opcode),
     .rsp_id             (rsp_id),
+    .rsp_data           (rsp_data),
     .bist_sel           (bist_sel[5]),
     .bist_ce            (bist_ce),
     .bist_we            (bist_we),
@@ -634,6 +642,7 @@ module ioca
     .job_txn           (job_txn),
     .job_snoop_id      (job_snoop_id),
     .job_partial       (job_partial),
+    .job_seq           (job_seq),
     .job_space         (job_space),
     .vread_done_valid  (vread_done_valid),
     .vread_done_txn    (vread_done_txn),
@@ -643,6 +652,7 @@ module ioca
     .cap_kind          (cap_kind),
     .cap_txn           (cap_txn),
     .cap_snoop_id      (cap_snoop_id),
+    .cap_seq           (cap_seq),
     .cap_data          (cap_data),
     .cap_be            (cap_be),
     .bb_re             (bb_re),
@@ -676,12 +686,15 @@ module ioca
     .cap_kind     (cap_kind),
     .cap_txn      (cap_txn),
     .cap_snoop_id (cap_snoop_id),
+    .cap_seq      (cap_seq),
     .cap_data     (cap_data),
     .cap_be       (cap_be),
     .vic_req_sent (vic_req_sent),
     .attach_valid (attach_valid),
     .attach_txn   (attach_txn),
     .attach_id    (attach_id),
+    .attach_seq   (attach_seq),
+    .data_sent    (data_sent),
     .attach_ok    (attach_ok),
     .dout_valid   (dout_valid),
     .dout_data    (dout_data),
@@ -712,10 +725,12 @@ module ioca
     .rsp_push       (rsp_push),
     .rsp_opcode     (rsp_opcode),
     .rsp_id         (rsp_id),
+    .rsp_data       (rsp_data),
     .out_valid      (snp_rsp_valid),
     .out_opcode     (snp_rsp_opcode),
     .out_id         (snp_rsp_id),
     .out_taken      (snp_rsp_taken),
+    .data_sent      (data_sent),
     .pending        (snoop_pending)
   );
 

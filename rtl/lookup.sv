@@ -93,17 +93,20 @@ module lookup
   output logic [TXN_W-1:0]         job_txn,
   output logic [SNP_ID_W-1:0]      job_snoop_id,
   output logic                     job_partial,
+  output logic [2:0]               job_seq,
 
   // SNOOP ON A VICTIM STILL IN THE WRITE-BACK BUFFER
   output logic                     attach_valid,
   output logic [TXN_W-1:0]         attach_txn,
   output logic [SNP_ID_W-1:0]      attach_id,
+  output logic [2:0]               attach_seq,
   input  logic                     attach_ok,
 
   // SNOOP RESPONSE
   output logic                     rsp_push,
   output logic [2:0]               rsp_opcode,
   output logic [SNP_ID_W-1:0]      rsp_id,
+  output logic                     rsp_data,
 
   // TAG RAM MBIST
   input  logic                     bist_sel,
@@ -136,6 +139,7 @@ module lookup
   logic              take_new;
   logic              take_drain;
   logic              snoop_forced;               // answered I without the RAM
+  logic              snoop_read;
   logic              snoop_inflight_q;
   logic [SET_W-1:0]  l0_set;
   logic [1:0]        l0_opcode;
@@ -155,6 +159,18 @@ module lookup
   logic [TXN_W-1:0]  l1_vic_bypass_entry_q;
   logic              l1_vic_bypass_dirty_q;
   logic [WAY_W-1:0]  l1_vic_bypass_way_q;
+  logic              l1_pend_hit_q;              // set has a deferred write
+  logic [USED_W-1:0] l1_pend_word_q;
+
+  // DEFERRED TAG WRITES
+  logic              dw_valid_q [2];
+  logic [SET_W-1:0]  dw_set_q [2];
+  logic [USED_W-1:0] dw_word_q [2];
+  logic              dw_write;                   // oldest deferred write goes to the RAM
+  logic              l2_write_now;
+  logic              l2_defer;
+  logic              l0_pend_hit;
+  logic [USED_W-1:0] l0_pend_word;
 
   // L2 STAGE
   logic              l2_valid_q;
@@ -303,11 +319,15 @@ module lookup
   // L0 ARBITRATION
   // Snoops go first. An op that may leave a read job needs room for it behind
   // the two ops ahead of it.
-  assign port_free = !l2_write_q && !clear_active_q;
-  assign job_room = job_space >= 3'd3;
+  // A snoop reads the RAM even when a write is due, and the write waits in a
+  // short queue, so a snoop is never held back by lookups. Other ops wait
+  // until no write is due.
+  assign port_free = !l2_write_q && !dw_valid_q[0] && !clear_active_q;
+  assign job_room = job_space >= 3'd4;
 
   assign snoop_forced = mbist_busy || clear_active_q;
-  assign take_snoop = snp_valid && !snoop_inflight_q && (snoop_forced || (port_free && job_room));
+  assign take_snoop = snp_valid && !snoop_inflight_q && (snoop_forced || job_space >= 3'd3);
+  assign snoop_read = take_snoop && !snoop_forced;
   assign take_replay = !take_snoop && replay_valid && port_free && job_room
                        && link_ok && !mbist_busy;
   assign take_new = !take_snoop && !take_replay && lreq_valid && alloc_valid
@@ -398,6 +418,55 @@ module lookup
     l1_vic_bypass_entry_q <= l2_entry_q;
     l1_vic_bypass_dirty_q <= l2_vic_dirty_q;
     l1_vic_bypass_way_q <= l2_way_q;
+    l1_pend_hit_q <= l0_pend_hit;
+    l1_pend_word_q <= l0_pend_word;
+  end
+
+  // DEFERRED WRITE QUEUE
+  always_comb begin
+    l0_pend_hit = 1'b0;
+    l0_pend_word = dw_word_q[0];
+    if (dw_valid_q[0] && dw_set_q[0] == l0_set) begin
+      l0_pend_hit = 1'b1;
+      l0_pend_word = dw_word_q[0];
+    end
+    if (dw_valid_q[1] && dw_set_q[1] == l0_set) begin
+      l0_pend_hit = 1'b1;
+      l0_pend_word = dw_word_q[1];
+    end
+    if (l2_write_q && l2_set_q == l0_set) begin
+      l0_pend_hit = 1'b1;
+      l0_pend_word = l2_word_q;
+    end
+  end
+
+  assign dw_write = dw_valid_q[0] && !snoop_read && !clear_active_q;
+  assign l2_write_now = l2_write_q && !dw_valid_q[0] && !snoop_read && !clear_active_q;
+  assign l2_defer = l2_write_q && !l2_write_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dw_valid_q[0] <= 1'b0;
+      dw_valid_q[1] <= 1'b0;
+    end else begin
+      if (dw_write) begin
+        dw_valid_q[0] <= dw_valid_q[1];
+        dw_set_q[0] <= dw_set_q[1];
+        dw_word_q[0] <= dw_word_q[1];
+        dw_valid_q[1] <= 1'b0;
+      end
+      if (l2_defer) begin
+        if (dw_write ? !dw_valid_q[1] : !dw_valid_q[0]) begin
+          dw_valid_q[0] <= 1'b1;
+          dw_set_q[0] <= l2_set_q;
+          dw_word_q[0] <= l2_word_q;
+        end else begin
+          dw_valid_q[1] <= 1'b1;
+          dw_set_q[1] <= l2_set_q;
+          dw_word_q[1] <= l2_word_q;
+        end
+      end
+    end
   end
 
   // TAG RAM
@@ -410,12 +479,19 @@ module lookup
       ram_ce = !mbist_busy;
       ram_we = 1'b1;
       ram_addr = clear_set_q;
-    end else if (l2_write_q) begin
+    end else if (snoop_read) begin
+      ram_ce = 1'b1;
+    end else if (dw_write) begin
+      ram_ce = 1'b1;
+      ram_we = 1'b1;
+      ram_addr = dw_set_q[0];
+      ram_wdata[USED_W-1:0] = dw_word_q[0];
+    end else if (l2_write_now) begin
       ram_ce = 1'b1;
       ram_we = 1'b1;
       ram_addr = l2_set_q;
       ram_wdata[USED_W-1:0] = l2_word_q;
-    end else if (l0_fire && l0_kind != OP_NULL && !(take_snoop && snoop_forced)) begin
+    end else if (l0_fire && l0_kind != OP_NULL && !take_snoop) begin
       ram_ce = 1'b1;
     end
   end
@@ -451,7 +527,7 @@ module lookup
     end
   end
 
-  assign word = l1_bypass_q ? l2_word_q : ram_rdata[USED_W-1:0];
+  assign word = l1_bypass_q ? l2_word_q : (l1_pend_hit_q ? l1_pend_word_q : ram_rdata[USED_W-1:0]);
   assign pend = (l1_bypass_q ? l2_pend_q : l1_pend_q) & ~l1_release;
   assign plru = l1_bypass_q ? l2_plru_q : l1_plru_q;
 
@@ -803,8 +879,24 @@ module lookup
   end
 
   // SNOOP RESPONSE
+  // Responses with data are numbered in order, so their beats can wait until
+  // the response itself has left.
+  logic [2:0] data_seq_q;
+
   assign rsp_push = l2_rsp_valid_q;
   assign rsp_id = l2_snoop_id_q;
+  assign rsp_data = rsp_opcode == RSP_DATA_O || rsp_opcode == RSP_DATA_S || rsp_opcode == RSP_DATA_I
+                    || rsp_opcode == RSP_PARTIAL_I;
+  assign job_seq = data_seq_q;
+  assign attach_seq = data_seq_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_seq_q <= '0;
+    end else if (rsp_push && rsp_data) begin
+      data_seq_q <= data_seq_q + 1'b1;
+    end
+  end
 
   always_comb begin
     rsp_opcode = l2_rsp_q;
@@ -815,6 +907,7 @@ module lookup
 
   assign snoop_in_pipe = take_snoop || (l1_valid_q && l1_kind_q == OP_SNOOP)
                          || (l2_valid_q && l2_kind_q == OP_SNOOP);
-  assign busy = clear_active_q || l1_valid_q || l2_valid_q || walk_active_q || snoop_inflight_q;
+  assign busy = clear_active_q || l1_valid_q || dw_valid_q[0] || l2_valid_q || walk_active_q || snoop_inflight_q
+                || (ctrl_drain && !walk_done_q);
 
 endmodule

@@ -41,6 +41,7 @@ module merge
   input  logic [TXN_W-1:0]      job_txn,
   input  logic [SNP_ID_W-1:0]   job_snoop_id,
   input  logic                  job_partial,
+  input  logic [2:0]            job_seq,
   output logic [2:0]            job_space,
   output logic                  vread_done_valid,
   output logic [TXN_W-1:0]      vread_done_txn,
@@ -52,6 +53,7 @@ module merge
   output logic                  cap_kind,
   output logic [TXN_W-1:0]      cap_txn,
   output logic [SNP_ID_W-1:0]   cap_snoop_id,
+  output logic [2:0]            cap_seq,
   output logic [511:0]          cap_data,
   output logic [63:0]           cap_be,
 
@@ -113,12 +115,15 @@ module merge
   logic [1:0]          mreq_use;
 
   // READ JOBS
-  logic                job_valid_q [4];
-  logic                job_kind_q [4];
-  logic [SLOT_W-1:0]   job_slot_q [4];
-  logic [TXN_W-1:0]    job_txn_q [4];
-  logic [SNP_ID_W-1:0] job_id_q [4];
-  logic                job_partial_q [4];
+  localparam int JOBS = 6;
+
+  logic                job_valid_q [JOBS];
+  logic                job_kind_q [JOBS];
+  logic [SLOT_W-1:0]   job_slot_q [JOBS];
+  logic [TXN_W-1:0]    job_txn_q [JOBS];
+  logic [SNP_ID_W-1:0] job_id_q [JOBS];
+  logic                job_partial_q [JOBS];
+  logic [2:0]          job_seq_q [JOBS];
   logic [2:0]          job_count_q;
   logic                job_issue;
   logic                cap_valid_q;
@@ -126,6 +131,7 @@ module merge
   logic [TXN_W-1:0]    cap_txn_q;
   logic [SNP_ID_W-1:0] cap_id_q;
   logic                cap_partial_q;
+  logic [2:0]          cap_seq_q;
   logic                bvc_issue;
 
   // ARRAY PORTS
@@ -146,12 +152,12 @@ module merge
   logic [63:0]         bv_rdata;
 
   // Bytes of the beat where the strobe is set, the rest from the line.
-  function automatic logic [255:0] byte_merge(input logic [31:0] strobe, input logic [255:0] beat,
+  function automatic logic [255:0] byte_merge(input logic [31:0] mask, input logic [255:0] beat,
                                                input logic [255:0] line);
     logic [255:0] result;
 
     for (int b = 0; b < 32; b++) begin
-      result[b*8 +: 8] = strobe[b] ? beat[b*8 +: 8] : line[b*8 +: 8];
+      result[b*8 +: 8] = mask[b] ? beat[b*8 +: 8] : line[b*8 +: 8];
     end
     return result;
   endfunction
@@ -481,21 +487,22 @@ module merge
   always_ff @(posedge gclk_jobs) begin
     if (rst) begin
       job_count_q <= '0;
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < JOBS; j++) begin
         job_valid_q[j] <= 1'b0;
       end
     end else begin
       job_count_q <= job_tail + {2'd0, job_push};
-      for (int j = 0; j < 4; j++) begin
-        if (job_issue && j < 3) begin
+      for (int j = 0; j < JOBS; j++) begin
+        if (job_issue && j < JOBS - 1) begin
           job_valid_q[j] <= job_valid_q[j+1];
           job_kind_q[j] <= job_kind_q[j+1];
           job_slot_q[j] <= job_slot_q[j+1];
           job_txn_q[j] <= job_txn_q[j+1];
           job_id_q[j] <= job_id_q[j+1];
           job_partial_q[j] <= job_partial_q[j+1];
+          job_seq_q[j] <= job_seq_q[j+1];
         end
-        if (job_issue && j == 3) begin
+        if (job_issue && j == JOBS - 1) begin
           job_valid_q[j] <= 1'b0;
         end
         if (job_push && job_tail == 3'(j)) begin
@@ -505,12 +512,13 @@ module merge
           job_txn_q[j] <= job_txn;
           job_id_q[j] <= job_snoop_id;
           job_partial_q[j] <= job_partial;
+          job_seq_q[j] <= job_seq;
         end
       end
     end
   end
 
-  assign job_space = 3'd4 - job_count_q;
+  assign job_space = 3'(JOBS) - job_count_q;
 
   // CAPTURE INTO THE WRITE-BACK BUFFER
   always_ff @(posedge clk) begin
@@ -524,6 +532,7 @@ module merge
       cap_txn_q <= job_txn_q[0];
       cap_id_q <= job_id_q[0];
       cap_partial_q <= job_partial_q[0];
+      cap_seq_q <= job_seq_q[0];
     end
   end
 
@@ -532,6 +541,7 @@ module merge
   assign cap_kind = cap_kind_q;
   assign cap_txn = cap_txn_q;
   assign cap_snoop_id = cap_id_q;
+  assign cap_seq = cap_seq_q;
   assign cap_data = {pair1_rdata, pair0_rdata};
   assign cap_be = cap_partial_q ? bv_rdata : '1;
   assign vread_done_valid = cap_valid_q && cap_kind_q == JOB_VICTIM;

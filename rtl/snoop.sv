@@ -25,12 +25,14 @@ module snoop
   input  logic                rsp_push,
   input  logic [2:0]          rsp_opcode,
   input  logic [SNP_ID_W-1:0] rsp_id,
+  input  logic                rsp_data,
 
   // RESPONSE TO THE FABRIC LINK
   output logic                out_valid,
   output logic [2:0]          out_opcode,
   output logic [SNP_ID_W-1:0] out_id,
   input  logic                out_taken,
+  output logic [2:0]          data_sent,
 
   output logic                pending
 );
@@ -98,6 +100,8 @@ module snoop
   logic                rvalid_q [DEPTH];
   logic [2:0]          ropcode_q [DEPTH];
   logic [SNP_ID_W-1:0] rid_q [DEPTH];
+  logic                rdata_q [DEPTH];
+  logic [2:0]          data_sent_q;
   logic [2:0]          rcount_q;
   logic [2:0]          rwrite_slot;
 
@@ -106,17 +110,22 @@ module snoop
   always_ff @(posedge clk_core) begin
     if (rst) begin
       rcount_q <= '0;
+      data_sent_q <= '0;
       for (int s = 0; s < DEPTH; s++) begin
         rvalid_q[s] <= 1'b0;
       end
     end else begin
       rcount_q <= rwrite_slot + {2'd0, rsp_push};
+      if (out_taken && rdata_q[0]) begin
+        data_sent_q <= data_sent_q + 1'b1;
+      end
       for (int s = 0; s < DEPTH; s++) begin
         if (out_taken) begin
           if (s < DEPTH - 1) begin
             rvalid_q[s] <= rvalid_q[s+1];
             ropcode_q[s] <= ropcode_q[s+1];
             rid_q[s] <= rid_q[s+1];
+            rdata_q[s] <= rdata_q[s+1];
           end else begin
             rvalid_q[s] <= 1'b0;
           end
@@ -125,6 +134,7 @@ module snoop
           rvalid_q[s] <= 1'b1;
           ropcode_q[s] <= rsp_opcode;
           rid_q[s] <= rsp_id;
+          rdata_q[s] <= rsp_data;
         end
       end
     end
@@ -133,6 +143,7 @@ module snoop
   assign out_valid = rvalid_q[0];
   assign out_opcode = ropcode_q[0];
   assign out_id = rid_q[0];
+  assign data_sent = data_sent_q;
   assign pending = count_q != 3'd0 || rcount_q != 3'd0;
 
 endmodule

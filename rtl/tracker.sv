@@ -190,6 +190,7 @@ module tracker
   logic [N-1:0]        vic_dirty_q;
   logic [N-1:0]        vic_req_q;                // write-back or eviction requested
   logic [N-1:0]        vic_read_q;
+  logic [N-1:0]        vic_out_q;                // write-back request has left
 
   // DECODED STATE
   logic [N-1:0]        valid;
@@ -302,7 +303,7 @@ module tracker
       merge_locked[e] = state_q[e] == E_MERGING || state_q[e] == E_MERGED;
       is_lookup[e] = state_q[e] == E_LOOKUP;
       vic_read_done[e] = vic_read_q[e];
-      vic_req_sent[e] = vic_req_q[e];
+      vic_req_sent[e] = vic_out_q[e];
     end
   end
 
@@ -497,7 +498,20 @@ module tracker
   assign b_resp = state_q[commit_entry[IDX_W-1:0]] == E_NULL ? AXI_RESP_SLVERR : AXI_RESP_OKAY;
   assign ev_line_merged = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED;
   assign ev_axi_error = commit && state_q[commit_entry[IDX_W-1:0]] == E_NULL;
-  assign release_valid = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED;
+  // A request waiting for this line takes the entry's way over, owned in M,
+  // so the line cannot be chosen as a victim before it merges.
+  logic [N-1:0] handoff_match;
+  logic         handoff;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      handoff_match[e] = state_q[e] == E_WAIT && !wait_any_q[e] && !wait_victim_q[e]
+                         && wait_entry_q[e] == commit_entry;
+    end
+  end
+
+  assign handoff = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED && |handoff_match;
+  assign release_valid = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED && !handoff;
   assign release_slot = {addr_q[commit_entry[IDX_W-1:0]][SET_W-1:0], way_q[commit_entry[IDX_W-1:0]]};
 
   // MERGE PICK
@@ -743,6 +757,7 @@ module tracker
         vic_dirty_q[e] <= 1'b0;
         vic_req_q[e] <= 1'b0;
         vic_read_q[e] <= 1'b0;
+        vic_out_q[e] <= 1'b0;
       end else begin
 
         // allocation at L0
@@ -764,6 +779,7 @@ module tracker
           vic_live_q[e] <= 1'b0;
           vic_req_q[e] <= 1'b0;
           vic_read_q[e] <= 1'b0;
+          vic_out_q[e] <= 1'b0;
         end
         if (alloc_line && tail_pick[TXN_W] && tail_pick[TXN_W-1:0] == TXN_W'(e)) begin
           line_tail_q[e] <= 1'b0;
@@ -830,11 +846,19 @@ module tracker
             state_q[e] <= E_REPLAY;
           end
         end
+        if (handoff && handoff_match[e]) begin
+          state_q[e] <= E_OWN;
+          own_q[e] <= OWN_M;
+          way_q[e] <= way_q[commit_entry[IDX_W-1:0]];
+        end
         if (commit && pred_q[e] == commit_entry) begin
           pred_done_q[e] <= 1'b1;
         end
 
         // request issue
+        if (rb_valid_q && req_ready && rb_victim_q && rb_entry_q == TXN_W'(e)) begin
+          vic_out_q[e] <= 1'b1;
+        end
         if (issue && issue_entry == TXN_W'(e)) begin
           if (issue_victim) begin
             vic_req_q[e] <= 1'b1;
