@@ -1,0 +1,11 @@
+source flow/setup.tcl
+read_db $build/5_place_global.odb
+
+# SCAN OUTPUTS OFF
+# The RTL ties them low and the layout drives them from the chains, so both designs lose them.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+write_verilog $::env(EQUIV_NETLIST)
