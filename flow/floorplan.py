@@ -1,0 +1,311 @@
+#!/usr/bin/env python3
+"""Outline, macro slots and pin regions of the ioca floorplan, written as Tcl for the floorplan stage.
+
+Usage: floorplan.py NETLIST AREA_REPORT PLAN_TCL PLAN_JSON
+"""
+import gzip
+import json
+import math
+import os
+import re
+import sys
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+ROW_GROUP = 8                 # rows per step of the outline, so that the top edge lies on an M4 track
+M4_PITCH = 0.048
+DIE_MARGIN = 2.16             # die edge to core edge
+ASPECT = 1.5                  # width over height
+
+UTILIZATION = 0.54            # cells and macros over the core
+TREE_AND_REPAIR = 0.08        # growth of cell area from the clock tree, port buffers and repair
+HALO = 1.08                   # hard keep-out round every macro
+HOLD_BUFFERS_PER_INPUT = 5
+HOLD_ROOM_DENSITY = 0.6       # share of the pin-side keep-out that hold buffers may fill
+MIN_TAPPED_ROW = 14.0         # shorter row pieces get no tap cell
+CHANNEL = 30.0                # merge channel between the two data macros of a slice
+WEST_STRIP = 0.09             # share of the core width for APB, MBIST, test and reset logic
+
+MACRO_MASTERS = {
+    "data": "fakeram_256x128",
+    "mask": "fakeram_256x64",
+    "tag": "fakeram7_64x256",
+    "payload": "fakeram7_64x28",
+    "beat": "fakeregfile_64x64",
+}
+HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 4)
+
+
+def read_lef_macros(paths):
+    """Size and input count of each macro in the LEF files."""
+    found = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                found[name] = {"width": 0.0, "height": 0.0, "inputs": 0}
+            elif words[0] == "SIZE" and name:
+                found[name]["width"] = float(words[1])
+                found[name]["height"] = float(words[3])
+            elif words[0] == "PIN" and name:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin and words[1] == "INPUT":
+                found[name]["inputs"] += 1
+                pin = None
+    return found
+
+
+def read_liberty_areas(path, cells):
+    """Area of the named cells in one Liberty file."""
+    opener = gzip.open if path.endswith(".gz") else open
+    areas = {}
+    cell = None
+    with opener(path, "rt") as text:
+        for line in text:
+            match = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)", line)
+            if match:
+                cell = match.group(1)
+                continue
+            match = re.match(r"\s*area\s*:\s*([0-9.]+)", line)
+            if match and cell in cells and cell not in areas:
+                areas[cell] = float(match.group(1))
+    return areas
+
+
+def read_netlist(path):
+    """Ports with their widths, macro instances by master, and flops by cell name."""
+    text = open(path).read()
+    top = re.search(r"\bmodule\s+(\w+)", text).group(1)
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", text, re.M):
+        for name in names.split(","):
+            name = name.strip()
+            width = abs(int(msb) - int(lsb)) + 1 if msb else 1
+            ports[name] = {"direction": direction, "width": width, "lsb": int(lsb) if lsb else 0}
+    instances = re.findall(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", text, re.M)
+    macros = {}
+    flops = {}
+    for master, name in instances:
+        name = name.lstrip("\\")
+        if master in MACRO_MASTERS.values():
+            macros.setdefault(master, []).append(name)
+        elif re.match(r"DFFHQNx\d_ASAP7_75t_", master):
+            flops[master] = flops.get(master, 0) + 1
+    for names in macros.values():
+        names.sort()
+    return top, ports, macros, flops
+
+
+def scan_growth(platform, flops):
+    """Area that the swap of every DFFHQNx* for its SDFHx* twin adds."""
+    growth = 0.0
+    by_library = {}
+    for master in flops:
+        flavour = {"L": "LVT", "R": "RVT", "SL": "SLVT"}[master.rsplit("_", 1)[1]]
+        by_library.setdefault(flavour, set()).update({master, master.replace("DFFHQN", "SDFH")})
+    for flavour, cells in by_library.items():
+        areas = read_liberty_areas(
+            os.path.join(platform, "lib/NLDM", "asap7sc7p5t_SEQ_%s_SS_nldm_220123.lib" % flavour), cells)
+        for master in cells:
+            if master in flops:
+                growth += flops[master] * (areas[master.replace("DFFHQN", "SDFH")] - areas[master])
+    return growth
+
+
+def main():
+    netlist, area_report, plan_tcl, plan_json = sys.argv[1:5]
+    platform = os.environ["PLATFORM_DIR"]
+    lef = read_lef_macros([os.path.join(platform, "lef", m + ".lef") for m in MACRO_MASTERS.values()]
+                          + [os.path.join(platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef")])
+    top, ports, macros, flops = read_netlist(netlist)
+
+    # OUTLINE
+    synth_area = float(re.search(r"area\s+([0-9.]+)", open(area_report).read()).group(1))
+    macro_lib_areas = {}
+    for master in macros:
+        macro_lib_areas.update(read_liberty_areas(os.path.join(platform, "lib/NLDM", master + ".lib"), {master}))
+    macro_lib_area = sum(macro_lib_areas[m] * len(n) for m, n in macros.items())
+    macro_area = sum(lef[m]["width"] * lef[m]["height"] * len(n) for m, n in macros.items())
+    cell_area = synth_area - macro_lib_area
+    scan_area = scan_growth(platform, flops)
+    placed_area = (cell_area + scan_area) * (1 + TREE_AND_REPAIR)
+    core_target = (placed_area + macro_area) / UTILIZATION
+    rows = ROW_GROUP * max(1, round(math.sqrt(core_target / ASPECT) / ROW_HEIGHT / ROW_GROUP))
+    core_height = round(rows * ROW_HEIGHT, 4)
+    core_width = round(rows * ROW_HEIGHT * ASPECT, 4)
+    core = [DIE_MARGIN, DIE_MARGIN, round(DIE_MARGIN + core_width, 4), round(DIE_MARGIN + core_height, 4)]
+    die = [0.0, 0.0, round(core[2] + DIE_MARGIN, 4), round(core[3] + DIE_MARGIN, 4)]
+    x0, y0, x1, y1 = core
+
+    # MACRO SLOTS
+    # Each slice runs south to north: beat buffers above its AXI W pins, then its two data macros facing the
+    # merge channel, flush with the top edge. MY faces the pins east, R0 west.
+    size = {kind: (lef[m]["width"], lef[m]["height"]) for kind, m in MACRO_MASTERS.items()}
+    data_w, data_h = size["data"]
+    beat_w, beat_h = size["beat"]
+    west = snap(x0 + WEST_STRIP * core_width, SITE_WIDTH)
+    data_y = round(y1 - data_h, 4)
+
+    slot = {}
+    slice_a = west
+    slot["D0"] = (slice_a, data_y, "MY")
+    slot["D1"] = (slice_a + data_w + CHANNEL, data_y, "R0")
+    slot["D3"] = (round(x1 - data_w, 4), data_y, "R0")
+    slot["D2"] = (slot["D3"][0] - CHANNEL - data_w, data_y, "MY")
+
+    # Beat buffers sit in pairs about the channel's centre line, far enough below the data macros for tapped rows.
+    beat_gap = MIN_TAPPED_ROW + 2 * HALO
+    beat_y = snap_down(data_y - 2 * HALO - MIN_TAPPED_ROW - beat_h, M4_PITCH)
+    for name, first in (("A", "D0"), ("B", "D2")):
+        centre = slot[first][0] + data_w + CHANNEL / 2
+        slot["BB%d" % (0 if name == "A" else 2)] = (centre - beat_gap / 2 - beat_w, beat_y, "MY")
+        slot["BB%d" % (1 if name == "A" else 3)] = (centre + beat_gap / 2, beat_y, "R0")
+
+    # Between the slices: the byte-valid macro back to back with D1, the payload pair back to back with D2, both
+    # flush with the top edge; the tag RAM below them with its pins facing the lookup logic to the west.
+    mask_w, mask_h = size["mask"]
+    pay_w, pay_h = size["payload"]
+    tag_w, tag_h = size["tag"]
+    slot["MASK"] = (slot["D1"][0] + data_w + 2 * HALO, round(y1 - mask_h, 4), "MY")
+    slot["P0"] = (slot["D2"][0] - 2 * HALO - pay_w, round(y1 - pay_h, 4), "R0")
+    slot["P1"] = (slot["P0"][0], snap_down(y1 - 2 * pay_h - 2 * HALO, M4_PITCH), "R0")
+    tag_x = slot["BB2"][0] - 2 * HALO - MIN_TAPPED_ROW - tag_w
+    slot["TAG"] = (tag_x, snap_down(data_y - 2 * HALO - tag_h, M4_PITCH), "R0")
+
+    order = {
+        "data": ["D0", "D1", "D2", "D3"],
+        "beat": ["BB0", "BB1", "BB2", "BB3"],
+        "mask": ["MASK"],
+        "tag": ["TAG"],
+        "payload": ["P0", "P1"],
+    }
+    placed = []
+    for kind, master in MACRO_MASTERS.items():
+        names = macros.get(master, [])
+        if len(names) > len(order[kind]):
+            sys.exit("floorplan: %d instances of %s, and %d slots" % (len(names), master, len(order[kind])))
+        for name, label in zip(names, order[kind]):
+            x, y, orient = slot[label]
+            width, height = size[kind]
+            hold = HOLD_BUFFERS_PER_INPUT * lef[master]["inputs"] * lef[HOLD_BUFFER]["width"] * \
+                lef[HOLD_BUFFER]["height"] / height / HOLD_ROOM_DENSITY
+            placed.append({
+                "name": name, "master": master, "slot": label,
+                "x": snap(x, SITE_WIDTH), "y": y,
+                "width": width, "height": height, "orient": orient,
+                "pin_side": "east" if orient == "MY" else "west",
+                "halo": HALO, "hold_room": round(max(2 * HALO, hold), 3),
+            })
+    check_overlaps(placed, core)
+
+    # PIN REGIONS
+    # Fabric data above each slice's merge channel, the other fabric channels between the slices; AXI W lanes below
+    # their slice and AW and B between them; APB, test, resets and clocks on the west edge, clk at the south-west corner.
+    lanes = {"A": (0, 127), "B": (128, 255)}
+    strobes = {"A": (0, 15), "B": (16, 31)}
+    channel = {"A": (slot["D0"][0] + data_w, slot["D1"][0]), "B": (slot["D2"][0] + data_w, slot["D3"][0])}
+    groups = []
+    for name in ("A", "B"):
+        bits = [("fab_dat_out_data", lanes[name]), ("fab_dat_in_data", lanes[name]), ("fab_dat_out_be", strobes[name])]
+        groups.append(pin_group("top", channel[name], bits, ports))
+        left = slot["BB%d" % (0 if name == "A" else 2)][0]
+        right = slot["BB%d" % (1 if name == "A" else 3)][0] + beat_w
+        groups.append(pin_group("bottom", (left - CHANNEL / 2, right + CHANNEL / 2),
+                                [("axi_wdata", lanes[name]), ("axi_wstrb", strobes[name])], ports))
+    taken = {bit for group in groups for bit in group["pins"]}
+    middle = (channel["A"][1] + data_w, channel["B"][0] - data_w)
+    groups.append(pin_group("top", middle, [(p, None) for p in ports if p.startswith("fab_")], ports, taken))
+    groups.append(pin_group("bottom", middle, [(p, None) for p in ports if p.startswith("axi_")], ports, taken))
+    west_names = [p for p in ports if re.match(r"(apb_|test_mode|scan_|mbist_|rst_n)", p)]
+    groups.append(pin_group("left", (y0 + 6.0, y1 - 2.0), [(p, None) for p in west_names], ports, taken))
+    clock_pin = {"name": "clk", "layer": "M4", "x": 0.0, "y": snap(y0 + 1.0, M4_PITCH) + 0.012}
+
+    plan = {
+        "top": top, "die": die, "core": core, "rows": rows,
+        "utilization": UTILIZATION, "aspect": ASPECT,
+        "areas": {"synth": synth_area, "cells": round(cell_area, 3), "scan": round(scan_area, 3),
+                  "placed_estimate": round(placed_area, 3), "macros": round(macro_area, 3)},
+        "macros": placed, "pins": groups, "clock_pin": clock_pin,
+    }
+    json.dump(plan, open(plan_json, "w"), indent=1)
+    write_tcl(plan, plan_tcl)
+
+
+def pin_group(edge, span, bits, ports, taken=()):
+    """Port bits named by (port, (lsb, msb)) or (port, None) for all bits, less those taken."""
+    pins = []
+    for port, bounds in bits:
+        if port not in ports:
+            continue
+        info = ports[port]
+        if info["width"] == 1 and bounds is None:
+            pins.append(port)
+            continue
+        low, high = bounds if bounds else (info["lsb"], info["lsb"] + info["width"] - 1)
+        pins.extend("%s[%d]" % (port, bit) for bit in range(low, high + 1))
+    pins = [p for p in pins if p not in taken and p != "clk"]
+    return {"edge": edge, "span": [round(span[0], 3), round(span[1], 3)], "pins": pins}
+
+
+def check_overlaps(placed, core):
+    def box(m, grow):
+        return (m["x"] - grow, m["y"] - grow, m["x"] + m["width"] + grow, m["y"] + m["height"] + grow)
+    for m in placed:
+        x0, y0, x1, y1 = box(m, 0)
+        if x0 < core[0] - 1e-6 or y0 < core[1] - 1e-6 or x1 > core[2] + 1e-6 or y1 > core[3] + 1e-6:
+            sys.exit("floorplan: %s leaves the core" % m["slot"])
+    for i, a in enumerate(placed):
+        for b in placed[i + 1:]:
+            ax0, ay0, ax1, ay1 = box(a, a["halo"])
+            bx0, by0, bx1, by1 = box(b, 0)
+            if ax0 < bx1 - 1e-6 and bx0 < ax1 - 1e-6 and ay0 < by1 - 1e-6 and by0 < ay1 - 1e-6:
+                sys.exit("floorplan: %s and %s overlap with their halos" % (a["slot"], b["slot"]))
+
+
+def write_tcl(plan, path):
+    lines = []
+    add = lines.append
+    add("set die_area {%s}" % " ".join("%.4f" % v for v in plan["die"]))
+    add("set core_area {%s}" % " ".join("%.4f" % v for v in plan["core"]))
+    add("")
+    add("set macro_places {")
+    for m in plan["macros"]:
+        add("    {{%s} %.4f %.4f %s}" % (m["name"], m["x"], m["y"], m["orient"]))
+    add("}")
+    add("")
+    add("set macro_halo %.4f" % HALO)
+    add("set hold_rooms {")
+    for m in plan["macros"]:
+        if m["pin_side"] == "east":
+            x0 = m["x"] + m["width"] + m["halo"]
+        else:
+            x0 = m["x"] - m["halo"] - m["hold_room"]
+        add("    {%.4f %.4f %.4f %.4f}" % (x0, m["y"], x0 + m["hold_room"], m["y"] + m["height"]))
+    add("}")
+    add("")
+    add("set pin_regions {")
+    for group in plan["pins"]:
+        if group["pins"]:
+            add("    {%s %.3f %.3f {%s}}" % (group["edge"], group["span"][0], group["span"][1], " ".join(group["pins"])))
+    add("}")
+    clock = plan["clock_pin"]
+    add("set clock_pin {%s %s %.4f %.4f}" % (clock["name"], clock["layer"], clock["x"], clock["y"]))
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,46 @@
+# Libraries, constraints and wire values that every layout stage reads.
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+set top $::env(TOP)
+
+# LIBRARIES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+foreach flavour {LVT RVT SLVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
+    }
+}
+foreach macro $::env(MACROS) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Fractional-drive cells crowd the pins, and scan, latch and clock-gate cells come only from the RTL or the scan swap.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL* ICG*}
+
+proc load_stage {name} {
+    global build
+    read_db $build/$name.odb
+    read_sdc $::env(FLOW_SDC)
+    wire_values
+}
+
+proc wire_values {} {
+    global platform
+    source $platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops grid analysis; these are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+}

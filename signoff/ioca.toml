@@ -1,0 +1,124 @@
+include = "signoff/ioca.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ioca/1_synth.v"
+def = "build/ioca/6_place_detail.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# PORTS
+# The specification's budgets stand in the limits. These add the drivers and loads of the constraints, the
+# shift-mode budgets of the AXI and fabric ports, and the test pins, timed against the main clock.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "apb_rst_n"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "mbist_start"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "mbist_done"
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "mbist_fail"
+output_pct = [0.0, 40.0]
+
+# MACROS
+# The kit's Liberty and LEF serve; the simulation models are the project's own.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv", "tb/macros/macro_model_1rw.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv", "tb/macros/macro_model_1rw.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv", "tb/macros/macro_model_1rw.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv", "tb/macros/macro_model_1rw.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift", "mbist"]
+reason = "test_mode holds the reset synchronizers open, so the raw resets reach no flop in the test modes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "an outside pin, taken into the main domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req_q", "u_apb_regs.ack_q", "u_apb_rst_sync.u_stage2"]
+reason = "the four-phase request and acknowledge of the APB handshake, and the APB reset seen in the main domain, each on a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_index", "u_apb_regs.command_write", "u_apb_regs.command_data", "u_apb_regs.rdata_q", "u_apb_regs.error_q"]
+reason = "command and read data are held stable while the handshake's request or acknowledge is up, and are taken only behind the synchronized level"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
