@@ -1,0 +1,974 @@
+  // RUN SEQUENCES
+
+  int mbist_fault_macro = -1;
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_link(input int timeout = 3000);
+    int waited;
+
+    waited = 0;
+    while (!(link_active && link_state == 2)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("link not up %0d cycles after reset", timeout));
+        $finish;
+      end
+    end
+    wait_cycles(24);
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    wait_cycles(12);
+    apb_rst_n = 1'b1;
+    wait_cycles(3);
+    #0.137;
+    rst_n = 1'b1;
+    wait_link();
+  endtask
+
+  task automatic wait_axi_idle(input int timeout = 30000);
+    int waited;
+
+    waited = 0;
+    while (bursts_outstanding() > 0 || w_pending.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("AXI not idle after %0d cycles (%s)", timeout, outstanding_summary()));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(input int timeout = 30000);
+    int waited;
+
+    wait_axi_idle(timeout);
+    waited = 0;
+    while (!home_idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("home not idle after %0d cycles (%s)", timeout, outstanding_summary()));
+        $finish;
+      end
+    end
+  endtask
+
+  // Wait until a line has seen count requests of one opcode
+  task automatic wait_request(input line_t line, input int op, input int count, input int timeout = 3000);
+    int waited;
+
+    waited = 0;
+    while (get_line(line).req_count[op] < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("no %s for line %h after %0d cycles", req_name(op), line, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until a line's grant number count has been acknowledged
+  task automatic wait_comp_ack(input line_t line, input int count = 1, input int timeout = 3000);
+    int waited;
+
+    waited = 0;
+    while (get_line(line).grants < count || get_line(line).ack_wait) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("line %h not granted and acknowledged after %0d cycles", line, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_snoops(input int timeout = 3000);
+    int waited;
+
+    waited = 0;
+    while (snoops.size() > 0 || snoop_plans.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("snoops not answered after %0d cycles", timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Drain the agent, then check that nothing is left in it
+  task automatic drain_agent(input int timeout = 40000);
+    bit [31:0] status;
+    longint    start;
+
+    set_ctrl(1'b1);
+    start = cycle;
+    status = '0;
+    while (!status[1]) begin
+      read_status(status);
+      if (cycle - start > timeout) begin
+        fail($sformatf("STATUS.DRAINED not set %0d cycles after DRAIN (%s)", timeout, outstanding_summary()));
+        $finish;
+      end
+    end
+    if (accepted_outstanding() != 0 || accepted_beats_left()) begin
+      fail($sformatf("DRAINED with accepted AXI bursts outstanding (%s)", outstanding_summary()));
+    end
+    if (own_by_txn.size() != 0 || wb_by_txn.size() != 0 || acks_waiting != 0 || fills.size() != 0) begin
+      fail($sformatf("DRAINED with fabric work outstanding (%s)", outstanding_summary()));
+    end
+    foreach (lines[l]) begin
+      if (lines[l].dir != DIR_I) begin
+        fail($sformatf("DRAINED while the home lists line %h as %s", l, dir_name(lines[l].dir)));
+        break;
+      end
+    end
+    foreach (in_avail[ch]) begin
+      if (in_avail[ch] != in_max[ch] && !(ch == CH_SNP && snoops.size() > 0)) begin
+        fail($sformatf("DRAINED with %0d of %0d inbound credits of channel %0d home", in_avail[ch], in_max[ch], ch));
+      end
+    end
+  endtask
+
+  task automatic undrain();
+    set_ctrl(1'b0);
+  endtask
+
+  // MBIST from the register, which needs the agent drained
+  task automatic mbist_by_register();
+    bit [31:0] status;
+    longint    start;
+    bit        want_fail;
+
+    want_fail = mbist_fault_macro >= 0;
+    mbist_expected = 1'b1;
+    mbist_done_allowed = 1'b1;
+    mbist_fail_allowed = want_fail;
+    link_drop_allowed = 1'b1;
+    set_ctrl(1'b1, 1'b1);
+    expect_read(REG_CTRL, 32'h1, 32'h3, 1'b0, "CTRL after MBIST_START");
+    start = cycle;
+    status = '0;
+    read_status(status);
+    if (!status[2] && !status[3]) begin
+      fail("STATUS shows MBIST neither busy nor done after MBIST_START with the agent drained");
+    end
+    plan_snoop(gen_base + 46'h77, SNP_FWD, cycle);
+    plan_snoop(touched.size() > 0 ? touched[0] : gen_base, SNP_INV, cycle + 40);
+    while (!status[3]) begin
+      if (status[2] && mbist_done === 1'b1) begin
+        fail("mbist_done high while STATUS.MBIST_BUSY is set");
+      end
+      wait_cycles(400);
+      read_status(status);
+      if (cycle - start > 120000) begin
+        fail("MBIST from APB not done after 120000 cycles");
+        $finish;
+      end
+    end
+    $display("MBIST from APB: %0d cycles, status %h", cycle - start, status);
+    if (status[2]) begin
+      fail("STATUS.MBIST_BUSY still set with MBIST_DONE");
+    end
+    if (status[4] != want_fail) begin
+      fail($sformatf("STATUS.MBIST_FAIL %0d, expected %0d", status[4], want_fail));
+    end
+    if (want_fail && int'(status[11:8]) != mbist_fault_macro) begin
+      fail($sformatf("STATUS.MBIST_MACRO %0d, expected %0d", status[11:8], mbist_fault_macro));
+    end
+    if (mbist_done !== 1'b1 || mbist_fail !== want_fail) begin
+      fail($sformatf("pins after MBIST from APB: done %b fail %b", mbist_done, mbist_fail));
+    end
+    wait_snoops();
+    mbist_expected = 1'b0;
+    quiet_after = cycle + 200;
+    wait_link();
+    link_drop_allowed = 1'b0;
+  endtask
+
+  // MBIST from the pins, in test mode
+  task automatic mbist_by_pins();
+    longint start;
+    bit     want_fail;
+
+    want_fail = mbist_fault_macro >= 0;
+    mbist_done_allowed = 1'b1;
+    mbist_fail_allowed = want_fail;
+    link_drop_allowed = 1'b1;
+    mbist_expected = 1'b1;
+    test_mode = 1'b1;
+    wait_cycles(20);
+    #0.31;
+    mbist_start = 1'b1;
+    wait_cycles(30);
+    if (mbist_done !== 1'b0) begin
+      fail("mbist_done high after a new MBIST start from the pins");
+    end
+    start = cycle;
+    while (mbist_done !== 1'b1) begin
+      wait_cycles(100);
+      if (cycle - start > 120000) begin
+        fail("MBIST from the pins not done after 120000 cycles");
+        $finish;
+      end
+    end
+    mbist_start = 1'b0;
+    $display("MBIST from the pins: about %0d cycles", cycle - start);
+    wait_cycles(10);
+    if (mbist_fail !== want_fail) begin
+      fail($sformatf("mbist_fail %b after MBIST from the pins, expected %0d", mbist_fail, want_fail));
+    end
+    if (mbist_done !== 1'b1) begin
+      fail("mbist_done did not stay high after the run");
+    end
+    test_mode = 1'b0;
+    mbist_expected = 1'b0;
+  endtask
+
+  // Main reset alone, asserted between clock edges
+  task automatic pulse_main_reset(input int cycles);
+    #0.29;
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    #0.41;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic report_window(input string figure);
+    longint lines_in_window;
+    longint per_thousand;
+
+    if (window_to_cycle == 0 || window_from_cycle == 0) begin
+      fail($sformatf("throughput window not reached (%0d lines merged)", lines_merged));
+      return;
+    end
+    lines_in_window = window_to_lines - window_from_lines;
+    per_thousand = ((window_to_cycle - window_from_cycle) * 1000 + lines_in_window / 2) / lines_in_window;
+    $display("FIGURE %s %0d", figure, per_thousand);
+    $display("FIGURE window_start_ns %0d", longint'(window_from_ns));
+    $display("FIGURE window_end_ns %0d", longint'(window_to_ns));
+    if (per_thousand > 3000) begin
+      fail($sformatf("%s is %0d, above 3000", figure, per_thousand));
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_axi_idle();
+    wait_snoops();
+    snoop_every_lines = 0;
+    random_snoop_percent = 0;
+    gen_mode = 0;
+    drain_agent();
+    check_memory();
+    check_counters_exact();
+    trace_memory();
+    trace("END");
+    $display("snoops %0d, quiet %0d, latency max %0d (quiet %0d); bursts %0d; write-backs %0d; lines merged %0d",
+             snoops_sent, quiet_snoops, snoop_latency_max, quiet_latency_max, bursts_done, exp_writebacks, lines_merged);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s: %0d errors", test_name, errors);
+    end
+    $finish(0);
+  endtask
+
+  // LOADS FOR THROUGHPUT AND POWER
+
+  task automatic run_stream(input int interval, input int total, input int snoop_every, input int stride);
+    gen_mode = 1;
+    gen_interval = interval;
+    gen_total = total;
+    gen_count = 0;
+    gen_next = cycle;
+    gen_stride_lines = stride;
+    snoop_every_lines = snoop_every;
+    window_from_lines = lines_merged + total / 6;
+    window_to_lines = lines_merged + total - total / 12;
+    window_from_cycle = 0;
+    window_to_cycle = 0;
+    while (gen_count < gen_total) begin
+      wait_cycles(200);
+    end
+    wait_axi_idle();
+  endtask
+
+  task automatic test_workload();
+    run_stream(2, 2400, 3, 1);
+    report_window("merge_cycles_per_1000_lines");
+    check_counters_running();
+  endtask
+
+  task automatic test_quarter();
+    run_stream(8, 800, 3, 1);
+    report_window("quarter_cycles_per_1000_lines");
+  endtask
+
+  task automatic test_idle();
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    wait_cycles(6000);
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    expect_read(REG_ID, ID_VALUE, '1, 1'b0, "ID");
+    check_counters_exact();
+  endtask
+
+  task automatic test_stride();
+    // fill every way with dirty lines, then a 4 KB stride that evicts one on every miss
+    run_stream(2, 1600, 0, 64);
+    report_window("stride_cycles_per_1000_lines");
+  endtask
+
+  // RANDOM MIX
+
+  task automatic test_random();
+    random_sets = '{3, 17, 40};
+    random_tags = 7;
+    gen_ids = 6;
+    gen_mode = 2;
+    gen_total = 700;
+    gen_count = 0;
+    random_post_percent = 25;
+    random_snoop_percent = 3;
+    random_unsupported_percent = 5;
+    aw_gap_percent = 20;
+    w_gap_percent = 20;
+    bready_percent = 70;
+    home_latency = 40;
+    latency_jitter = 80;
+    reorder_percent = 20;
+    fill_swap_percent = 30;
+    credit_delay_max = 6;
+    credit_stall_percent = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      w_lead = (phase % 2 == 0);
+      wait_cycles(1500);
+      check_counters_running();
+      if (phase == 1) begin
+        // drain with bursts still queued: they wait for the drain to end
+        drain_agent();
+        check_memory();
+        wait_cycles(50);
+        undrain();
+      end
+    end
+    while (gen_count < gen_total) begin
+      wait_cycles(200);
+    end
+    credit_stall_percent = 0;
+  endtask
+
+  // DIRECTED CASES
+
+  function automatic line_t line_at(int set, int tag);
+    return gen_base + line_t'(tag) * 64 + line_t'(set);
+  endfunction
+
+  function automatic Burst write_line(int id, line_t line, int hole_bytes = 0);
+    Burst b;
+
+    b = make_burst(id, {line, 6'd0}, 2);
+    for (int h = 0; h < hole_bytes; h++) begin
+      b.wstrb[h % 2][(h * 7) % 32] = 1'b0;
+    end
+    post_burst(b);
+    return b;
+  endfunction
+
+  function automatic void hold(line_t line, bit on);
+    get_line(line).held = on;
+  endfunction
+
+  task automatic snoop_now(input line_t line, input int op);
+    plan_snoop(line, op, cycle);
+  endtask
+
+  // Misses, hits and snoops on all four ways of one set, with grants late
+  task automatic same_set_interleave();
+    line_t set_lines[8];
+    int    op;
+
+    for (int t = 0; t < 8; t++) begin
+      set_lines[t] = line_at(5, 20 + t);
+    end
+    for (int t = 0; t < 4; t++) begin
+      void'(write_line(t, set_lines[t]));
+    end
+    wait_quiet();
+
+    home_latency = 150;
+    latency_jitter = 150;
+    reorder_percent = 30;
+    for (int step = 0; step < 120; step++) begin
+      op = rnd_below(10);
+      if (op < 6) begin
+        void'(write_line(rnd_below(4), set_lines[rnd_below(8)], chance(40) ? 1 + rnd_below(5) : 0));
+      end else begin
+        snoop_now(set_lines[rnd_below(8)], op < 8 ? SNP_FWD : SNP_INV);
+      end
+      wait_cycles(rnd_below(12));
+    end
+    wait_quiet();
+    home_latency = 64;
+    latency_jitter = 0;
+    reorder_percent = 0;
+  endtask
+
+  // A write to a line just chosen as a victim
+  task automatic victim_write();
+    line_t victims[4];
+    line_t incoming;
+
+    for (int t = 0; t < 4; t++) begin
+      victims[t] = line_at(9, 30 + t);
+      void'(write_line(t, victims[t]));
+    end
+    wait_quiet();
+    for (int round = 0; round < 3; round++) begin
+      home_latency = 180;
+      incoming = line_at(9, 40 + round);
+      void'(write_line(5, incoming, 3));
+      for (int t = 0; t < 4; t++) begin
+        void'(write_line(6, victims[t], 2));
+      end
+      wait_quiet();
+      home_latency = 64;
+    end
+  endtask
+
+  // A queued hit whose set then fills with misses keeps its way
+  task automatic queued_hit_keeps_way();
+    line_t held_line;
+    line_t ways[4];
+
+    held_line = line_at(20, 50);
+    for (int t = 0; t < 4; t++) begin
+      ways[t] = line_at(13, 50 + t);
+      void'(write_line(t, ways[t]));
+    end
+    wait_quiet();
+    hold(held_line, 1'b1);
+    void'(write_line(3, held_line));
+    void'(write_line(3, ways[0], 4));
+    for (int t = 0; t < 4; t++) begin
+      void'(write_line(t == 3 ? 4 : t, line_at(13, 60 + t)));
+    end
+    wait_cycles(400);
+    hold(held_line, 1'b0);
+    wait_quiet();
+  endtask
+
+  task automatic test_same_set();
+    same_set_interleave();
+    victim_write();
+    queued_hit_keeps_way();
+  endtask
+
+  // The oldest grant of a 16-line burst comes last
+  task automatic late_oldest_grant();
+    Burst  b;
+    line_t first;
+
+    first = line_at(0, 70);
+    reorder_percent = 50;
+    latency_jitter = 40;
+    fill_swap_percent = 50;
+    hold(first, 1'b1);
+    b = make_burst(1, {first, 6'd0}, 32);
+    post_burst(b);
+    for (int k = 1; k < 16; k++) begin
+      wait_comp_ack(first + line_t'(k));
+    end
+    // granted but not merged: a forward takes the fill's data, an invalidation the line
+    snoop_now(first + 5, SNP_FWD);
+    snoop_now(first + 9, SNP_INV);
+    snoop_now(first + 12, SNP_INV);
+    wait_snoops();
+    wait_cycles(200);
+    hold(first, 1'b0);
+    wait_quiet();
+    reorder_percent = 0;
+    latency_jitter = 0;
+    fill_swap_percent = 0;
+  endtask
+
+  // A snooped hit whose ID fills the tracker with younger writes
+  task automatic snooped_hit_full_tracker(input int op);
+    line_t hit_line;
+    line_t blocker;
+
+    hit_line = line_at(30, 80 + op);
+    blocker = line_at(31, 80 + op);
+    void'(write_line(2, hit_line));
+    wait_quiet();
+    hold(blocker, 1'b1);
+    void'(write_line(2, blocker));
+    void'(write_line(2, hit_line, 3));
+    for (int k = 0; k < 40; k++) begin
+      void'(write_line(2, line_at(32 + k % 16, 90 + op * 4 + k / 16)));
+    end
+    wait_cycles(150);
+    snoop_now(hit_line, op);
+    wait_snoops();
+    wait_cycles(300);
+    hold(blocker, 1'b0);
+    wait_quiet();
+  endtask
+
+  task automatic test_late_grant();
+    late_oldest_grant();
+    snooped_hit_full_tracker(SNP_INV);
+    snooped_hit_full_tracker(SNP_FWD);
+  endtask
+
+  // Snoops to queued hits, crossing writes, holes in O lines, grants and upgrades
+  task automatic snoop_queued_hit();
+    line_t hit_line;
+    line_t blocker;
+
+    hit_line = line_at(44, 100);
+    blocker = line_at(45, 100);
+    void'(write_line(4, hit_line));
+    wait_quiet();
+    hold(blocker, 1'b1);
+    void'(write_line(4, blocker));
+    void'(write_line(4, hit_line, 2));
+    wait_cycles(40);
+    snoop_now(hit_line, SNP_FWD);
+    wait_snoops();
+    wait_cycles(100);
+    hold(blocker, 1'b0);
+    wait_request(hit_line, 3, 1);
+    wait_quiet();
+  endtask
+
+  task automatic crossing_writes();
+    line_t x;
+    line_t y;
+
+    x = line_at(46, 101);
+    y = line_at(47, 101);
+    hold(x, 1'b1);
+    void'(write_line(6, x, 1));
+    void'(write_line(6, y, 1));
+    wait_comp_ack(y);
+    snoop_now(y, SNP_INV);
+    wait_snoops();
+    wait_request(y, 1, 2);
+    wait_cycles(100);
+    hold(x, 1'b0);
+    wait_quiet();
+  endtask
+
+  task automatic hole_in_owned_line();
+    line_t p;
+
+    p = line_at(48, 102);
+    void'(write_line(1, p));
+    wait_quiet();
+    if (get_line(p).req_count[2] != 1) begin
+      fail("full-line write from I did not ask with ITOM");
+    end
+    snoop_now(p, SNP_FWD);
+    wait_snoops();
+    void'(write_line(1, p, 9));
+    wait_quiet();
+    void'(write_line(2, p));
+    wait_quiet();
+    if (get_line(p).req_count[3] != 1) begin
+      fail($sformatf("write with a hole to an O line sent %0d UPGRADE", get_line(p).req_count[3]));
+    end
+    snoop_now(p, SNP_FWD);
+    wait_snoops();
+    void'(write_line(2, p));
+    wait_quiet();
+    if (get_line(p).req_count[3] != 2 || get_line(p).req_count[2] != 1) begin
+      fail("full-line write to an O line did not ask with UPGRADE");
+    end
+  endtask
+
+  task automatic forward_races_itom();
+    line_t f;
+    line_t blocker;
+
+    f = line_at(50, 103);
+    blocker = line_at(51, 103);
+    hold(blocker, 1'b1);
+    void'(write_line(7, blocker, 2));
+    get_line(f).snoop_after_grant = SNP_FWD;
+    void'(write_line(7, f));
+    wait_comp_ack(f);
+    wait_snoops();
+    wait_cycles(50);
+    hold(blocker, 1'b0);
+    wait_quiet();
+    if (get_line(f).req_count[2] < 2) begin
+      fail("line forwarded between its ITOM grant and its merge did not ask again");
+    end
+  endtask
+
+  task automatic invalidate_during_upgrade();
+    line_t u;
+
+    u = line_at(52, 104);
+    void'(write_line(3, u, 1));
+    wait_quiet();
+    snoop_now(u, SNP_FWD);
+    wait_snoops();
+    hold(u, 1'b1);
+    void'(write_line(3, u, 5));
+    wait_request(u, 3, 1);
+    snoop_now(u, SNP_INV);
+    wait_snoops();
+    hold(u, 1'b0);
+    wait_quiet();
+  endtask
+
+  task automatic snoop_after_grant();
+    line_t g;
+
+    for (int k = 0; k < 4; k++) begin
+      g = line_at(54 + k, 105);
+      get_line(g).snoop_after_grant = (k % 2 == 0) ? SNP_INV : SNP_FWD;
+      void'(write_line(k, g, k < 2 ? 0 : 3));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic snoop_leaving_lines();
+    for (int t = 0; t < 4; t++) begin
+      void'(write_line(t, line_at(60, 110 + t)));
+    end
+    wait_quiet();
+    snoop_on_writeback = SNP_FWD;
+    for (int t = 0; t < 4; t++) begin
+      void'(write_line(t, line_at(60, 120 + t), 2));
+    end
+    wait_quiet();
+    snoop_on_writeback = SNP_INV;
+    for (int t = 0; t < 4; t++) begin
+      void'(write_line(t, line_at(60, 130 + t), 2));
+    end
+    wait_quiet();
+    snoop_on_writeback = 0;
+  endtask
+
+  task automatic quiet_snoops_on_owned();
+    for (int t = 0; t < 6; t++) begin
+      snoop_now(line_at(60, 130 + t % 4), t % 3 == 2 ? SNP_INV : SNP_FWD);
+      wait_snoops();
+      wait_cycles(20);
+    end
+  endtask
+
+  task automatic test_snoops();
+    snoop_queued_hit();
+    crossing_writes();
+    hole_in_owned_line();
+    forward_races_itom();
+    invalidate_during_upgrade();
+    snoop_after_grant();
+    snoop_leaving_lines();
+    quiet_snoops_on_owned();
+  endtask
+
+  // RESETS
+
+  task automatic main_reset_in_traffic();
+    bit [31:0] data;
+    bit        slverr;
+    Burst      b;
+
+    gen_mode = 1;
+    gen_interval = 3;
+    gen_total = 400;
+    gen_count = 0;
+    gen_next = cycle;
+    snoop_every_lines = 4;
+    wait_cycles(400);
+    fork
+      pulse_main_reset(300);
+      begin
+        wait_cycles(4);
+        reg_read(REG_CTRL, data, slverr);
+        if (!slverr) begin
+          fail("CTRL read during main reset completed without PSLVERR");
+        end
+        expect_write(REG_CTRL, 32'h1, 1'b1, "CTRL write during main reset");
+        expect_read(REG_ID, ID_VALUE, '1, 1'b0, "ID during main reset");
+      end
+    join
+    gen_mode = 0;
+    snoop_every_lines = 0;
+
+    // the first cycle after the reset ends: a burst and an APB read
+    b = write_line(1, gen_base + 46'd4000, 0);
+    expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL after main reset");
+    wait_link();
+    wait_quiet();
+    check_counters_exact();
+  endtask
+
+  task automatic apb_reset_in_traffic();
+    bit [31:0] data;
+    bit        slverr;
+    bit        aborted;
+    Burst      b;
+
+    gen_mode = 1;
+    gen_interval = 3;
+    gen_total = 300;
+    gen_count = 0;
+    gen_next = cycle;
+    set_ctrl(1'b1);
+    set_ctrl(1'b0);
+    wait_cycles(200);
+    fork
+      apb_access(1'b0, REG_CNT_LINES, '0, data, slverr, aborted);
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #1.3;
+        apb_rst_n = 1'b0;
+      end
+    join
+    if (!aborted) begin
+      fail("APB read was not cut short by apb_rst_n");
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    wait_cycles(30);
+    @(negedge apb_clk);
+    #0.7;
+    apb_rst_n = 1'b1;
+
+    // the first cycle after: an APB read and a burst
+    fork
+      expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL after APB reset");
+      b = write_line(2, gen_base + 46'd5000, 1);
+    join
+    while (gen_count < gen_total) begin
+      wait_cycles(100);
+    end
+    wait_quiet();
+
+    // the main-domain registers keep their values through an APB reset
+    set_ctrl(1'b1);
+    wait_cycles(50);
+    #0.4;
+    apb_rst_n = 1'b0;
+    wait_cycles(40);
+    apb_rst_n = 1'b1;
+    expect_read(REG_CTRL, 32'h1, 32'h3, 1'b0, "CTRL kept through an APB reset");
+    undrain();
+    check_counters_exact();
+  endtask
+
+  task automatic drain_then_reset();
+    line_t first;
+
+    first = gen_base + 46'd6000;
+    for (int k = 0; k < 8; k++) begin
+      void'(write_line(k, first + line_t'(k), k % 3));
+    end
+    wait_quiet();
+    drain_agent();
+    check_memory();
+    pulse_main_reset(20);
+    wait_link();
+    for (int k = 0; k < 8; k++) begin
+      void'(write_line(k, first + line_t'(k), 1));
+    end
+    wait_quiet();
+    for (int k = 0; k < 8; k++) begin
+      if (get_line(first + line_t'(k)).req_count[1] + get_line(first + line_t'(k)).req_count[2] < 2) begin
+        fail($sformatf("line %h did not ask for ownership again after reset", first + line_t'(k)));
+      end
+    end
+  endtask
+
+  task automatic idle_reset();
+    wait_cycles(600);
+    pulse_main_reset(6);
+    wait_link();
+    void'(write_line(0, gen_base + 46'd7000));
+    wait_quiet();
+  endtask
+
+  task automatic test_resets();
+    main_reset_in_traffic();
+    apb_reset_in_traffic();
+    drain_then_reset();
+    idle_reset();
+    if (mbist_fault_macro >= 0) begin
+      drain_agent();
+      mbist_by_register();
+      undrain();
+      void'(write_line(0, gen_base + 46'd7100, 2));
+      wait_quiet();
+    end
+  endtask
+
+  // REGISTERS, UNSUPPORTED BURSTS AND MBIST
+
+  task automatic register_map();
+    expect_read(REG_ID, ID_VALUE, '1, 1'b0, "ID");
+    expect_write(REG_ID, 32'h1234_5678, 1'b0, "ID write");
+    expect_read(REG_ID, ID_VALUE, '1, 1'b0, "ID after write");
+    expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL at reset");
+    expect_write(REG_STATUS, 32'hFFFF_FFFF, 1'b0, "STATUS write");
+    expect_write(REG_CNT_LINES, 32'hFFFF_FFFF, 1'b0, "CNT_LINES write");
+    expect_write(REG_CNT_ERRORS, 32'h5, 1'b0, "CNT_ERRORS write");
+    check_counters_exact();
+    expect_read(12'h00C, 32'h0, '1, 1'b1, "unlisted offset 00C");
+    expect_read(12'h020, 32'h0, '1, 1'b1, "unlisted offset 020");
+    expect_read(12'h104, 32'h0, '1, 1'b1, "unlisted offset 104");
+    expect_read(12'hFFC, 32'h0, '1, 1'b1, "unlisted offset FFC");
+    expect_write(12'h00C, 32'h1, 1'b1, "write to unlisted offset 00C");
+    expect_write(12'h040, 32'h1, 1'b1, "write to unlisted offset 040");
+    set_ctrl(1'b1);
+    expect_read(REG_CTRL, 32'h1, 32'h3, 1'b0, "CTRL.DRAIN set");
+    undrain();
+    expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL.DRAIN cleared");
+  endtask
+
+  task automatic unsupported_bursts();
+    Burst b;
+
+    for (int k = 0; k < 8; k++) begin
+      void'(write_line(9, gen_base + 46'd8000 + line_t'(k), 1));
+      case (k)
+        0: b = make_burst(9, {gen_base + 46'd8100, 6'd0}, 2, 4, 1);
+        1: b = make_burst(9, {gen_base + 46'd8101, 6'd0}, 1, 6, 1);
+        2: b = make_burst(9, {gen_base + 46'd8102, 6'd0}, 4, 5, 0);
+        3: b = make_burst(9, {gen_base + 46'd8103, 6'd0}, 4, 5, 2);
+        4: b = make_burst(9, {gen_base + 46'd8104, 6'd0} + 52'd8, 2, 5, 1);
+        5: b = make_burst(9, {gen_base[45:6], 6'd63, 6'd0} + 52'd32, 2, 5, 1);
+        6: b = make_burst(10, {gen_base + 46'd8106, 6'd0}, 256, 5, 1);
+        default: b = make_burst(9, {gen_base + 46'd8107, 6'd0}, 3, 5, 3);
+      endcase
+      post_burst(b);
+    end
+    w_lead = 1'b1;
+    wait_quiet();
+    check_counters_exact();
+  endtask
+
+  task automatic test_mbist();
+    bit [31:0] status;
+
+    register_map();
+    unsupported_bursts();
+
+    // MBIST_START is ignored unless the agent is drained
+    for (int k = 0; k < 6; k++) begin
+      void'(write_line(k, gen_base + 46'd9000 + line_t'(k)));
+    end
+    wait_quiet();
+    expect_write(REG_CTRL, 32'h2, 1'b0, "MBIST_START while not drained");
+    wait_cycles(100);
+    read_status(status);
+    if (status[2] || status[3]) begin
+      fail($sformatf("MBIST started while the agent was not drained (STATUS %h)", status));
+    end
+    expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL after an ignored MBIST_START");
+
+    drain_agent();
+    check_memory();
+    mbist_by_register();
+    undrain();
+    for (int k = 0; k < 6; k++) begin
+      void'(write_line(k, gen_base + 46'd9000 + line_t'(k), 2));
+    end
+    wait_quiet();
+
+    drain_agent();
+    check_memory();
+    mbist_by_pins();
+    read_status(status);
+    if (!status[3] || status[4] != (mbist_fault_macro >= 0)) begin
+      fail($sformatf("STATUS %h after MBIST from the pins", status));
+    end
+    pulse_main_reset(10);
+    wait_link();
+    for (int k = 0; k < 6; k++) begin
+      void'(write_line(k, gen_base + 46'd9000 + line_t'(k), 1));
+    end
+    wait_quiet();
+  endtask
+
+  // Counterexamples of the protocol models
+  task automatic test_model_cases();
+    crossing_writes();
+    snoop_leaving_lines();
+  endtask
+
+  // MAIN SEQUENCE
+
+  initial begin
+    bit [31:0] seed_bits;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("mbist_fault_macro=%d", mbist_fault_macro));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    if ($test$plusargs("trace")) begin
+      trace_on = 1'b1;
+    end
+    seed_bits = 32'(seed);
+    rng_state = {seed_bits ^ 32'h9E37_79B9, ~seed_bits ^ 32'h7F4A_7C15};
+    for (int i = 0; i < test_name.len(); i++) begin
+      rng_state = rng_state * 64'd6364136223846793005 + 64'(test_name[i]);
+    end
+    if (rng_state == 0) begin
+      rng_state = 64'd1;
+    end
+    $display("run test=%s seed=%0d period %0.3f ns", test_name, seed, period_ns);
+
+    start_up();
+    case (test_name)
+      "workload": begin
+        max_cycles = 40000;
+        test_workload();
+      end
+      "quarter": begin
+        max_cycles = 40000;
+        test_quarter();
+      end
+      "idle": begin
+        max_cycles = 20000;
+        test_idle();
+      end
+      "stride": begin
+        max_cycles = 40000;
+        test_stride();
+      end
+      "random": begin
+        max_cycles = 60000;
+        test_random();
+      end
+      "same_set": test_same_set();
+      "late_grant": test_late_grant();
+      "snoops": test_snoops();
+      "resets": test_resets();
+      "mbist": begin
+        max_cycles = 200000;
+        test_mbist();
+      end
+      "model_cases": test_model_cases();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
