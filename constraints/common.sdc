@@ -52,14 +52,25 @@ set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# Test pins come from the tester through the bridge on the main clock, with 40% of its period outside.
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set test_outputs [get_ports {scan_out* mbist_done mbist_fail}]
+# Test pins come from the tester through the bridge, with 40% of their clock's period outside. Scan chain 0 holds
+# the APB domain's flops, so its two ports are timed on apb_clk and the other chains' on the main clock.
+set main_scan_inputs {}
+set main_scan_outputs {}
+for {set chain 1} {$chain < 16} {incr chain} {
+    lappend main_scan_inputs "scan_in\[$chain\]"
+    lappend main_scan_outputs "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat test_mode scan_en $main_scan_inputs]]
+set test_outputs [get_ports [concat mbist_done mbist_fail $main_scan_outputs]]
 set test_budget [expr {0.4 * $main_period}]
 set_input_delay {*}$main_clock -max $test_budget $test_inputs
 set_input_delay {*}$main_clock -min 0 $test_inputs
 set_output_delay {*}$main_clock -max $test_budget $test_outputs
 set_output_delay {*}$main_clock -min 0 $test_outputs
+set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[0]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[0]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[0]}]
 
 # ASYNCHRONOUS INPUTS
 # rst_n, apb_rst_n and mbist_start have no clock outside and enter through their own synchronizers. A zero delay
