@@ -44,7 +44,7 @@ close $summary
 set by_unit {}
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -slack_max 200 -sort_by_slack] {
     set end [get_full_name [get_property $path endpoint]]
-    set unit [lindex [split $end ./] 0]
+    set unit [expr {[string first . $end] > 0 ? [lindex [split $end .] 0] : "ports"}]
     set slack [get_property $path slack]
     if {[dict exists $by_unit $unit]} {
         lassign [dict get $by_unit $unit] count worst where
