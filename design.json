@@ -33,19 +33,31 @@
   "bench": {
     "top": "ioca_tb",
     "files": [
-      "tb/ioca_tb_pkg.sv",
-      "tb/macros/macro_model_1rw.sv",
       "tb/macros/fakeram7_64x256.sv",
       "tb/macros/fakeram7_64x28.sv",
       "tb/macros/fakeram_256x128.sv",
       "tb/macros/fakeram_256x64.sv",
       "tb/macros/fakeregfile_64x64.sv",
+      "tb/ioca_tb_pkg.sv",
       "tb/ioca_tb.sv"
     ],
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=same_set",
+      "+test=stride",
+      "+test=late_grant",
+      "+test=snoops",
+      "+test=resets",
+      "+test=mbist",
+      "+test=model_cases"
+    ]
   },
   "spec": null,
   "model": null,

@@ -70,19 +70,19 @@ output_pct = [0.0, 40.0]
 # The kit's Liberty and LEF serve; the simulation models are the project's own.
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv", "tb/macros/macro_model_1rw.sv"]
+model = ["tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv", "tb/macros/macro_model_1rw.sv"]
+model = ["tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.sv", "tb/macros/macro_model_1rw.sv"]
+model = ["tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["tb/macros/fakeram7_64x28.sv", "tb/macros/macro_model_1rw.sv"]
+model = ["tb/macros/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
