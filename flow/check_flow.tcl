@@ -2,6 +2,7 @@ source flow/setup.tcl
 load_stage $::env(CHECK_STAGE)
 set block [ord::get_db_block]
 set faults 0
+file mkdir $build/reports
 
 # CONSTRAINTS
 estimate_parasitics -placement
