@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/5_place_global.odb
+read_db $build/$::env(EQUIV_STAGE).odb
 
 # SCAN OUTPUTS OFF
 # The RTL ties them low and the layout drives them from the chains, so both designs lose them.

@@ -23,11 +23,11 @@ EQUIV_LIBS = $(foreach f,AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.
 comma := ,
 EQUIV_LIB_LIST = $(subst $(eval) ,$(comma) ,$(foreach l,$(EQUIV_LIBS),'$(l)'))
 
-$(BUILD)/equiv/passed: $(BUILD)/5_place_global.odb tools/equiv_netlist.tcl
+$(BUILD)/equiv/passed: $(BUILD)/$(LAST_STAGE).odb tools/equiv_netlist.tcl
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	    -o $(EQUIV_DIR)/ref/$(TOP).v --findings $(EQUIV_DIR)/ref/findings.txt $(RTL_FILES)
-	EQUIV_NETLIST=$(EQUIV_DIR)/net/$(TOP).v $(RUN_LAYOUT) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	EQUIV_STAGE=$(LAST_STAGE) EQUIV_NETLIST=$(EQUIV_DIR)/net/$(TOP).v $(RUN_LAYOUT) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	cp -r $(BUILD)/1_synth_stages $(EQUIV_DIR)/stages
 	printf '%s\n' \
 	    "input_paths:" \
