@@ -11,6 +11,7 @@ MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x28 fakeregf
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
+LAST_STAGE := 6_place_detail
 export TOP BUILD PLATFORM_DIR THREADS MACROS RTL_FILES FLOW_SDC
 
 include tools/tools.mk
@@ -82,14 +83,13 @@ picture: $(BUILD)/6_place_detail.png
 # CHECKS
 # The flow's database is held to its constraints, its macros and its grid, and the logs to the warnings that
 # mark a constraint that matched nothing.
-check_flow: $(BUILD)/5_place_global.odb flow/check_flow.tcl
-	CHECK_STAGE=5_place_global $(RUN_LAYOUT) flow/check_flow.tcl 2>&1 | tee $(BUILD)/logs/check_flow.log
-	! grep -E 'STA-03[56][0-9]|STA-047[0-9]|SDC-002|not found' \
-	    $(BUILD)/logs/[1-5]_*.log
+check_flow: $(BUILD)/$(LAST_STAGE).odb flow/check_flow.tcl
+	CHECK_STAGE=$(LAST_STAGE) $(RUN_LAYOUT) flow/check_flow.tcl 2>&1 | tee $(BUILD)/logs/check_flow.log
+	! grep -E 'STA-03[56][0-9]|STA-047[0-9]|SDC-002|not found' $(BUILD)/logs/[1-6]_*.log
 
 equiv: $(BUILD)/equiv/passed
 
-PLACED_DEF ?= $(BUILD)/6_place_detail.def
+PLACED_DEF ?= $(BUILD)/$(LAST_STAGE).def
 early: $(PLACED_DEF)
 	signoff run signoff/ioca.toml --early $(PLACED_DEF) --out build/signoff/early
 

@@ -62,3 +62,4 @@ dict for {unit entry} $by_unit {
 close $units
 
 save_stage 6_place_detail
+write_verilog $build/6_place_detail.v
