@@ -35,6 +35,7 @@ module lookup
 
   // REPLAY FROM THE TRACKER
   input  logic                     replay_valid,
+  input  logic                     replay_pending,
   input  logic [TXN_W-1:0]         replay_entry,
   input  logic [LINE_W-1:0]        replay_addr,
   output logic                     replay_take,
@@ -75,6 +76,7 @@ module lookup
   output logic [TAG_W-1:0]         l2_vic_tag,
   output logic [TXN_W-1:0]         l2_blk_entry,
   output logic                     l2_blk_victim_side,
+  output logic                     l2_gate,
   output logic                     l2_snp_update,
   output logic [TXN_W-1:0]         l2_snp_entry,
   output logic [2:0]               l2_snp_class,
@@ -189,6 +191,7 @@ module lookup
   logic [TAG_W-1:0]  l2_vic_tag_q;
   logic [TXN_W-1:0]  l2_blk_entry_q;
   logic              l2_blk_victim_side_q;
+  logic              l2_gate_q;                  // miss waits for a victim's write-back
   logic              l2_snp_update_q;
   logic [TXN_W-1:0]  l2_snp_entry_q;
   logic [2:0]        l2_snp_class_q;
@@ -330,7 +333,34 @@ module lookup
   assign snoop_read = take_snoop && !snoop_forced;
   assign take_replay = !take_snoop && replay_valid && port_free && job_room
                        && link_ok && !mbist_busy;
-  assign take_new = !take_snoop && !take_replay && lreq_valid && alloc_valid
+  // SET SPACE FOR A NEW REQUEST
+  // A new request waits at the head of the queue while its set may have no
+  // way left, counting the op one stage ahead. Younger requests then cannot
+  // take ways ahead of it, and every way holder of a full set is older than
+  // the requests that wait for it.
+  logic [SET_W-1:0] new_set;
+  logic [WAYS-1:0]  new_pend;
+  logic             set_maybe_full;
+
+  assign new_set = lreq_addr[SET_W-1:0];
+
+  always_comb begin
+    new_pend = pend_q[new_set];
+    if (l2_valid_q && l2_set_q == new_set) begin
+      new_pend = l2_pend_q;
+    end
+    if (release_valid && release_slot[SLOT_W-1:WAY_W] == new_set) begin
+      new_pend[release_slot[WAY_W-1:0]] = 1'b0;
+    end
+    set_maybe_full = &new_pend;
+    if (l1_valid_q && (l1_kind_q == OP_NEW || l1_kind_q == OP_REPLAY) && l1_addr_q[SET_W-1:0] == new_set
+        && 3'(new_pend[0]) + 3'(new_pend[1]) + 3'(new_pend[2]) + 3'(new_pend[3]) >= 3'd3) begin
+      set_maybe_full = 1'b1;
+    end
+  end
+
+  assign take_new = !take_snoop && !take_replay && !replay_pending && lreq_valid && alloc_valid
+                    && (lreq_null || !set_maybe_full)
                     && port_free && job_room && !payload_busy && link_ok && !mbist_busy;
   assign take_drain = !take_snoop && !take_replay && !take_new && walk_active_q
                       && !walk_inflight_q && alloc_valid && port_free && job_room
@@ -553,7 +583,9 @@ module lookup
   end
 
   // VICTIM CHOICE
-  assign candidate = ~pend;
+  // A replaying request may reuse an invalid way still held for it, which is
+  // the only way a held way can be invalid.
+  assign candidate = l1_kind_q == OP_REPLAY ? ~(pend & way_valid) : ~pend;
   assign empty = candidate & ~way_valid;
   assign plru_way = plru[0] ? (plru[2] ? 2'd3 : 2'd2) : (plru[1] ? 2'd1 : 2'd0);
 
@@ -660,9 +692,13 @@ module lookup
 
     case (l1_kind_q)
       OP_NEW, OP_REPLAY: begin
-        if (blocked) begin
+        // A request for a line still leaving as a victim takes a new way at
+        // once and holds its request until the write-back completes, so it
+        // never looks for a way after younger requests of its ID have taken
+        // them.
+        if (blocked && !blocked_victim_side) begin
           n_outcome = OUT_BLOCKED;
-        end else if (hit) begin
+        end else if (hit && !blocked) begin
           n_touch = 1'b1;
           n_pend[hit_way] = 1'b1;
           n_word[hit_way*WAY_BITS +: 3] = ST_M;
@@ -705,16 +741,16 @@ module lookup
         end else if (snp_kill) begin
           l1_kill = 1'b1;
           n_rsp_valid = 1'b0;
+        end else if (snp_vic_valid || vic_bypass_now || l1_vic_bypass_q) begin
+          n_snp_victim = snp_vic_valid ? snp_vic_dirty : (vic_bypass_now ? l2_vic_dirty_q : l1_vic_bypass_dirty_q);
+          n_way = snp_vic_valid ? snp_vic_way : (vic_bypass_now ? l2_way_q : l1_vic_bypass_way_q);
+          n_rsp = RSP_I;
         end else if (snp_ent_valid) begin
           n_snp_update = 1'b1;
           n_rsp = ent_outcome[2:0];
           n_data = ent_outcome[6];
           n_partial = snp_ent_class == CL_P;
           n_way = snp_ent_way;
-        end else if (snp_vic_valid || vic_bypass_now || l1_vic_bypass_q) begin
-          n_snp_victim = snp_vic_valid ? snp_vic_dirty : (vic_bypass_now ? l2_vic_dirty_q : l1_vic_bypass_dirty_q);
-          n_way = snp_vic_valid ? snp_vic_way : (vic_bypass_now ? l2_way_q : l1_vic_bypass_way_q);
-          n_rsp = RSP_I;
         end else begin
           n_rsp = ram_outcome[2:0];
           n_data = ram_outcome[6];
@@ -776,6 +812,7 @@ module lookup
     l2_vic_tag_q <= n_vic_tag;
     l2_blk_entry_q <= blocked_entry;
     l2_blk_victim_side_q <= blocked_victim_side;
+    l2_gate_q <= blocked && blocked_victim_side;
     l2_snp_update_q <= n_snp_update;
     l2_snp_entry_q <= snp_ent_entry;
     l2_snp_class_q <= n_snp_class;
@@ -843,6 +880,7 @@ module lookup
   assign l2_vic_tag = l2_vic_tag_q;
   assign l2_blk_entry = l2_blk_entry_q;
   assign l2_blk_victim_side = l2_blk_victim_side_q;
+  assign l2_gate = l2_gate_q;
   assign l2_snp_update = l2_valid_q && l2_snp_update_q;
   assign l2_snp_entry = l2_snp_entry_q;
   assign l2_snp_class = l2_snp_class_q;

@@ -51,6 +51,7 @@ module tracker
   input  logic [TAG_W-1:0]         l2_vic_tag,
   input  logic [TXN_W-1:0]         l2_blk_entry,
   input  logic                     l2_blk_victim_side,
+  input  logic                     l2_gate,
   input  logic                     l2_snp_update,
   input  logic [TXN_W-1:0]         l2_snp_entry,
   input  logic [2:0]               l2_snp_class,
@@ -60,6 +61,7 @@ module tracker
 
   // REPLAY
   output logic                     replay_valid,
+  output logic                     replay_pending,
   output logic [TXN_W-1:0]         replay_entry,
   output logic [LINE_W-1:0]        replay_addr,
   input  logic                     replay_take,
@@ -181,6 +183,7 @@ module tracker
   logic [TXN_W-1:0]    wait_entry_q [N];
   logic [N-1:0]        wait_victim_q;
   logic [N-1:0]        wait_any_q;
+  logic [N-1:0]        gate_q;                   // request held for a victim's write-back
   logic [1:0]          fill_got_q [N];
   logic [1:0]          fill_busy_q [N];
   logic [1:0]          merged_q [N];
@@ -510,8 +513,11 @@ module tracker
     end
   end
 
+  // A younger request of the same line that is not yet waiting will replay
+  // and hit, so the way stays held for it as well.
   assign handoff = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED && |handoff_match;
-  assign release_valid = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED && !handoff;
+  assign release_valid = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED
+                         && line_tail_q[commit_entry[IDX_W-1:0]];
   assign release_slot = {addr_q[commit_entry[IDX_W-1:0]][SET_W-1:0], way_q[commit_entry[IDX_W-1:0]]};
 
   // MERGE PICK
@@ -571,7 +577,7 @@ module tracker
   always_comb begin
     for (int e = 0; e < N; e++) begin
       vic_req_ready[e] = vic_live_q[e] && !vic_req_q[e] && state_q[e] != E_DRAIN && !is_lookup[e];
-      own_req_ready[e] = state_q[e] == E_NEED && (!vic_live_q[e] || !vic_dirty_q[e] || vic_read_q[e]);
+      own_req_ready[e] = state_q[e] == E_NEED && !gate_q[e] && (!vic_live_q[e] || !vic_dirty_q[e] || vic_read_q[e]);
     end
   end
 
@@ -653,6 +659,7 @@ module tracker
   end
 
   assign replay_valid = rp_valid_q;
+  assign replay_pending = rp_valid_q || |replay_ready;
   assign replay_entry = rp_entry_q;
   assign replay_addr = rp_addr_q;
 
@@ -748,6 +755,7 @@ module tracker
         wait_entry_q[e] <= '0;
         wait_victim_q[e] <= 1'b0;
         wait_any_q[e] <= 1'b0;
+        gate_q[e] <= 1'b0;
         fill_got_q[e] <= '0;
         fill_busy_q[e] <= '0;
         merged_q[e] <= '0;
@@ -769,7 +777,7 @@ module tracker
           endcase
           line_tail_q[e] <= l0_kind == OP_NEW;
           id_tail_q[e] <= l0_kind != OP_DRAIN;
-          pred_done_q[e] <= l0_kind == OP_DRAIN || !pred_found;
+          pred_done_q[e] <= l0_kind == OP_DRAIN || !pred_found || (commit && commit_entry == pred_entry);
           pred_q[e] <= pred_entry;
           wait_any_q[e] <= 1'b0;
           fill_got_q[e] <= '0;
@@ -820,6 +828,8 @@ module tracker
               prior_q[e] <= CL_I;
               vic_live_q[e] <= l2_vic_valid;
               vic_dirty_q[e] <= l2_vic_dirty;
+              gate_q[e] <= l2_gate && !l2_blk_released;
+              wait_entry_q[e] <= l2_blk_entry;
             end
           endcase
         end
@@ -839,6 +849,9 @@ module tracker
         end
 
         // releases of waiting requests
+        if (gate_q[e] && victim_done && wait_entry_q[e] == rsp_in_txn) begin
+          gate_q[e] <= 1'b0;
+        end
         if (state_q[e] == E_WAIT) begin
           if (wait_any_q[e] ? rel_any
               : (wait_victim_q[e] ? (victim_done && wait_entry_q[e] == rsp_in_txn)
@@ -851,7 +864,7 @@ module tracker
           own_q[e] <= OWN_M;
           way_q[e] <= way_q[commit_entry[IDX_W-1:0]];
         end
-        if (commit && pred_q[e] == commit_entry) begin
+        if (commit && pred_q[e] == commit_entry && !(alloc_any && next_entry_q == TXN_W'(e))) begin
           pred_done_q[e] <= 1'b1;
         end
 
