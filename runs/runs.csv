@@ -1,0 +1,3 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+equivalence_unknowns,2026-12-20,2e5a454,global placement,,,,0.099,,
+first_placement,2026-12-20,104936d,detailed placement,55.4,0.0,20.8,0.099,,16763
