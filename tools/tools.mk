@@ -11,6 +11,10 @@ RUN_SYNTH = gatesyn tools/synth.tcl
 # OpenROAD's commands, run by the layout tool.
 RUN_LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
+# Messages that mark a constraint that matched nothing: the timer's own, and synthesis's line that it could not
+# run, which is only a warning there.
+LOG_FAULTS = STA-03[56][0-9]|STA-047[0-9]|SDC-002|not found
+
 # EQUIVALENCE
 # The last netlist of the flow is proved against the RTL with scan_en held at 0. The scan outputs are taken off
 # both designs, and the checker runs in the real folder with its inputs one level down, since it refuses links.
