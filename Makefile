@@ -85,7 +85,7 @@ picture: $(BUILD)/6_place_detail.png
 # mark a constraint that matched nothing.
 check_flow: $(BUILD)/$(LAST_STAGE).odb flow/check_flow.tcl
 	CHECK_STAGE=$(LAST_STAGE) $(RUN_LAYOUT) flow/check_flow.tcl 2>&1 | tee $(BUILD)/logs/check_flow.log
-	! grep -E 'STA-03[56][0-9]|STA-047[0-9]|SDC-002|not found' $(BUILD)/logs/[1-6]_*.log
+	! grep -E '$(LOG_FAULTS)' $(BUILD)/logs/[1-6]_*.log
 
 equiv: $(BUILD)/equiv/passed
 
