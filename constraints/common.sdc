@@ -1,5 +1,3 @@
-# Read from the repository's root, after a mode file has set main_period, test_mode_value and scan_en_value.
-
 # CLOCKS
 create_clock -name clk -period $main_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
