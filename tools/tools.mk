@@ -1,5 +1,3 @@
-# Synthesis, layout and equivalence commands, included by the Makefile.
-
 # SYNTHESIS
 SYNTH_EFFORT ?= medium
 SYNTH_DONT_USE ?=
