@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Outline, macro slots and pin regions of the ioca floorplan, written as Tcl for the floorplan stage.
-
-Usage: floorplan.py NETLIST AREA_REPORT PLAN_TCL PLAN_JSON
-"""
 import gzip
 import json
 import math

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets of ioca.
-
-Usage: check_floorplan.py --def PLACED.def --plan floorplan_plan.json [--settings flow/setup.tcl]
-"""
 import argparse
 import json
 import os
