@@ -149,6 +149,10 @@ class Model:
         self.mem_lines = 0
         self.ended = False
         self.main_reset = False
+        self.expected = []
+
+    def expect(self, text):
+        self.expected.append(f"EXPECT {self.cycle} {text}")
 
     # REPORTING
     def error(self, text):
@@ -188,7 +192,19 @@ class Model:
                     if not z.visible:
                         work.append(z)
 
+    @staticmethod
+    def is_state(rec, value):
+        current = rec.base
+        if current == value:
+            return True
+        for write in rec.writes:
+            current = write.apply(current)
+            if current == value:
+                return True
+        return False
+
     def observe(self, rec, value, what):
+        self.expect(f"DATA {what} line={rec.line:x} writes={rec.shown} to {rec.shown + len(rec.writes)}")
         current = rec.base
         if current == value:
             return
@@ -262,6 +278,7 @@ class Model:
             self.error(f"B for ID {ident} with no burst outstanding")
             return
         burst = queue.pop(0)
+        self.expect(f"B id={ident} resp={0 if burst.supported else 2}")
         if burst.taken != burst.beats:
             self.error(f"B for ID {ident} before the last W beat of its burst")
         want = 0 if burst.supported else 2
@@ -276,6 +293,10 @@ class Model:
             if w.mask == (1 << 64) - 1 and w.taken == w.beats:
                 rec.unacked_full -= 1
             self.show(w)
+            # a line held in I or S has no dirty copy in the agent
+            if rec.state in ("I", "S") and rec.leaving is None and rec.snoop is None:
+                if not self.is_state(rec, self.mem(w.line)):
+                    self.error(f"B for a write to line {w.line:x}, held as {rec.state}, not in memory")
         self.counts["CNT_LINES"] += len(burst.writes)
 
     # FABRIC, AGENT TO HOME
@@ -437,6 +458,7 @@ class Model:
         if rec.ack_wait:
             self.error(f"home snooped line {line:x} between its grant and COMP_ACK")
         s = Snoop(ident, op, line, self.cycle + 1, self.allowed(rec, op))
+        self.expect(f"SNPRSP id={ident} addr={line:x} allowed=" + ",".join(RSP_NAMES[a] for a in sorted(s.allowed)))
         self.snoops[ident] = s
         rec.snoop = s
 
@@ -537,6 +559,7 @@ class Model:
         want = rec.base
         for w in rec.writes:
             want = w.apply(want)
+        self.expect(f"MEM line={line:x} data={want:0128x}")
         if rec.writes:
             self.error(f"line {line:x} has {len(rec.writes)} writes never shown at the end")
         if data != want:
@@ -602,18 +625,27 @@ class Model:
             self.end()
 
 
-def check(lines):
+def run(lines):
     model = Model()
     for text in lines:
         model.feed(text)
     if not model.ended:
         model.error("trace has no END")
-    return model.errors
+    return model
+
+
+def check(lines):
+    return run(lines).errors
 
 
 def main(argv):
-    source = open(argv[1]) if len(argv) > 1 else sys.stdin
-    errors = check(source)
+    args = [a for a in argv[1:] if a != "--expect"]
+    source = open(args[0]) if args else sys.stdin
+    model = run(source)
+    if "--expect" in argv:
+        for text in model.expected:
+            print(text)
+    errors = model.errors
     for text in errors[:20]:
         print(text)
     print(f"{len(errors)} differences")

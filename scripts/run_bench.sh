@@ -68,7 +68,7 @@ fi
 # VERILATOR
 # NO_BUILD=1 reruns the last build.
 [ -n "${NO_BUILD:-}" ] || verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  --top-module ioca_tb -Mdir "$out/obj" -f "$out/files.f" -j 4 ${VERILATOR_FLAGS:-} > "$out/build.log" 2>&1 || {
+  --output-split 6000 --top-module ioca_tb -Mdir "$out/obj" -f "$out/files.f" -j 4 ${VERILATOR_FLAGS:-} > "$out/build.log" 2>&1 || {
   tail -30 "$out/build.log"
   exit 1
 }

@@ -286,6 +286,7 @@ module ioca_tb;
   int       snoop_every_lines = 0;
   int       snoop_line_counter = 0;
   int       snoop_on_writeback = 0;
+  int       snoop_on_writeback_delay = 0;
 
   // AXI master
   Burst     aw_pending[$];

@@ -67,7 +67,11 @@
     end
   endfunction
 
+  // The watchdog counts from the first work after a quiet spell
   function automatic void post_burst(Burst b);
+    if (!work_outstanding()) begin
+      last_progress = cycle;
+    end
     if (b.supported) begin
       split_burst(b);
     end
@@ -188,6 +192,13 @@
       end
       b.pieces[i].acked = 1'b1;
       make_visible(b.pieces[i]);
+
+      // the agent keeps no dirty copy of a line it holds in I or S, so memory has the write
+      if ((r.dir == DIR_I || r.dir == DIR_S) && r.wb_txn < 0 && r.snoop_id < 0 &&
+          match_prefix(r, mem_read(r.line), '1) < 0) begin
+        fail($sformatf("B for a write to line %h, held as %s, which memory does not have",
+                       r.line, dir_name(r.dir)));
+      end
       if (snoop_every_lines > 0) begin
         snoop_line_counter++;
         if (snoop_line_counter % snoop_every_lines == 0) begin

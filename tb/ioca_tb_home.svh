@@ -270,7 +270,7 @@
     if (op == 4) begin
       exp_writebacks++;
       if (snoop_on_writeback != 0) begin
-        plan_snoop(r.line, snoop_on_writeback, cycle);
+        plan_snoop(r.line, snoop_on_writeback, cycle + snoop_on_writeback_delay);
       end
     end
 
@@ -325,6 +325,10 @@
       end
     end
     r.ack_wait = 1'b0;
+    if (r.snoop_after_ack != 0) begin
+      plan_snoop(r.line, r.snoop_after_ack, cycle + r.snoop_ack_delay);
+      r.snoop_after_ack = 0;
+    end
   endfunction
 
   function automatic void finish_snoop(Snoop s);
@@ -526,6 +530,7 @@
     r.ack_wait = 1'b1;
     r.grant_cycle = cycle;
     r.grants++;
+    r.shown_at_grant = r.shown;
     r.gave_up = 1'b0;
     if (r.snoop_after_grant != 0) begin
       plan_snoop(r.line, r.snoop_after_grant, cycle + 1);
@@ -650,6 +655,9 @@
   function automatic void plan_snoop(line_t line, int op, longint not_before);
     SnoopPlan p;
 
+    if (!work_outstanding()) begin
+      last_progress = cycle;
+    end
     p = new;
     p.line = line;
     p.op = op;
@@ -662,10 +670,12 @@
     bit [7:0] allowed;
     bit       fwd;
     bit       leaving;
+    bit       merged;
 
     allowed = '0;
     fwd = (op == SNP_FWD);
     leaving = leaving_possible(r);
+    merged = r.shown > r.shown_at_grant;
     if (r.wb_txn >= 0) begin
       if (wb_by_txn[r.wb_txn].op == 4) begin
         allowed[RSP_DATA_I] = 1'b1;
@@ -688,8 +698,11 @@
           allowed[RSP_I] = 1'b1;
         end
       end
+      // a write merged since the grant makes the line M
       DIR_OWN_FILL: begin
-        if (fwd) begin
+        if (merged) begin
+          allowed[fwd ? RSP_DATA_O : RSP_DATA_I] = 1'b1;
+        end else if (fwd) begin
           allowed[RSP_DATA_S] = 1'b1;
           allowed[RSP_DATA_O] = 1'b1;
         end else begin
@@ -697,12 +710,16 @@
           allowed[RSP_DATA_I] = 1'b1;
         end
         if (leaving) begin
-          allowed[RSP_I] = 1'b1;
           allowed[RSP_DATA_I] = 1'b1;
+          if (!merged) begin
+            allowed[RSP_I] = 1'b1;
+          end
         end
       end
       DIR_OWN_ITOM: begin
-        allowed[RSP_PARTIAL_I] = 1'b1;
+        if (!merged) begin
+          allowed[RSP_PARTIAL_I] = 1'b1;
+        end
         allowed[fwd ? RSP_DATA_O : RSP_DATA_I] = 1'b1;
         if (leaving) begin
           allowed[RSP_DATA_I] = 1'b1;
@@ -830,7 +847,11 @@
   endfunction
 
   function automatic string outstanding_summary();
-    return $sformatf("%0d bursts, %0d W, %0d ownership, %0d write-backs, %0d COMP_ACK, %0d snoops, %0d planned",
+    string home;
+
+    home = $sformatf("%0d bursts, %0d W, %0d ownership, %0d write-backs, %0d COMP_ACK, %0d snoops, %0d planned",
                      bursts_outstanding(), w_pending.size(), own_by_txn.size(), wb_by_txn.size(),
                      acks_waiting, snoops.size(), snoop_plans.size());
+    return $sformatf("%s; agent holds %0d/%0d/%0d request/response/data credits, home holds %0d/%0d/%0d snoop/response/data",
+                     home, out_credit[0], out_credit[1], out_credit[2], in_avail[0], in_avail[1], in_avail[2]);
   endfunction

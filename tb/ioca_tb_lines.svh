@@ -70,6 +70,7 @@
         while (r.writes.size() > 0 && r.writes[0].seq <= x.seq) begin
           y = r.writes.pop_front();
           r.base = apply_write(r.base, y);
+          r.shown++;
           y.visible = 1'b1;
           while (id_writes[y.id].size() > 0 && id_writes[y.id][0].seq <= y.seq) begin
             z = id_writes[y.id].pop_front();

@@ -65,6 +65,10 @@ package ioca_tb_pkg;
     int         grants;
     int         req_count[8];
     int         snoop_after_grant;
+    int         snoop_after_ack;
+    int         snoop_ack_delay;
+    int         shown;      // writes made visible so far
+    int         shown_at_grant;
 
     function new(line_t l);
       line = l;
@@ -85,6 +89,10 @@ package ioca_tb_pkg;
       grant_cycle = 0;
       grants = 0;
       snoop_after_grant = 0;
+      snoop_after_ack = 0;
+      snoop_ack_delay = 0;
+      shown = 0;
+      shown_at_grant = 0;
       foreach (req_count[i]) begin
         req_count[i] = 0;
       end

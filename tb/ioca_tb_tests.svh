@@ -385,7 +385,23 @@
   endfunction
 
   function automatic void hold(line_t line, bit on);
-    get_line(line).held = on;
+    LineRec r;
+
+    r = get_line(line);
+    r.held = on;
+  endfunction
+
+  // Ask for a snoop right after the line's next grant, or some cycles after its COMP_ACK
+  function automatic void snoop_after(line_t line, int op, bit after_ack, int delay = 0);
+    LineRec r;
+
+    r = get_line(line);
+    if (after_ack) begin
+      r.snoop_after_ack = op;
+      r.snoop_ack_delay = delay;
+    end else begin
+      r.snoop_after_grant = op;
+    end
   endfunction
 
   task automatic snoop_now(input line_t line, input int op);
@@ -604,7 +620,7 @@
     blocker = line_at(51, 103);
     hold(blocker, 1'b1);
     void'(write_line(7, blocker, 2));
-    get_line(f).snoop_after_grant = SNP_FWD;
+    snoop_after(f, SNP_FWD, 1'b0);
     void'(write_line(7, f));
     wait_comp_ack(f);
     wait_snoops();
@@ -638,7 +654,7 @@
 
     for (int k = 0; k < 4; k++) begin
       g = line_at(54 + k, 105);
-      get_line(g).snoop_after_grant = (k % 2 == 0) ? SNP_INV : SNP_FWD;
+      snoop_after(g, (k % 2 == 0) ? SNP_INV : SNP_FWD, 1'b0);
       void'(write_line(k, g, k < 2 ? 0 : 3));
     end
     wait_quiet();
@@ -880,6 +896,9 @@
     if (status[2] || status[3]) begin
       fail($sformatf("MBIST started while the agent was not drained (STATUS %h)", status));
     end
+    if (status[1]) begin
+      fail("STATUS.DRAINED set while the agent holds dirty lines");
+    end
     expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL after an ignored MBIST_START");
 
     drain_agent();
@@ -906,8 +925,82 @@
     wait_quiet();
   endtask
 
-  // Counterexamples of the protocol models
+  // COUNTEREXAMPLES OF THE PROTOCOL MODELS
+
+  // A snoop to a merged entry that is still live must leave the line I
+  task automatic merged_entry_snooped();
+    line_t a;
+
+    for (int delay = 0; delay < 10; delay++) begin
+      a = line_at(10 + delay % 4, 150 + delay);
+      snoop_after(a, SNP_INV, 1'b1, delay);
+      void'(write_line(11, a, 2));
+      void'(write_line(11, a, 3));
+      wait_quiet();
+    end
+  endtask
+
+  // A merge must not start in the cycle a snoop takes its line
+  task automatic merge_meets_snoop();
+    line_t a;
+    line_t b;
+
+    for (int delay = 0; delay < 10; delay++) begin
+      a = line_at(14, 160 + delay);
+      b = line_at(15, 160 + delay);
+      snoop_after(b, SNP_INV, 1'b1, delay);
+      void'(write_line(12, a, 1));
+      void'(write_line(12, b, 2));
+      void'(write_line(12, a, 3));
+      wait_quiet();
+    end
+  endtask
+
+  // The write-back buffer must not be released under a snoop
+  task automatic snoop_on_leaving_beats();
+    for (int t = 0; t < 4; t++) begin
+      void'(write_line(t, line_at(16, 170 + t)));
+    end
+    wait_quiet();
+    for (int delay = 0; delay < 8; delay++) begin
+      snoop_on_writeback = SNP_INV;
+      snoop_on_writeback_delay = delay;
+      void'(write_line(13, line_at(16, 180 + delay), 1));
+      wait_quiet();
+    end
+    snoop_on_writeback = 0;
+    snoop_on_writeback_delay = 0;
+  endtask
+
+  // A forward's response and a write-back of the same line cross at the home
+  task automatic forward_crosses_writeback();
+    line_t  written[$];
+    longint start;
+
+    for (int t = 0; t < 4; t++) begin
+      written.push_back(line_at(18, 190 + t));
+      void'(write_line(t, written[t]));
+    end
+    wait_quiet();
+    for (int delay = 0; delay < 8; delay++) begin
+      start = cycle + delay;
+      foreach (written[i]) begin
+        if (get_line(written[i]).dir != DIR_I) begin
+          plan_snoop(written[i], SNP_FWD, start);
+          start++;
+        end
+      end
+      written.push_back(line_at(18, 200 + delay));
+      void'(write_line(14, written[$], 2));
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_model_cases();
+    merged_entry_snooped();
+    merge_meets_snoop();
+    snoop_on_leaving_beats();
+    forward_crosses_writeback();
     crossing_writes();
     snoop_leaving_lines();
   endtask
