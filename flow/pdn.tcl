@@ -19,11 +19,12 @@ set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set pair_half [expr {($pair_spacing + $mesh_width) / 2}]
 
+# The offset places the centre line of each pair's VDD strap.
 define_pdn_grid -name core -voltage_domains Core -pins {M9}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $pair_spacing -pitch [expr {$bump_pitch / 2}] \
-    -offset [expr {$bump_first - $pair_half - $mesh_width / 2 - $core_x}]
+    -offset [expr {$bump_first - $pair_half - $core_x}] -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $pair_spacing -pitch [expr {$bump_pitch / 2}] \
-    -offset [expr {$bump_first - $pair_half - $mesh_width / 2 - $core_y}]
+    -offset [expr {$bump_first - $pair_half - $core_y}] -starts_with POWER
 
 # CORE STRAPS
 # Signals keep most of M5 to M7: the straps take about 3% of M5 and M6 and 5% of M7.
