@@ -66,6 +66,51 @@ output_pct = [0.0, 40.0]
 name = "mbist_fail"
 output_pct = [0.0, 40.0]
 
+# POWER
+# Bumps stand on a 50 um pitch from (25, 25), VDD and VSS in a checkerboard. Each feeds its own net's M9 strap
+# under its 16 um pad, modelled as three points along that strap.
+[power]
+sources.VDD = [
+    ["M9", 22.2, 19.0],
+    ["M9", 22.2, 25.0],
+    ["M9", 22.2, 31.0],
+    ["M9", 22.2, 119.0],
+    ["M9", 22.2, 125.0],
+    ["M9", 22.2, 131.0],
+    ["M9", 72.2, 69.0],
+    ["M9", 72.2, 75.0],
+    ["M9", 72.2, 81.0],
+    ["M9", 122.2, 19.0],
+    ["M9", 122.2, 25.0],
+    ["M9", 122.2, 31.0],
+    ["M9", 122.2, 119.0],
+    ["M9", 122.2, 125.0],
+    ["M9", 122.2, 131.0],
+    ["M9", 172.2, 69.0],
+    ["M9", 172.2, 75.0],
+    ["M9", 172.2, 81.0],
+]
+sources.VSS = [
+    ["M9", 27.8, 69.0],
+    ["M9", 27.8, 75.0],
+    ["M9", 27.8, 81.0],
+    ["M9", 77.8, 19.0],
+    ["M9", 77.8, 25.0],
+    ["M9", 77.8, 31.0],
+    ["M9", 77.8, 119.0],
+    ["M9", 77.8, 125.0],
+    ["M9", 77.8, 131.0],
+    ["M9", 127.8, 69.0],
+    ["M9", 127.8, 75.0],
+    ["M9", 127.8, 81.0],
+    ["M9", 177.8, 19.0],
+    ["M9", 177.8, 25.0],
+    ["M9", 177.8, 31.0],
+    ["M9", 177.8, 119.0],
+    ["M9", 177.8, 125.0],
+    ["M9", 177.8, 131.0],
+]
+
 # MACROS
 # The kit's Liberty and LEF serve; the simulation models are the project's own.
 [[macro]]
