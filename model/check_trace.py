@@ -28,9 +28,9 @@ def run_case(bench, test):
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
     lines = result.stdout.splitlines()
     verdicts = [x for x in lines if x.startswith("BENCH PASS") or x.startswith("BENCH FAIL")]
-    if not verdicts or verdicts[-1] != "BENCH PASS":
-        return [f"bench run did not pass: {verdicts[-1] if verdicts else 'no verdict'}"], 0
     errors = check(lines)
+    if not verdicts or verdicts[-1] != "BENCH PASS":
+        errors.insert(0, f"bench run did not pass: {verdicts[-1] if verdicts else 'no verdict'}")
     return errors, sum(1 for x in lines if x.startswith("TRACE "))
 
 

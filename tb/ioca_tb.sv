@@ -226,7 +226,7 @@ module ioca_tb;
   int      reset_ticks = 0;
   longint  release_cycle = 0;
   bit      prev_link_up = 1'b0;
-  bit      link_active_ack = 1'b0;
+  bit      prev_link_ack = 1'b0;
   int      link_state = 0;            // 0 down, 1 acking, 2 up, 3 purging
   longint  link_timer = 0;
   bit      link_active = 1'b0;
@@ -248,7 +248,7 @@ module ioca_tb;
 
   // Credits the home holds for the agent's inbound channels
   int      in_avail[3];
-  int      in_max[3] = '{4, 8, 8};
+  int      in_max[3] = '{SNP_CREDITS, RSP_IN_CREDITS, DAT_IN_CREDITS};
   int      in_initial[3];
   longint  in_sent[3][$];
   int      in_return_bound[3] = '{1000, 64, 64};

@@ -58,10 +58,10 @@
 
     up = (fab_link_up === 1'b1);
     ack = (fab_link_ack === 1'b1);
-    if (up != prev_link_up || ack != link_active_ack) begin
+    if (up != prev_link_up || ack != prev_link_ack) begin
       trace($sformatf("LINK up=%0d ack=%0d", up, ack));
     end
-    link_active_ack = ack;
+    prev_link_ack = ack;
     if (up && !prev_link_up) begin
       link_ups++;
       if (armed && ack) begin
@@ -806,15 +806,13 @@
     end
 
     // credits back to the agent, with stalls in some runs
-    if (credit_stall_percent > 0) begin
-      if (credit_stalled) begin
-        if (cycle >= credit_stall_end) begin
-          credit_stalled = 1'b0;
-        end
-      end else if (chance(credit_stall_percent)) begin
-        credit_stalled = 1'b1;
-        credit_stall_end = cycle + 20 + rnd_below(80);
+    if (credit_stalled) begin
+      if (cycle >= credit_stall_end) begin
+        credit_stalled = 1'b0;
       end
+    end else if (credit_stall_percent > 0 && chance(credit_stall_percent)) begin
+      credit_stalled = 1'b1;
+      credit_stall_end = cycle + 20 + rnd_below(80);
     end
     for (int ch = 0; ch < 3; ch++) begin
       if (out_initial_left[ch] > 0) begin
@@ -852,6 +850,7 @@
     home = $sformatf("%0d bursts, %0d W, %0d ownership, %0d write-backs, %0d COMP_ACK, %0d snoops, %0d planned",
                      bursts_outstanding(), w_pending.size(), own_by_txn.size(), wb_by_txn.size(),
                      acks_waiting, snoops.size(), snoop_plans.size());
-    return $sformatf("%s; agent holds %0d/%0d/%0d request/response/data credits, home holds %0d/%0d/%0d snoop/response/data",
-                     home, out_credit[0], out_credit[1], out_credit[2], in_avail[0], in_avail[1], in_avail[2]);
+    return $sformatf("%s; agent holds %0d/%0d/%0d request/response/data credits and is owed %0d/%0d/%0d, home holds %0d/%0d/%0d snoop/response/data",
+                     home, out_credit[0], out_credit[1], out_credit[2], out_return_due[0].size(), out_return_due[1].size(),
+                     out_return_due[2].size(), in_avail[0], in_avail[1], in_avail[2]);
   endfunction

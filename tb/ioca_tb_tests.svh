@@ -335,7 +335,7 @@
     random_tags = 7;
     gen_ids = 6;
     gen_mode = 2;
-    gen_total = 700;
+    gen_total = 1000;
     gen_count = 0;
     random_post_percent = 25;
     random_snoop_percent = 3;
