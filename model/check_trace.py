@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Run the directed bench runs with +trace and check each trace against the
-reference model, then check that the model rejects the known-bad traces.
-
-    python3 model/check_trace.py                 every directed run
-    python3 model/check_trace.py snoops resets   some of them
-    python3 model/check_trace.py --bench BINARY  a bench already built
-
-Exits 1 on any difference, on a run that does not pass, and on a bad trace
-that the model accepts.
-"""
-
 import glob
 import os
 import subprocess

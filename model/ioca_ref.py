@@ -1,33 +1,4 @@
 #!/usr/bin/env python3
-"""Transaction-level reference model of the coherent I/O write agent.
-
-The model reads a trace of port transactions, one per line, as the testbench
-prints them:
-
-    TRACE <cycle> AW id=.. addr=.. len=.. size=.. burst=..
-    TRACE <cycle> W data=.. strb=.. last=..
-    TRACE <cycle> B id=.. resp=..
-    TRACE <cycle> REQ op=.. addr=.. txn=..         agent to home
-    TRACE <cycle> RSPO op=.. id=..                 agent to home
-    TRACE <cycle> DATO id=.. snp=.. beat=.. be=.. data=..
-    TRACE <cycle> SNP op=.. addr=.. id=..          home to agent
-    TRACE <cycle> RSPI op=.. txn=..                home to agent
-    TRACE <cycle> DATI txn=.. beat=.. data=..      home to agent
-    TRACE <cycle> LINK up=.. ack=..
-    TRACE <cycle> RESET main=..
-    TRACE <cycle> APB write=.. addr=.. data=.. err=..
-    TRACE <cycle> MEM line=.. data=..              home memory after the final drain
-    TRACE <cycle> END
-
-It predicts what the specification fixes: the B response of each burst and
-its order per ID, the set of snoop responses that the line's state allows,
-the data of every snoop response and write-back (some state of the line
-reached by merging its writes in AW order, never losing a write that was
-acknowledged or that an earlier write of the same ID needs), the requests the
-agent may send, the event counters and the final memory. Every difference is
-reported, and main() exits 1 if there is any.
-"""
-
 import sys
 
 MASK32 = 0xFFFFFFFF
@@ -580,6 +551,13 @@ class Model:
             self.error(f"final memory given for {self.mem_lines} lines, {touched} were written")
 
     # TRACE INPUT
+    # One transaction a line, as the testbench prints it with +trace:
+    #   TRACE <cycle> AW id= addr= len= size= burst=    W data= strb= last=    B id= resp=
+    #   TRACE <cycle> REQ op= addr= txn=    RSPO op= id=    DATO id= snp= beat= be= data=
+    #   TRACE <cycle> SNP op= addr= id=     RSPI op= txn=   DATI txn= beat= data=
+    #   TRACE <cycle> LINK up= ack=    RESET main=    APB write= addr= data= err=
+    #   TRACE <cycle> MEM line= data=  (home memory after the final drain)    END
+    # Numbers are decimal except addresses, data, strobes and byte enables.
     def feed(self, text):
         fields = text.split()
         if len(fields) < 3 or fields[0] != "TRACE":

@@ -1,13 +1,4 @@
 #!/usr/bin/env bash
-# Build the top-level testbench and run it, as sign-off does, in Verilator or
-# in the four-state simulator.
-#
-#   scripts/run_bench.sh                      every run of design.json in Verilator
-#   scripts/run_bench.sh +test=snoops         one run
-#   scripts/run_bench.sh --poppy +test=idle   one run in the four-state simulator
-#   scripts/run_bench.sh --build              build only
-#
-# RTL_FILES overrides the design's file list. Outputs go to build/bench/.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,8 +16,7 @@ out=${OUT:-build/bench}
 mkdir -p "$out"
 
 # FILE LISTS
-# The design's files and the bench's runs come from design.json once it
-# names them.
+# RTL_FILES overrides the design's files, and arguments override its runs.
 if [ -z "${RTL_FILES:-}" ]; then
   if [ -f design.json ]; then
     RTL_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -66,7 +56,8 @@ if [ "$simulator" = poppy ]; then
 fi
 
 # VERILATOR
-# NO_BUILD=1 reruns the last build.
+# --build only builds, NO_BUILD=1 reruns the last build and --poppy above
+# runs in the four-state simulator.
 [ -n "${NO_BUILD:-}" ] || verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --output-split 6000 --top-module ioca_tb -Mdir "$out/obj" -f "$out/files.f" -j 4 ${VERILATOR_FLAGS:-} > "$out/build.log" 2>&1 || {
   tail -30 "$out/build.log"
