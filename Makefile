@@ -110,3 +110,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include checks.mk
