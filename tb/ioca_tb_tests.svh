@@ -243,7 +243,9 @@
     rst_n = 1'b1;
   endtask
 
-  task automatic report_window(input string figure);
+  // The full-load runs must merge a line every three cycles, and the quarter
+  // run must keep up with its offered load, within a tenth
+  task automatic report_window(input string figure, input longint limit);
     longint lines_in_window;
     longint per_thousand;
 
@@ -256,8 +258,8 @@
     $display("FIGURE %s %0d", figure, per_thousand);
     $display("FIGURE window_start_ns %0d", longint'(window_from_ns));
     $display("FIGURE window_end_ns %0d", longint'(window_to_ns));
-    if (per_thousand > 3000) begin
-      fail($sformatf("%s is %0d, above 3000", figure, per_thousand));
+    if (per_thousand > limit) begin
+      fail($sformatf("%s is %0d, above %0d", figure, per_thousand, limit));
     end
   endtask
 
@@ -305,13 +307,13 @@
 
   task automatic test_workload();
     run_stream(2, 2400, 3, 1);
-    report_window("merge_cycles_per_1000_lines");
+    report_window("merge_cycles_per_1000_lines", 3000);
     check_counters_running();
   endtask
 
   task automatic test_quarter();
     run_stream(8, 800, 3, 1);
-    report_window("quarter_cycles_per_1000_lines");
+    report_window("quarter_cycles_per_1000_lines", 8800);
   endtask
 
   task automatic test_idle();
@@ -325,7 +327,7 @@
   task automatic test_stride();
     // fill every way with dirty lines, then a 4 KB stride that evicts one on every miss
     run_stream(2, 1600, 0, 64);
-    report_window("stride_cycles_per_1000_lines");
+    report_window("stride_cycles_per_1000_lines", 3000);
   endtask
 
   // RANDOM MIX
