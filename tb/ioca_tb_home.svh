@@ -347,6 +347,7 @@
     LineRec r;
     int     latency;
     bit     leaving;
+    string  held;
 
     if (!snoops.exists(id)) begin
       fail($sformatf("%s for snoop %0d, which is not outstanding", rsp_name(op), id));
@@ -375,9 +376,12 @@
     end
     r = lines[s.line];
     if (!s.allowed[op]) begin
-      fail($sformatf("%s of line %h held as %s%s answered %s (allowed %b)",
-                     s.op == SNP_FWD ? "SNP_FWD" : "SNP_INV", s.line, dir_name(r.dir),
-                     r.wb_txn >= 0 ? " and leaving" : "", rsp_name(op), s.allowed));
+      held = dir_name(r.dir);
+      if (r.wb_txn >= 0) begin
+        held = {held, " and leaving"};
+      end
+      fail($sformatf("%s of line %h held as %s answered %s (allowed %b)",
+                     s.op == SNP_FWD ? "SNP_FWD" : "SNP_INV", s.line, held, rsp_name(op), s.allowed));
     end
 
     leaving = leaving_possible(r);
