@@ -16,7 +16,7 @@ export TOP BUILD PLATFORM_DIR THREADS MACROS RTL_FILES FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan place_global place picture equiv early check_flow \
+.PHONY: model all synth floorplan pdn scan place_global place picture equiv early check_flow \
         check_floorplan check_floorplan_bad ci clean FORCE
 
 all: place
@@ -105,6 +105,11 @@ check_floorplan_bad:
 
 ci:
 	bash .ci/run
+
+# PROTOCOL MODELS
+# Run outside CI: the message model alone takes about a minute and a half.
+model:
+	$(MAKE) -C model
 
 clean:
 	rm -rf $(BUILD)
