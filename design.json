@@ -54,7 +54,7 @@
       "+test=stride",
       "+test=late_grant",
       "+test=snoops",
-      "+test=resets",
+      "+test=resets +mbist_fault_macro=5",
       "+test=mbist",
       "+test=model_cases"
     ]

@@ -17,6 +17,19 @@ module fakeram7_64x256 (
   int   fault_bit = 0;
   logic fault_value = 1'b0;
 
+  // The tag RAM is MBIST's macro 5. A run given +mbist_fault_macro=5 sticks
+  // bit 200 of word 9 at 1. The tags use bits 0 to 171 only, so traffic is
+  // unchanged and only MBIST can see the fault.
+  int   fault_macro = -1;
+
+  initial begin
+    if ($value$plusargs("mbist_fault_macro=%d", fault_macro) && fault_macro == 5) begin
+      fault_word = 9;
+      fault_bit = 200;
+      fault_value = 1'b1;
+    end
+  end
+
   function automatic logic [255:0] with_fault(logic [5:0] address, logic [255:0] data);
     logic [255:0] result;
 
