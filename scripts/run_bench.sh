@@ -4,8 +4,8 @@ cd "$(dirname "$0")/.."
 
 simulator=verilator
 build_only=
-if [ "${1:-}" = "--poppy" ]; then
-  simulator=poppy
+if [ "${1:-}" = "--four-state" ]; then
+  simulator=four_state
   shift
 elif [ "${1:-}" = "--build" ]; then
   build_only=1
@@ -41,13 +41,12 @@ else
         "+test=mbist" "+test=model_cases")
 fi
 
-# POPPY
-if [ "$simulator" = poppy ]; then
+# FOUR-STATE SIMULATOR
+if [ "$simulator" = four_state ]; then
   status=0
   for run in "${runs[@]}"; do
-    log="$out/poppy_$(echo "$run" | tr -c 'a-zA-Z0-9=\n' '_').log"
-    # shellcheck disable=SC2086
-    poppy sim -f "$out/files.f" --top ioca_tb --threads 4 $run +period_ns=1.111 > "$log" 2>&1 || true
+    log="$out/four_state_$(echo "$run" | tr -c 'a-zA-Z0-9=\n' '_').log"
+    tools/sim_four_state.sh "$out/files.f" ioca_tb "$run +period_ns=1.111" > "$log" 2>&1 || true
     last=$(grep -E 'BENCH (PASS|FAIL)' "$log" | tail -1 || true)
     echo "$run: ${last:-no verdict}"
     [ "$last" = "BENCH PASS" ] || status=1
@@ -56,8 +55,8 @@ if [ "$simulator" = poppy ]; then
 fi
 
 # VERILATOR
-# --build only builds, NO_BUILD=1 reruns the last build and --poppy above
-# runs in the four-state simulator.
+# --build only builds, NO_BUILD=1 reruns the last build and --four-state
+# above runs in the four-state simulator.
 [ -n "${NO_BUILD:-}" ] || verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --output-split 6000 --top-module ioca_tb -Mdir "$out/obj" -f "$out/files.f" -j 4 ${VERILATOR_FLAGS:-} > "$out/build.log" 2>&1 || {
   tail -30 "$out/build.log"
