@@ -7,6 +7,7 @@ BUILD := build/$(TOP)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/func.sdc
@@ -28,6 +29,9 @@ pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 place_global: $(BUILD)/5_place_global.odb
 place: $(BUILD)/6_place_detail.odb $(BUILD)/6_place_detail.png
+cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/8_route.odb $(BUILD)/8_route.png
+gds: $(BUILD)/9_final.gds
 
 # SIGNATURES
 # A stage runs again only when the content of what it reads changes. Its signature holds the hashes of its inputs
@@ -73,10 +77,55 @@ $(BUILD)/6_place_detail.sig: $(BUILD)/5_place_global.odb flow/place_detail.tcl $
 $(BUILD)/6_place_detail.odb: $(BUILD)/6_place_detail.sig
 	$(RUN_LAYOUT) flow/place_detail.tcl 2>&1 | tee $(BUILD)/logs/6_place_detail.log
 
+# CLOCK TREE
+# Root gate at the pin, trunk to the tap, branch gates at their registers, the tree, the macros hung on it, and
+# repair against the port budgets of the built tree at the slow and the fast corner.
+$(BUILD)/7_cts.sig: $(BUILD)/6_place_detail.odb flow/cts.tcl flow/clock_report.tcl $(LAYOUT_INPUTS)
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.sig
+	$(RUN_LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/7_cts.log
+
+# ROUTING
+$(BUILD)/8_route.sig: $(BUILD)/7_cts.odb flow/route.tcl flow/clock_report.tcl $(LAYOUT_INPUTS)
+$(BUILD)/8_route.odb: $(BUILD)/8_route.sig
+	$(RUN_LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
+
+# GDS
+# The kit's cells are merged into the routed DEF by KLayout. The macros have no layout in the kit and stay empty.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/9_final.gds: $(BUILD)/8_route.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/8_route.def --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(CELL_LEFS) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) --gds $(CELL_GDS) \
+	    --allow-empty 'fake.*' -o $@ 2>&1 | tee $(BUILD)/logs/9_gds.log
+
+# HAND-OFF VIEWS
+# A timing model and parasitics for each corner, each corner in a session of its own, the constraints of each mode,
+# the LEF abstract, the netlist and the GDS.
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := SS TT FF
+MODES := func shift mbist
+HANDOFF_VIEWS := $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(c).lib) $(foreach m,$(MODES),$(HANDOFF)/$(TOP)_$(m).sdc) \
+    $(HANDOFF)/$(TOP).gds
+views: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/8_route.odb flow/view_model.tcl $(LAYOUT_INPUTS)
+	@mkdir -p $(HANDOFF)
+	VIEW_CORNER=$* $(RUN_LAYOUT) flow/view_model.tcl > $(BUILD)/logs/view_model_$*.log 2>&1
+
+$(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/8_route.odb flow/view_block.tcl constraints/%.sdc $(LAYOUT_INPUTS)
+	@mkdir -p $(HANDOFF)
+	VIEW_MODE=$* $(RUN_LAYOUT) flow/view_block.tcl > $(BUILD)/logs/view_block_$*.log 2>&1
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/9_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ \
 	    openroad -gui -no_splash flow/picture.tcl > $(BUILD)/logs/$*_picture.log 2>&1
 	test -s $@
+
+$(BUILD)/8_route.png: export PICTURE_CLOCK = 1
 
 picture: $(BUILD)/6_place_detail.png
 
@@ -102,6 +151,21 @@ check_floorplan_bad:
 	    --plan tests/cases/bad_floorplan.json > build/check_floorplan_bad.log 2>&1
 	grep -q 'orientation' build/check_floorplan_bad.log
 	grep -q 'pin side' build/check_floorplan_bad.log
+
+# SIGN-OFF
+# The whole run rebuilds every stage from an empty build folder, then runs every sign-off check and the project's
+# own checks. Between layouts the timing groups alone are run on a trial build: make signoff_timing BUILD=build/NAME.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds views
+	status=0; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+signoff_timing: $(BUILD)/8_route.odb
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only slack,electrical,clocks --out build/signoff/$(notdir $(BUILD))_timing
 
 ci:
 	bash .ci/run

@@ -20,7 +20,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfil
 # PORT DRIVERS AND LOADS
 # Every input, the clocks included, is taken as driven by a BUFx4 at the neighbouring block's port.
 # No input is driven harder than drive 8, and BUFx4 is the port buffer the neighbours use on their outputs.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing models are written without the driver, which a model would count into every arc.
+if {![info exists ::timing_model_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 # An output drives one port buffer of the neighbouring block (0.6 fF) over up to 20 um of M4 and M5 (3.4 fF).
 set_load 4 [all_outputs]
 

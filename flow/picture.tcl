@@ -21,6 +21,14 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+# A routed layout is drawn with its clock wires on every layer, and without the grid and the signal wires.
+if {[info exists ::env(PICTURE_CLOCK)]} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+}
 # Offscreen, save_image draws nothing unless it is given the area.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $v }]

@@ -11,13 +11,26 @@ foreach vt {L R SL} {
 foreach macro $::env(MACROS) {
     read_lef $platform/lef/$macro.lef
 }
-foreach flavour {LVT RVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
-    }
+
+# Placement times the slow corner alone. The clock tree and later stages set timing_corners to SS and FF first, so
+# that hold is repaired at the fast corner; the macros have one view, which serves both.
+if {![info exists timing_corners]} {
+    set timing_corners {SS}
 }
-foreach macro $::env(MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+    set scene [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavour {LVT RVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $corner]
+        }
+    }
+    foreach macro $::env(MACROS) {
+        read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+    }
 }
 
 # Fractional-drive cells crowd the pins, and scan, latch and clock-gate cells come only from the RTL or the scan swap.

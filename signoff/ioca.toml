@@ -1,9 +1,14 @@
 include = "signoff/ioca.limits.toml"
 design = "design.json"
 
+# The build folder is the flow's own; another can be named for a trial layout (-D build=build/NAME).
+[vars]
+build = "build/ioca"
+
 [files]
-synth = "build/ioca/1_synth.v"
-def = "build/ioca/6_place_detail.def"
+synth = "$build/1_synth.v"
+def = "$build/8_route.def"
+gds = "$build/9_final.gds"
 
 # MODES
 [[mode]]

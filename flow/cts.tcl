@@ -1,0 +1,259 @@
+set timing_corners {SS FF}
+source flow/setup.tcl
+source flow/clock_report.tcl
+load_stage 6_place_detail
+set block [ord::get_db_block]
+
+# The scan enable is left free in the layout, so that shift paths get hold repair and its buffer tree slew repair.
+# Every mode holds it at a constant, so its own paths are timed nowhere and are left out here.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
+free_scan_enable
+set reports $build/reports
+file mkdir $reports
+
+proc loads_of {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend found $iterm }
+    }
+    return $found
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc centre_of {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $insts]
+    list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]
+}
+
+proc is_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
+proc is_buffer {inst} {
+    regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+# CLOCK GATES
+# The root gate is the gate on the clock port whose output feeds further gates. Every other gate is a branch gate,
+# either on the port itself, in the always-on input stage, or behind the root.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set root NULL
+foreach iterm [loads_of $port_net] {
+    set inst [$iterm getInst]
+    if {![is_gate $inst]} continue
+    foreach load [loads_of [[$inst findITerm GCLK] getNet]] {
+        if {[is_gate [$load getInst]]} { set root $inst }
+    }
+}
+if {$root eq "NULL"} {
+    error "no clock gate on clk feeds another gate"
+}
+set branches {}
+foreach inst [$block getInsts] {
+    if {[is_gate $inst] && $inst ne $root} { lappend branches $inst }
+}
+puts "root gate [$root getName], [llength $branches] branch gates"
+
+# GATE PLACES
+# The root gate stands at the clock pin in the south-west corner, and each branch gate at the centre of its registers.
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set pin_box [$clock_port getBBox]
+set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+place_inst -name [$root getName] -location [list [expr {$core_x + 2.0}] $pin_y]
+
+foreach gate $branches {
+    set registers [lmap iterm [loads_of [[$gate findITerm GCLK] getNet]] { $iterm getInst }]
+    place_inst -name [$gate getName] -location [centre_of $registers]
+}
+
+# MACRO CLOCK PINS
+# The macros come off the root's net while the tree is built, and are hung on the register tree afterwards.
+set core_net [[$root findITerm GCLK] getNet]
+set macro_pins {}
+foreach iterm [loads_of $core_net] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "macro clock pins taken off the root: [llength $macro_pins]"
+
+# TRUNK
+# The root gate drives a strong buffer beside it, and the trunk runs from there to the tap at the centre of all the
+# registers behind the root, on M6 and M7 under a rule of double width and spacing. The port's always-on loads get a
+# driver of their own at the pin, so that nothing but that driver and the root gate hangs on the port.
+set sinks {}
+foreach iterm [loads_of $core_net] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+        lappend sinks {*}[lmap load [loads_of [[$inst findITerm GCLK] getNet]] { $load getInst }]
+    } else {
+        lappend sinks $inst
+    }
+}
+set tap_place [centre_of $sinks]
+puts "tap at $tap_place, the centre of [llength $sinks] registers"
+
+set trunk_cell BUFx16f_ASAP7_75t_L
+set driver [insert_buffer -net [$core_net getName] -buffer_cell $trunk_cell \
+    -location [list [expr {$core_x + 4.0}] $pin_y] -buffer_name clk_trunk_driver -net_name clk_root]
+set tap [insert_buffer -net [$core_net getName] -buffer_cell $trunk_cell -location $tap_place \
+    -buffer_name clk_tap -net_name clk_trunk]
+set root_net [[$driver findITerm A] getNet]
+set trunk_net [[$tap findITerm A] getNet]
+
+set always_loads {}
+foreach iterm [loads_of $port_net] {
+    if {[$iterm getInst] ne $root} { lappend always_loads [$iterm getName] }
+}
+set always [insert_buffer -load_pins $always_loads -buffer_cell $trunk_cell \
+    -location [list [expr {$core_x + 4.0}] [expr {$pin_y + 1.0}]] -buffer_name clk_always_driver -net_name clk_always]
+
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
+foreach net [list $port_net $root_net $trunk_net] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+detailed_placement
+foreach inst [list $root $driver $tap $always] {
+    $inst setPlacementStatus FIRM
+    set_dont_touch $inst
+}
+
+# TREE
+# One run from the port balances the registers behind the branch gates, those behind the root alone and the
+# always-on ones together, and builds through the trunk, whose cells are held. Clock wires are estimated on M5.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+    -max_skew 60 -max_slew 55 -no_gate_clones
+
+# MACROS ON THE REGISTER TREE
+# Each macro clock pin gets a buffer of its own beside the pin, a twin of the leaf buffer of the root's tree nearest
+# to it on the same input net, so that the macro is clocked with that leaf's registers.
+proc leaf_buffers {net} {
+    set found {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {![is_buffer $inst]} continue
+        set output [[$inst findITerm Y] getNet]
+        foreach load [loads_of $output] {
+            if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+                lappend found $inst
+                break
+            }
+        }
+        lappend found {*}[leaf_buffers $output]
+    }
+    return $found
+}
+set leaves [leaf_buffers $core_net]
+puts "leaf buffers of the root's tree: [llength $leaves]"
+
+set count 0
+foreach iterm $macro_pins {
+    set macro [$iterm getInst]
+    set box [$macro getBBox]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set nearest NULL
+    set distance 1e12
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set apart [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$apart < $distance} {
+            set nearest $leaf
+            set distance $apart
+        }
+    }
+    set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -4.0 : 2.0}]
+    set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clk_macro_buffer_$count]
+    set net [odb::dbNet_create $block clk_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    place_inst -name [$buffer getName] -location [list [expr {[ord::dbu_to_microns $edge] + $side}] [ord::dbu_to_microns $pin_y]]
+    puts "[$macro getName]/[[$iterm getMTerm] getName] beside its pin, twin of [$nearest getName] [ord::dbu_to_microns [expr {round($distance)}]] um away"
+    incr count
+}
+global_connect
+detailed_placement
+
+# GATES ON A CLOCK PATH
+# No register may be more than two gates from the clock port.
+proc gates_before {net} {
+    global gates_on
+    if {![info exists gates_on($net)]} {
+        set inst [driver_of $net]
+        if {$inst eq "NULL"} {
+            set gates_on($net) 0
+        } elseif {[is_gate $inst]} {
+            set gates_on($net) [expr {[gates_before [[$inst findITerm CLK] getNet]] + 1}]
+        } elseif {[is_buffer $inst]} {
+            set gates_on($net) [gates_before [[$inst findITerm A] getNet]]
+        } else {
+            set gates_on($net) 0
+        }
+    }
+    return $gates_on($net)
+}
+set deepest 0
+foreach inst [$block getInsts] {
+    if {[is_gate $inst]} {
+        set deepest [expr {max($deepest, [gates_before [[$inst findITerm GCLK] getNet]])}]
+    }
+}
+puts "most gates on a clock path: $deepest"
+if {$deepest > 2} {
+    error "a register is $deepest clock gates from the port"
+}
+
+# TIMING WITH THE TREE
+# Port budgets count from the mean arrival of the tree, so the constraints are read again now that it stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+free_scan_enable
+estimate_parasitics -placement
+report_clock_tree $timing_corners $reports/7_cts_tree_built.rpt
+foreach corner $timing_corners {
+    puts "$corner before repair: setup [worst_slack -max -corner $corner] hold [worst_slack -min -corner $corner]"
+}
+
+# REPAIR
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_tree $timing_corners $reports/7_cts_tree.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/7_cts_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/7_cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_cts_design_rules.rpt
+set summary [open $reports/7_cts_summary.txt w]
+foreach corner $timing_corners {
+    puts $summary "$corner wns_ps [worst_slack -max -corner $corner] tns_ps [total_negative_slack -max -corner $corner] hold_ps [worst_slack -min -corner $corner]"
+}
+close $summary
+
+save_stage 7_cts

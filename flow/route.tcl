@@ -1,0 +1,67 @@
+set timing_corners {SS FF}
+source flow/setup.tcl
+source flow/clock_report.tcl
+set ::clock_tree_built 1
+load_stage 7_cts
+set reports $build/reports
+file mkdir $reports
+
+# The scan enable is free here, as in the tree's stage.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# LAYERS
+# Signals stay on M2 to M7, with M1 inside the cells, and M8 and M9 keep the grid alone. Clock nets that reach no
+# register, the trunk and the upper tree, go on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+foreach corner $timing_corners {
+    puts "$corner at global route: setup [worst_slack -max -corner $corner] hold [worst_slack -min -corner $corner]"
+}
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_repaired.rpt
+estimate_parasitics -global_routing
+foreach corner $timing_corners {
+    puts "$corner after repair: setup [worst_slack -max -corner $corner] hold [worst_slack -min -corner $corner]"
+}
+
+# ANTENNAS
+set antennas [check_antennas -report_file $reports/8_antennas_global.rpt]
+puts "antenna violations at global route: $antennas"
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/8_antennas.rpt]
+puts "antenna violations after detailed route: $antennas"
+
+# FILL
+# Every gap is filled with plain fillers of the flavour beside it. Decap cells are left out because, placed after
+# routing, they can break spacing to the wires.
+filler_placement [concat {*}[lmap flavour {R L SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+global_connect
+check_placement -verbose
+
+# The database and its DEF are written before extraction, which drops the router's patches.
+save_stage 8_route
+write_verilog -remove_cells {FILLER*} $build/8_route.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_clock_tree $timing_corners $reports/8_route_tree.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/8_route_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/8_route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_route_design_rules.rpt
+set summary [open $reports/8_route_summary.txt w]
+foreach corner $timing_corners {
+    puts $summary "$corner wns_ps [worst_slack -max -corner $corner] tns_ps [total_negative_slack -max -corner $corner] hold_ps [worst_slack -min -corner $corner]"
+}
+close $summary
