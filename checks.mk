@@ -1,10 +1,37 @@
 # PROJECT CHECKS
-CHECKS_DIR := build/checks
+# The targets that the sign-off command does not measure, judged on the latest database and netlist the flow has
+# written. Each check leaves a report under build/checks and fails on a missed target or on an input it cannot read.
+CHECKS := build/checks
+CHECK_DEF ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.def)))
+CHECK_NETLIST ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.v)))
+CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+CHECK_NAMES := slvt clock_gating
+CHECK_TARGETS := $(addprefix check_,$(CHECK_NAMES))
 
-.PHONY: checks checks_bad
+.PHONY: checks checks_bad $(CHECK_TARGETS)
 
+# Every check runs even after one fails, and the summary lists each report's figures.
 checks:
-	@mkdir -p $(CHECKS_DIR)
+	@mkdir -p $(CHECKS)
+	@rm -f $(addprefix $(CHECKS)/,$(addsuffix .rpt,$(CHECK_NAMES)))
+	-@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
+	@echo "=== checks on $(CHECK_DEF) and $(CHECK_NETLIST)"
+	@status=0; for name in $(CHECK_NAMES); do \
+	  if [ -f $(CHECKS)/$$name.rpt ]; then grep -E '^(PASS|FAIL)' $(CHECKS)/$$name.rpt | sed "s/^/$$name: /"; \
+	  else echo "$$name: FAIL no report"; status=1; fi; \
+	  ! grep -q '^FAIL' $(CHECKS)/$$name.rpt 2>/dev/null || status=1; \
+	done; exit $$status
 
+# CELLS
+check_slvt:
+	$(PYTHON) scripts/check_slvt.py --netlist $(CHECK_NETLIST) --macros $(MACROS) --report $(CHECKS)/slvt.rpt
+
+check_clock_gating:
+	$(PYTHON) scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
+	    --report $(CHECKS)/clock_gating.rpt
+
+# BAD CASES
+# Each check must fail on an input made to break its target.
 checks_bad:
-	@mkdir -p $(CHECKS_DIR)/bad
+	@mkdir -p $(CHECKS)/bad
