@@ -4,9 +4,10 @@
 CHECKS := build/checks
 CHECK_DEF ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.def)))
 CHECK_NETLIST ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.v)))
+CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
-CHECK_NAMES := slvt clock_gating
+CHECK_NAMES := clock_tree slvt clock_gating
 CHECK_TARGETS := $(addprefix check_,$(CHECK_NAMES))
 
 .PHONY: checks checks_bad $(CHECK_TARGETS)
@@ -22,6 +23,11 @@ checks:
 	  else echo "$$name: FAIL no report"; status=1; fi; \
 	  ! grep -q '^FAIL' $(CHECKS)/$$name.rpt 2>/dev/null || status=1; \
 	done; exit $$status
+
+# CLOCK TREE
+check_clock_tree:
+	$(PYTHON) scripts/check_clock_tree.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	    --sdc $(FLOW_SDC) --report $(CHECKS)/clock_tree.rpt
 
 # CELLS
 check_slvt:
