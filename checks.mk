@@ -7,7 +7,10 @@ CHECK_NETLIST ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.v)))
 CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
-CHECK_NAMES := clock_tree slvt clock_gating
+CHECK_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+SIM_FOUR_STATE ?= tools/sim_four_state.sh
+export SIM_FOUR_STATE
+CHECK_NAMES := clock_tree slvt clock_gating power sram_idle
 CHECK_TARGETS := $(addprefix check_,$(CHECK_NAMES))
 
 .PHONY: checks checks_bad $(CHECK_TARGETS)
@@ -36,6 +39,31 @@ check_slvt:
 check_clock_gating:
 	$(PYTHON) scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
 	    --report $(CHECKS)/clock_gating.rpt
+
+# NETLIST SIMULATION
+# The kit's simulation models exist for RVT only, so a copy of the netlist names the RVT cell of each LVT and SLVT
+# cell, which has the same function. Each bench run records every top-level net of the netlist.
+CHECK_SIM := $(CHECKS)/sim
+CHECK_BENCH := design.json $(wildcard tb/*.sv tb/*.svh tb/macros/*.sv) scripts/simulate.py scripts/checks_bench.sv
+
+$(CHECK_SIM)/netlist.v: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_SIM)
+	sed -E 's/(_ASAP7_75t)_(L|SL)\b/\1_R/g' $< > $@
+
+$(CHECK_SIM)/%.vcd: $(CHECK_SIM)/netlist.v $(CHECK_BENCH)
+	$(PYTHON) scripts/simulate.py --netlist $< --models $(CHECK_MODELS) --plusargs "+test=$*" --out $(CHECK_SIM)/$*
+
+# POWER AND SRAM ENABLES
+check_power: $(addprefix $(CHECK_SIM)/,workload.vcd quarter.vcd idle.vcd)
+	$(PYTHON) scripts/check_power.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --sdc $(FLOW_SDC) \
+	    --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
+	    $(foreach run,workload quarter idle,--run $(run) $(CHECK_SIM)/$(run).log $(CHECK_SIM)/$(run).vcd) \
+	    --full workload --limit-pct idle 15 --limit-pct quarter 40 --report $(CHECKS)/power.rpt
+
+check_sram_idle: $(addprefix $(CHECK_SIM)/,idle.vcd workload.vcd)
+	$(PYTHON) scripts/check_sram_idle.py --netlist $(CHECK_NETLIST) --macros $(MACROS) \
+	    $(foreach run,idle workload,--run $(run) $(CHECK_SIM)/$(run).log $(CHECK_SIM)/$(run).vcd) \
+	    --report $(CHECKS)/sram_idle.rpt
 
 # BAD CASES
 # Each check must fail on an input made to break its target.
