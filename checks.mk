@@ -8,9 +8,10 @@ CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 CHECK_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+CHECK_STITCH_LOG ?= $(BUILD)/logs/5_place_global.log
 SIM_FOUR_STATE ?= tools/sim_four_state.sh
 export SIM_FOUR_STATE
-CHECK_NAMES := clock_tree slvt clock_gating power sram_idle
+CHECK_NAMES := clock_tree slvt clock_gating power sram_idle mbist outputs_known scan
 CHECK_TARGETS := $(addprefix check_,$(CHECK_NAMES))
 
 .PHONY: checks checks_bad $(CHECK_TARGETS)
@@ -53,6 +54,9 @@ $(CHECK_SIM)/netlist.v: $(CHECK_NETLIST)
 $(CHECK_SIM)/%.vcd: $(CHECK_SIM)/netlist.v $(CHECK_BENCH)
 	$(PYTHON) scripts/simulate.py --netlist $< --models $(CHECK_MODELS) --plusargs "+test=$*" --out $(CHECK_SIM)/$*
 
+$(CHECK_SIM)/scan.log: $(CHECK_SIM)/netlist.v $(CHECK_BENCH) scripts/scan_shift_tb.sv
+	$(PYTHON) scripts/simulate.py --netlist $< --models $(CHECK_MODELS) --top scan_shift_tb --out $(CHECK_SIM)/scan
+
 # POWER AND SRAM ENABLES
 check_power: $(addprefix $(CHECK_SIM)/,workload.vcd quarter.vcd idle.vcd)
 	$(PYTHON) scripts/check_power.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --sdc $(FLOW_SDC) \
@@ -64,6 +68,19 @@ check_sram_idle: $(addprefix $(CHECK_SIM)/,idle.vcd workload.vcd)
 	$(PYTHON) scripts/check_sram_idle.py --netlist $(CHECK_NETLIST) --macros $(MACROS) \
 	    $(foreach run,idle workload,--run $(run) $(CHECK_SIM)/$(run).log $(CHECK_SIM)/$(run).vcd) \
 	    --report $(CHECKS)/sram_idle.rpt
+
+# MBIST, OUTPUTS AFTER RESET AND SCAN SHIFT
+check_mbist: $(CHECK_SIM)/mbist.vcd
+	$(PYTHON) scripts/check_mbist.py --netlist $(CHECK_NETLIST) --macros $(MACROS) \
+	    --log $(CHECK_SIM)/mbist.log --vcd $< --report $(CHECKS)/mbist.rpt
+
+check_outputs_known: $(CHECK_SIM)/resets.vcd
+	$(PYTHON) scripts/check_outputs_known.py --netlist $(CHECK_NETLIST) --log $(CHECK_SIM)/resets.log --vcd $< \
+	    --report $(CHECKS)/outputs_known.rpt
+
+check_scan: $(CHECK_SIM)/scan.log
+	$(PYTHON) scripts/check_scan.py --netlist $(CHECK_NETLIST) --log $< --stitch-log $(CHECK_STITCH_LOG) \
+	    --report $(CHECKS)/scan.rpt
 
 # BAD CASES
 # Each check must fail on an input made to break its target.
