@@ -83,6 +83,36 @@ check_scan: $(CHECK_SIM)/scan.log
 	    --report $(CHECKS)/scan.rpt
 
 # BAD CASES
-# Each check must fail on an input made to break its target.
+# Each check must fail on an input made to break its target, and for that reason.
+BAD := $(CHECKS)/bad
+CASES := tests/cases
+
 checks_bad:
-	@mkdir -p $(CHECKS)/bad
+	@mkdir -p $(BAD)
+	! $(PYTHON) scripts/check_clock_tree.py --def $(CASES)/clock_skewed.def --spef $(CASES)/clock_skewed.spef \
+	    --sdc $(CASES)/clock_skewed.sdc --report $(BAD)/clock_tree.rpt
+	grep -q '^FAIL insertion_delay_SS' $(BAD)/clock_tree.rpt && grep -q '^FAIL skew_FF' $(BAD)/clock_tree.rpt
+	! $(PYTHON) scripts/check_slvt.py --netlist $(CASES)/slvt_heavy.v --macros $(MACROS) --report $(BAD)/slvt.rpt
+	grep -q '^FAIL slvt_pct' $(BAD)/slvt.rpt
+	! $(PYTHON) scripts/check_clock_gating.py --netlist $(CASES)/ungated_flops.v --lef $(CHECK_LEFS) \
+	    --report $(BAD)/clock_gating.rpt
+	grep -q '^FAIL gated_flops_pct 25.0%' $(BAD)/clock_gating.rpt
+	! $(PYTHON) scripts/check_power.py --def $(CASES)/clock_skewed.def --spef $(CASES)/clock_skewed.spef \
+	    --sdc $(CASES)/clock_skewed.sdc --netlist $(CASES)/clock_skewed.v --lef $(CHECK_LEFS) \
+	    $(foreach run,workload quarter idle,--run $(run) $(CASES)/power_flat.log $(CASES)/power_flat.vcd) \
+	    --full workload --limit-pct idle 15 --limit-pct quarter 40 --report $(BAD)/power.rpt
+	grep -q '^FAIL idle_power_pct' $(BAD)/power.rpt && grep -q '^FAIL quarter_power_pct' $(BAD)/power.rpt
+	! $(PYTHON) scripts/check_sram_idle.py --netlist $(CASES)/sram_enable_idle.v --macros $(MACROS) \
+	    $(foreach run,idle workload,--run $(run) $(CASES)/sram_enable_idle.log $(CASES)/sram_enable_idle.vcd) \
+	    --report $(BAD)/sram_idle.rpt
+	grep -q '^FAIL sram_enables_idle_idle' $(BAD)/sram_idle.rpt
+	! $(PYTHON) scripts/check_mbist.py --netlist $(CASES)/mbist_missed_macro.v --macros $(MACROS) \
+	    --log $(CASES)/mbist_missed_macro.log --vcd $(CASES)/mbist_missed_macro.vcd --report $(BAD)/mbist.rpt
+	grep -q '^FAIL run0_apb_macros_tested' $(BAD)/mbist.rpt && grep -q '^FAIL runs_from_pins' $(BAD)/mbist.rpt
+	! $(PYTHON) scripts/check_outputs_known.py --netlist $(CASES)/outputs_unknown.v \
+	    --log $(CASES)/outputs_unknown.log --vcd $(CASES)/outputs_unknown.vcd --report $(BAD)/outputs_known.rpt
+	grep -q 'fab_req_opcode: unknown' $(BAD)/outputs_known.rpt
+	! $(PYTHON) scripts/check_scan.py --netlist $(CASES)/scan_miscounted.v --log $(CASES)/scan_miscounted.log \
+	    --stitch-log $(CASES)/scan_miscounted_stitch.log --chains 2 --report $(BAD)/scan.rpt
+	grep -q '^FAIL chain1_length 7' $(BAD)/scan.rpt
+	@echo "checks_bad: every check failed on its bad case"

@@ -45,6 +45,7 @@ while {[llength $nets]} {
 # LATENCIES
 # Latencies count from the clock port, whatever source latency the constraints give. A sink behind an odd number
 # of inverters takes its rising edge from the source's falling edge.
+sta::find_timing -full_update
 set start [get_property [sta::find_pin $::env(CHECK_CLOCK)] arrival_max_rise]
 set out [open $::env(CHECK_OUT) w]
 puts $out "parasitics $parasitics"

@@ -1,0 +1,16 @@
+module ioca (a,
+    y);
+ input a;
+ output y;
+
+ wire n1;
+ wire n2;
+
+ INVx1_ASAP7_75t_SL inverter0 (.A(a),
+    .Y(n1));
+ INVx1_ASAP7_75t_SL inverter1 (.A(n1),
+    .Y(n2));
+ BUFx2_ASAP7_75t_R buffer0 (.A(n2),
+    .Y(y));
+ TAPCELL_ASAP7_75t_R tap0 ();
+endmodule
