@@ -1,5 +1,8 @@
 include = "signoff/ioca.limits.toml"
 design = "design.json"
+# Timing audits search from each of the 1,200 port bits alone, about two seconds each in every mode, which takes
+# longer than one time-out.
+patience = 3
 
 # The build folder is the flow's own; another can be named for a trial layout (-D build=build/NAME).
 [vars]
