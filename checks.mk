@@ -3,8 +3,11 @@
 # written. Each check leaves a report under build/checks and fails on a missed target or on an input it cannot read.
 CHECKS := build/checks
 CHECK_DEF ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.def)))
-CHECK_NETLIST ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.v)))
 CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+CHECK_NETLIST ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.v)))
+# Power takes the layout of the netlist's own stage, so that the activity of every pin lands on the same cells.
+CHECK_POWER_DEF ?= $(basename $(CHECK_NETLIST)).def
+CHECK_POWER_SPEF ?= $(wildcard $(basename $(CHECK_NETLIST)).spef)
 CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 CHECK_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
@@ -21,7 +24,7 @@ checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(addprefix $(CHECKS)/,$(addsuffix .rpt,$(CHECK_NAMES)))
 	-@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
-	@echo "=== checks on $(CHECK_DEF) and $(CHECK_NETLIST)"
+	@echo "=== checks on $(CHECK_DEF), $(CHECK_POWER_DEF) and $(CHECK_NETLIST)"
 	@status=0; for name in $(CHECK_NAMES); do \
 	  if [ -f $(CHECKS)/$$name.rpt ]; then grep -E '^(PASS|FAIL)' $(CHECKS)/$$name.rpt | sed "s/^/$$name: /"; \
 	  else echo "$$name: FAIL no report"; status=1; fi; \
@@ -47,8 +50,12 @@ check_clock_gating:
 CHECK_SIM := $(CHECKS)/sim
 CHECK_BENCH := design.json $(wildcard tb/*.sv tb/*.svh tb/macros/*.sv) scripts/simulate.py scripts/checks_bench.sv
 
-$(CHECK_SIM)/netlist.v: $(CHECK_NETLIST)
+# The copy is remade whenever the latest netlist is another file, even an older one.
+$(CHECK_SIM)/netlist.source: FORCE
 	@mkdir -p $(CHECK_SIM)
+	@echo '$(CHECK_NETLIST)' | cmp -s - $@ || echo '$(CHECK_NETLIST)' > $@
+
+$(CHECK_SIM)/netlist.v: $(CHECK_NETLIST) $(CHECK_SIM)/netlist.source
 	sed -E 's/(_ASAP7_75t)_(L|SL)\b/\1_R/g' $< > $@
 
 $(CHECK_SIM)/%.vcd: $(CHECK_SIM)/netlist.v $(CHECK_BENCH)
@@ -59,7 +66,8 @@ $(CHECK_SIM)/scan.log: $(CHECK_SIM)/netlist.v $(CHECK_BENCH) scripts/scan_shift_
 
 # POWER AND SRAM ENABLES
 check_power: $(addprefix $(CHECK_SIM)/,workload.vcd quarter.vcd idle.vcd)
-	$(PYTHON) scripts/check_power.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --sdc $(FLOW_SDC) \
+	$(PYTHON) scripts/check_power.py --def $(CHECK_POWER_DEF) $(if $(CHECK_POWER_SPEF),--spef $(CHECK_POWER_SPEF)) \
+	    --sdc $(FLOW_SDC) \
 	    --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
 	    $(foreach run,workload quarter idle,--run $(run) $(CHECK_SIM)/$(run).log $(CHECK_SIM)/$(run).vcd) \
 	    --full workload --limit-pct idle 15 --limit-pct quarter 40 --report $(CHECKS)/power.rpt
