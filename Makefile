@@ -17,8 +17,8 @@ export TOP BUILD PLATFORM_DIR THREADS MACROS RTL_FILES FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: model all synth floorplan pdn scan place_global place picture equiv early check_flow \
-        check_floorplan check_floorplan_bad ci clean FORCE
+.PHONY: model all synth floorplan pdn scan place_global place cts route gds views picture equiv early check_flow \
+        check_floorplan check_floorplan_bad signoff signoff_timing ci clean FORCE
 
 all: place
 

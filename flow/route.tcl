@@ -54,8 +54,12 @@ check_placement -verbose
 save_stage 8_route
 write_verilog -remove_cells {FILLER*} $build/8_route.v
 
+# PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_route.spef
+read_spef $build/8_route.spef
+
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_clock_tree $timing_corners $reports/8_route_tree.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/8_route_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/8_route_hold_paths.rpt
