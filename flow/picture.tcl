@@ -32,5 +32,6 @@ if {[info exists ::env(PICTURE_CLOCK)]} {
 # Offscreen, save_image draws nothing unless it is given the area.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $v }]
-save_image -area $area -width 1200 $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -area $area -width $width $::env(PICTURE_PNG)
 exit
