@@ -2,3 +2,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 equivalence_unknowns,2026-12-20,2e5a454,global placement,,,,0.099,,
 first_placement,2026-12-20,104936d,detailed placement,55.4,0.0,20.8,0.099,,16763
 ci_6537a34,2026-12-20,6537a34,detailed placement,31.4,0.0,19.8,0.099,,16924
+clock_tree,2026-12-20,c3057ae,routing,22.2,0.0,8.0,0,0,17684
+clock_tree_scan_enable,2026-12-20,0de8e48,routing,23.2,0.0,11.2,0,0,17818
