@@ -125,7 +125,13 @@ module fabric_link
 
   // INPUT STAGE
   // These registers run on the free clock, so the first message after an idle
-  // stretch is caught while the core clock wakes up.
+  // stretch is caught while the core clock wakes up. The home may send from
+  // the first cycle in which both link signals are high, so the capture looks
+  // at the acknowledge pin itself.
+  logic link_in;
+
+  assign link_in = link_up_q && fab_link_ack;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_q <= 1'b0;
@@ -136,11 +142,11 @@ module fabric_link
       dat_in_valid_q <= 1'b0;
     end else begin
       ack_q <= fab_link_ack;
-      req_credit_q <= fab_req_credit && link_ok_q;
-      rsp_credit_q <= fab_rsp_out_credit && link_ok_q;
-      dat_credit_q <= fab_dat_out_credit && link_ok_q;
-      rsp_in_valid_q <= fab_rsp_in_valid && link_ok_q;
-      dat_in_valid_q <= fab_dat_in_valid && link_ok_q;
+      req_credit_q <= fab_req_credit && link_in;
+      rsp_credit_q <= fab_rsp_out_credit && link_in;
+      dat_credit_q <= fab_dat_out_credit && link_in;
+      rsp_in_valid_q <= fab_rsp_in_valid && link_in;
+      dat_in_valid_q <= fab_dat_in_valid && link_in;
     end
     rsp_in_opcode_q <= fab_rsp_in_opcode;
     rsp_in_txn_q <= fab_rsp_in_txn;
@@ -180,7 +186,7 @@ module fabric_link
       if (clear_done && !ack_q) begin
         link_up_q <= 1'b1;
       end
-      link_ok_q <= link_up_q && ack_q;
+      link_ok_q <= link_in;
     end
   end
 

@@ -674,7 +674,28 @@ module tracker
       ack_ready[e] = ack_q[e];
     end
     bvc_pick = first_one(bvc_ready);
-    ack_pick = first_one(ack_ready);
+    ack_pick = first_one(ack_ready & ack_after);
+    if (!ack_pick[TXN_W]) begin
+      ack_pick = first_one(ack_ready);
+    end
+  end
+
+  // Acknowledges take turns, so none waits behind a stream of lower entries.
+  logic [TXN_W-1:0] ack_last_q;
+  logic [N-1:0]     ack_after;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      ack_after[e] = TXN_W'(e) > ack_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_last_q <= '0;
+    end else if (ack_taken) begin
+      ack_last_q <= ack_txn;
+    end
   end
 
   assign bvc_valid = bvc_pick[TXN_W];
