@@ -67,8 +67,7 @@ $(CHECK_SIM)/scan.log: $(CHECK_SIM)/netlist.v $(CHECK_BENCH) scripts/scan_shift_
 # POWER AND SRAM ENABLES
 check_power: $(addprefix $(CHECK_SIM)/,workload.vcd quarter.vcd idle.vcd)
 	$(PYTHON) scripts/check_power.py --def $(CHECK_POWER_DEF) $(if $(CHECK_POWER_SPEF),--spef $(CHECK_POWER_SPEF)) \
-	    --sdc $(FLOW_SDC) \
-	    --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
+	    --sdc $(FLOW_SDC) --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
 	    $(foreach run,workload quarter idle,--run $(run) $(CHECK_SIM)/$(run).log $(CHECK_SIM)/$(run).vcd) \
 	    --full workload --limit-pct idle 15 --limit-pct quarter 40 --report $(CHECKS)/power.rpt
 
@@ -92,35 +91,44 @@ check_scan: $(CHECK_SIM)/scan.log
 
 # BAD CASES
 # Each check must fail on an input made to break its target, and for that reason.
-BAD := $(CHECKS)/bad
-CASES := tests/cases
+CHECK_BAD := $(CHECKS)/bad
+CHECK_CASES := tests/cases
 
 checks_bad:
-	@mkdir -p $(BAD)
-	! $(PYTHON) scripts/check_clock_tree.py --def $(CASES)/clock_skewed.def --spef $(CASES)/clock_skewed.spef \
-	    --sdc $(CASES)/clock_skewed.sdc --report $(BAD)/clock_tree.rpt
-	grep -q '^FAIL insertion_delay_SS' $(BAD)/clock_tree.rpt && grep -q '^FAIL skew_FF' $(BAD)/clock_tree.rpt
-	! $(PYTHON) scripts/check_slvt.py --netlist $(CASES)/slvt_heavy.v --macros $(MACROS) --report $(BAD)/slvt.rpt
-	grep -q '^FAIL slvt_pct' $(BAD)/slvt.rpt
-	! $(PYTHON) scripts/check_clock_gating.py --netlist $(CASES)/ungated_flops.v --lef $(CHECK_LEFS) \
-	    --report $(BAD)/clock_gating.rpt
-	grep -q '^FAIL gated_flops_pct 25.0%' $(BAD)/clock_gating.rpt
-	! $(PYTHON) scripts/check_power.py --def $(CASES)/clock_skewed.def --spef $(CASES)/clock_skewed.spef \
-	    --sdc $(CASES)/clock_skewed.sdc --netlist $(CASES)/clock_skewed.v --lef $(CHECK_LEFS) \
-	    $(foreach run,workload quarter idle,--run $(run) $(CASES)/power_flat.log $(CASES)/power_flat.vcd) \
-	    --full workload --limit-pct idle 15 --limit-pct quarter 40 --report $(BAD)/power.rpt
-	grep -q '^FAIL idle_power_pct' $(BAD)/power.rpt && grep -q '^FAIL quarter_power_pct' $(BAD)/power.rpt
-	! $(PYTHON) scripts/check_sram_idle.py --netlist $(CASES)/sram_enable_idle.v --macros $(MACROS) \
-	    $(foreach run,idle workload,--run $(run) $(CASES)/sram_enable_idle.log $(CASES)/sram_enable_idle.vcd) \
-	    --report $(BAD)/sram_idle.rpt
-	grep -q '^FAIL sram_enables_idle_idle' $(BAD)/sram_idle.rpt
-	! $(PYTHON) scripts/check_mbist.py --netlist $(CASES)/mbist_missed_macro.v --macros $(MACROS) \
-	    --log $(CASES)/mbist_missed_macro.log --vcd $(CASES)/mbist_missed_macro.vcd --report $(BAD)/mbist.rpt
-	grep -q '^FAIL run0_apb_macros_tested' $(BAD)/mbist.rpt && grep -q '^FAIL runs_from_pins' $(BAD)/mbist.rpt
-	! $(PYTHON) scripts/check_outputs_known.py --netlist $(CASES)/outputs_unknown.v \
-	    --log $(CASES)/outputs_unknown.log --vcd $(CASES)/outputs_unknown.vcd --report $(BAD)/outputs_known.rpt
-	grep -q 'fab_req_opcode: unknown' $(BAD)/outputs_known.rpt
-	! $(PYTHON) scripts/check_scan.py --netlist $(CASES)/scan_miscounted.v --log $(CASES)/scan_miscounted.log \
-	    --stitch-log $(CASES)/scan_miscounted_stitch.log --chains 2 --report $(BAD)/scan.rpt
-	grep -q '^FAIL chain1_length 7' $(BAD)/scan.rpt
+	@mkdir -p $(CHECK_BAD)
+	! $(PYTHON) scripts/check_clock_tree.py --def $(CHECK_CASES)/clock_skewed.def \
+	    --spef $(CHECK_CASES)/clock_skewed.spef --sdc $(CHECK_CASES)/clock_skewed.sdc \
+	    --report $(CHECK_BAD)/clock_tree.rpt
+	grep -q '^FAIL insertion_delay_SS' $(CHECK_BAD)/clock_tree.rpt
+	grep -q '^FAIL skew_FF' $(CHECK_BAD)/clock_tree.rpt
+	! $(PYTHON) scripts/check_slvt.py --netlist $(CHECK_CASES)/slvt_heavy.v --macros $(MACROS) \
+	    --report $(CHECK_BAD)/slvt.rpt
+	grep -q '^FAIL slvt_pct' $(CHECK_BAD)/slvt.rpt
+	! $(PYTHON) scripts/check_clock_gating.py --netlist $(CHECK_CASES)/ungated_flops.v --lef $(CHECK_LEFS) \
+	    --report $(CHECK_BAD)/clock_gating.rpt
+	grep -q '^FAIL gated_flops_pct 25.0%' $(CHECK_BAD)/clock_gating.rpt
+	! $(PYTHON) scripts/check_power.py --def $(CHECK_CASES)/clock_skewed.def \
+	    --spef $(CHECK_CASES)/clock_skewed.spef --sdc $(CHECK_CASES)/clock_skewed.sdc \
+	    --netlist $(CHECK_CASES)/clock_skewed.v --lef $(CHECK_LEFS) \
+	    $(foreach run,workload quarter idle,--run $(run) $(CHECK_CASES)/power_flat.log $(CHECK_CASES)/power_flat.vcd) \
+	    --full workload --limit-pct idle 15 --limit-pct quarter 40 --report $(CHECK_BAD)/power.rpt
+	grep -q '^FAIL idle_power_pct' $(CHECK_BAD)/power.rpt
+	grep -q '^FAIL quarter_power_pct' $(CHECK_BAD)/power.rpt
+	! $(PYTHON) scripts/check_sram_idle.py --netlist $(CHECK_CASES)/sram_enable_idle.v --macros $(MACROS) \
+	    $(foreach run,idle workload,--run $(run) $(addprefix $(CHECK_CASES)/sram_enable_idle.,log vcd)) \
+	    --report $(CHECK_BAD)/sram_idle.rpt
+	grep -q '^FAIL sram_enables_idle_idle' $(CHECK_BAD)/sram_idle.rpt
+	! $(PYTHON) scripts/check_mbist.py --netlist $(CHECK_CASES)/mbist_missed_macro.v --macros $(MACROS) \
+	    --log $(CHECK_CASES)/mbist_missed_macro.log --vcd $(CHECK_CASES)/mbist_missed_macro.vcd \
+	    --report $(CHECK_BAD)/mbist.rpt
+	grep -q '^FAIL run0_apb_macros_tested' $(CHECK_BAD)/mbist.rpt
+	grep -q '^FAIL runs_from_pins' $(CHECK_BAD)/mbist.rpt
+	! $(PYTHON) scripts/check_outputs_known.py --netlist $(CHECK_CASES)/outputs_unknown.v \
+	    --log $(CHECK_CASES)/outputs_unknown.log --vcd $(CHECK_CASES)/outputs_unknown.vcd \
+	    --report $(CHECK_BAD)/outputs_known.rpt
+	grep -q 'fab_req_opcode: unknown' $(CHECK_BAD)/outputs_known.rpt
+	! $(PYTHON) scripts/check_scan.py --netlist $(CHECK_CASES)/scan_miscounted.v \
+	    --log $(CHECK_CASES)/scan_miscounted.log --stitch-log $(CHECK_CASES)/scan_miscounted_stitch.log \
+	    --chains 2 --report $(CHECK_BAD)/scan.rpt
+	grep -q '^FAIL chain1_length 7' $(CHECK_BAD)/scan.rpt
 	@echo "checks_bad: every check failed on its bad case"
