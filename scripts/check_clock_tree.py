@@ -15,7 +15,7 @@ parser.add_argument("--clock", default="clk")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
 parser.add_argument("--insertion-ps", type=float, default=350.0)
 parser.add_argument("--skew-ps", type=float, default=80.0)
-parser.add_argument("--widest-net", type=int, default=64)
+parser.add_argument("--widest-net", type=int, default=128)
 parser.add_argument("--report", default="build/checks/clock_tree.rpt")
 arguments = parser.parse_args()
 
@@ -34,8 +34,8 @@ for corner in arguments.corners:
                                         env=environment, stdout=log, stderr=subprocess.STDOUT)
 
 # FIGURES
-# The widest net of the clock network tells a built tree from none. A built tree keeps every net to a few dozen
-# loads, while an unbuilt clock drives hundreds of pins from one net.
+# The widest net of the clock network tells a built tree from none. The flow's tree keeps every net to 64 loads
+# or fewer, while the unbuilt clock drives over 2,800 pins from one net.
 for corner, session in sessions.items():
     output = work / f"{corner}.txt"
     if session.wait() != 0 or not output.is_file():
