@@ -754,7 +754,9 @@ module lookup
         end else begin
           n_rsp = ram_outcome[2:0];
           n_data = ram_outcome[6];
-          n_word[hit_way*WAY_BITS +: 3] = ram_next_state;
+          if (hit) begin
+            n_word[hit_way*WAY_BITS +: 3] = ram_next_state;
+          end
           n_write = hit && ram_next_state != hit_state;
         end
       end
