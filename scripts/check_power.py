@@ -112,7 +112,11 @@ for name, session in sessions.items():
     text = output.read_text()
     annotated = re.search(r"Annotated (\d+) pin activities", text)
     parasitics = re.search(r"^parasitics (\w+)", text, re.M)
-    groups = json.loads(text[text.index("{"):text.rindex("}") + 1])
+    try:
+        groups = json.loads(text[text.index("{"):text.rindex("}") + 1])
+    except ValueError:
+        report.fail(f"timer_{name}", f"no power report in {output}")
+        continue
     if not annotated or int(annotated.group(1)) < 0.95 * declared[name]:
         report.fail(f"annotation_{name}", f"{annotated.group(1) if annotated else 0} of {declared[name]} pins "
                                           "took activity from the run")
