@@ -11,7 +11,7 @@ module evict
   // CAPTURE FROM THE ARRAYS
   output logic                     buf_free,
   input  logic                     cap_alloc,
-  input  logic                     cap_valid,
+  input  logic [1:0]               cap_valid,
   input  logic                     cap_kind,
   input  logic [TXN_W-1:0]         cap_txn,
   input  logic [SNP_ID_W-1:0]      cap_snoop_id,
@@ -59,6 +59,7 @@ module evict
   logic                sent_now [2];
   logic [511:0]        data_q [2];
   logic [63:0]         be_q [2];
+  logic [1:0]          have_q [2];               // halves captured
   logic                cap_buf_q;
 
   logic                alloc_buf;
@@ -102,7 +103,7 @@ module evict
   // write-back waits for its request to have left.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      can_send[b] = busy_q[b] && !(cap_valid && cap_buf_q == 1'(b))
+      can_send[b] = busy_q[b] && have_q[b] == 2'b11
                     && ((snp_q[b] && sent_now[b]) || (wb_q[b] && vic_req_sent[txn_q[b][IDX_W-1:0]]));
     end
     send_buf = !can_send[0];
@@ -119,32 +120,45 @@ module evict
 
   // BUFFERS
   for (genvar g = 0; g < 2; g++) begin : g_buffer
-    logic capture;
-    logic gclk_data;
-
-    assign capture = cap_valid && cap_buf_q == 1'(g);
-
-    clock_gate u_cg_data (
-      .clk         (clk),
-      .enable      (capture | rst),
-      .test_enable (scan_en),
-      .gated_clk   (gclk_data)
-    );
-
-    logic [511:0] data_r;
+    logic [1:0]   capture;
+    logic         gclk_low;
+    logic         gclk_high;
+    logic [255:0] low_r;
+    logic [255:0] high_r;
     logic [63:0]  be_r;
 
-    always_ff @(posedge gclk_data) begin
-      data_r <= cap_data;
+    assign capture = cap_valid & {2{cap_buf_q == 1'(g)}};
+
+    clock_gate u_cg_low (
+      .clk         (clk),
+      .enable      (capture[0] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (gclk_low)
+    );
+
+    clock_gate u_cg_high (
+      .clk         (clk),
+      .enable      (capture[1] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (gclk_high)
+    );
+
+    always_ff @(posedge gclk_low) begin
+      low_r <= cap_data[255:0];
       be_r <= cap_be;
     end
 
-    assign data_q[g] = data_r;
+    always_ff @(posedge gclk_high) begin
+      high_r <= cap_data[511:256];
+    end
+
+    assign data_q[g] = {high_r, low_r};
     assign be_q[g] = be_r;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         busy_q[g] <= 1'b0;
+        have_q[g] <= '0;
         wb_q[g] <= 1'b0;
         snp_q[g] <= 1'b0;
         wb_sent_q[g] <= '0;
@@ -159,8 +173,7 @@ module evict
         end
         if (cap_alloc && alloc_buf == 1'(g)) begin
           busy_q[g] <= 1'b1;
-        end
-        if (capture) begin
+          have_q[g] <= '0;
           wb_q[g] <= cap_kind == JOB_VICTIM;
           snp_q[g] <= cap_kind == JOB_SNOOP;
           wb_sent_q[g] <= '0;
@@ -169,6 +182,9 @@ module evict
           snp_id_q[g] <= cap_snoop_id;
           snp_seq_q[g] <= cap_seq;
           snp_go_q[g] <= 1'b0;
+        end
+        if (capture != 2'b00) begin
+          have_q[g] <= have_q[g] | capture;
         end
         if (attach_ok && attach_hit[g]) begin
           snp_q[g] <= 1'b1;

@@ -187,6 +187,8 @@ module ioca
 
   // LOOKUP AND TRACKER
   logic                     replay_valid;
+  logic                     replay_pending;
+  logic                     l2_gate;
   logic [TXN_W-1:0]         replay_entry;
   logic [LINE_W-1:0]        replay_addr;
   logic                     replay_take;
@@ -247,7 +249,7 @@ module ioca
   logic                     attach_ok;
   logic                     buf_free;
   logic                     cap_alloc;
-  logic                     cap_valid;
+  logic [1:0]               cap_valid;
   logic                     cap_kind;
   logic [TXN_W-1:0]         cap_txn;
   logic [SNP_ID_W-1:0]      cap_snoop_id;
@@ -293,6 +295,7 @@ module ioca
   logic [SLOT_W-1:0]        mreq_slot;
   logic [27:0]              mreq_payload;
   logic [1:0]               mreq_mask;
+  logic                     mreq_full;
   logic                     mreq_take;
   logic                     merge_done_valid;
   logic [TXN_W-1:0]         merge_done_entry;
@@ -434,6 +437,7 @@ module ioca
     .lreq_null          (lreq_null),
     .lreq_pop           (lreq_pop),
     .replay_valid       (replay_valid),
+    .replay_pending     (replay_pending),
     .replay_entry       (replay_entry),
     .replay_addr        (replay_addr),
     .replay_take        (replay_take),
@@ -468,6 +472,7 @@ module ioca
     .l2_vic_tag         (l2_vic_tag),
     .l2_blk_entry       (l2_blk_entry),
     .l2_blk_victim_side (l2_blk_victim_side),
+    .l2_gate            (l2_gate),
     .l2_snp_update      (l2_snp_update),
     .l2_snp_entry       (l2_snp_entry),
     .l2_snp_class       (l2_snp_class),
@@ -543,6 +548,7 @@ module ioca
     .l2_vic_tag         (l2_vic_tag),
     .l2_blk_entry       (l2_blk_entry),
     .l2_blk_victim_side (l2_blk_victim_side),
+    .l2_gate            (l2_gate),
     .l2_snp_update      (l2_snp_update),
     .l2_snp_entry       (l2_snp_entry),
     .l2_snp_class       (l2_snp_class),
@@ -550,6 +556,7 @@ module ioca
     .vic_read_done      (vic_read_done),
     .vic_req_sent       (vic_req_sent),
     .replay_valid       (replay_valid),
+    .replay_pending     (replay_pending),
     .replay_entry       (replay_entry),
     .replay_addr        (replay_addr),
     .replay_take        (replay_take),
@@ -581,6 +588,7 @@ module ioca
     .mreq_slot          (mreq_slot),
     .mreq_payload       (mreq_payload),
     .mreq_mask          (mreq_mask),
+    .mreq_full          (mreq_full),
     .mreq_take          (mreq_take),
     .merge_done_valid   (merge_done_valid),
     .merge_done_entry   (merge_done_entry),
@@ -630,6 +638,7 @@ module ioca
     .mreq_slot         (mreq_slot),
     .mreq_payload      (mreq_payload),
     .mreq_mask         (mreq_mask),
+    .mreq_full         (mreq_full),
     .mreq_take         (mreq_take),
     .merge_done_valid  (merge_done_valid),
     .merge_done_entry  (merge_done_entry),

@@ -25,6 +25,7 @@ module merge
   input  logic [SLOT_W-1:0]     mreq_slot,
   input  logic [27:0]           mreq_payload,
   input  logic [1:0]            mreq_mask,
+  input  logic                  mreq_full,
   output logic                  mreq_take,
   output logic                  merge_done_valid,
   output logic [TXN_W-1:0]      merge_done_entry,
@@ -49,11 +50,11 @@ module merge
   // WRITE-BACK BUFFER CAPTURE
   input  logic                  buf_free,
   output logic                  cap_alloc,
-  output logic                  cap_valid,
   output logic                  cap_kind,
   output logic [TXN_W-1:0]      cap_txn,
   output logic [SNP_ID_W-1:0]   cap_snoop_id,
   output logic [2:0]            cap_seq,
+  output logic [1:0]            cap_valid,
   output logic [511:0]          cap_data,
   output logic [63:0]           cap_be,
 
@@ -81,14 +82,40 @@ module merge
   output logic [4:0]            bist_err
 );
 
-  // FILL PIPELINE
+  // Beat kinds in the write pipeline
+  localparam logic [1:0] KIND_FILL = 2'd0;       // fill beat from the fabric
+  localparam logic [1:0] KIND_FULL = 2'd1;       // merge of a beat whose strobes are all set
+  localparam logic [1:0] KIND_RMW = 2'd2;        // merge over the line's own bytes
+
+  // MERGE BEAT SOURCE
+  logic                m_valid_q;
+  logic [TXN_W-1:0]    m_entry_q;
+  logic [SLOT_W-1:0]   m_slot_q;
+  logic [27:0]         m_payload_q;
+  logic [1:0]          m_left_q;                 // beats still to enter F0
+  logic                m_full_q;
+  logic [1:0]          m_done_q;                 // beats written
+  logic                m_beat;
+  logic                inject;
+
+  // WRITE PIPELINE
+  logic                f0_valid;
+  logic [1:0]          f0_kind;
+  logic [TXN_W-1:0]    f0_txn;
+  logic                f0_beat;
+  logic [SLOT_W-1:0]   f0_slot;
+  logic                f0_merge;
   logic                f1_valid_q;
+  logic [1:0]          f1_kind_q;
   logic [TXN_W-1:0]    f1_txn_q;
   logic                f1_beat_q;
   logic [SLOT_W-1:0]   f1_slot_q;
   logic                f1_merge_q;
+  logic                f1_pseudo_q;
+  logic [27:0]         f1_payload_q;
   logic [255:0]        f1_data_q;
   logic                f2_valid_q;
+  logic [1:0]          f2_kind_q;
   logic [TXN_W-1:0]    f2_txn_q;
   logic                f2_beat_q;
   logic [SLOT_W-1:0]   f2_slot_q;
@@ -97,22 +124,11 @@ module merge
   logic [BEAT_W-1:0]   f2_beat_slot_q;
   logic [255:0]        f2_data_q;
   logic [31:0]         f2_strobe_q;
+  logic [27:0]         f1_payload;
   logic [BEAT_W-1:0]   f1_beat_slot;
   logic                f1_has;
   logic                f1_read;
-
-  // READ-MODIFY-WRITE PIPELINE
-  logic                r0_start;
-  logic                r1_valid_q;
-  logic                r2_valid_q;
-  logic [TXN_W-1:0]    r_entry_q;
-  logic [SLOT_W-1:0]   r_slot_q;
-  logic [BEAT_W-1:0]   r_beat0_q;
-  logic [BEAT_W-1:0]   r_beat1_q;
-  logic [1:0]          r_use_q;                  // beats this merge writes
-  logic [31:0]         s0_q;
-  logic [31:0]         s1_q;
-  logic [1:0]          mreq_use;
+  logic [255:0]        f1_line;
 
   // READ JOBS
   localparam int JOBS = 6;
@@ -125,31 +141,30 @@ module merge
   logic                job_partial_q [JOBS];
   logic [2:0]          job_seq_q [JOBS];
   logic [2:0]          job_count_q;
-  logic                job_issue;
-  logic                cap_valid_q;
-  logic                cap_kind_q;
-  logic [TXN_W-1:0]    cap_txn_q;
-  logic [SNP_ID_W-1:0] cap_id_q;
-  logic                cap_partial_q;
-  logic [2:0]          cap_seq_q;
+  logic                head_alloc_q;             // head job has its buffer
+  logic [1:0]          head_read_q;              // halves of the head job read
+  logic [1:0]          half_issue;
+  logic                job_pop;
   logic                bvc_issue;
+  logic [1:0]          cap_valid_q;
+  logic                cap_partial_q;
+  logic                cap_last_q;
+  logic [TXN_W-1:0]    cap_txn_q;
+  logic                cap_kind_q;
 
   // ARRAY PORTS
-  logic                pair0_ce;
-  logic                pair0_we;
-  logic [SLOT_W-1:0]   pair0_addr;
-  logic [255:0]        pair0_wdata;
-  logic [255:0]        pair0_rdata;
-  logic                pair1_ce;
-  logic                pair1_we;
-  logic [SLOT_W-1:0]   pair1_addr;
-  logic [255:0]        pair1_wdata;
-  logic [255:0]        pair1_rdata;
+  logic                pair_ce [2];
+  logic                pair_we [2];
+  logic [SLOT_W-1:0]   pair_addr [2];
+  logic [255:0]        pair_wdata;
+  logic [255:0]        pair_rdata [2];
   logic                bv_ce;
   logic                bv_we;
   logic [SLOT_W-1:0]   bv_addr;
   logic [63:0]         bv_wdata;
   logic [63:0]         bv_rdata;
+  logic [1:0]          pair_busy;                // written from F2 in this cycle
+  logic                bv_busy;
 
   // Bytes of the beat where the strobe is set, the rest from the line.
   function automatic logic [255:0] byte_merge(input logic [31:0] mask, input logic [255:0] beat,
@@ -162,17 +177,71 @@ module merge
     return result;
   endfunction
 
-  // F1: PAYLOAD AND BEAT READ
-  assign f1_beat_slot = f1_beat_q ? fill_payload[11:6] : fill_payload[5:0];
-  assign f1_has = fill_payload[12 + f1_beat_q];
+  // MERGE BEATS
+  // A merge goes through the fill pipeline as one or two beats, in cycles
+  // without a fill. A beat whose strobes are all set is written without
+  // reading the line first.
+  assign pair_busy[0] = f2_valid_q && !f2_beat_q;
+  assign pair_busy[1] = f2_valid_q && f2_beat_q;
+  assign bv_busy = f2_valid_q && f2_kind_q != KIND_RMW;
+  assign m_beat = !m_left_q[0];
+  assign inject = m_valid_q && m_left_q != 2'b00 && !fill_valid
+                  && (m_full_q || !pair_busy[m_beat]);
+  assign mreq_take = mreq_valid && (!m_valid_q || (m_left_q == 2'b00 && merge_done_valid));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_valid_q <= 1'b0;
+      m_left_q <= '0;
+      m_done_q <= '0;
+    end else begin
+      if (inject) begin
+        m_left_q[m_beat] <= 1'b0;
+      end
+      if (f2_valid_q && f2_kind_q != KIND_FILL) begin
+        m_done_q[f2_beat_q] <= 1'b1;
+      end
+      if (merge_done_valid) begin
+        m_valid_q <= 1'b0;
+      end
+      if (mreq_take) begin
+        m_valid_q <= 1'b1;
+        m_left_q <= mreq_mask & mreq_payload[13:12];
+        m_done_q <= ~(mreq_mask & mreq_payload[13:12]);
+      end
+    end
+    if (mreq_take) begin
+      m_entry_q <= mreq_entry;
+      m_slot_q <= mreq_slot;
+      m_payload_q <= mreq_payload;
+      m_full_q <= mreq_full;
+    end
+  end
+
+  assign merge_done_valid = m_valid_q && m_left_q == 2'b00 && m_done_q == 2'b11;
+
+  // F0
+  assign f0_valid = fill_valid || inject;
+  assign f0_kind = fill_valid ? KIND_FILL : (m_full_q ? KIND_FULL : KIND_RMW);
+  assign f0_txn = fill_valid ? fill_txn : m_entry_q;
+  assign f0_beat = fill_valid ? fill_beat : m_beat;
+  assign f0_slot = fill_valid ? fill_slot : m_slot_q;
+  assign f0_merge = fill_valid ? fill_merge : 1'b1;
+
+  // F1: PAYLOAD, BEAT AND LINE
+  assign f1_payload = f1_pseudo_q ? f1_payload_q : fill_payload;
+  assign f1_beat_slot = f1_beat_q ? f1_payload[11:6] : f1_payload[5:0];
+  assign f1_has = f1_payload[12 + f1_beat_q];
   assign f1_read = f1_valid_q && f1_merge_q && f1_has;
+  assign f1_line = f1_kind_q == KIND_RMW ? pair_rdata[f1_beat_q] : f1_data_q;
+  assign strobe_slot = f1_beat_slot;
 
   logic gclk_f1;
   logic gclk_f2;
 
   clock_gate u_cg_f1 (
     .clk         (clk),
-    .enable      (fill_valid | f1_valid_q | rst),
+    .enable      (f0_valid | f1_valid_q | rst),
     .test_enable (scan_en),
     .gated_clk   (gclk_f1)
   );
@@ -188,12 +257,15 @@ module merge
     if (rst) begin
       f1_valid_q <= 1'b0;
     end else begin
-      f1_valid_q <= fill_valid;
+      f1_valid_q <= f0_valid;
     end
-    f1_txn_q <= fill_txn;
-    f1_beat_q <= fill_beat;
-    f1_slot_q <= fill_slot;
-    f1_merge_q <= fill_merge;
+    f1_kind_q <= f0_kind;
+    f1_txn_q <= f0_txn;
+    f1_beat_q <= f0_beat;
+    f1_slot_q <= f0_slot;
+    f1_merge_q <= f0_merge;
+    f1_pseudo_q <= !fill_valid;
+    f1_payload_q <= m_payload_q;
     f1_data_q <= fill_data;
   end
 
@@ -203,93 +275,27 @@ module merge
     end else begin
       f2_valid_q <= f1_valid_q;
     end
+    f2_kind_q <= f1_kind_q;
     f2_txn_q <= f1_txn_q;
     f2_beat_q <= f1_beat_q;
     f2_slot_q <= f1_slot_q;
     f2_merge_q <= f1_merge_q;
     f2_has_q <= f1_has;
     f2_beat_slot_q <= f1_beat_slot;
-    f2_data_q <= f1_data_q;
+    f2_data_q <= f1_line;
     f2_strobe_q <= f1_read ? strobe : 32'd0;
   end
 
-  // F2: FILL WRITE
-  assign fill_done_valid = f2_valid_q;
+  // F2: WRITE
+  assign fill_done_valid = f2_valid_q && f2_kind_q == KIND_FILL;
   assign fill_done_entry = f2_txn_q;
   assign fill_done_beat = f2_beat_q;
   assign fill_done_merged = f2_merge_q;
-
-  // SLOT ARBITRATION
-  // Fills own their slots from F0 on. A read job needs both pairs and the
-  // byte-valid macro in one cycle, and a merge starts only where none of its
-  // three cycles meets a fill already in flight.
-  assign job_issue = job_valid_q[0] && buf_free && !f2_valid_q && !r1_valid_q && !r2_valid_q;
-  assign bvc_issue = bvc_valid && !job_issue && !f2_valid_q && !r1_valid_q && !r2_valid_q;
-  assign r0_start = mreq_valid && !job_issue && job_count_q == 3'd0 && !r1_valid_q
-                    && !fill_valid && !f1_valid_q && !f2_valid_q;
-  assign mreq_take = r0_start;
-  assign mreq_use = mreq_mask & mreq_payload[13:12];
-
-  // READ-MODIFY-WRITE
-  // R0 reads beat 0 of the line and its beat, R1 writes it back merged and
-  // reads beat 1, R2 writes beat 1 and the byte-valid mask.
-  logic gclk_merge;
-
-  clock_gate u_cg_merge (
-    .clk         (clk),
-    .enable      (r0_start | r1_valid_q | r2_valid_q | rst),
-    .test_enable (scan_en),
-    .gated_clk   (gclk_merge)
-  );
-
-  always_ff @(posedge gclk_merge) begin
-    if (rst) begin
-      r1_valid_q <= 1'b0;
-      r2_valid_q <= 1'b0;
-    end else begin
-      r1_valid_q <= r0_start;
-      r2_valid_q <= r1_valid_q;
-    end
-    if (r0_start) begin
-      r_entry_q <= mreq_entry;
-      r_slot_q <= mreq_slot;
-      r_beat0_q <= mreq_payload[5:0];
-      r_beat1_q <= mreq_payload[11:6];
-      r_use_q <= mreq_use;
-      s0_q <= mreq_use[0] ? strobe : 32'd0;
-    end
-    if (r1_valid_q) begin
-      s1_q <= r_use_q[1] ? strobe : 32'd0;
-    end
-  end
-
-  // STROBE READ
-  // A fill in F1 never meets a merge in R0 or R1, so the two share one port.
-  always_comb begin
-    strobe_slot = mreq_payload[5:0];
-    if (f1_valid_q) begin
-      strobe_slot = f1_beat_slot;
-    end else if (r1_valid_q) begin
-      strobe_slot = r_beat1_q;
-    end
-  end
-  assign merge_done_valid = r2_valid_q;
-  assign merge_done_entry = r_entry_q;
+  assign merge_done_entry = m_entry_q;
 
   // BEAT BUFFER READ
-  always_comb begin
-    bb_re = 1'b0;
-    bb_raddr = f1_beat_slot;
-    if (f1_read) begin
-      bb_re = 1'b1;
-    end else if (r1_valid_q) begin
-      bb_re = r_use_q[1];
-      bb_raddr = r_beat1_q;
-    end else if (r0_start) begin
-      bb_re = mreq_use[0];
-      bb_raddr = mreq_payload[5:0];
-    end
-  end
+  assign bb_re = f1_read;
+  assign bb_raddr = f1_beat_slot;
 
   // BEAT SLOT RELEASE
   always_comb begin
@@ -299,85 +305,71 @@ module merge
       beat_release[f2_beat_slot_q] = 1'b1;
       beat_release_count = 2'd1;
     end
-    if (r2_valid_q && r_use_q[0]) begin
-      beat_release[r_beat0_q] = 1'b1;
-    end
-    if (r2_valid_q && r_use_q[1]) begin
-      beat_release[r_beat1_q] = 1'b1;
-    end
-    if (r2_valid_q) begin
-      beat_release_count = 2'(r_use_q[0]) + 2'(r_use_q[1]);
+  end
+
+  // READ JOBS
+  // Each half of a line is read when its pair of macros is free, so reads
+  // fit between the writes of a stream of fills.
+  logic [1:0] pair_taken;                        // read by a merge beat in F0
+
+  always_comb begin
+    pair_taken = '0;
+    if (inject && !m_full_q) begin
+      pair_taken[m_beat] = 1'b1;
     end
   end
 
-  // ARRAY PORTS
+  logic job_start;
+
+  assign job_start = job_valid_q[0] && !head_alloc_q && buf_free;
+
   always_comb begin
-    pair0_ce = 1'b0;
-    pair0_we = 1'b0;
-    pair0_addr = job_slot_q[0];
-    pair0_wdata = byte_merge(f2_strobe_q, bb_rdata, f2_data_q);
-    pair1_ce = 1'b0;
-    pair1_we = 1'b0;
-    pair1_addr = job_slot_q[0];
-    pair1_wdata = byte_merge(f2_strobe_q, bb_rdata, f2_data_q);
+    half_issue = '0;
+    if (job_valid_q[0] && (head_alloc_q || job_start)) begin
+      half_issue[0] = !head_read_q[0] && !pair_busy[0] && !pair_taken[0]
+                      && !(job_partial_q[0] && (bv_busy || bvc_valid));
+      half_issue[1] = !head_read_q[1] && !pair_busy[1] && !pair_taken[1];
+    end
+  end
+
+  assign job_pop = job_valid_q[0] && (head_read_q | half_issue) == 2'b11;
+  assign bvc_issue = bvc_valid && !bv_busy;
+
+  // ARRAY PORTS
+  assign pair_wdata = byte_merge(f2_strobe_q, bb_rdata, f2_data_q);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pair_ce[p] = 1'b0;
+      pair_we[p] = 1'b0;
+      pair_addr[p] = job_slot_q[0];
+      if (pair_busy[p]) begin
+        pair_ce[p] = 1'b1;
+        pair_we[p] = 1'b1;
+        pair_addr[p] = f2_slot_q;
+      end else if (pair_taken[p]) begin
+        pair_ce[p] = 1'b1;
+        pair_addr[p] = m_slot_q;
+      end else if (half_issue[p]) begin
+        pair_ce[p] = 1'b1;
+      end
+    end
+
     bv_ce = 1'b0;
     bv_we = 1'b0;
     bv_addr = job_slot_q[0];
     bv_wdata = '1;
-
-    if (f2_valid_q) begin
+    if (f2_valid_q && f2_kind_q != KIND_RMW) begin
       bv_ce = 1'b1;
       bv_we = 1'b1;
       bv_addr = f2_slot_q;
-      if (f2_beat_q) begin
-        pair1_ce = 1'b1;
-        pair1_we = 1'b1;
-        pair1_addr = f2_slot_q;
-      end else begin
-        pair0_ce = 1'b1;
-        pair0_we = 1'b1;
-        pair0_addr = f2_slot_q;
-      end
-    end
-
-    if (r1_valid_q) begin
-      pair0_ce = 1'b1;
-      pair0_we = 1'b1;
-      pair0_addr = r_slot_q;
-      pair0_wdata = byte_merge(s0_q, bb_rdata, pair0_rdata);
-      pair1_ce = 1'b1;
-      pair1_addr = r_slot_q;
-      bv_ce = 1'b1;
-      bv_addr = r_slot_q;
-    end
-
-    if (r2_valid_q) begin
-      pair1_ce = 1'b1;
-      pair1_we = 1'b1;
-      pair1_addr = r_slot_q;
-      pair1_wdata = byte_merge(s1_q, bb_rdata, pair1_rdata);
-      bv_ce = 1'b1;
-      bv_we = 1'b1;
-      bv_addr = r_slot_q;
-      bv_wdata = bv_rdata | {s1_q, s0_q};
-    end
-
-    if (job_issue) begin
-      pair0_ce = 1'b1;
-      pair1_ce = 1'b1;
-      bv_ce = 1'b1;
-    end
-
-    if (bvc_issue) begin
+    end else if (bvc_issue) begin
       bv_ce = 1'b1;
       bv_we = 1'b1;
       bv_addr = bvc_slot;
       bv_wdata = '0;
-    end
-
-    if (r0_start) begin
-      pair0_ce = 1'b1;
-      pair0_addr = mreq_slot;
+    end else if (half_issue[0] && job_partial_q[0]) begin
+      bv_ce = 1'b1;
     end
   end
 
@@ -388,11 +380,11 @@ module merge
   // beat 1 (bytes 32-47 and 48-63).
   sram_256x128 u_d0 (
     .clk         (clk),
-    .ce          (pair0_ce),
-    .we          (pair0_we),
-    .addr        (pair0_addr),
-    .wdata       (pair0_wdata[127:0]),
-    .rdata       (pair0_rdata[127:0]),
+    .ce          (pair_ce[0]),
+    .we          (pair_we[0]),
+    .addr        (pair_addr[0]),
+    .wdata       (pair_wdata[127:0]),
+    .rdata       (pair_rdata[0][127:0]),
     .bist_sel    (bist_sel[0]),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -405,11 +397,11 @@ module merge
 
   sram_256x128 u_d1 (
     .clk         (clk),
-    .ce          (pair1_ce),
-    .we          (pair1_we),
-    .addr        (pair1_addr),
-    .wdata       (pair1_wdata[127:0]),
-    .rdata       (pair1_rdata[127:0]),
+    .ce          (pair_ce[1]),
+    .we          (pair_we[1]),
+    .addr        (pair_addr[1]),
+    .wdata       (pair_wdata[127:0]),
+    .rdata       (pair_rdata[1][127:0]),
     .bist_sel    (bist_sel[1]),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -422,11 +414,11 @@ module merge
 
   sram_256x128 u_d2 (
     .clk         (clk),
-    .ce          (pair0_ce),
-    .we          (pair0_we),
-    .addr        (pair0_addr),
-    .wdata       (pair0_wdata[255:128]),
-    .rdata       (pair0_rdata[255:128]),
+    .ce          (pair_ce[0]),
+    .we          (pair_we[0]),
+    .addr        (pair_addr[0]),
+    .wdata       (pair_wdata[255:128]),
+    .rdata       (pair_rdata[0][255:128]),
     .bist_sel    (bist_sel[2]),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -439,11 +431,11 @@ module merge
 
   sram_256x128 u_d3 (
     .clk         (clk),
-    .ce          (pair1_ce),
-    .we          (pair1_we),
-    .addr        (pair1_addr),
-    .wdata       (pair1_wdata[255:128]),
-    .rdata       (pair1_rdata[255:128]),
+    .ce          (pair_ce[1]),
+    .we          (pair_we[1]),
+    .addr        (pair_addr[1]),
+    .wdata       (pair_wdata[255:128]),
+    .rdata       (pair_rdata[1][255:128]),
     .bist_sel    (bist_sel[3]),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -475,11 +467,11 @@ module merge
   logic [2:0] job_tail;
   logic       gclk_jobs;
 
-  assign job_tail = job_count_q - {2'd0, job_issue};
+  assign job_tail = job_count_q - {2'd0, job_pop};
 
   clock_gate u_cg_jobs (
     .clk         (clk),
-    .enable      (job_push | job_issue | rst),
+    .enable      (job_push | job_pop | rst),
     .test_enable (scan_en),
     .gated_clk   (gclk_jobs)
   );
@@ -493,7 +485,7 @@ module merge
     end else begin
       job_count_q <= job_tail + {2'd0, job_push};
       for (int j = 0; j < JOBS; j++) begin
-        if (job_issue && j < JOBS - 1) begin
+        if (job_pop && j < JOBS - 1) begin
           job_valid_q[j] <= job_valid_q[j+1];
           job_kind_q[j] <= job_kind_q[j+1];
           job_slot_q[j] <= job_slot_q[j+1];
@@ -502,7 +494,7 @@ module merge
           job_partial_q[j] <= job_partial_q[j+1];
           job_seq_q[j] <= job_seq_q[j+1];
         end
-        if (job_issue && j == JOBS - 1) begin
+        if (job_pop && j == JOBS - 1) begin
           job_valid_q[j] <= 1'b0;
         end
         if (job_push && job_tail == 3'(j)) begin
@@ -520,34 +512,46 @@ module merge
 
   assign job_space = 3'(JOBS) - job_count_q;
 
-  // CAPTURE INTO THE WRITE-BACK BUFFER
+  // HEAD JOB
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cap_valid_q <= 1'b0;
+    if (rst || job_pop) begin
+      head_alloc_q <= 1'b0;
+      head_read_q <= '0;
     end else begin
-      cap_valid_q <= job_issue;
-    end
-    if (job_issue) begin
-      cap_kind_q <= job_kind_q[0];
-      cap_txn_q <= job_txn_q[0];
-      cap_id_q <= job_id_q[0];
-      cap_partial_q <= job_partial_q[0];
-      cap_seq_q <= job_seq_q[0];
+      if (job_start) begin
+        head_alloc_q <= 1'b1;
+      end
+      head_read_q <= head_read_q | half_issue;
     end
   end
 
-  assign cap_alloc = job_issue;
+  // CAPTURE INTO THE WRITE-BACK BUFFER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cap_valid_q <= '0;
+    end else begin
+      cap_valid_q <= half_issue;
+    end
+    if (half_issue[0]) begin
+      cap_partial_q <= job_partial_q[0];
+    end
+    cap_last_q <= job_pop;
+    cap_txn_q <= job_txn_q[0];
+    cap_kind_q <= job_kind_q[0];
+  end
+
+  assign cap_alloc = job_start;
+  assign cap_kind = job_kind_q[0];
+  assign cap_txn = job_txn_q[0];
+  assign cap_snoop_id = job_id_q[0];
+  assign cap_seq = job_seq_q[0];
   assign cap_valid = cap_valid_q;
-  assign cap_kind = cap_kind_q;
-  assign cap_txn = cap_txn_q;
-  assign cap_snoop_id = cap_id_q;
-  assign cap_seq = cap_seq_q;
-  assign cap_data = {pair1_rdata, pair0_rdata};
+  assign cap_data = {pair_rdata[1], pair_rdata[0]};
   assign cap_be = cap_partial_q ? bv_rdata : '1;
-  assign vread_done_valid = cap_valid_q && cap_kind_q == JOB_VICTIM;
+  assign vread_done_valid = cap_last_q && cap_kind_q == JOB_VICTIM;
   assign vread_done_txn = cap_txn_q;
 
-  assign busy = f1_valid_q || f2_valid_q || r1_valid_q || r2_valid_q || job_count_q != 3'd0
-                || cap_valid_q || mreq_valid || bvc_valid;
+  assign busy = f0_valid || f1_valid_q || f2_valid_q || job_count_q != 3'd0 || cap_valid_q != 2'b00
+                || mreq_valid || m_valid_q || bvc_valid;
 
 endmodule

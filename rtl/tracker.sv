@@ -105,6 +105,7 @@ module tracker
   output logic [SLOT_W-1:0]        mreq_slot,
   output logic [27:0]              mreq_payload,
   output logic [1:0]               mreq_mask,
+  output logic                     mreq_full,
   input  logic                     mreq_take,
   input  logic                     merge_done_valid,
   input  logic [TXN_W-1:0]         merge_done_entry,
@@ -158,7 +159,7 @@ module tracker
   localparam logic [3:0] E_MERGED = 4'd8;
   localparam logic [3:0] E_NULL = 4'd9;          // unsupported burst, no line
   localparam logic [3:0] E_DRAIN = 4'd10;        // drain op in the lookup pipeline
-  localparam logic [3:0] E_VICTIM = 4'd11;       // victim part only
+  localparam logic [3:0] E_VICTIM = 4'd11;       // line done, victim or acknowledge left
 
   // owned as
   localparam logic [1:0] OWN_E = 2'd0;
@@ -245,6 +246,8 @@ module tracker
   logic [SLOT_W-1:0]   m1_slot_q;
   logic [1:0]          m1_mask_q;
   logic [1:0]          ctx_mask_q;
+  logic                m1_full_q;
+  logic                ctx_full_q;
   logic                ctx_valid_q;
   logic [TXN_W-1:0]    ctx_entry_q;
   logic [SLOT_W-1:0]   ctx_slot_q;
@@ -482,11 +485,12 @@ module tracker
 
   // COMMIT
   // One merged entry leaves each cycle, in order per ID because a request
-  // merges only after its predecessor.
+  // merges only after its predecessor. The entry itself stays until its
+  // COMP_ACK has left, so its txn is not reused before the home has it.
   always_comb begin
     for (int e = 0; e < N; e++) begin
       commit_ready[e] = (state_q[e] == E_MERGED || (state_q[e] == E_NULL && pred_done_q[e]))
-                        && !ack_q[e] && (b_room || !last_q[e]);
+                        && (b_room || !last_q[e]);
     end
   end
 
@@ -552,12 +556,14 @@ module tracker
       m1_entry_q <= merge_entry;
       m1_slot_q <= {addr_q[merge_entry[IDX_W-1:0]][SET_W-1:0], way_q[merge_entry[IDX_W-1:0]]};
       m1_mask_q <= ~merged_q[merge_entry[IDX_W-1:0]];
+      m1_full_q <= full_q[merge_entry[IDX_W-1:0]];
     end
     if (m1_valid_q) begin
       ctx_entry_q <= m1_entry_q;
       ctx_slot_q <= m1_slot_q;
       ctx_payload_q <= p1_rdata;
       ctx_mask_q <= m1_mask_q;
+      ctx_full_q <= m1_full_q;
     end
   end
 
@@ -566,6 +572,7 @@ module tracker
   assign mreq_slot = ctx_slot_q;
   assign mreq_payload = ctx_payload_q;
   assign mreq_mask = ctx_mask_q;
+  assign mreq_full = ctx_full_q;
 
   // FILL PATH LOOKUP BY TXN
   assign fill_slot = {addr_q[fill_txn[IDX_W-1:0]][SET_W-1:0], way_q[fill_txn[IDX_W-1:0]]};
@@ -917,9 +924,6 @@ module tracker
           end
           if (rsp_in_opcode == GNT_WB_DONE) begin
             vic_live_q[e] <= 1'b0;
-            if (state_q[e] == E_VICTIM) begin
-              state_q[e] <= E_FREE;
-            end
           end
         end
 
@@ -965,14 +969,14 @@ module tracker
           vic_read_q[e] <= 1'b1;
         end
 
-        // commit
+        // commit, and the end of an entry once its victim and acknowledge are done
+        if (state_q[e] == E_VICTIM && !vic_live_q[e] && !ack_q[e]) begin
+          state_q[e] <= E_FREE;
+        end
         if (commit && commit_entry == TXN_W'(e)) begin
           line_tail_q[e] <= 1'b0;
           id_tail_q[e] <= 1'b0;
-          state_q[e] <= vic_live_q[e] ? E_VICTIM : E_FREE;
-          if (rsp_in_valid && rsp_in_opcode == GNT_WB_DONE && rsp_in_txn == TXN_W'(e)) begin
-            state_q[e] <= E_FREE;
-          end
+          state_q[e] <= E_VICTIM;
         end
       end
     end
@@ -1047,7 +1051,7 @@ module tracker
   always_comb begin
     for (int e = 0; e < N; e++) begin
       waiting[e] = (state_q[e] == E_FREE || state_q[e] == E_SENT || state_q[e] == E_WAIT
-                    || state_q[e] == E_VICTIM || (state_q[e] == E_OWN && !pred_done_q[e])
+                    || (state_q[e] == E_VICTIM && vic_live_q[e]) || (state_q[e] == E_OWN && !pred_done_q[e])
                     || (state_q[e] == E_NULL && !pred_done_q[e]))
                    && !ack_q[e] && !bvc_q[e] && (!vic_live_q[e] || vic_req_q[e]);
     end
