@@ -2,7 +2,7 @@
 module ioca
   import ioca_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 24
+  parameter int TRACKER_DEPTH = 32
 ) (
   // CLOCKS AND RESETS
   input  logic                  clk,
