@@ -295,6 +295,38 @@ macros about 2.3.
      - one read
      -
 
+Size and tracker depth
+----------------------
+
+The tracker's depth sets most of the area. It is chosen within 16 to 48 entries
+to come nearest 48,000 cells after synthesis, and never below the depth at which
+the full-load run meets its throughput figure. The trial syntheses below were
+made from the RTL at commit ``24ed572`` with the flow's synthesis settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRACKER_DEPTH``
+     - cells
+     - area with macros (um2)
+   * - 24
+     - 42,094
+     - 15,215
+   * - 32
+     - 47,839
+     - 16,051
+   * - 40
+     - 54,671
+     - 16,951
+   * - 48
+     - 60,607
+     - 17,821
+
+An entry costs about 720 cells, against the 450 that the first estimate gave,
+because every request now holds an entry and the dependency matrix grows with
+the square of the depth. We set ``TRACKER_DEPTH`` to 32. A power of two also
+keeps every index of the tracker's arrays in range.
+
 Clocks, resets and modes
 ------------------------
 
@@ -402,7 +434,7 @@ Budgets
      - 5 cycles, none spare
      - S0 to S4
    * - tracker depth
-     - 24 against 71 / 3 = 23.7 lines in flight
+     - 32 against 71 / 3 = 23.7 lines in flight
      - an entry lives from lookup to merge, about 71 cycles
    * - beat buffer
      - 64 beats against about 50 in flight
