@@ -24,7 +24,7 @@ report.need(arguments.def_file, arguments.sdc, *([arguments.spef] if arguments.s
 work = Path(arguments.report).with_suffix("")
 work.mkdir(parents=True, exist_ok=True)
 
-# ONE TIMER SESSION A CORNER
+# TIMER SESSIONS BY CORNER
 sessions = {}
 for corner in arguments.corners:
     environment = dict(os.environ, CHECK_CORNER=corner, CHECK_DEF=arguments.def_file, CHECK_SPEF=arguments.spef,

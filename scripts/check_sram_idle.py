@@ -56,15 +56,15 @@ EVENTS = ["axi_awvalid", "axi_wvalid", "axi_bvalid", "fab_req_valid", "fab_rsp_o
 
 
 # IDLE CYCLES
-# A cycle is idle when, at its rising edge of clk:
-#  - the main domain is out of reset, test_mode is low, and fab_link_up and fab_link_ack are both high;
-#  - no AXI burst is open (every AW handshake and every W handshake with wlast has had its B, and neither valid
-#    is offered);
-#  - no fabric transaction is open: every request has its completion (one response-in message, or the two beats
+# A cycle is idle when all of these hold at its rising edge of clk:
+#  - The main domain is out of reset, test_mode is low, and fab_link_up and fab_link_ack are both high.
+#  - No AXI burst is open. Every AW handshake and every W handshake with wlast has had its B, and neither valid is
+#    offered.
+#  - No fabric transaction is open. Every request has its completion (one response-in message, or the two beats
 #    of a fill), every GNT_OWN and fill has its COMP_ACK, every WRITEBACK its two data-out beats, every snoop its
-#    response, and every response with data its two snoop data beats;
-#  - no AXI or fabric valid and no credit pulse has been seen at this edge or the settle count of edges before it;
-#  - no APB write of CTRL with DRAIN or MBIST_START has been offered so far in the run, since the drain and MBIST
+#    response, and every response with data its two snoop data beats.
+#  - No AXI or fabric valid and no credit pulse has been seen at this edge or the settle count of edges before it.
+#  - No APB write of CTRL with DRAIN or MBIST_START has been offered so far in the run, since the drain and MBIST
 #    walk the arrays without port traffic. The write counts from its setup phase, because the main domain takes
 #    it before PREADY returns across the crossing.
 # The settle count covers the pipeline between the last port event and the last array access it causes.
@@ -75,6 +75,7 @@ def idle_cycles(log_path, vcd_path, name):
         report.fail(f"run_{name}", f"no bench verdict in {log_path}")
     elif "FAIL" in verdicts:
         report.note(f"the {name} run failed in the bench, see {log_path}")
+    window = dict(re.findall(r"^FIGURE window_(start|end)_ns (\d+)", text, re.M))
     names = [f"{arguments.scope}.{port}" for port in PORTS] + [f"{arguments.scope}.{net}" for net in enables.values()]
     sampler = Sampler(vcd_path, f"{arguments.scope}.clk", names)
     count = {"aw": 0, "wlast": 0, "b": 0, "request_beats": 0, "completion_beats": 0, "grant_beats": 0,
@@ -83,6 +84,7 @@ def idle_cycles(log_path, vcd_path, name):
     quiet = 0
     controlled = False
     idle = 0
+    in_window = [0, 0]
     faults = []
     for time_ps, values in sampler:
         port = {port: number(values[f"{arguments.scope}.{port}"]) for port in PORTS}
@@ -102,7 +104,11 @@ def idle_cycles(log_path, vcd_path, name):
                      or count["snoop_beats"] > count["snoop_beats_sent"])
         linked = port["rst_n"] == 1 and port["test_mode"] == 0 and port["fab_link_up"] == 1 \
             and port["fab_link_ack"] == 1
-        if linked and not open_work and not controlled and quiet > arguments.settle:
+        is_idle = linked and not open_work and not controlled and quiet > arguments.settle
+        if len(window) == 2 and int(window["start"]) * 1000 <= time_ps <= int(window["end"]) * 1000:
+            in_window[0] += is_idle
+            in_window[1] += 1
+        if is_idle:
             idle += 1
             high = [f"{pin}={values[f'{arguments.scope}.{net}']}" for pin, net in enables.items()
                     if values[f"{arguments.scope}.{net}"] != "0"]
@@ -131,6 +137,8 @@ def idle_cycles(log_path, vcd_path, name):
         if port["fab_dat_out_valid"]:
             count["snoop_beats_sent" if port["fab_dat_out_snp"] else "wb_beats_sent"] += 1
         count["snoops"] += bool(port["fab_snp_valid"])
+    if in_window[1]:
+        report.detail(f"{name}: {in_window[0]} of the {in_window[1]} cycles of the bench's window are idle")
     return idle, faults
 
 
