@@ -21,6 +21,10 @@ HOLD_ROOM_DENSITY = 0.6       # share of the pin-side keep-out that hold buffers
 MIN_TAPPED_ROW = 14.0         # shorter row pieces get no tap cell
 CHANNEL = 30.0                # merge channel between the two data macros of a slice
 WEST_STRIP = 0.09             # share of the core width for APB, MBIST, test and reset logic
+M6_STRAP_PITCH = 10.8         # the core grid's M6 pairs, as the power grid lays them
+M6_STRAP_OFFSET = 1.08
+M6_PAIR_HEIGHT = 0.672        # VDD and VSS straps with the space between
+STRAP_MARGIN = 0.5
 
 MACRO_MASTERS = {
     "data": "fakeram_256x128",
@@ -38,6 +42,18 @@ def snap(value, grid):
 
 def snap_down(value, grid):
     return round(math.floor(value / grid + 1e-9) * grid, 4)
+
+
+def crossed_by_strap(top, height, core_y):
+    """Highest place at or below top where the macro holds a whole M6 pair of the core grid."""
+    pair = math.floor((top + height - STRAP_MARGIN - M6_PAIR_HEIGHT - core_y - M6_STRAP_OFFSET) / M6_STRAP_PITCH)
+    while pair >= 0:
+        low = core_y + M6_STRAP_OFFSET + pair * M6_STRAP_PITCH
+        y = snap_down(min(top, low - STRAP_MARGIN), M4_PITCH)
+        if y + height - STRAP_MARGIN >= low + M6_PAIR_HEIGHT:
+            return y
+        pair -= 1
+    sys.exit("floorplan: no M6 strap crosses a macro %.2f um tall below %.2f" % (height, top))
 
 
 def read_lef_macros(paths):
@@ -177,8 +193,11 @@ def main():
     pay_w, pay_h = size["payload"]
     tag_w, tag_h = size["tag"]
     slot["MASK"] = (slot["D1"][0] + data_w + 2 * HALO, round(y1 - mask_h, 4), "MY")
-    slot["P0"] = (slot["D2"][0] - 2 * HALO - pay_w, round(y1 - pay_h, 4), "R0")
-    slot["P1"] = (slot["P0"][0], snap_down(y1 - 2 * pay_h - 2 * HALO, M4_PITCH), "R0")
+    # The payload macros are shorter than the pitch of the core's M6 straps, their only way into the grid, so each
+    # is set where a pair of those straps crosses it.
+    pay_y = crossed_by_strap(round(y1 - pay_h, 4), pay_h, y0)
+    slot["P0"] = (slot["D2"][0] - 2 * HALO - pay_w, pay_y, "R0")
+    slot["P1"] = (slot["P0"][0], crossed_by_strap(pay_y - 2 * HALO - pay_h, pay_h, y0), "R0")
     tag_x = slot["BB2"][0] - 2 * HALO - MIN_TAPPED_ROW - tag_w
     slot["TAG"] = (tag_x, snap_down(data_y - 2 * HALO - tag_h, M4_PITCH), "R0")
 
