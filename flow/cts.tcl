@@ -49,6 +49,25 @@ proc is_buffer {inst} {
     regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
 }
 
+# PORT BUFFERS
+# Every data port keeps a buffer of its own, held from repair, which had folded the buffer of rst_n into the logic
+# behind it. The clock ports are left to the tree.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk apb_clk} || [$net getSigType] in {POWER GROUND}} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $cells] == 0} continue
+    if {[$bterm getIoType] eq "INPUT" && ([llength $cells] > 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]])} {
+        set label [string map {[ _ ] _} [$bterm getName]]
+        set cells [list [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+            -buffer_name ${label}_port -net_name ${label}_pin]]
+        puts "port buffer put back on [$bterm getName]"
+    }
+    foreach cell $cells {
+        if {[string match BUF* [[$cell getMaster] getName]]} { set_dont_touch $cell }
+    }
+}
+
 # CLOCK GATES
 # The root gate is the gate on the clock port whose output feeds further gates. Every other gate is a branch gate,
 # either on the port itself, in the always-on input stage, or behind the root.
