@@ -387,7 +387,10 @@ module axi_ingress
         bvalid_q <= 1'b0;
       end
     end
-    if (b_pop) begin
+    if (rst) begin
+      bid_q <= '0;
+      bresp_q <= '0;
+    end else if (b_pop) begin
       bid_q <= bq_id_q[0];
       bresp_q <= bq_resp_q[0];
     end

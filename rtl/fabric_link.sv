@@ -265,13 +265,24 @@ module fabric_link
       dat_valid_q <= dat_send;
     end
     if (req_send) begin
-      req_opcode_q <= req_opcode;
       req_addr_q <= req_addr;
-      req_txn_q <= req_txn;
     end
-    if (rsp_send) begin
-      rsp_opcode_q <= snp_rsp_valid ? snp_rsp_opcode : RSP_COMP_ACK;
-      rsp_id_q <= snp_rsp_valid ? snp_rsp_id : ack_txn;
+
+    // Opcode and ID fields are reset, so no control output is unknown after reset.
+    if (rst) begin
+      req_opcode_q <= '0;
+      req_txn_q <= '0;
+      rsp_opcode_q <= '0;
+      rsp_id_q <= '0;
+    end else begin
+      if (req_send) begin
+        req_opcode_q <= req_opcode;
+        req_txn_q <= req_txn;
+      end
+      if (rsp_send) begin
+        rsp_opcode_q <= snp_rsp_valid ? snp_rsp_opcode : RSP_COMP_ACK;
+        rsp_id_q <= snp_rsp_valid ? snp_rsp_id : ack_txn;
+      end
     end
   end
 
