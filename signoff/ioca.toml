@@ -1,8 +1,8 @@
 include = "signoff/ioca.limits.toml"
 design = "design.json"
-# Timing audits search from each of the 1,200 port bits alone, about two seconds each in every mode, which takes
-# longer than one time-out.
-patience = 3
+# Timing audits search twice from each of the 1,200 port bits alone, about three seconds a bit in func and mbist,
+# which takes over two hours.
+patience = 4
 
 # The build folder is the flow's own; another can be named for a trial layout (-D build=build/NAME).
 [vars]
