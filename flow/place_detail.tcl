@@ -7,6 +7,7 @@ file mkdir $reports
 # The clock is still ideal here, so only paths that miss by more than the tree will cost are worth mending now.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+rehang_scan_inputs
 global_connect
 
 # DETAILED PLACEMENT

@@ -26,6 +26,7 @@ foreach corner $timing_corners {
 global_route -start_incremental
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0
+rehang_scan_inputs
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repaired.rpt

@@ -57,3 +57,32 @@ proc save_stage {name} {
     write_db $build/$name.odb
     write_def $build/$name.def
 }
+
+# Setup repair hangs a scan input at the end of the buffer tree that it builds on a busy flop output, up to five
+# cells deep, where a chain can no longer be traced. Each such input goes back onto the flop's own output net. Hold
+# repair comes after this, so that its buffers in front of scan inputs stay.
+proc rehang_scan_inputs {} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set scan_input [$inst findITerm SI]
+        set net [$scan_input getNet]
+        if {$net eq "NULL"} continue
+        set source $net
+        set inverted 0
+        while 1 {
+            set driver NULL
+            foreach iterm [$source getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+            set inverted [expr {$inverted ^ [string match INV* [[$driver getMaster] getName]]}]
+            set source [[$driver findITerm A] getNet]
+        }
+        if {$source eq $net || $inverted || $driver eq "NULL" || ![regexp {^(SDFH|DFF)} [[$driver getMaster] getName]]} continue
+        $scan_input disconnect
+        $scan_input connect $source
+        incr moved
+    }
+    puts "scan inputs hung back on their flop's output: $moved"
+}
