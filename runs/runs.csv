@@ -4,3 +4,4 @@ first_placement,2026-12-20,104936d,detailed placement,55.4,0.0,20.8,0.099,,16763
 ci_6537a34,2026-12-20,6537a34,detailed placement,31.4,0.0,19.8,0.099,,16924
 clock_tree,2026-12-20,c3057ae,routing,22.2,0.0,8.0,0,0,17684
 clock_tree_scan_enable,2026-12-20,0de8e48,routing,23.2,0.0,11.2,0,0,17818
+signoff_first,2026-12-20,ace7e4a,sign-off (stopped in the audits),21.2,0.0,9.9,0,0,17933
