@@ -259,7 +259,6 @@ foreach corner $timing_corners {
 # REPAIR
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0
-rehang_scan_inputs
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

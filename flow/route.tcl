@@ -26,8 +26,7 @@ foreach corner $timing_corners {
 global_route -start_incremental
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0
-rehang_scan_inputs
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -40,7 +39,24 @@ set antennas [check_antennas -report_file $reports/8_antennas_global.rpt]
 puts "antenna violations at global route: $antennas"
 
 # DETAILED ROUTE
+# Where wires crowd over a macro the router can end with a last short or two. A further call goes on from its
+# wires and has closed them; a route that stays dirty stops the stage.
+proc router_violations {report} {
+    set text [read [set file [open $report]]]
+    close $file
+    regexp -all {violation type} $text
+}
 detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1
+set calls 1
+while {[router_violations $reports/8_route_drc.rpt] > 0 && $calls < 3} {
+    detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1
+    incr calls
+}
+set violations [router_violations $reports/8_route_drc.rpt]
+puts "router violations after $calls calls: $violations"
+if {$violations > 0} {
+    error "the route ends with $violations violations"
+}
 set antennas [check_antennas -report_file $reports/8_antennas.rpt]
 puts "antenna violations after detailed route: $antennas"
 

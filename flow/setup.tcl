@@ -59,8 +59,8 @@ proc save_stage {name} {
 }
 
 # Setup repair hangs a scan input at the end of the buffer tree that it builds on a busy flop output, up to five
-# cells deep, where a chain can no longer be traced. Each such input goes back onto the flop's own output net. Hold
-# repair comes after this, so that its buffers in front of scan inputs stay.
+# cells deep, where a chain can no longer be traced. Each such input goes back onto the flop's own output net. This
+# is done on the placement alone, before the tree, so that hold repair later pads the direct paths it leaves.
 proc rehang_scan_inputs {} {
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
