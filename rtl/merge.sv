@@ -94,9 +94,10 @@ module merge
   logic [27:0]         m_payload_q;
   logic [1:0]          m_left_q;                 // beats still to enter F0
   logic                m_full_q;
-  logic [1:0]          m_done_q;                 // beats written
   logic                m_beat;
+  logic                m_last;                   // this beat ends the merge
   logic                inject;
+  logic [1:0]          mreq_beats;
 
   // WRITE PIPELINE
   logic                f0_valid;
@@ -112,6 +113,8 @@ module merge
   logic [SLOT_W-1:0]   f1_slot_q;
   logic                f1_merge_q;
   logic                f1_pseudo_q;
+  logic                f1_last_q;
+  logic                f2_last_q;
   logic [27:0]         f1_payload_q;
   logic [255:0]        f1_data_q;
   logic                f2_valid_q;
@@ -184,30 +187,28 @@ module merge
   assign pair_busy[0] = f2_valid_q && !f2_beat_q;
   assign pair_busy[1] = f2_valid_q && f2_beat_q;
   assign bv_busy = f2_valid_q && f2_kind_q != KIND_RMW;
+  // A merge with no beat left to write still sends beat 0 through, as a
+  // rewrite of its own bytes, so that every merge ends at F2.
   assign m_beat = !m_left_q[0];
-  assign inject = m_valid_q && m_left_q != 2'b00 && !fill_valid
-                  && (m_full_q || !pair_busy[m_beat]);
-  assign mreq_take = mreq_valid && (!m_valid_q || (m_left_q == 2'b00 && merge_done_valid));
+  assign m_last = m_left_q != 2'b11;
+  assign inject = m_valid_q && !fill_valid && (m_full_q || !pair_busy[m_beat]);
+  assign mreq_take = mreq_valid && (!m_valid_q || (inject && m_last));
+  assign mreq_beats = mreq_mask & mreq_payload[13:12];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       m_valid_q <= 1'b0;
       m_left_q <= '0;
-      m_done_q <= '0;
     end else begin
       if (inject) begin
         m_left_q[m_beat] <= 1'b0;
-      end
-      if (f2_valid_q && f2_kind_q != KIND_FILL) begin
-        m_done_q[f2_beat_q] <= 1'b1;
-      end
-      if (merge_done_valid) begin
-        m_valid_q <= 1'b0;
+        if (m_last) begin
+          m_valid_q <= 1'b0;
+        end
       end
       if (mreq_take) begin
         m_valid_q <= 1'b1;
-        m_left_q <= mreq_mask & mreq_payload[13:12];
-        m_done_q <= ~(mreq_mask & mreq_payload[13:12]);
+        m_left_q <= mreq_beats == 2'b00 ? 2'b01 : mreq_beats;
       end
     end
     if (mreq_take) begin
@@ -218,7 +219,6 @@ module merge
     end
   end
 
-  assign merge_done_valid = m_valid_q && m_left_q == 2'b00 && m_done_q == 2'b11;
 
   // F0
   assign f0_valid = fill_valid || inject;
@@ -265,6 +265,7 @@ module merge
     f1_slot_q <= f0_slot;
     f1_merge_q <= f0_merge;
     f1_pseudo_q <= !fill_valid;
+    f1_last_q <= m_last;
     f1_payload_q <= m_payload_q;
     f1_data_q <= fill_data;
   end
@@ -276,6 +277,7 @@ module merge
       f2_valid_q <= f1_valid_q;
     end
     f2_kind_q <= f1_kind_q;
+    f2_last_q <= f1_last_q && f1_pseudo_q;
     f2_txn_q <= f1_txn_q;
     f2_beat_q <= f1_beat_q;
     f2_slot_q <= f1_slot_q;
@@ -291,7 +293,8 @@ module merge
   assign fill_done_entry = f2_txn_q;
   assign fill_done_beat = f2_beat_q;
   assign fill_done_merged = f2_merge_q;
-  assign merge_done_entry = m_entry_q;
+  assign merge_done_valid = f2_valid_q && f2_kind_q != KIND_FILL && f2_last_q;
+  assign merge_done_entry = f2_txn_q;
 
   // BEAT BUFFER READ
   assign bb_re = f1_read;

@@ -245,13 +245,13 @@ module tracker
   logic [TXN_W-1:0]    m1_entry_q;
   logic [SLOT_W-1:0]   m1_slot_q;
   logic [1:0]          m1_mask_q;
-  logic [1:0]          ctx_mask_q;
+  logic [1:0]          ctx_mask_q [2];
   logic                m1_full_q;
-  logic                ctx_full_q;
-  logic                ctx_valid_q;
-  logic [TXN_W-1:0]    ctx_entry_q;
-  logic [SLOT_W-1:0]   ctx_slot_q;
-  logic [27:0]         ctx_payload_q;
+  logic                ctx_full_q [2];
+  logic                ctx_valid_q [2];
+  logic [TXN_W-1:0]    ctx_entry_q [2];
+  logic [SLOT_W-1:0]   ctx_slot_q [2];
+  logic [27:0]         ctx_payload_q [2];
 
   // REQUEST ISSUE
   logic [N-1:0]        vic_req_ready;
@@ -536,21 +536,37 @@ module tracker
   logic [TXN_W:0] merge_pick_result;
 
   assign merge_pick_result = first_one(merge_ready);
-  assign merge_pick = merge_pick_result[TXN_W] && !m1_valid_q && !ctx_valid_q && !snoop_in_pipe
-                      && !alloc_line;
+  // Picked merges wait in a queue of two, so the merge unit can take one
+  // while the next payload is read.
+  assign merge_pick = merge_pick_result[TXN_W] && !(m1_valid_q && ctx_valid_q[0]) && !ctx_valid_q[1]
+                      && !snoop_in_pipe && !alloc_line;
   assign merge_entry = merge_pick_result[TXN_W-1:0];
+
+  logic ctx_write_high;
+
+  assign ctx_write_high = mreq_take ? ctx_valid_q[1] : ctx_valid_q[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       m1_valid_q <= 1'b0;
-      ctx_valid_q <= 1'b0;
+      ctx_valid_q[0] <= 1'b0;
+      ctx_valid_q[1] <= 1'b0;
     end else begin
       m1_valid_q <= merge_pick;
-      if (m1_valid_q) begin
-        ctx_valid_q <= 1'b1;
-      end else if (mreq_take) begin
-        ctx_valid_q <= 1'b0;
+      if (mreq_take) begin
+        ctx_valid_q[0] <= ctx_valid_q[1];
+        ctx_valid_q[1] <= 1'b0;
       end
+      if (m1_valid_q) begin
+        ctx_valid_q[ctx_write_high] <= 1'b1;
+      end
+    end
+    if (mreq_take) begin
+      ctx_entry_q[0] <= ctx_entry_q[1];
+      ctx_slot_q[0] <= ctx_slot_q[1];
+      ctx_payload_q[0] <= ctx_payload_q[1];
+      ctx_mask_q[0] <= ctx_mask_q[1];
+      ctx_full_q[0] <= ctx_full_q[1];
     end
     if (merge_pick) begin
       m1_entry_q <= merge_entry;
@@ -559,20 +575,20 @@ module tracker
       m1_full_q <= full_q[merge_entry[IDX_W-1:0]];
     end
     if (m1_valid_q) begin
-      ctx_entry_q <= m1_entry_q;
-      ctx_slot_q <= m1_slot_q;
-      ctx_payload_q <= p1_rdata;
-      ctx_mask_q <= m1_mask_q;
-      ctx_full_q <= m1_full_q;
+      ctx_entry_q[ctx_write_high] <= m1_entry_q;
+      ctx_slot_q[ctx_write_high] <= m1_slot_q;
+      ctx_payload_q[ctx_write_high] <= p1_rdata;
+      ctx_mask_q[ctx_write_high] <= m1_mask_q;
+      ctx_full_q[ctx_write_high] <= m1_full_q;
     end
   end
 
-  assign mreq_valid = ctx_valid_q;
-  assign mreq_entry = ctx_entry_q;
-  assign mreq_slot = ctx_slot_q;
-  assign mreq_payload = ctx_payload_q;
-  assign mreq_mask = ctx_mask_q;
-  assign mreq_full = ctx_full_q;
+  assign mreq_valid = ctx_valid_q[0];
+  assign mreq_entry = ctx_entry_q[0];
+  assign mreq_slot = ctx_slot_q[0];
+  assign mreq_payload = ctx_payload_q[0];
+  assign mreq_mask = ctx_mask_q[0];
+  assign mreq_full = ctx_full_q[0];
 
   // FILL PATH LOOKUP BY TXN
   assign fill_slot = {addr_q[fill_txn[IDX_W-1:0]][SET_W-1:0], way_q[fill_txn[IDX_W-1:0]]};
@@ -1067,6 +1083,6 @@ module tracker
   end
 
   assign lines_empty = ~|(line_live | null_entry);
-  assign busy = ~&waiting || rp_valid_q || rb_valid_q || m1_valid_q || ctx_valid_q || l1_valid_q;
+  assign busy = ~&waiting || rp_valid_q || rb_valid_q || m1_valid_q || ctx_valid_q[0] || l1_valid_q;
 
 endmodule
