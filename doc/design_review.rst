@@ -144,3 +144,22 @@ plusargs (``test=NAME``).
        the home has dropped the agent's transactions. The AXI master shares
        ``rst_n``.
      - ``test=resets``
+
+Results
+-------
+
+On the RTL at commit ``f63add0``, in the sign-off command's bench check:
+
+- ``test=same_set``, ``test=late_grant``, ``test=snoops``, ``test=resets``
+  and ``test=model_cases`` pass, so R1, R3 to R6, R8 and C1 to C6 hold in
+  simulation.
+- ``test=stride`` and ``test=workload`` fail their throughput figures (11,093
+  and 14,682 cycles per 1000 lines against 3,000), so R2 and R10 are open.
+- R7: the four-state reset check of the placed netlist found six outputs
+  unknown until their channel's first transfer. Their registers are reset
+  since commit ``a7617ff``, and the check has not been run on a netlist since.
+- R9: the routed clock tree gives 251 to 284 ps of insertion delay and 45.3 ps
+  of skew with the macros at SS (run ``route_closure``).
+
+The message and pipeline models pass with the rules above, and each of their
+counterexamples is a case of ``test=model_cases``.
