@@ -75,7 +75,8 @@ module fabric_link
   output logic [TXN_W-1:0]      dat_in_txn,
   output logic                  dat_in_beat,
 
-  output logic                  busy
+  output logic                  busy,
+  output logic                  quiet
 );
 
   // INPUT STAGE
@@ -217,7 +218,9 @@ module fabric_link
   // INBOUND CREDIT RETURNS
   // Every advertised credit is returned once the link takes part, and then one
   // for each message consumed. Fills and responses are consumed as they land,
-  // a snoop once its response has left.
+  // a snoop once its response has left. A consumed message returns its credit
+  // at once and the counts hold only the credits still owed, so a snoop's
+  // credit leaves together with its response.
   logic ack_seen_q;
   logic link_start;
 
@@ -234,17 +237,17 @@ module fabric_link
       dat_in_credit_q <= 1'b0;
     end else begin
       ack_seen_q <= 1'b1;
-      snp_credit_q <= snp_return_q != '0;
-      rsp_in_credit_q <= rsp_return_q != '0;
-      dat_in_credit_q <= dat_return_q != '0;
+      snp_credit_q <= snp_rsp_taken || snp_return_q != '0;
+      rsp_in_credit_q <= rsp_in_valid_q || rsp_return_q != '0;
+      dat_in_credit_q <= dat_in_valid_q || dat_return_q != '0;
       if (link_start) begin
         snp_return_q <= 4'(SNP_CREDITS);
         rsp_return_q <= 4'(RSP_IN_CREDITS);
         dat_return_q <= 4'(DAT_IN_CREDITS);
       end else begin
-        snp_return_q <= snp_return_q + 4'(snp_rsp_taken) - 4'(snp_return_q != '0);
-        rsp_return_q <= rsp_return_q + 4'(rsp_in_valid_q) - 4'(rsp_return_q != '0);
-        dat_return_q <= dat_return_q + 4'(dat_in_valid_q) - 4'(dat_return_q != '0);
+        snp_return_q <= snp_return_q - 4'(!snp_rsp_taken && snp_return_q != '0);
+        rsp_return_q <= rsp_return_q - 4'(!rsp_in_valid_q && rsp_return_q != '0);
+        dat_return_q <= dat_return_q - 4'(!dat_in_valid_q && dat_return_q != '0);
       end
     end
   end
@@ -317,6 +320,8 @@ module fabric_link
   assign fab_dat_out_snp = dat_snp_q;
   assign fab_dat_out_beat = dat_beat_q;
 
+  assign quiet = snp_return_q == '0 && rsp_return_q == '0 && dat_return_q == '0 && !snp_credit_q
+                 && !rsp_in_credit_q && !dat_in_credit_q && !req_valid_q && !rsp_valid_q && !dat_valid_q;
   assign busy = req_credit_q || rsp_credit_q || dat_credit_q || rsp_in_valid_q || dat_in_valid_q
                 || req_valid_q || rsp_valid_q || dat_valid_q || snp_return_q != '0 || rsp_return_q != '0
                 || dat_return_q != '0 || snp_credit_q || rsp_in_credit_q || dat_in_credit_q

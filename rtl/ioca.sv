@@ -114,6 +114,7 @@ module ioca
   logic                     tracker_busy;
   logic                     merge_busy;
   logic                     link_busy;
+  logic                     link_quiet;
   logic                     snoop_pending;
   logic                     evict_empty;
   logic                     tracker_empty;
@@ -807,12 +808,13 @@ module ioca
     .dat_in_data        (fill_data),
     .dat_in_txn         (fill_txn),
     .dat_in_beat        (fill_beat),
-    .busy               (link_busy)
+    .busy               (link_busy),
+    .quiet              (link_quiet)
   );
 
   // DRAIN STATUS
   assign drained = ctrl_drain && walk_done && tracker_empty && evict_empty && ingress_idle
-                   && !merge_busy && !req_valid && !fab_req_valid;
+                   && !merge_busy && !req_valid && !snoop_pending && link_quiet;
 
   // REGISTERS
   apb_regs u_apb_regs (

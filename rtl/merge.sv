@@ -94,6 +94,8 @@ module merge
   logic [27:0]         m_payload_q;
   logic [1:0]          m_left_q;                 // beats still to enter F0
   logic                m_full_q;
+  logic                m_empty_q;                // nothing left to write
+  logic                m_read;                   // the beat needs the line's own bytes
   logic                m_beat;
   logic                m_last;                   // this beat ends the merge
   logic                inject;
@@ -188,10 +190,11 @@ module merge
   assign pair_busy[1] = f2_valid_q && f2_beat_q;
   assign bv_busy = f2_valid_q && f2_kind_q != KIND_RMW;
   // A merge with no beat left to write still sends beat 0 through, as a
-  // rewrite of its own bytes, so that every merge ends at F2.
+  // rewrite of its own bytes without a beat, so that every merge ends at F2.
   assign m_beat = !m_left_q[0];
   assign m_last = m_left_q != 2'b11;
-  assign inject = m_valid_q && !fill_valid && (m_full_q || !pair_busy[m_beat]);
+  assign m_read = !m_full_q || m_empty_q;
+  assign inject = m_valid_q && !fill_valid && (!m_read || !pair_busy[m_beat]);
   assign mreq_take = mreq_valid && (!m_valid_q || (inject && m_last));
   assign mreq_beats = mreq_mask & mreq_payload[13:12];
 
@@ -209,6 +212,7 @@ module merge
       if (mreq_take) begin
         m_valid_q <= 1'b1;
         m_left_q <= mreq_beats == 2'b00 ? 2'b01 : mreq_beats;
+        m_empty_q <= mreq_beats == 2'b00;
       end
     end
     if (mreq_take) begin
@@ -222,11 +226,11 @@ module merge
 
   // F0
   assign f0_valid = fill_valid || inject;
-  assign f0_kind = fill_valid ? KIND_FILL : (m_full_q ? KIND_FULL : KIND_RMW);
+  assign f0_kind = fill_valid ? KIND_FILL : (m_read ? KIND_RMW : KIND_FULL);
   assign f0_txn = fill_valid ? fill_txn : m_entry_q;
   assign f0_beat = fill_valid ? fill_beat : m_beat;
   assign f0_slot = fill_valid ? fill_slot : m_slot_q;
-  assign f0_merge = fill_valid ? fill_merge : 1'b1;
+  assign f0_merge = fill_valid ? fill_merge : !m_empty_q;
 
   // F1: PAYLOAD, BEAT AND LINE
   assign f1_payload = f1_pseudo_q ? f1_payload_q : fill_payload;
@@ -292,7 +296,7 @@ module merge
   assign fill_done_valid = f2_valid_q && f2_kind_q == KIND_FILL;
   assign fill_done_entry = f2_txn_q;
   assign fill_done_beat = f2_beat_q;
-  assign fill_done_merged = f2_merge_q;
+  assign fill_done_merged = f2_merge_q || !f2_has_q;
   assign merge_done_valid = f2_valid_q && f2_kind_q != KIND_FILL && f2_last_q;
   assign merge_done_entry = f2_txn_q;
 
@@ -317,7 +321,7 @@ module merge
 
   always_comb begin
     pair_taken = '0;
-    if (inject && !m_full_q) begin
+    if (inject && m_read) begin
       pair_taken[m_beat] = 1'b1;
     end
   end
