@@ -4,13 +4,17 @@ source flow/clock_report.tcl
 load_stage 6_place_detail
 set block [ord::get_db_block]
 
-# The scan enable is left free in the layout, so that shift paths get hold repair and its buffer tree slew repair.
-# Every mode holds it at a constant, so its own paths are timed nowhere and are left out here.
-proc free_scan_enable {} {
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
+# The test inputs are left free in the layout, so that repair sees the paths of every mode at once: shift paths
+# get hold repair, the scan enable's tree slew repair, and the test-mode paths (the bypassed reset synchronizers,
+# the MBIST muxes) setup repair. Every mode holds both inputs at a constant, so their own paths are timed nowhere
+# and are left out here.
+proc free_test_inputs {} {
+    foreach port {scan_en test_mode} {
+        unset_case_analysis [get_ports $port]
+        set_false_path -from [get_ports $port]
+    }
 }
-free_scan_enable
+free_test_inputs
 set reports $build/reports
 file mkdir $reports
 
@@ -249,7 +253,7 @@ if {$deepest > 2} {
 # Port budgets count from the mean arrival of the tree, so the constraints are read again now that it stands.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-free_scan_enable
+free_test_inputs
 estimate_parasitics -placement
 report_clock_tree $timing_corners $reports/7_cts_tree_built.rpt
 foreach corner $timing_corners {

@@ -6,9 +6,11 @@ load_stage 7_cts
 set reports $build/reports
 file mkdir $reports
 
-# The scan enable is free here, as in the tree's stage.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+# The test inputs are free here, as in the tree's stage.
+foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+    set_false_path -from [get_ports $port]
+}
 
 # LAYERS
 # Signals stay on M2 to M7, with M1 inside the cells, and M8 and M9 keep the grid alone. Clock nets that reach no
