@@ -7,4 +7,4 @@ clock_tree_scan_enable,2026-12-20,0de8e48,routing,23.2,0.0,11.2,0,0,17818
 signoff_first,2026-12-20,ace7e4a,sign-off (stopped in the audits),21.2,0.0,9.9,0,0,17933
 route_closure,2026-12-20,fdf71fd,routing (second router call),9.4,0.0,0.2,0,0,18977
 route_closure_hold,2026-12-20,0f26806,routing,13.0,0.0,13.6,0,0,19341
-test_mode_paths,2026-12-20,0f26806,sign-off (stopped in the audits),13.0,0.0,13.6,0,0,19341
+test_mode_paths,2026-12-20,0f26806,sign-off (stopped in the audits),-30.7,-90.4,13.6,0,0,19341
