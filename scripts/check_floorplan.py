@@ -306,7 +306,7 @@ def check_chains(design, lef, report):
                 reached.append(("PIN", pin))
             elif inst != "PIN" and pin == "SI":
                 reached.append((inst, pin))
-            elif inst != "PIN" and seen < 4 and direction(inst, pin) == "INPUT" and \
+            elif inst != "PIN" and seen < 32 and direction(inst, pin) == "INPUT" and \
                     re.match(r"(BUF|INV|HB)", components[inst]["master"]) and (inst, "Y") in pin_net:
                 reached.extend(follow(pin_net[(inst, "Y")], seen + 1))
         return reached
