@@ -196,7 +196,7 @@ module ioca
   logic                     alloc_valid;
   logic [TXN_W-1:0]         alloc_entry;
   logic                     payload_busy;
-  logic [2:0]               job_space;
+  logic [3:0]               job_space;
   logic                     l0_fire;
   logic [2:0]               l0_kind;
   logic [LINE_W-1:0]        l0_addr;

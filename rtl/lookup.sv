@@ -44,7 +44,7 @@ module lookup
   input  logic                     alloc_valid,
   input  logic [TXN_W-1:0]         alloc_entry,
   input  logic                     payload_busy,
-  input  logic [2:0]               job_space,
+  input  logic [3:0]               job_space,
   output logic                     l0_fire,
   output logic [2:0]               l0_kind,
   output logic [LINE_W-1:0]        l0_addr,
@@ -326,10 +326,15 @@ module lookup
   // short queue, so a snoop is never held back by lookups. Other ops wait
   // until no write is due.
   assign port_free = !l2_write_q && !dw_valid_q[0] && !clear_active_q;
-  assign job_room = job_space >= 3'd4;
+  // The job room counts the ops ahead, which may still push a job, and keeps
+  // three places for snoops, so a snoop finds room without waiting.
+  logic [3:0] job_ahead;
+
+  assign job_ahead = {3'd0, l1_valid_q} + {3'd0, l2_valid_q};
+  assign job_room = {1'b0, job_space} >= 4'd4 + job_ahead;
 
   assign snoop_forced = mbist_busy || clear_active_q;
-  assign take_snoop = snp_valid && !snoop_inflight_q && (snoop_forced || job_space >= 3'd3);
+  assign take_snoop = snp_valid && !snoop_inflight_q && (snoop_forced || {1'b0, job_space} >= 4'd1 + job_ahead);
   assign snoop_read = take_snoop && !snoop_forced;
   assign take_replay = !take_snoop && replay_valid && port_free && job_room
                        && link_ok && !mbist_busy;

@@ -43,7 +43,7 @@ module merge
   input  logic [SNP_ID_W-1:0]   job_snoop_id,
   input  logic                  job_partial,
   input  logic [2:0]            job_seq,
-  output logic [2:0]            job_space,
+  output logic [3:0]            job_space,
   output logic                  vread_done_valid,
   output logic [TXN_W-1:0]      vread_done_txn,
 
@@ -136,7 +136,7 @@ module merge
   logic [255:0]        f1_line;
 
   // READ JOBS
-  localparam int JOBS = 6;
+  localparam int JOBS = 8;
 
   logic                job_valid_q [JOBS];
   logic                job_kind_q [JOBS];
@@ -145,7 +145,7 @@ module merge
   logic [SNP_ID_W-1:0] job_id_q [JOBS];
   logic                job_partial_q [JOBS];
   logic [2:0]          job_seq_q [JOBS];
-  logic [2:0]          job_count_q;
+  logic [3:0]          job_count_q;
   logic                head_alloc_q;             // head job has its buffer
   logic [1:0]          head_read_q;              // halves of the head job read
   logic [1:0]          half_issue;
@@ -471,10 +471,10 @@ module merge
   );
 
   // READ JOB QUEUE
-  logic [2:0] job_tail;
+  logic [3:0] job_tail;
   logic       gclk_jobs;
 
-  assign job_tail = job_count_q - {2'd0, job_pop};
+  assign job_tail = job_count_q - {3'd0, job_pop};
 
   clock_gate u_cg_jobs (
     .clk         (clk),
@@ -490,7 +490,7 @@ module merge
         job_valid_q[j] <= 1'b0;
       end
     end else begin
-      job_count_q <= job_tail + {2'd0, job_push};
+      job_count_q <= job_tail + {3'd0, job_push};
       for (int j = 0; j < JOBS; j++) begin
         if (job_pop && j < JOBS - 1) begin
           job_valid_q[j] <= job_valid_q[j+1];
@@ -504,7 +504,7 @@ module merge
         if (job_pop && j == JOBS - 1) begin
           job_valid_q[j] <= 1'b0;
         end
-        if (job_push && job_tail == 3'(j)) begin
+        if (job_push && job_tail == 4'(j)) begin
           job_valid_q[j] <= 1'b1;
           job_kind_q[j] <= job_kind;
           job_slot_q[j] <= job_slot;
@@ -517,7 +517,7 @@ module merge
     end
   end
 
-  assign job_space = 3'(JOBS) - job_count_q;
+  assign job_space = 4'(JOBS) - job_count_q;
 
   // HEAD JOB
   always_ff @(posedge clk) begin
@@ -558,7 +558,7 @@ module merge
   assign vread_done_valid = cap_last_q && cap_kind_q == JOB_VICTIM;
   assign vread_done_txn = cap_txn_q;
 
-  assign busy = f0_valid || f1_valid_q || f2_valid_q || job_count_q != 3'd0 || cap_valid_q != 2'b00
+  assign busy = f0_valid || f1_valid_q || f2_valid_q || job_count_q != 4'd0 || cap_valid_q != 2'b00
                 || mreq_valid || m_valid_q || bvc_valid;
 
 endmodule

@@ -593,7 +593,7 @@ module tracker
   // FILL PATH LOOKUP BY TXN
   assign fill_slot = {addr_q[fill_txn[IDX_W-1:0]][SET_W-1:0], way_q[fill_txn[IDX_W-1:0]]};
   assign fill_merge = pred_done_q[fill_txn[IDX_W-1:0]];
-  assign payload_busy = fill_valid;
+  assign payload_busy = pq_count_q >= 3'd3;
 
   // REQUEST ISSUE
   // Victims go first, since each holds a write-back buffer or a slot.
@@ -1000,8 +1000,73 @@ module tracker
 
   // PAYLOAD RAMS
   // Both hold the same word, so the fill path reads one while the merge path
-  // reads the other.
-  assign payload_wdata = {14'd0, lreq_has, lreq_beat1, lreq_beat0};
+  // reads the other. A new request writes the merge copy at once. The fill
+  // copy is written from a short queue in cycles without a fill, and a fill
+  // whose own entry is still queued takes the word from the queue.
+  localparam int PQ = 4;
+
+  logic [13:0]      payload_new;
+  logic             pq_valid_q [PQ];
+  logic [TXN_W-1:0] pq_entry_q [PQ];
+  logic [13:0]      pq_data_q [PQ];
+  logic [2:0]       pq_count_q;
+  logic             pq_drain;
+  logic [2:0]       pq_tail;
+  logic             pq_hit;
+  logic [13:0]      pq_hit_data;
+  logic             f1_hit_q;
+  logic [13:0]      f1_hit_data_q;
+  logic [27:0]      p0_rdata;
+
+  assign payload_new = {lreq_has, lreq_beat1, lreq_beat0};
+  assign pq_drain = pq_valid_q[0] && !fill_valid;
+  assign pq_tail = pq_count_q - {2'd0, pq_drain};
+  assign payload_wdata = {14'd0, pq_data_q[0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pq_count_q <= '0;
+      for (int q = 0; q < PQ; q++) begin
+        pq_valid_q[q] <= 1'b0;
+      end
+    end else begin
+      pq_count_q <= pq_tail + {2'd0, alloc_line};
+      for (int q = 0; q < PQ; q++) begin
+        if (pq_drain) begin
+          if (q < PQ - 1) begin
+            pq_valid_q[q] <= pq_valid_q[q+1];
+            pq_entry_q[q] <= pq_entry_q[q+1];
+            pq_data_q[q] <= pq_data_q[q+1];
+          end else begin
+            pq_valid_q[q] <= 1'b0;
+          end
+        end
+        if (alloc_line && pq_tail == 3'(q)) begin
+          pq_valid_q[q] <= 1'b1;
+          pq_entry_q[q] <= next_entry_q;
+          pq_data_q[q] <= payload_new;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pq_hit = 1'b0;
+    pq_hit_data = pq_data_q[0];
+    for (int q = 0; q < PQ; q++) begin
+      if (pq_valid_q[q] && pq_entry_q[q] == fill_txn) begin
+        pq_hit = 1'b1;
+        pq_hit_data = pq_data_q[q];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    f1_hit_q <= pq_hit;
+    f1_hit_data_q <= pq_hit_data;
+  end
+
+  assign fill_payload = f1_hit_q ? {14'd0, f1_hit_data_q} : p0_rdata;
 
   always_comb begin
     p0_ce = 1'b0;
@@ -1010,20 +1075,19 @@ module tracker
     p1_ce = 1'b0;
     p1_we = 1'b0;
     p1_addr = merge_entry;
-    if (alloc_line) begin
+    if (fill_valid) begin
+      p0_ce = 1'b1;
+    end else if (pq_drain) begin
       p0_ce = 1'b1;
       p0_we = 1'b1;
-      p0_addr = next_entry_q;
+      p0_addr = pq_entry_q[0];
+    end
+    if (alloc_line) begin
       p1_ce = 1'b1;
       p1_we = 1'b1;
       p1_addr = next_entry_q;
-    end else begin
-      if (fill_valid) begin
-        p0_ce = 1'b1;
-      end
-      if (merge_pick) begin
-        p1_ce = 1'b1;
-      end
+    end else if (merge_pick) begin
+      p1_ce = 1'b1;
     end
   end
 
@@ -1033,7 +1097,7 @@ module tracker
     .we          (p0_we),
     .addr        (p0_addr),
     .wdata       (payload_wdata),
-    .rdata       (fill_payload),
+    .rdata       (p0_rdata),
     .bist_sel    (bist_sel[0]),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
@@ -1049,7 +1113,7 @@ module tracker
     .ce          (p1_ce),
     .we          (p1_we),
     .addr        (p1_addr),
-    .wdata       (payload_wdata),
+    .wdata       ({14'd0, payload_new}),
     .rdata       (p1_rdata),
     .bist_sel    (bist_sel[1]),
     .bist_ce     (bist_ce),
@@ -1083,6 +1147,6 @@ module tracker
   end
 
   assign lines_empty = ~|(line_live | null_entry);
-  assign busy = ~&waiting || rp_valid_q || rb_valid_q || m1_valid_q || ctx_valid_q[0] || l1_valid_q;
+  assign busy = ~&waiting || rp_valid_q || rb_valid_q || m1_valid_q || ctx_valid_q[0] || l1_valid_q || pq_valid_q[0];
 
 endmodule
