@@ -180,6 +180,7 @@ module tracker
   logic [N-1:0]        line_tail_q;              // youngest request of its line
   logic [N-1:0]        id_tail_q;                // youngest request of its AXI ID
   logic [N-1:0]        pred_done_q;              // every older request of its ID merged
+  logic [N-1:0]        pred_issued_q;            // the predecessor's merge has been picked
   logic [TXN_W-1:0]    pred_q [N];
   logic [TXN_W-1:0]    wait_entry_q [N];
   logic [N-1:0]        wait_victim_q;
@@ -363,6 +364,13 @@ module tracker
   assign pred_found = pred_pick[TXN_W];
   assign pred_entry = pred_pick[TXN_W-1:0];
 
+  // A predecessor picked for its merge, now or before, lets the new request
+  // be picked as soon as it owns its line.
+  logic pred_picked;
+
+  assign pred_picked = (commit && commit_entry == pred_entry) || (merge_pick && merge_entry == pred_entry)
+                       || merge_locked[pred_entry[IDX_W-1:0]];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       l1_valid_q <= 1'b0;
@@ -489,7 +497,7 @@ module tracker
   // COMP_ACK has left, so its txn is not reused before the home has it.
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      commit_ready[e] = (state_q[e] == E_MERGED || (state_q[e] == E_NULL && pred_done_q[e]))
+      commit_ready[e] = (state_q[e] == E_MERGED || state_q[e] == E_NULL) && pred_done_q[e]
                         && (b_room || !last_q[e]);
     end
   end
@@ -525,11 +533,14 @@ module tracker
   assign release_slot = {addr_q[commit_entry[IDX_W-1:0]][SET_W-1:0], way_q[commit_entry[IDX_W-1:0]]};
 
   // MERGE PICK
-  // A read-modify-write merge starts only while no snoop is in the lookup
-  // pipeline, because a snoop there may still take the line from the entry.
+  // A merge starts only while no snoop is in the lookup pipeline, because a
+  // snoop there may still take the line from the entry. Merges leave in the
+  // order they are picked, so a request may be picked once its predecessor
+  // has been, and commits still follow the ID order.
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      merge_ready[e] = state_q[e] == E_OWN && pred_done_q[e] && !bvc_q[e] && fill_busy_q[e] == 2'b00;
+      merge_ready[e] = state_q[e] == E_OWN && (pred_done_q[e] || pred_issued_q[e]) && !bvc_q[e]
+                       && fill_busy_q[e] == 2'b00;
     end
   end
 
@@ -795,6 +806,7 @@ module tracker
         line_tail_q[e] <= 1'b0;
         id_tail_q[e] <= 1'b0;
         pred_done_q[e] <= 1'b1;
+        pred_issued_q[e] <= 1'b1;
         pred_q[e] <= '0;
         wait_entry_q[e] <= '0;
         wait_victim_q[e] <= 1'b0;
@@ -822,6 +834,7 @@ module tracker
           line_tail_q[e] <= l0_kind == OP_NEW;
           id_tail_q[e] <= l0_kind != OP_DRAIN;
           pred_done_q[e] <= l0_kind == OP_DRAIN || !pred_found || (commit && commit_entry == pred_entry);
+          pred_issued_q[e] <= l0_kind == OP_DRAIN || !pred_found || pred_picked;
           pred_q[e] <= pred_entry;
           wait_any_q[e] <= 1'b0;
           fill_got_q[e] <= '0;
@@ -910,6 +923,9 @@ module tracker
         end
         if (commit && pred_q[e] == commit_entry && !(alloc_any && next_entry_q == TXN_W'(e))) begin
           pred_done_q[e] <= 1'b1;
+        end
+        if (merge_pick && pred_q[e] == merge_entry && !(alloc_any && next_entry_q == TXN_W'(e))) begin
+          pred_issued_q[e] <= 1'b1;
         end
 
         // request issue
