@@ -1,4 +1,4 @@
-// Two-line write-back buffer that stages victim, drain and snoop data for the data-out channel.
+// Three-line write-back buffer that stages victim, drain and snoop data for the data-out channel.
 module evict
   import ioca_pkg::*;
 #(
@@ -46,32 +46,42 @@ module evict
 
   localparam int IDX_W = $clog2(TRACKER_DEPTH);
 
-  // BUFFER STATE
-  logic                busy_q [2];
-  logic                wb_q [2];                 // write-back beats still to send
-  logic [1:0]          wb_sent_q [2];
-  logic [TXN_W-1:0]    txn_q [2];
-  logic                snp_q [2];                // snoop beats still to send
-  logic [1:0]          snp_sent_q [2];
-  logic [SNP_ID_W-1:0] snp_id_q [2];
-  logic [2:0]          snp_seq_q [2];
-  logic                snp_go_q [2];             // the snoop's response has left
-  logic                sent_now [2];
-  logic [511:0]        data_q [2];
-  logic [63:0]         be_q [2];
-  logic [1:0]          have_q [2];               // halves captured
-  logic                cap_buf_q;
+  localparam int BUFS = 3;
 
-  logic                alloc_buf;
-  logic [1:0]          attach_hit;
-  logic [1:0]          can_send;
-  logic                send_buf;
+  // BUFFER STATE
+  logic                busy_q [BUFS];
+  logic                wb_q [BUFS];                 // write-back beats still to send
+  logic [1:0]          wb_sent_q [BUFS];
+  logic [TXN_W-1:0]    txn_q [BUFS];
+  logic                snp_q [BUFS];                // snoop beats still to send
+  logic [1:0]          snp_sent_q [BUFS];
+  logic [SNP_ID_W-1:0] snp_id_q [BUFS];
+  logic [2:0]          snp_seq_q [BUFS];
+  logic                snp_go_q [BUFS];             // the snoop's response has left
+  logic                sent_now [BUFS];
+  logic [511:0]        data_q [BUFS];
+  logic [63:0]         be_q [BUFS];
+  logic [1:0]          have_q [BUFS];               // halves captured
+  logic [1:0]          cap_buf_q;
+
+  logic [1:0]          alloc_buf;
+  logic [BUFS-1:0]     attach_hit;
+  logic [BUFS-1:0]     can_send;
+  logic [1:0]          send_buf;
   logic                send_snoop;
   logic                send_beat;
 
   // ALLOCATION
-  assign buf_free = !busy_q[0] || !busy_q[1];
-  assign alloc_buf = busy_q[0];
+  always_comb begin
+    buf_free = 1'b0;
+    alloc_buf = '0;
+    for (int b = BUFS - 1; b >= 0; b--) begin
+      if (!busy_q[b]) begin
+        buf_free = 1'b1;
+        alloc_buf = 2'(b);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (cap_alloc) begin
@@ -83,7 +93,7 @@ module evict
   // A buffered victim whose beats have not all left is sent once more for the
   // snoop, with the snoop's ID.
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < BUFS; b++) begin
       attach_hit[b] = busy_q[b] && wb_q[b] && !snp_q[b] && txn_q[b] == attach_txn;
     end
   end
@@ -93,21 +103,31 @@ module evict
   // A snoop's beats follow its response. At most four responses are out at
   // once, so a short distance from the sent count means this one has left.
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < BUFS; b++) begin
       sent_now[b] = snp_go_q[b] || (3'(data_sent - snp_seq_q[b]) != 3'd0 && 3'(data_sent - snp_seq_q[b]) <= 3'd4);
     end
   end
 
   // SEND CHOICE
   // Snoop beats go before write-back beats of the same buffer, and a
-  // write-back waits for its request to have left.
+  // write-back waits for its request to have left. A beat leaves as soon as
+  // its own half of the line is in.
+  logic [BUFS-1:0] snp_ok;
+  logic [BUFS-1:0] wb_ok;
+
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      can_send[b] = busy_q[b] && have_q[b] == 2'b11
-                    && ((snp_q[b] && sent_now[b]) || (wb_q[b] && vic_req_sent[txn_q[b][IDX_W-1:0]]));
+    for (int b = 0; b < BUFS; b++) begin
+      snp_ok[b] = snp_q[b] && sent_now[b] && have_q[b][snp_sent_q[b][0]];
+      wb_ok[b] = wb_q[b] && vic_req_sent[txn_q[b][IDX_W-1:0]] && have_q[b][wb_sent_q[b][0]];
+      can_send[b] = busy_q[b] && (snp_ok[b] || wb_ok[b]);
     end
-    send_buf = !can_send[0];
-    send_snoop = snp_q[send_buf] && sent_now[send_buf];
+    send_buf = '0;
+    for (int b = BUFS - 1; b >= 0; b--) begin
+      if (can_send[b]) begin
+        send_buf = 2'(b);
+      end
+    end
+    send_snoop = snp_ok[send_buf];
     send_beat = send_snoop ? snp_sent_q[send_buf][0] : wb_sent_q[send_buf][0];
   end
 
@@ -119,7 +139,7 @@ module evict
   assign dout_beat = send_beat;
 
   // BUFFERS
-  for (genvar g = 0; g < 2; g++) begin : g_buffer
+  for (genvar g = 0; g < BUFS; g++) begin : g_buffer
     logic [1:0]   capture;
     logic         gclk_low;
     logic         gclk_high;
@@ -127,7 +147,7 @@ module evict
     logic [255:0] high_r;
     logic [63:0]  be_r;
 
-    assign capture = cap_valid & {2{cap_buf_q == 1'(g)}};
+    assign capture = cap_valid & {2{cap_buf_q == 2'(g)}};
 
     clock_gate u_cg_low (
       .clk         (clk),
@@ -171,7 +191,7 @@ module evict
         if (snp_q[g] && sent_now[g]) begin
           snp_go_q[g] <= 1'b1;
         end
-        if (cap_alloc && alloc_buf == 1'(g)) begin
+        if (cap_alloc && alloc_buf == 2'(g)) begin
           busy_q[g] <= 1'b1;
           have_q[g] <= '0;
           wb_q[g] <= cap_kind == JOB_VICTIM;
@@ -193,7 +213,7 @@ module evict
           snp_seq_q[g] <= attach_seq;
           snp_go_q[g] <= 1'b0;
         end
-        if (dout_taken && send_buf == 1'(g)) begin
+        if (dout_taken && send_buf == 2'(g)) begin
           if (send_snoop) begin
             snp_sent_q[g] <= {snp_sent_q[g][0], 1'b1};
             if (snp_sent_q[g][0]) begin
@@ -216,6 +236,13 @@ module evict
     end
   end
 
-  assign empty = !busy_q[0] && !busy_q[1];
+  always_comb begin
+    empty = 1'b1;
+    for (int b = 0; b < BUFS; b++) begin
+      if (busy_q[b]) begin
+        empty = 1'b0;
+      end
+    end
+  end
 
 endmodule
