@@ -29,6 +29,9 @@ global_route -start_incremental
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 25
+# Hold repair pads with small buffers and leaves their slews unchecked; one before the byte-valid macro drove 11
+# of its inputs at 423 ps.
+repair_design -slew_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repaired.rpt
 estimate_parasitics -global_routing
