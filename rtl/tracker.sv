@@ -603,7 +603,7 @@ module tracker
 
   // FILL PATH LOOKUP BY TXN
   assign fill_slot = {addr_q[fill_txn[IDX_W-1:0]][SET_W-1:0], way_q[fill_txn[IDX_W-1:0]]};
-  assign fill_merge = pred_done_q[fill_txn[IDX_W-1:0]];
+  assign fill_merge = pred_done_q[fill_txn[IDX_W-1:0]] || pred_issued_q[fill_txn[IDX_W-1:0]];
   assign payload_busy = pq_count_q >= 3'd3;
 
   // REQUEST ISSUE
