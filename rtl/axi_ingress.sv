@@ -189,7 +189,7 @@ module axi_ingress
                         && {1'b0, aw_count_q} + {3'd0, aw_in_valid_q} + {3'd0, awready_q} < 4'(AW_DEPTH);
   assign wready_next = link_ok && !hold
                        && owed_after > {9'd0, wready_q}
-                       && free_count > {5'd0, w_in_valid_q} + {5'd0, wready_q} + 7'd1
+                       && free_count > {5'd0, w_in_valid_q} + {5'd0, wready_q}
                        && {1'b0, lq_count_q} + {3'd0, w_in_valid_q} + {3'd0, wready_q} < 4'(LINE_DEPTH);
 
   always_ff @(posedge clk) begin

@@ -191,6 +191,7 @@ module tracker
   logic [1:0]          merged_q [N];
   logic [N-1:0]        ack_q;
   logic [N-1:0]        bvc_q;
+  logic [N-1:0]        ack_after_q;              // acknowledge once merged
   logic [N-1:0]        vic_live_q;
   logic [N-1:0]        vic_dirty_q;
   logic [N-1:0]        vic_req_q;                // write-back or eviction requested
@@ -539,8 +540,8 @@ module tracker
   // has been, and commits still follow the ID order.
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      merge_ready[e] = state_q[e] == E_OWN && (pred_done_q[e] || pred_issued_q[e]) && !bvc_q[e]
-                       && fill_busy_q[e] == 2'b00;
+      merge_ready[e] = state_q[e] == E_OWN && (pred_done_q[e] || pred_issued_q[e])
+                       && !(bvc_q[e] && bvc_entry == TXN_W'(e)) && fill_busy_q[e] == 2'b00;
     end
   end
 
@@ -817,6 +818,7 @@ module tracker
         merged_q[e] <= '0;
         ack_q[e] <= 1'b0;
         bvc_q[e] <= 1'b0;
+        ack_after_q[e] <= 1'b0;
         vic_live_q[e] <= 1'b0;
         vic_dirty_q[e] <= 1'b0;
         vic_req_q[e] <= 1'b0;
@@ -841,6 +843,7 @@ module tracker
           merged_q[e] <= '0;
           ack_q[e] <= 1'b0;
           bvc_q[e] <= 1'b0;
+          ack_after_q[e] <= 1'b0;
           vic_live_q[e] <= 1'b0;
           vic_req_q[e] <= 1'b0;
           vic_read_q[e] <= 1'b0;
@@ -980,11 +983,22 @@ module tracker
         end
 
         // merges
+        // A line granted by ITOM that is picked before its mask is cleared
+        // skips the clear and acknowledges after the merge, so no snoop can
+        // find it half written.
         if (merge_pick && merge_entry == TXN_W'(e)) begin
           state_q[e] <= E_MERGING;
+          if (bvc_q[e]) begin
+            bvc_q[e] <= 1'b0;
+            ack_after_q[e] <= 1'b1;
+          end
         end
         if (merge_done_valid && merge_done_entry == TXN_W'(e)) begin
           state_q[e] <= E_MERGED;
+          if (ack_after_q[e]) begin
+            ack_after_q[e] <= 1'b0;
+            ack_q[e] <= 1'b1;
+          end
         end
 
         // byte-valid clear, acknowledge
