@@ -262,11 +262,6 @@ module tracker
   logic [TXN_W-1:0]    issue_entry;
   logic                issue_victim;
   logic [2:0]          issue_opcode;
-  logic                rb_valid_q;
-  logic [TXN_W-1:0]    rb_entry_q;
-  logic                rb_victim_q;
-  logic [2:0]          rb_opcode_q;
-  logic                rb_free;
 
   // OTHER PICKS
   logic [N-1:0]        replay_ready;
@@ -621,8 +616,7 @@ module tracker
 
   assign vic_req_pick = first_one(vic_req_ready);
   assign own_req_pick = first_one(own_req_ready);
-  assign rb_free = !rb_valid_q || req_ready;
-  assign issue = rb_free && (vic_req_pick[TXN_W] || own_req_pick[TXN_W]);
+  assign issue = req_ready && (vic_req_pick[TXN_W] || own_req_pick[TXN_W]);
   assign issue_victim = vic_req_pick[TXN_W];
   assign issue_entry = issue_victim ? vic_req_pick[TXN_W-1:0] : own_req_pick[TXN_W-1:0];
 
@@ -638,34 +632,24 @@ module tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rb_valid_q <= 1'b0;
-    end else if (rb_free) begin
-      rb_valid_q <= issue;
-    end
-    if (issue) begin
-      rb_entry_q <= issue_entry;
-      rb_victim_q <= issue_victim;
-      rb_opcode_q <= issue_opcode;
-    end
-  end
+  // The chosen request goes straight into the output register of the
+  // request channel, which registers it.
+  assign req_valid = issue;
+  assign req_opcode = issue_opcode;
+  assign req_txn = issue_entry;
 
-  assign req_valid = rb_valid_q;
-  assign req_opcode = rb_opcode_q;
-  assign req_txn = rb_entry_q;
   // ENTRY ADDRESS PORT
-  // The request stage and the replay offer share one read of the address
-  // fields. The request has it while it waits for credit.
+  // The request issue and the replay offer share one read of the address
+  // fields, and the request has it first.
   logic [IDX_W-1:0]  port_entry;
   logic [LINE_W-1:0] port_line;
   logic [TAG_W-1:0]  port_vtag;
 
-  assign port_entry = rb_valid_q ? rb_entry_q[IDX_W-1:0] : replay_pick[IDX_W-1:0];
+  assign port_entry = issue ? issue_entry[IDX_W-1:0] : replay_pick[IDX_W-1:0];
   assign port_line = addr_q[port_entry];
   assign port_vtag = vtag_q[port_entry];
-  assign req_addr = rb_victim_q ? {port_vtag, port_line[SET_W-1:0]} : port_line;
-  assign ev_writeback = rb_valid_q && req_ready && rb_opcode_q == REQ_WRITEBACK;
+  assign req_addr = issue_victim ? {port_vtag, port_line[SET_W-1:0]} : port_line;
+  assign ev_writeback = issue && issue_opcode == REQ_WRITEBACK;
 
   // REPLAY OFFER
 
@@ -682,12 +666,12 @@ module tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       rp_valid_q <= 1'b0;
-    end else if ((!rp_valid_q || replay_take) && !rb_valid_q) begin
+    end else if ((!rp_valid_q || replay_take) && !issue) begin
       rp_valid_q <= replay_pick[TXN_W];
     end else if (replay_take) begin
       rp_valid_q <= 1'b0;
     end
-    if ((!rp_valid_q || replay_take) && !rb_valid_q) begin
+    if ((!rp_valid_q || replay_take) && !issue) begin
       rp_entry_q <= replay_pick[TXN_W-1:0];
       rp_addr_q <= port_line;
     end
@@ -932,7 +916,7 @@ module tracker
         end
 
         // request issue
-        if (rb_valid_q && req_ready && rb_victim_q && rb_entry_q == TXN_W'(e)) begin
+        if (issue && issue_victim && issue_entry == TXN_W'(e)) begin
           vic_out_q[e] <= 1'b1;
         end
         if (issue && issue_entry == TXN_W'(e)) begin
@@ -1177,6 +1161,6 @@ module tracker
   end
 
   assign lines_empty = ~|(line_live | null_entry);
-  assign busy = ~&waiting || rp_valid_q || rb_valid_q || m1_valid_q || ctx_valid_q[0] || l1_valid_q || pq_valid_q[0];
+  assign busy = ~&waiting || rp_valid_q || m1_valid_q || ctx_valid_q[0] || l1_valid_q || pq_valid_q[0];
 
 endmodule
