@@ -119,7 +119,6 @@ module ioca
   logic                     evict_empty;
   logic                     tracker_empty;
   logic                     tracker_lines_empty;
-  logic                     snoop_in_pipe;
 
   // MBIST
   logic                     mbist_start_apb;
@@ -427,7 +426,6 @@ module ioca
     .clearing           (clearing),
     .walk_done          (walk_done),
     .busy               (lookup_busy),
-    .snoop_in_pipe      (snoop_in_pipe),
     .snp_valid          (snp_head_valid),
     .snp_opcode         (snp_head_opcode),
     .snp_addr           (snp_head_addr),
@@ -553,7 +551,6 @@ module ioca
     .l2_snp_update      (l2_snp_update),
     .l2_snp_entry       (l2_snp_entry),
     .l2_snp_class       (l2_snp_class),
-    .snoop_in_pipe      (snoop_in_pipe),
     .vic_read_done      (vic_read_done),
     .vic_req_sent       (vic_req_sent),
     .replay_valid       (replay_valid),

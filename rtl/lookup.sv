@@ -18,7 +18,6 @@ module lookup
   output logic                     clearing,
   output logic                     walk_done,
   output logic                     busy,
-  output logic                     snoop_in_pipe,
 
   // SNOOP QUEUE HEAD
   input  logic                     snp_valid,
@@ -950,8 +949,6 @@ module lookup
     end
   end
 
-  assign snoop_in_pipe = take_snoop || (l1_valid_q && l1_kind_q == OP_SNOOP)
-                         || (l2_valid_q && l2_kind_q == OP_SNOOP);
   assign busy = clear_active_q || l1_valid_q || dw_valid_q[0] || l2_valid_q || walk_active_q || snoop_inflight_q
                 || (ctrl_drain && !walk_done_q);
 

@@ -55,7 +55,6 @@ module tracker
   input  logic                     l2_snp_update,
   input  logic [TXN_W-1:0]         l2_snp_entry,
   input  logic [2:0]               l2_snp_class,
-  input  logic                     snoop_in_pipe,
   output logic [TRACKER_DEPTH-1:0] vic_read_done,
   output logic [TRACKER_DEPTH-1:0] vic_req_sent,
 
@@ -221,6 +220,7 @@ module tracker
   logic                l1_valid_q;
   logic [2:0]          l1_kind_q;
   logic [N-1:0]        l1_line_q;
+  logic [N-1:0]        l2_snoop_line_q;          // entries matched by the snoop in L2
   logic [N-1:0]        l1_victim_q;
   logic                l1_tail_valid_q;
   logic [TXN_W-1:0]    l1_tail_entry_q;
@@ -375,6 +375,7 @@ module tracker
     end
     l1_kind_q <= l0_kind;
     l1_line_q <= cam_line;
+    l2_snoop_line_q <= l1_valid_q && l1_kind_q == OP_SNOOP ? l1_line_q : '0;
     l1_victim_q <= cam_victim;
     l1_tail_valid_q <= tail_pick[TXN_W] && l0_kind == OP_NEW;
     l1_tail_entry_q <= tail_pick[TXN_W-1:0];
@@ -529,14 +530,23 @@ module tracker
   assign release_slot = {addr_q[commit_entry[IDX_W-1:0]][SET_W-1:0], way_q[commit_entry[IDX_W-1:0]]};
 
   // MERGE PICK
-  // A merge starts only while no snoop is in the lookup pipeline, because a
-  // snoop there may still take the line from the entry. Merges leave in the
-  // order they are picked, so a request may be picked once its predecessor
-  // has been, and commits still follow the ID order.
+  // A merge does not start while a snoop to its line is in the lookup
+  // pipeline, because that snoop may still take the line from the entry.
+  // Merges leave in the order they are picked, so a request may be picked
+  // once its predecessor has been, and commits still follow the ID order.
+  logic [N-1:0]   snoop_near;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      snoop_near[e] = (l0_fire && l0_kind == OP_SNOOP && cam_line[e])
+                      || (l1_valid_q && l1_kind_q == OP_SNOOP && l1_line_q[e]) || l2_snoop_line_q[e];
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < N; e++) begin
       merge_ready[e] = state_q[e] == E_OWN && (pred_done_q[e] || pred_issued_q[e])
-                       && !(bvc_q[e] && bvc_entry == TXN_W'(e)) && fill_busy_q[e] == 2'b00;
+                       && !(bvc_q[e] && bvc_entry == TXN_W'(e)) && fill_busy_q[e] == 2'b00 && !snoop_near[e];
     end
   end
 
@@ -546,7 +556,7 @@ module tracker
   // Picked merges wait in a queue of two, so the merge unit can take one
   // while the next payload is read.
   assign merge_pick = merge_pick_result[TXN_W] && !(m1_valid_q && ctx_valid_q[0]) && !ctx_valid_q[1]
-                      && !snoop_in_pipe && !alloc_line;
+                      && !alloc_line;
   assign merge_entry = merge_pick_result[TXN_W-1:0];
 
   logic ctx_write_high;
