@@ -271,6 +271,10 @@ module tracker
   logic [LINE_W-1:0]   rp_addr_q;
   logic [N-1:0]        bvc_ready;
   logic [N-1:0]        ack_ready;
+  logic [TXN_W-1:0]    bvc_entry;
+  logic [TXN_W-1:0]    ack_last_q;
+  logic [N-1:0]        ack_after;                // entries after the last acknowledge
+  logic [2:0]          pq_count_q;               // payload writes queued
 
   // PAYLOAD RAMS
   logic [27:0]         payload_wdata;
@@ -693,7 +697,6 @@ module tracker
   assign replay_addr = rp_addr_q;
 
   // BYTE-VALID CLEAR AND COMPLETION ACKNOWLEDGE
-  logic [TXN_W-1:0] bvc_entry;
   logic [TXN_W:0] bvc_pick;
   logic [TXN_W:0] ack_pick;
 
@@ -710,9 +713,6 @@ module tracker
   end
 
   // Acknowledges take turns, so none waits behind a stream of lower entries.
-  logic [TXN_W-1:0] ack_last_q;
-  logic [N-1:0]     ack_after;
-
   always_comb begin
     for (int e = 0; e < N; e++) begin
       ack_after[e] = TXN_W'(e) > ack_last_q;
@@ -1033,7 +1033,6 @@ module tracker
   logic             pq_valid_q [PQ];
   logic [TXN_W-1:0] pq_entry_q [PQ];
   logic [13:0]      pq_data_q [PQ];
-  logic [2:0]       pq_count_q;
   logic             pq_drain;
   logic [2:0]       pq_tail;
   logic             pq_hit;
