@@ -240,7 +240,7 @@ module ioca_tb;
   int      out_credit[3];
   int      out_max[3] = '{16, 8, 16};
   int      out_initial_left[3];
-  longint  out_return_due[3][$];
+  Fifo #(longint) out_return_due[3];
   int      credit_delay_max = 2;
   int      credit_stall_percent = 0;
   bit      credit_stalled = 1'b0;
@@ -250,7 +250,7 @@ module ioca_tb;
   int      in_avail[3];
   int      in_max[3] = '{SNP_CREDITS, RSP_IN_CREDITS, DAT_IN_CREDITS};
   int      in_initial[3];
-  longint  in_sent[3][$];
+  Fifo #(longint) in_sent[3];
   int      in_return_bound[3] = '{1000, 64, 64};
   bit      in_late_reported[3];
 
@@ -258,14 +258,14 @@ module ioca_tb;
   line_data_t mem[line_t];
   LineRec     lines[line_t];
   line_t      touched[$];
-  LineWrite   id_writes[256][$];
+  Fifo #(LineWrite) id_writes[256];
   int         set_aw_count[64];
   longint     write_seq = 0;
 
   // Home
   LineRec   own_by_txn[int];
   HomeWb    wb_by_txn[int];
-  LineRec   ack_by_txn[64][$];     // a txn may be reused before its COMP_ACK
+  Fifo #(LineRec) ack_by_txn[64];     // a txn may be reused before its COMP_ACK
   int       acks_waiting = 0;
   HomeFill  fills[$];
   int       home_latency = 64;
@@ -291,7 +291,7 @@ module ioca_tb;
   // AXI master
   Burst     aw_pending[$];
   Burst     w_pending[$];
-  Burst     b_pending[256][$];
+  Fifo #(Burst) b_pending[256];
   int       aw_gap_percent = 0;
   int       w_gap_percent = 0;
   int       bready_percent = 100;
@@ -496,7 +496,7 @@ module ioca_tb;
       $finish;
     end
     foreach (ack_by_txn[txn]) begin
-      if (ack_by_txn[txn].size() > 0 && cycle - ack_by_txn[txn][0].grant_cycle == 400) begin
+      if (ack_by_txn[txn].size() > 0 && cycle - ack_by_txn[txn].front().grant_cycle == 400) begin
         fail($sformatf("no COMP_ACK for txn %0d 400 cycles after its grant", txn));
       end
     end

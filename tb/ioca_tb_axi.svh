@@ -119,7 +119,7 @@
     b = aw_pending.pop_front();
     b.aw_taken = 1'b1;
     b.aw_cycle = cycle;
-    b_pending[b.id].push_back(b);
+    b_pending[b.id].push(b);
     last_progress = cycle;
     trace($sformatf("AW id=%0d addr=%h len=%0d size=%0d burst=%0d", b.id, b.addr, b.len, b.size, b.burst_type));
     if (drain_on) begin
@@ -170,7 +170,7 @@
       fail($sformatf("B for ID %0d with no burst outstanding", id));
       return;
     end
-    b = b_pending[id].pop_front();
+    b = b_pending[id].pop();
     if (b.w_taken != b.len + 1) begin
       fail($sformatf("B for ID %0d before all %0d W beats of its burst (%0d taken)", id, b.len + 1, b.w_taken));
     end
@@ -224,7 +224,7 @@
     aw_pending.delete();
     w_pending.delete();
     foreach (b_pending[i]) begin
-      b_pending[i].delete();
+      b_pending[i].clear();
     end
     lines_unacked = 0;
     errors_unacked = 0;

@@ -6,7 +6,7 @@
     own_by_txn.delete();
     wb_by_txn.delete();
     foreach (ack_by_txn[txn]) begin
-      ack_by_txn[txn].delete();
+      ack_by_txn[txn].clear();
     end
     acks_waiting = 0;
     fills.delete();
@@ -26,10 +26,10 @@
     foreach (out_credit[i]) begin
       out_credit[i] = 0;
       out_initial_left[i] = 0;
-      out_return_due[i].delete();
+      out_return_due[i].clear();
       in_avail[i] = 0;
       in_initial[i] = 0;
-      in_sent[i].delete();
+      in_sent[i].clear();
       in_late_reported[i] = 1'b0;
       nx_credit[i] = 1'b0;
     end
@@ -132,10 +132,10 @@
       out_credit[channel]--;
     end
     due = cycle + 1 + rnd_below(credit_delay_max);
-    if (out_return_due[channel].size() > 0 && due < out_return_due[channel][$]) begin
-      due = out_return_due[channel][$];
+    if (out_return_due[channel].size() > 0 && due < out_return_due[channel].back()) begin
+      due = out_return_due[channel].back();
     end
-    out_return_due[channel].push_back(due);
+    out_return_due[channel].push(due);
   endfunction
 
   function automatic void count_out_credits();
@@ -170,13 +170,13 @@
         if (in_initial[ch] < in_max[ch]) begin
           in_initial[ch]++;
         end else if (in_sent[ch].size() > 0) begin
-          void'(in_sent[ch].pop_front());
+          void'(in_sent[ch].pop());
         end
       end
       if (link_active && link_state == 2 && cycle - link_est_cycle == 48 && in_initial[ch] != in_max[ch]) begin
         fail($sformatf("agent returned %0d of its %0d %s credits after link-up", in_initial[ch], in_max[ch], name[ch]));
       end
-      if (in_sent[ch].size() > 0 && cycle - in_sent[ch][0] > in_return_bound[ch] && !in_late_reported[ch]) begin
+      if (in_sent[ch].size() > 0 && cycle - in_sent[ch].front() > in_return_bound[ch] && !in_late_reported[ch]) begin
         fail($sformatf("%s credit not returned %0d cycles after its message", name[ch], in_return_bound[ch]));
         in_late_reported[ch] = 1'b1;
       end
@@ -185,7 +185,7 @@
 
   function automatic void send_in(int channel);
     in_avail[channel]--;
-    in_sent[channel].push_back(cycle);
+    in_sent[channel].push(cycle);
     last_progress = cycle;
   endfunction
 
@@ -317,7 +317,7 @@
       fail($sformatf("COMP_ACK for txn %0d with no grant waiting for it", txn));
       return;
     end
-    r = ack_by_txn[txn].pop_front();
+    r = ack_by_txn[txn].pop();
     acks_waiting--;
     foreach (fills[i]) begin
       if (fills[i].txn == txn && fills[i].line == r.line) begin
@@ -529,7 +529,7 @@
     end
     own_by_txn.delete(txn);
     r.own_txn = -1;
-    ack_by_txn[txn].push_back(r);
+    ack_by_txn[txn].push(r);
     acks_waiting++;
     r.ack_wait = 1'b1;
     r.grant_cycle = cycle;
@@ -822,9 +822,9 @@
       if (out_initial_left[ch] > 0) begin
         nx_credit[ch] = 1'b1;
         out_initial_left[ch]--;
-      end else if (!credit_stalled && out_return_due[ch].size() > 0 && out_return_due[ch][0] <= cycle) begin
+      end else if (!credit_stalled && out_return_due[ch].size() > 0 && out_return_due[ch].front() <= cycle) begin
         nx_credit[ch] = 1'b1;
-        void'(out_return_due[ch].pop_front());
+        void'(out_return_due[ch].pop());
       end
     end
 

@@ -45,7 +45,7 @@
       r.others_at_entry = others_in_set(r);
     end
     r.writes.push_back(w);
-    id_writes[w.id].push_back(w);
+    id_writes[w.id].push(w);
     r.aw_count++;
     set_aw_count[w.line[5:0]]++;
     r.unacked++;
@@ -72,8 +72,8 @@
           r.base = apply_write(r.base, y);
           r.shown++;
           y.visible = 1'b1;
-          while (id_writes[y.id].size() > 0 && id_writes[y.id][0].seq <= y.seq) begin
-            z = id_writes[y.id].pop_front();
+          while (id_writes[y.id].size() > 0 && id_writes[y.id].front().seq <= y.seq) begin
+            z = id_writes[y.id].pop();
             if (!z.visible) begin
               work.push_back(z);
             end
@@ -157,7 +157,7 @@
       r.resident = 1'b0;
     end
     foreach (id_writes[i]) begin
-      id_writes[i].delete();
+      id_writes[i].clear();
     end
   endfunction
 

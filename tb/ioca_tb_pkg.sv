@@ -17,6 +17,37 @@ package ioca_tb_pkg;
   } dir_t;
 
   // One line's share of a burst
+  // Per-channel and per-ID queues are kept in objects because Verilator 5.046
+  // loses entries when a queue method is called on an element of an unpacked
+  // array of queues with a variable index (push_back keeps one entry).
+  class Fifo #(type T = longint);
+    local T items[$];
+
+    function void push(T item);
+      items.push_back(item);
+    endfunction
+
+    function T pop();
+      return items.pop_front();
+    endfunction
+
+    function T front();
+      return items[0];
+    endfunction
+
+    function T back();
+      return items[$];
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
   class LineWrite;
     line_t      line;
     bit [63:0]  mask;

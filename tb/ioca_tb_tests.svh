@@ -1012,6 +1012,17 @@
   initial begin
     bit [31:0] seed_bits;
 
+    foreach (out_return_due[i]) begin
+      out_return_due[i] = new;
+      in_sent[i] = new;
+    end
+    foreach (id_writes[i]) begin
+      id_writes[i] = new;
+      b_pending[i] = new;
+    end
+    foreach (ack_by_txn[i]) begin
+      ack_by_txn[i] = new;
+    end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mbist_fault_macro=%d", mbist_fault_macro));
