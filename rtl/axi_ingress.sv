@@ -135,6 +135,7 @@ module axi_ingress
   logic [AXI_ID_W-1:0]   bq_id_q [B_DEPTH];
   logic [1:0]            bq_resp_q [B_DEPTH];
   logic [2:0]            bq_count_q;
+  logic                  b_room_q;
   logic                  bvalid_q;
   logic [AXI_ID_W-1:0]   bid_q;
   logic [1:0]            bresp_q;
@@ -368,19 +369,25 @@ module axi_ingress
 
   // B RESPONSES
   // Merges commit in order per ID, so the queue keeps commit order.
+  // The room flag is registered from the next count, because the tracker's
+  // commit pick reads it early in the cycle.
   logic       b_pop;
   logic [2:0] bq_write;
+  logic [2:0] bq_next;
 
   assign b_pop = bq_count_q != 3'd0 && (!bvalid_q || axi_bready);
   assign bq_write = bq_count_q - {2'd0, b_pop};
-  assign b_room = bq_count_q < 3'(B_DEPTH);
+  assign bq_next = bq_write + {2'd0, b_push};
+  assign b_room = b_room_q;
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
       bq_count_q <= '0;
+      b_room_q <= 1'b1;
       bvalid_q <= 1'b0;
     end else begin
-      bq_count_q <= bq_write + {2'd0, b_push};
+      bq_count_q <= bq_next;
+      b_room_q <= bq_write < 3'(B_DEPTH - 1) || (bq_write == 3'(B_DEPTH - 1) && !b_push);
       if (b_pop) begin
         bvalid_q <= 1'b1;
       end else if (axi_bready) begin
