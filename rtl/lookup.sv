@@ -342,6 +342,8 @@ module lookup
   // way left, counting the op one stage ahead. Younger requests then cannot
   // take ways ahead of it, and every way holder of a full set is older than
   // the requests that wait for it.
+  // A release in this cycle is left out and counts from the next one, since
+  // it comes from the tracker's commit pick late in the cycle.
   logic [SET_W-1:0] new_set;
   logic [WAYS-1:0]  new_pend;
   logic             set_maybe_full;
@@ -352,9 +354,6 @@ module lookup
     new_pend = pend_q[new_set];
     if (l2_valid_q && l2_set_q == new_set) begin
       new_pend = l2_pend_q;
-    end
-    if (release_valid && release_slot[SLOT_W-1:WAY_W] == new_set) begin
-      new_pend[release_slot[WAY_W-1:0]] = 1'b0;
     end
     set_maybe_full = &new_pend;
     if (l1_valid_q && (l1_kind_q == OP_NEW || l1_kind_q == OP_REPLAY) && l1_addr_q[SET_W-1:0] == new_set
