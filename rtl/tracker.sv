@@ -275,6 +275,9 @@ module tracker
   logic [TXN_W-1:0]    ack_last_q;
   logic [N-1:0]        ack_after;                // entries after the last acknowledge
   logic [2:0]          pq_count_q;               // payload writes queued
+  logic                pw_valid_q;               // merge copy written this cycle
+  logic [TXN_W-1:0]    pw_entry_q;
+  logic [13:0]         pw_data_q;
 
   // PAYLOAD RAMS
   logic [27:0]         payload_wdata;
@@ -560,7 +563,7 @@ module tracker
   // Picked merges wait in a queue of two, so the merge unit can take one
   // while the next payload is read.
   assign merge_pick = merge_pick_result[TXN_W] && !(m1_valid_q && ctx_valid_q[0]) && !ctx_valid_q[1]
-                      && !alloc_line;
+                      && !pw_valid_q;
   assign merge_entry = merge_pick_result[TXN_W-1:0];
 
   logic ctx_write_high;
@@ -1024,7 +1027,9 @@ module tracker
 
   // PAYLOAD RAMS
   // Both hold the same word, so the fill path reads one while the merge path
-  // reads the other. A new request writes the merge copy at once. The fill
+  // reads the other. A new request writes the merge copy in the next cycle,
+  // from a register, so the merge pick need not wait for the lookup's
+  // arbitration. Its entry cannot own its line before that write. The fill
   // copy is written from a short queue in cycles without a fill, and a fill
   // whose own entry is still queued takes the word from the queue.
   localparam int PQ = 4;
@@ -1042,6 +1047,19 @@ module tracker
   logic [27:0]      p0_rdata;
 
   assign payload_new = {lreq_has, lreq_beat1, lreq_beat0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pw_valid_q <= 1'b0;
+    end else begin
+      pw_valid_q <= alloc_line;
+    end
+    if (alloc_line) begin
+      pw_entry_q <= next_entry_q;
+      pw_data_q <= payload_new;
+    end
+  end
+
   assign pq_drain = pq_valid_q[0] && !fill_valid;
   assign pq_tail = pq_count_q - {2'd0, pq_drain};
   assign payload_wdata = {14'd0, pq_data_q[0]};
@@ -1105,10 +1123,10 @@ module tracker
       p0_we = 1'b1;
       p0_addr = pq_entry_q[0];
     end
-    if (alloc_line) begin
+    if (pw_valid_q) begin
       p1_ce = 1'b1;
       p1_we = 1'b1;
-      p1_addr = next_entry_q;
+      p1_addr = pw_entry_q;
     end else if (merge_pick) begin
       p1_ce = 1'b1;
     end
@@ -1136,7 +1154,7 @@ module tracker
     .ce          (p1_ce),
     .we          (p1_we),
     .addr        (p1_addr),
-    .wdata       ({14'd0, payload_new}),
+    .wdata       ({14'd0, pw_data_q}),
     .rdata       (p1_rdata),
     .bist_sel    (bist_sel[1]),
     .bist_ce     (bist_ce),
