@@ -281,6 +281,8 @@ module ioca_tb;
   int       snoop_latency_max = 0;
   int       quiet_latency_max = 0;
   int       quiet_snoops = 0;
+  int       merge_latency_max = 0;
+  int       merge_snoops = 0;
   longint   quiet_after = 0;
   int       random_snoop_percent = 0;
   int       snoop_every_lines = 0;
@@ -536,6 +538,7 @@ module ioca_tb;
       take_data();
     end
     count_out_credits();
+    watch_snoop_credit();
 
     // AXI handshakes, data before B so that a B never covers data that left with it
     if (b_hs) begin

@@ -365,14 +365,20 @@
     if (latency > snoop_latency_max) begin
       snoop_latency_max = latency;
     end
-    if (s.quiet) begin
+    if (s.bound == 5) begin
       quiet_snoops++;
       if (latency > quiet_latency_max) begin
         quiet_latency_max = latency;
       end
-      if (latency > 5) begin
-        fail($sformatf("snoop %0d answered %0d cycles after it was sampled, without contention", id, latency));
+    end else if (s.bound == 7) begin
+      merge_snoops++;
+      if (latency > merge_latency_max) begin
+        merge_latency_max = latency;
       end
+    end
+    if (s.bound > 0 && latency > s.bound) begin
+      fail($sformatf("snoop %0d answered %0d cycles after it was sampled, against %0d %s", id, latency, s.bound,
+                     s.bound == 5 ? "without contention" : "with only a merge of its line ahead"));
     end
     r = lines[s.line];
     if (!s.allowed[op]) begin
@@ -739,9 +745,28 @@
     return allowed;
   endfunction
 
-  function automatic bit snoop_quiet(LineRec r);
-    return out_credit[CH_RSP_OUT] >= 1 && snoops.size() == 0 && acks_waiting == 0 && r.unacked == 0 &&
-           !credit_stalled && !mbist_expected && cycle >= quiet_after;
+  // Response bound of a snoop about to be sent. Five cycles hold with no
+  // earlier snoop or COMP_ACK and a response-out credit in hand. A write to
+  // the line still outstanding may be a merge that has read the arrays, which
+  // the snoop waits for, so two cycles are added.
+  function automatic int snoop_bound(LineRec r);
+    if (out_credit[CH_RSP_OUT] < 1 || snoops.size() != 0 || acks_waiting != 0 || credit_stalled ||
+        mbist_expected || cycle < quiet_after) begin
+      return 0;
+    end
+    return r.unacked == 0 ? 5 : 7;
+  endfunction
+
+  // A snoop whose response finds no credit in hand loses its bound
+  function automatic void watch_snoop_credit();
+    if (out_credit[CH_RSP_OUT] > 0) begin
+      return;
+    end
+    foreach (snoops[id]) begin
+      if (!snoops[id].answered) begin
+        snoops[id].bound = 0;
+      end
+    end
   endfunction
 
   function automatic int free_snoop_id();
@@ -780,7 +805,7 @@
           s.line = p.line;
           s.sent_cycle = cycle + 1;
           s.allowed = snoop_allowed(r, p.op);
-          s.quiet = snoop_quiet(r);
+          s.bound = snoop_bound(r);
           s.answered = 1'b0;
           s.beats = 2'b00;
           snoops[id] = s;

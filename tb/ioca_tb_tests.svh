@@ -274,8 +274,9 @@
     check_counters_exact();
     trace_memory();
     trace("END");
-    $display("snoops %0d, quiet %0d, latency max %0d (quiet %0d); bursts %0d; write-backs %0d; lines merged %0d",
-             snoops_sent, quiet_snoops, snoop_latency_max, quiet_latency_max, bursts_done, exp_writebacks, lines_merged);
+    $display("snoops %0d, latency max %0d; without contention %0d, max %0d; behind a merge %0d, max %0d",
+             snoops_sent, snoop_latency_max, quiet_snoops, quiet_latency_max, merge_snoops, merge_latency_max);
+    $display("bursts %0d; write-backs %0d; lines merged %0d", bursts_done, exp_writebacks, lines_merged);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -688,8 +689,24 @@
     end
   endtask
 
+  // A snoop at every offset from a write hit on M, so some meet its merge
+  task automatic snoop_meets_merge();
+    int    sets[4] = '{58, 59, 61, 62};
+    line_t m;
+
+    for (int delay = 0; delay < 16; delay++) begin
+      m = line_at(sets[delay % 4], 140 + delay / 4);
+      void'(write_line(5, m));
+      wait_quiet();
+      void'(write_line(5, m, delay % 3));
+      plan_snoop(m, delay % 4 == 3 ? SNP_INV : SNP_FWD, cycle + delay);
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_snoops();
     snoop_queued_hit();
+    snoop_meets_merge();
     crossing_writes();
     hole_in_owned_line();
     forward_races_itom();
