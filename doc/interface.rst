@@ -70,9 +70,13 @@ AXI4 write slave
    * - ``axi_wvalid``, ``axi_wready``
      - in, out
      - W handshake
-   * - ``axi_wdata[255:0]``, ``axi_wstrb[31:0]``, ``axi_wlast``
+   * - ``axi_wdata[255:0]``, ``axi_wstrb[31:0]``
      - in
-     - write data, byte strobes, last beat
+     - write data, byte strobes
+   * - ``axi_wlast``
+     - in
+     - last beat, ignored. The agent counts the beats of each burst from
+       ``axi_awlen``.
    * - ``axi_bvalid``, ``axi_bready``
      - out, in
      - B handshake
@@ -361,7 +365,8 @@ with PSLVERR. Writes to read-only registers are ignored without an error.
      - RW
      - main
      - bit 0 ``DRAIN``; bit 1 ``MBIST_START`` (write 1 starts MBIST when
-       ``STATUS.DRAINED`` is set, otherwise ignored; reads 0)
+       ``STATUS.DRAINED`` is set, otherwise ignored; reads 0); bits 31:2
+       ignored on write, read 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -414,8 +419,8 @@ Test and MBIST
      - scan shift enable
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
-     - sixteen scan chains. ``scan_out`` is low until the chains are stitched in
-       the layout.
+     - sixteen scan chains. ``scan_in`` is unread and ``scan_out`` is low until
+       the chains are stitched in the layout.
    * - ``mbist_start``
      - in
      - asynchronous; a rising edge while ``test_mode`` is high starts MBIST
