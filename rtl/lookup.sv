@@ -673,6 +673,10 @@ module lookup
   end
 
   // L1 RESULT
+  // Way fields of the next word are written at constant offsets. A variable
+  // offset becomes a select with a negative base in the netlist that Yosys
+  // writes, and Verilator reads such a select as zero, so every way but way 0
+  // was lost in the netlist bench.
   always_comb begin
     l1_kill = 1'b0;
     n_write = 1'b0;
@@ -704,7 +708,11 @@ module lookup
         end else if (hit && !blocked) begin
           n_touch = 1'b1;
           n_pend[hit_way] = 1'b1;
-          n_word[hit_way*WAY_BITS +: 3] = ST_M;
+          for (int w = 0; w < WAYS; w++) begin
+            if (hit_way == WAY_W'(w)) begin
+              n_word[w*WAY_BITS +: 3] = ST_M;
+            end
+          end
           n_write = hit_state != ST_M;
           if (hit_state == ST_M || hit_state == ST_E) begin
             n_outcome = OUT_OWN;
@@ -717,7 +725,11 @@ module lookup
           n_touch = 1'b1;
           n_way = victim_way;
           n_pend[victim_way] = 1'b1;
-          n_word[victim_way*WAY_BITS +: WAY_BITS] = {l1_addr_q[LINE_W-1:SET_W], ST_M};
+          for (int w = 0; w < WAYS; w++) begin
+            if (victim_way == WAY_W'(w)) begin
+              n_word[w*WAY_BITS +: WAY_BITS] = {l1_addr_q[LINE_W-1:SET_W], ST_M};
+            end
+          end
           n_write = 1'b1;
           n_vic_valid = way_valid[victim_way];
           n_vic_dirty = way_state[victim_way] == ST_M || way_state[victim_way] == ST_O;
@@ -730,7 +742,11 @@ module lookup
         n_way = drain_way;
         n_vic_tag = way_tag[drain_way];
         if (drain_found) begin
-          n_word[drain_way*WAY_BITS +: 3] = ST_I;
+          for (int w = 0; w < WAYS; w++) begin
+            if (drain_way == WAY_W'(w)) begin
+              n_word[w*WAY_BITS +: 3] = ST_I;
+            end
+          end
           n_write = 1'b1;
           n_vic_valid = 1'b1;
           n_vic_dirty = way_state[drain_way] == ST_M || way_state[drain_way] == ST_O;
@@ -757,8 +773,10 @@ module lookup
         end else begin
           n_rsp = ram_outcome[2:0];
           n_data = ram_outcome[6];
-          if (hit) begin
-            n_word[hit_way*WAY_BITS +: 3] = ram_next_state;
+          for (int w = 0; w < WAYS; w++) begin
+            if (hit && hit_way == WAY_W'(w)) begin
+              n_word[w*WAY_BITS +: 3] = ram_next_state;
+            end
           end
           n_write = hit && ram_next_state != hit_state;
         end
