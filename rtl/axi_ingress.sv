@@ -67,6 +67,7 @@ module axi_ingress
   localparam int AW_DEPTH = 4;
   localparam int LINE_DEPTH = 4;
   localparam int B_DEPTH = 4;
+  localparam int BEAT_ADDR_W = ADDR_W - 5;
 
   // INPUT STAGE
   logic                  awready_q;
@@ -89,7 +90,7 @@ module axi_ingress
   // AW QUEUE
   logic                  aq_ok_q [AW_DEPTH];     // burst is supported
   logic [AXI_ID_W-1:0]   aq_id_q [AW_DEPTH];
-  logic [ADDR_W-1:5]     aq_addr_q [AW_DEPTH];
+  logic [BEAT_ADDR_W-1:0] aq_addr_q [AW_DEPTH];  // addr[51:5]
   logic [7:0]            aq_len_q [AW_DEPTH];
   logic                  aq_pop;
   logic [2:0]            aq_write;
@@ -97,12 +98,12 @@ module axi_ingress
 
   // SPLITTER
   logic                  started_q;              // head burst has taken a beat
-  logic [ADDR_W-1:5]     next_addr_q;
+  logic [BEAT_ADDR_W-1:0] next_addr_q;
   logic [7:0]            left_q;
   logic                  half_valid_q;           // first half of a line held
   logic [BEAT_W-1:0]     half_slot_q;
   logic                  half_full_q;
-  logic [ADDR_W-1:5]     beat_addr;
+  logic [BEAT_ADDR_W-1:0] beat_addr;
   logic [7:0]            beat_left;
   logic                  beat_last;
   logic                  beat_ok;
@@ -254,7 +255,7 @@ module axi_ingress
 
   always_comb begin
     emit = 1'b0;
-    emit_addr = beat_addr[ADDR_W-1:6];
+    emit_addr = beat_addr[BEAT_ADDR_W-1:1];
     emit_has = 2'b01;
     emit_beat0 = slot;
     emit_beat1 = slot;
@@ -262,7 +263,7 @@ module axi_ingress
     emit_null = !beat_ok;
     if (w_in_valid_q && !beat_ok) begin
       emit = beat_last;
-    end else if (w_in_valid_q && beat_addr[5]) begin
+    end else if (w_in_valid_q && beat_addr[0]) begin
       emit = 1'b1;
       emit_has = {1'b1, half_valid_q};
       emit_beat0 = half_slot_q;
@@ -280,7 +281,7 @@ module axi_ingress
       started_q <= !beat_last;
       next_addr_q <= beat_addr + 1'b1;
       left_q <= beat_left - 1'b1;
-      half_valid_q <= beat_ok && !beat_addr[5] && !beat_last;
+      half_valid_q <= beat_ok && !beat_addr[0] && !beat_last;
       half_slot_q <= slot;
       half_full_q <= &w_in_strb_q;
     end
