@@ -260,12 +260,14 @@ be none. Response codes are ``COMP_ACK`` 0, ``RSP_I`` 1, ``RSP_S`` 2,
 lost: it asks for ownership again (``UPGRADE`` from O, ``RDOWN`` or ``ITOM``
 from S or I) and merges after the new grant.
 
-A snoop that meets a merge which has already read the arrays waits for it, at
-most two cycles, and its data then includes the merged bytes. With response-out
-credit in hand and no earlier snoop, ``COMP_ACK`` or such merge waiting, the
-response is on ``fab_rsp_out`` in the fifth cycle after the snoop: if
-``fab_snp_valid`` is sampled at clock edge n, ``fab_rsp_out_valid`` is sampled
-high at edge n+5 at the latest.
+A snoop never waits for a merge. A snoop that meets a write while it merges
+is answered as for M, and its data includes the merged bytes.
+
+The response to a snoop sampled at clock edge n (``fab_snp_valid`` high) is
+sampled at edge n+5 at the latest (``fab_rsp_out_valid`` high with the snoop's
+ID). The only exceptions are a cycle between the two edges in which the agent
+holds no response-out credit, and a cycle in which ``fab_rsp_out`` carries
+another message, the response to an earlier snoop or a ``COMP_ACK``.
 
 Rules for the home
 ------------------

@@ -203,7 +203,6 @@ module ioca
   logic                     blk_valid;
   logic [TXN_W-1:0]         blk_entry;
   logic                     blk_victim_side;
-  logic                     snp_kill;
   logic                     snp_ent_valid;
   logic [TXN_W-1:0]         snp_ent_entry;
   logic [2:0]               snp_ent_class;
@@ -299,6 +298,8 @@ module ioca
   logic                     mreq_take;
   logic                     merge_done_valid;
   logic [TXN_W-1:0]         merge_done_entry;
+  logic [SLOT_W-1:0]        read_slot;
+  logic                     read_slot_queued;
   logic                     bvc_valid;
   logic [SLOT_W-1:0]        bvc_slot;
   logic                     bvc_done;
@@ -451,7 +452,6 @@ module ioca
     .blk_valid          (blk_valid),
     .blk_entry          (blk_entry),
     .blk_victim_side    (blk_victim_side),
-    .snp_kill           (snp_kill),
     .snp_ent_valid      (snp_ent_valid),
     .snp_ent_entry      (snp_ent_entry),
     .snp_ent_class      (snp_ent_class),
@@ -527,7 +527,6 @@ module ioca
     .blk_valid          (blk_valid),
     .blk_entry          (blk_entry),
     .blk_victim_side    (blk_victim_side),
-    .snp_kill           (snp_kill),
     .snp_ent_valid      (snp_ent_valid),
     .snp_ent_entry      (snp_ent_entry),
     .snp_ent_class      (snp_ent_class),
@@ -590,6 +589,8 @@ module ioca
     .mreq_take          (mreq_take),
     .merge_done_valid   (merge_done_valid),
     .merge_done_entry   (merge_done_entry),
+    .read_slot          (read_slot),
+    .read_slot_queued   (read_slot_queued),
     .bvc_valid          (bvc_valid),
     .bvc_slot           (bvc_slot),
     .bvc_done           (bvc_done),
@@ -640,6 +641,8 @@ module ioca
     .mreq_take         (mreq_take),
     .merge_done_valid  (merge_done_valid),
     .merge_done_entry  (merge_done_entry),
+    .read_slot         (read_slot),
+    .read_slot_queued  (read_slot_queued),
     .bvc_valid         (bvc_valid),
     .bvc_slot          (bvc_slot),
     .bvc_done          (bvc_done),

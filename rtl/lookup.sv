@@ -53,7 +53,6 @@ module lookup
   input  logic                     blk_valid,
   input  logic [TXN_W-1:0]         blk_entry,
   input  logic                     blk_victim_side,
-  input  logic                     snp_kill,
   input  logic                     snp_ent_valid,
   input  logic [TXN_W-1:0]         snp_ent_entry,
   input  logic [2:0]               snp_ent_class,
@@ -243,7 +242,6 @@ module lookup
   logic [6:0]        ram_outcome;
   logic [2:0]        ram_next_state;
 
-  logic              l1_kill;
   logic              n_write;
   logic [USED_W-1:0] n_word;
   logic [WAYS-1:0]   n_pend;
@@ -370,7 +368,7 @@ module lookup
                       && link_ok && !mbist_busy;
 
   assign l0_fire = take_snoop || take_replay || take_new || take_drain;
-  assign snp_pop = l1_valid_q && l1_kind_q == OP_SNOOP && !l1_kill;
+  assign snp_pop = l1_valid_q && l1_kind_q == OP_SNOOP;
   assign lreq_pop = take_new;
   assign replay_take = take_replay;
 
@@ -587,9 +585,13 @@ module lookup
 
   // VICTIM CHOICE
   // A replaying request may reuse an invalid way still held for it, which is
-  // the only way a held way can be invalid.
+  // the only way a held way can be invalid. It takes that way before any
+  // other empty one, or the way would stay held with no request to free it.
+  logic [WAYS-1:0] held_empty;
+
   assign candidate = l1_kind_q == OP_REPLAY ? ~(pend & way_valid) : ~pend;
   assign empty = candidate & ~way_valid;
+  assign held_empty = l1_kind_q == OP_REPLAY ? pend & ~way_valid : '0;
   assign plru_way = plru[0] ? (plru[2] ? 2'd3 : 2'd2) : (plru[1] ? 2'd1 : 2'd0);
 
   always_comb begin
@@ -605,6 +607,11 @@ module lookup
     end
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (empty[w]) begin
+        victim_way = WAY_W'(w);
+      end
+    end
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (held_empty[w]) begin
         victim_way = WAY_W'(w);
       end
     end
@@ -678,7 +685,6 @@ module lookup
   // writes, and Verilator reads such a select as zero, so every way but way 0
   // was lost in the netlist bench.
   always_comb begin
-    l1_kill = 1'b0;
     n_write = 1'b0;
     n_word = word;
     n_pend = pend;
@@ -757,9 +763,6 @@ module lookup
         n_rsp_valid = 1'b1;
         if (l1_mbist_q) begin
           n_rsp = RSP_I;
-        end else if (snp_kill) begin
-          l1_kill = 1'b1;
-          n_rsp_valid = 1'b0;
         end else if (snp_vic_valid || vic_bypass_now || l1_vic_bypass_q) begin
           n_snp_victim = snp_vic_valid ? snp_vic_dirty : (vic_bypass_now ? l2_vic_dirty_q : l1_vic_bypass_dirty_q);
           n_way = snp_vic_valid ? snp_vic_way : (vic_bypass_now ? l2_way_q : l1_vic_bypass_way_q);
@@ -817,8 +820,8 @@ module lookup
       l2_write_q <= 1'b0;
       l2_rsp_valid_q <= 1'b0;
     end else begin
-      l2_valid_q <= l1_valid_q && !l1_kill;
-      l2_write_q <= l1_valid_q && !l1_kill && n_write;
+      l2_valid_q <= l1_valid_q;
+      l2_write_q <= l1_valid_q && n_write;
       l2_rsp_valid_q <= l1_valid_q && n_rsp_valid;
     end
     l2_kind_q <= l1_kind_q;

@@ -29,6 +29,8 @@ module merge
   output logic                  mreq_take,
   output logic                  merge_done_valid,
   output logic [TXN_W-1:0]      merge_done_entry,
+  output logic [SLOT_W-1:0]     read_slot,
+  input  logic                  read_slot_queued,
 
   // BYTE-VALID CLEAR
   input  logic                  bvc_valid,
@@ -327,12 +329,19 @@ module merge
   end
 
   logic job_start;
+  logic read_hold;
 
+  // A snoop may have met a merge of its line that is still queued or in this
+  // pipeline, and must send the merged bytes.
+  assign read_slot = job_slot_q[0];
+  assign read_hold = read_slot_queued || (m_valid_q && m_slot_q == job_slot_q[0])
+                     || (f1_valid_q && f1_kind_q != KIND_FILL && f1_slot_q == job_slot_q[0])
+                     || (f2_valid_q && f2_kind_q != KIND_FILL && f2_slot_q == job_slot_q[0]);
   assign job_start = job_valid_q[0] && !head_alloc_q && buf_free;
 
   always_comb begin
     half_issue = '0;
-    if (job_valid_q[0] && (head_alloc_q || job_start)) begin
+    if (job_valid_q[0] && (head_alloc_q || job_start) && !read_hold) begin
       half_issue[0] = !head_read_q[0] && !pair_busy[0] && !pair_taken[0]
                       && !(job_partial_q[0] && (bv_busy || bvc_valid));
       half_issue[1] = !head_read_q[1] && !pair_busy[1] && !pair_taken[1];

@@ -29,7 +29,6 @@ module tracker
   output logic                     blk_valid,
   output logic [TXN_W-1:0]         blk_entry,
   output logic                     blk_victim_side,
-  output logic                     snp_kill,
   output logic                     snp_ent_valid,
   output logic [TXN_W-1:0]         snp_ent_entry,
   output logic [2:0]               snp_ent_class,
@@ -108,6 +107,8 @@ module tracker
   input  logic                     mreq_take,
   input  logic                     merge_done_valid,
   input  logic [TXN_W-1:0]         merge_done_entry,
+  input  logic [SLOT_W-1:0]        read_slot,
+  output logic                     read_slot_queued,
 
   // BYTE-VALID CLEAR AFTER AN ITOM GRANT
   output logic                     bvc_valid,
@@ -191,6 +192,7 @@ module tracker
   logic [N-1:0]        ack_q;
   logic [N-1:0]        bvc_q;
   logic [N-1:0]        ack_after_q;              // acknowledge once merged
+  logic [N-1:0]        snooped_q;                // a snoop met the line after its merge was picked
   logic [N-1:0]        vic_live_q;
   logic [N-1:0]        vic_dirty_q;
   logic [N-1:0]        vic_req_q;                // write-back or eviction requested
@@ -409,9 +411,9 @@ module tracker
 
   // L1 SNOOP MATCH
   // An entry still in lookup has its op in L2 now, and its state is taken
-  // from there.
+  // from there. An entry whose merge has been picked is not matched, so the
+  // snoop sees the line in M from the tag RAM, as once the merge is done.
   logic [N-1:0] snoop_match;
-  logic [N-1:0] snoop_kill_match;
   logic [TXN_W:0] snoop_pick;
   logic [2:0] l2_class;
   logic l2_active;
@@ -426,10 +428,8 @@ module tracker
     endcase
     for (int e = 0; e < N; e++) begin
       snoop_match[e] = l1_line_q[e] && (active[e] || (is_lookup[e] && l2_active && l2_entry == TXN_W'(e)));
-      snoop_kill_match[e] = l1_line_q[e] && merge_locked[e];
     end
     snoop_pick = first_one(snoop_match);
-    snp_kill = |snoop_kill_match;
     snp_ent_valid = snoop_pick[TXN_W];
     snp_ent_entry = snoop_pick[TXN_W-1:0];
     snp_ent_way = way_q[snp_ent_entry[IDX_W-1:0]];
@@ -521,6 +521,7 @@ module tracker
   // so the line cannot be chosen as a victim before it merges.
   logic [N-1:0] handoff_match;
   logic         handoff;
+  logic [N-1:0] snoop_near;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -530,8 +531,11 @@ module tracker
   end
 
   // A younger request of the same line that is not yet waiting will replay
-  // and hit, so the way stays held for it as well.
-  assign handoff = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED && |handoff_match;
+  // and hit, so the way stays held for it as well. A line that a snoop met
+  // after the merge was picked may no longer be M, so its waiter replays
+  // instead.
+  assign handoff = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED && |handoff_match
+                   && !snooped_q[commit_entry[IDX_W-1:0]] && !snoop_near[commit_entry[IDX_W-1:0]];
   assign release_valid = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED
                          && line_tail_q[commit_entry[IDX_W-1:0]];
   assign release_slot = {addr_q[commit_entry[IDX_W-1:0]][SET_W-1:0], way_q[commit_entry[IDX_W-1:0]]};
@@ -541,8 +545,6 @@ module tracker
   // pipeline, because that snoop may still take the line from the entry.
   // Merges leave in the order they are picked, so a request may be picked
   // once its predecessor has been, and commits still follow the ID order.
-  logic [N-1:0]   snoop_near;
-
   always_comb begin
     for (int e = 0; e < N; e++) begin
       snoop_near[e] = (l0_fire && l0_kind == OP_SNOOP && cam_line[e])
@@ -606,6 +608,12 @@ module tracker
       ctx_full_q[ctx_write_high] <= m1_full_q;
     end
   end
+
+  // A read job waits while a picked merge of its slot is still queued, so a
+  // snoop that met the merge sends the merged line.
+  assign read_slot_queued = (m1_valid_q && m1_slot_q == read_slot)
+                            || (ctx_valid_q[0] && ctx_slot_q[0] == read_slot)
+                            || (ctx_valid_q[1] && ctx_slot_q[1] == read_slot);
 
   assign mreq_valid = ctx_valid_q[0];
   assign mreq_entry = ctx_entry_q[0];
@@ -816,6 +824,7 @@ module tracker
         ack_q[e] <= 1'b0;
         bvc_q[e] <= 1'b0;
         ack_after_q[e] <= 1'b0;
+        snooped_q[e] <= 1'b0;
         vic_live_q[e] <= 1'b0;
         vic_dirty_q[e] <= 1'b0;
         vic_req_q[e] <= 1'b0;
@@ -841,6 +850,7 @@ module tracker
           ack_q[e] <= 1'b0;
           bvc_q[e] <= 1'b0;
           ack_after_q[e] <= 1'b0;
+          snooped_q[e] <= 1'b0;
           vic_live_q[e] <= 1'b0;
           vic_req_q[e] <= 1'b0;
           vic_read_q[e] <= 1'b0;
@@ -898,6 +908,9 @@ module tracker
         end
 
         // snoop result at L2
+        if (l2_snoop_line_q[e] && merge_locked[e]) begin
+          snooped_q[e] <= 1'b1;
+        end
         if (l2_snp_update && l2_snp_entry == TXN_W'(e)) begin
           prior_q[e] <= l2_snp_class == CL_O ? CL_O : (l2_snp_class == CL_S ? CL_S : CL_I);
           if (state_q[e] == E_OWN) begin
