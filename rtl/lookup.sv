@@ -355,7 +355,8 @@ module lookup
     end
     set_maybe_full = &new_pend;
     if (l1_valid_q && (l1_kind_q == OP_NEW || l1_kind_q == OP_REPLAY) && l1_addr_q[SET_W-1:0] == new_set
-        && 3'(new_pend[0]) + 3'(new_pend[1]) + 3'(new_pend[2]) + 3'(new_pend[3]) >= 3'd3) begin
+        && (new_pend[0] && new_pend[1] && (new_pend[2] || new_pend[3])
+            || new_pend[2] && new_pend[3] && (new_pend[0] || new_pend[1]))) begin
       set_maybe_full = 1'b1;
     end
   end
@@ -363,7 +364,7 @@ module lookup
   assign take_new = !take_snoop && !take_replay && !replay_pending && lreq_valid && alloc_valid
                     && (lreq_null || !set_maybe_full)
                     && port_free && job_room && !payload_busy && link_ok && !mbist_busy;
-  assign take_drain = !take_snoop && !take_replay && !take_new && walk_active_q
+  assign take_drain = !take_snoop && !take_replay && !lreq_valid && walk_active_q
                       && !walk_inflight_q && alloc_valid && port_free && job_room
                       && link_ok && !mbist_busy;
 
@@ -372,6 +373,10 @@ module lookup
   assign lreq_pop = take_new;
   assign replay_take = take_replay;
 
+  // The op's kind and address are chosen without take_new, whose set test
+  // comes late, since the tracker's CAM compares the address in this cycle.
+  // The drain walk runs only while the line request queue is empty, so a
+  // queued request stands for the op whenever l0_fire is set.
   always_comb begin
     l0_kind = OP_DRAIN;
     l0_addr = {{(LINE_W - SET_W){1'b0}}, walk_set_q};
@@ -384,7 +389,7 @@ module lookup
       l0_kind = OP_REPLAY;
       l0_addr = replay_addr;
       l0_entry = replay_entry;
-    end else if (take_new) begin
+    end else if (lreq_valid) begin
       l0_kind = lreq_null ? OP_NULL : OP_NEW;
       l0_addr = lreq_addr;
     end
