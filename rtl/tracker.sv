@@ -545,9 +545,11 @@ module tracker
   // pipeline, because that snoop may still take the line from the entry.
   // Merges leave in the order they are picked, so a request may be picked
   // once its predecessor has been, and commits still follow the ID order.
+  // Lookup shows OP_SNOOP at L0 only for a snoop it takes, so l0_fire, which
+  // comes late, is left out here.
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      snoop_near[e] = (l0_fire && l0_kind == OP_SNOOP && cam_line[e])
+      snoop_near[e] = (l0_kind == OP_SNOOP && cam_line[e])
                       || (l1_valid_q && l1_kind_q == OP_SNOOP && l1_line_q[e]) || l2_snoop_line_q[e];
     end
   end
