@@ -144,6 +144,7 @@ early: $(PLACED_DEF)
 
 check_floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(BUILD)/floorplan_plan.json
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/floorplan_plan.json --check signoff/$(TOP).toml
 
 # The bad case must fail, and for the reasons that it was made with.
 check_floorplan_bad:
@@ -151,6 +152,9 @@ check_floorplan_bad:
 	    --plan tests/cases/bad_floorplan.json > build/check_floorplan_bad.log 2>&1
 	grep -q 'orientation' build/check_floorplan_bad.log
 	grep -q 'pin side' build/check_floorplan_bad.log
+	! $(PYTHON) scripts/bump_sources.py tests/cases/bad_floorplan.json --check signoff/$(TOP).toml \
+	    > build/check_bumps_bad.log 2>&1
+	grep -q 'FAIL bump sources of VDD' build/check_bumps_bad.log
 
 # SIGN-OFF
 # The whole run rebuilds every stage from an empty build folder, then runs every sign-off check and the project's

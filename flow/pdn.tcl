@@ -8,30 +8,41 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # BUMP MESH
-# Bumps stand on a 50 um pitch from (25, 25), VDD and VSS in a checkerboard. Every 16 um pad has a VDD and a VSS
-# strap under it on M9, and every pad row the same on M8, so a bump feeds its own net's strap directly.
+# The bumps stand on a 50 um grid centred on the die, VDD and VSS in a checkerboard, with every 16 um pad inside
+# the die. M8 and M9 carry nothing but power, so each is a dense field of straps at the widest the rules allow
+# (2 um) less a margin: a VDD and a VSS strap every 6.25 um, eight pairs to a bump pitch, so every pad covers at
+# least two straps of its own net.
 set bump_pitch 50.0
-set bump_first 25.0
-set pair_spacing 4.0
-set mesh_width 1.6
+set pair_pitch 6.25
+set mesh_width 1.8
+set die [[ord::get_db_block] getDieArea]
 set core [[ord::get_db_block] getCoreArea]
+set die_w [ord::dbu_to_microns [$die dx]]
+set die_h [ord::dbu_to_microns [$die dy]]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
-set pair_half [expr {($pair_spacing + $mesh_width) / 2}]
+set bump_x [expr {$die_w / 2 - $bump_pitch * floor(($die_w / 2 - 8.0) / $bump_pitch)}]
+set bump_y [expr {$die_h / 2 - $bump_pitch * floor(($die_h / 2 - 8.0) / $bump_pitch)}]
 
-# The offset places the centre line of each pair's VDD strap.
+# A VDD strap is centred on every bump column and row, and a VSS strap half a pair pitch on.
+proc strap_offset {bump core} {
+    global pair_pitch mesh_width
+    set first [expr {$bump - $core - $mesh_width / 2}]
+    return [expr {$first - $pair_pitch * floor($first / $pair_pitch)}]
+}
+
 define_pdn_grid -name core -voltage_domains Core -pins {M9}
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $pair_spacing -pitch [expr {$bump_pitch / 2}] \
-    -offset [expr {$bump_first - $pair_half - $core_x}] -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $pair_spacing -pitch [expr {$bump_pitch / 2}] \
-    -offset [expr {$bump_first - $pair_half - $core_y}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$pair_pitch / 2 - $mesh_width}] \
+    -pitch $pair_pitch -offset [strap_offset $bump_x $core_x] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$pair_pitch / 2 - $mesh_width}] \
+    -pitch $pair_pitch -offset [strap_offset $bump_y $core_y] -starts_with POWER
 
 # CORE STRAPS
-# Signals keep most of M5 to M7: the straps take about 3% of M5 and M6 and 5% of M7.
+# Signals keep most of M5 to M7: the straps take about 4% of M5, 11% of M6 and 5% of M7.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.16
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -44,11 +55,24 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
-# The macros' supply pins run on M4 and are joined by M5 straps over each macro, tied into the core's M6.
-define_pdn_grid -name macros -macro -cells $::env(MACROS) -halo {1.08 1.08 1.08 1.08} -voltage_domains Core
+# The macros' supply pins run on M4 and are joined by M5 straps over each macro, tied into the core's M6. The
+# register files and payload RAMs draw 1.5 mW on 8 um widths, which the core's M6 and M7 pitches barely cross, so
+# they get their own M6 and M7 straps down to the M8 field.
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x256} \
+    -halo {1.08 1.08 1.08 1.08} -voltage_domains Core
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+define_pdn_grid -name narrow_macros -macro -cells {fakeram7_64x28 fakeregfile_64x64} \
+    -halo {1.08 1.08 1.08 1.08} -voltage_domains Core
+add_pdn_stripe -grid narrow_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid narrow_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 3.072 -offset 0.768
+add_pdn_stripe -grid narrow_macros -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M6}
+add_pdn_connect -grid narrow_macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid narrow_macros -layers {M7 M8}
 
 pdngen
 
