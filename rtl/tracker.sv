@@ -292,16 +292,25 @@ module tracker
   logic [27:0]         p1_rdata;
 
   // First set bit of a vector, lowest index first.
-  function automatic logic [TXN_W:0] first_one(input logic [N-1:0] vector);
-    logic [TXN_W:0] result;
+  // The search is a tree of pairs, one level per index bit, because a chain
+  // of 32 priority muxes set the worst paths of every pick.
+  localparam int NP = 1 << IDX_W;
 
-    result = '0;
-    for (int e = N - 1; e >= 0; e--) begin
-      if (vector[e]) begin
-        result = {1'b1, TXN_W'(e)};
+  function automatic logic [TXN_W:0] first_one(input logic [N-1:0] vector);
+    logic [NP-1:0]    found;
+    logic [IDX_W-1:0] index [NP];
+
+    found = NP'(vector);
+    for (int j = 0; j < NP; j++) begin
+      index[j] = '0;
+    end
+    for (int level = 0; level < IDX_W; level++) begin
+      for (int j = 0; j < (NP >> (level + 1)); j++) begin
+        index[j] = found[2*j] || !found[2*j+1] ? index[2*j] : index[2*j+1] | IDX_W'(1 << level);
+        found[j] = found[2*j] || found[2*j+1];
       end
     end
-    return result;
+    return {found[0], TXN_W'(index[0])};
   endfunction
 
   // DECODE
