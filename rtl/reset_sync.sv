@@ -28,7 +28,23 @@ module reset_sync (
     .QN     (stage2_qn)
   );
 
-  // scan controls the reset directly
-  assign rst_n_out = test_mode ? rst_n_in : stage2_qn;
+  // TEST BYPASS
+  // Scan controls the reset directly. The select is built from kit cells so
+  // that synthesis cannot add a consensus term, through which the raw reset
+  // would still reach the synchronized reset's loads in functional mode.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (stage2_qn),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -4,7 +4,7 @@ OUT := $(ROOT)/build/unit
 RTL := $(addprefix $(ROOT)/rtl/, ioca_pkg.sv clock_gate.sv sync_cell.sv reset_sync.sv \
 	sram_bist_check.sv sram_256x128.sv sram_256x64.sv sram_64x256.sv sram_64x28.sv sram_rf_64x64.sv \
 	mbist.sv apb_regs.sv)
-CELLS := $(ROOT)/tests/unit/ICGx2_ASAP7_75t_L.sv $(ROOT)/tests/unit/DFFASRHQNx1_ASAP7_75t_R.sv
+CELLS := $(wildcard $(ROOT)/tests/unit/*_ASAP7_75t_*.sv)
 MACROS := $(wildcard $(ROOT)/tb/macros/*.sv)
 WAIVERS := $(ROOT)/tests/unit/lint.vlt
 TOPS := clock_gate sync_cell reset_sync sram_256x128 sram_256x64 sram_64x256 sram_64x28 sram_rf_64x64 mbist apb_regs
