@@ -240,6 +240,7 @@ module ioca_tb;
   int      out_credit[3];
   int      out_max[3] = '{16, 8, 16};
   int      out_initial_left[3];
+  bit [1:0] rsp_credit_recent = '0;   // response-out pulses of the last two edges
   Fifo #(longint) out_return_due[3];
   int      credit_delay_max = 2;
   int      credit_stall_percent = 0;
@@ -281,9 +282,7 @@ module ioca_tb;
   int       snoop_latency_max = 0;
   int       quiet_latency_max = 0;
   int       quiet_snoops = 0;
-  int       merge_latency_max = 0;
-  int       merge_snoops = 0;
-  longint   quiet_after = 0;
+  int       excused_max = 0;
   int       random_snoop_percent = 0;
   int       snoop_every_lines = 0;
   int       snoop_line_counter = 0;
@@ -528,6 +527,7 @@ module ioca_tb;
     prev_bresp = axi_bresp;
 
     // agent to home, request before data so that a write-back's beats find it
+    excuse_snoop_waits();
     if (fab_req_valid === 1'b1) begin
       take_request();
     end
@@ -538,7 +538,6 @@ module ioca_tb;
       take_data();
     end
     count_out_credits();
-    watch_snoop_credit();
 
     // AXI handshakes, data before B so that a B never covers data that left with it
     if (b_hs) begin

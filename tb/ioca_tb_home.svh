@@ -33,6 +33,7 @@
       in_late_reported[i] = 1'b0;
       nx_credit[i] = 1'b0;
     end
+    rsp_credit_recent = '0;
     nx_snp_valid = 1'b0;
     nx_rsp_in_valid = 1'b0;
     nx_dat_in_valid = 1'b0;
@@ -145,6 +146,7 @@
     if (fab_rsp_out_credit === 1'b1) begin
       out_credit[CH_RSP_OUT]++;
     end
+    rsp_credit_recent = {rsp_credit_recent[0], fab_rsp_out_credit === 1'b1};
     if (fab_dat_out_credit === 1'b1) begin
       out_credit[CH_DAT_OUT]++;
     end
@@ -365,20 +367,18 @@
     if (latency > snoop_latency_max) begin
       snoop_latency_max = latency;
     end
-    if (s.bound == 5) begin
+    if (s.excused == 0) begin
       quiet_snoops++;
       if (latency > quiet_latency_max) begin
         quiet_latency_max = latency;
       end
-    end else if (s.bound == 7) begin
-      merge_snoops++;
-      if (latency > merge_latency_max) begin
-        merge_latency_max = latency;
-      end
     end
-    if (s.bound > 0 && latency > s.bound) begin
-      fail($sformatf("snoop %0d answered %0d cycles after it was sampled, against %0d %s", id, latency, s.bound,
-                     s.bound == 5 ? "without contention" : "with only a merge of its line ahead"));
+    if (s.excused > excused_max) begin
+      excused_max = s.excused;
+    end
+    if (latency > 5 + s.excused) begin
+      fail($sformatf("snoop %0d answered %0d cycles after it was sampled, against 5 and %0d cycles of other responses or no credit",
+                     id, latency, s.excused));
     end
     r = lines[s.line];
     if (!s.allowed[op]) begin
@@ -745,26 +745,33 @@
     return allowed;
   endfunction
 
-  // Response bound of a snoop about to be sent. Five cycles hold with no
-  // earlier snoop or COMP_ACK and a response-out credit in hand. A write to
-  // the line still outstanding may be a merge that has read the arrays, which
-  // the snoop waits for, so two cycles are added.
-  function automatic int snoop_bound(LineRec r);
-    if (out_credit[CH_RSP_OUT] < 1 || snoops.size() != 0 || acks_waiting != 0 || credit_stalled ||
-        mbist_expected || cycle < quiet_after) begin
-      return 0;
-    end
-    return r.unacked == 0 ? 5 : 7;
-  endfunction
+  // A snoop's response may wait past its fifth cycle only for cycles in which
+  // response-out carries a COMP_ACK or an earlier snoop's response, or the
+  // agent holds no response-out credit. Called before this edge's response
+  // is taken. A returned credit is held only from the third edge after its
+  // pulse, because the agent registers the pulse and then its count.
+  function automatic void excuse_snoop_waits();
+    bit busy;
+    bit other;
+    int op;
+    int id;
+    int held;
 
-  // A snoop whose response finds no credit in hand loses its bound
-  function automatic void watch_snoop_credit();
-    if (out_credit[CH_RSP_OUT] > 0) begin
-      return;
-    end
-    foreach (snoops[id]) begin
-      if (!snoops[id].answered) begin
-        snoops[id].bound = 0;
+    busy = (fab_rsp_out_valid === 1'b1);
+    held = out_credit[CH_RSP_OUT] - int'(rsp_credit_recent[0]) - int'(rsp_credit_recent[1]);
+    op = int'(fab_rsp_out_opcode);
+    id = int'(fab_rsp_out_id);
+    foreach (snoops[waiting]) begin
+      if (!snoops[waiting].answered && snoops[waiting].sent_cycle < cycle) begin
+        if (busy) begin
+          other = op == RSP_COMP_ACK ||
+                  (id != waiting && snoops.exists(id) && snoops[id].sent_cycle < snoops[waiting].sent_cycle);
+        end else begin
+          other = held <= 0;
+        end
+        if (other) begin
+          snoops[waiting].excused++;
+        end
       end
     end
   endfunction
@@ -805,7 +812,7 @@
           s.line = p.line;
           s.sent_cycle = cycle + 1;
           s.allowed = snoop_allowed(r, p.op);
-          s.bound = snoop_bound(r);
+          s.excused = 0;
           s.answered = 1'b0;
           s.beats = 2'b00;
           snoops[id] = s;

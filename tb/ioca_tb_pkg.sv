@@ -139,7 +139,7 @@ package ioca_tb_pkg;
     bit [7:0]   allowed;
     bit         answered;
     int         response;
-    int         bound;      // latency bound in cycles, 0 where none applies
+    int         excused;    // cycles lost to other responses or missing credit
     bit [1:0]   beats;
     line_data_t data;
     bit [63:0]  be;

@@ -190,7 +190,6 @@
     end
     wait_snoops();
     mbist_expected = 1'b0;
-    quiet_after = cycle + 200;
     wait_link();
     link_drop_allowed = 1'b0;
   endtask
@@ -274,8 +273,8 @@
     check_counters_exact();
     trace_memory();
     trace("END");
-    $display("snoops %0d, latency max %0d; without contention %0d, max %0d; behind a merge %0d, max %0d",
-             snoops_sent, snoop_latency_max, quiet_snoops, quiet_latency_max, merge_snoops, merge_latency_max);
+    $display("snoops %0d, latency max %0d with up to %0d cycles excused; without contention %0d, max %0d",
+             snoops_sent, snoop_latency_max, excused_max, quiet_snoops, quiet_latency_max);
     $display("bursts %0d; write-backs %0d; lines merged %0d", bursts_done, exp_writebacks, lines_merged);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
