@@ -160,11 +160,13 @@ check_floorplan_bad:
 # The whole run rebuilds every stage from an empty build folder, then runs every sign-off check and the project's
 # own checks. Between layouts the timing groups alone are run on a trial build: make signoff_timing BUILD=build/NAME.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

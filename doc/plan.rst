@@ -400,8 +400,27 @@ The data path is built as two byte-lane slices that run from south to north.
 - The west strip holds APB, MBIST, the test logic and the reset synchronizers.
   The clock enters at the southwest corner.
 
-Signals use M1 to M7. M8 and M9 carry power in a mesh fed by bumps on a 50 um
-pitch, VDD and VSS in a checkerboard.
+Signals use M1 to M7. M8 and M9 carry power only, fed by bumps on a 50 um
+pitch, VDD and VSS in a checkerboard. The bump grid is centred on the die. At the
+frozen outline its outer columns stand 15.6 um inside the west and east
+edges and its outer rows 27.8 um inside the south and north edges, so every
+16 um pad lies over the block. We assume that the bridge aligns its bump array
+to the block in this way.
+
+- M8 and M9 are fields of 1.8 um straps, a VDD and a VSS strap every 6.25 um,
+  eight pairs to a bump pitch. A VDD strap is centred on every bump column and
+  row, so every pad covers two or three straps of its own net. The layers'
+  rules allow straps up to 2 um wide.
+- Below them, M7 straps of 0.544 um every 21.6 um, and M5 and M6 straps every
+  5.4 um, reach the M1 and M2 rails of the rows.
+- The macros' supply pins run on M4 and are joined by M5 straps. The register
+  files and the payload RAMs draw 1.5 mW on an 8.4 um width, which the core's
+  M6 and M7 straps barely cross, so each gets M6 straps every 3.1 um and M7
+  straps every 4.3 um of its own, down from the M8 field.
+
+A first grid with 1.6 um straps every 25 um on M8 and M9 and bumps from the
+die's corner dropped 14.4% at full load, most of it across the M8 and M9 mesh
+between bumps (whole run at ``8f1d2e6``).
 
 Budgets
 -------
