@@ -1,14 +1,24 @@
-BUILD ?= ../build/model
+# The top level exports its own BUILD, so the model folder has a name of its own.
+OUT ?= ../build/model
 THREADS ?= 4
 CC ?= cc
 CFLAGS = -O2 -mcx16
 RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection stuck
 
-# Two lines written crosswise by the two agents, and one line written twice by each.
-VARIANTS = messages_two_lines messages_one_line pipeline
+# Two lines written crosswise by the two agents, and one line written twice by each. The pipeline
+# starts from an empty set with one full-line write in any place, or with three snoops, or with
+# both ways holding lines in any stable state. The held variant is too large for the liveness
+# pass. The victims variant has four lines and two writes, so that two victims and a snoop's data
+# can hold all three line buffers.
+VARIANTS = messages_two_lines messages_one_line pipeline_full pipeline_snoops pipeline_held \
+	pipeline_victims
 
 two_lines_DEFINES =
 one_line_DEFINES = -DONE_LINE
+full_DEFINES =
+snoops_DEFINES = -DSNOOP_COUNT=3 -DFULL_FIRST=3
+held_DEFINES = -DINITIAL=3 -DFULL_FIRST=3 -DNO_LIVENESS
+victims_DEFINES = -DLINE_COUNT=4 -DWRITE_COUNT=2 -DINITIAL=3 -DFULL_FIRST=2 -DNO_LIVENESS
 
 MAKEFLAGS += -r
 
@@ -16,25 +26,25 @@ MAKEFLAGS += -r
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-all: $(addprefix $(BUILD)/,$(addsuffix .log,$(VARIANTS)))
+all: $(addprefix $(OUT)/,$(addsuffix .log,$(VARIANTS)))
 
-$(BUILD):
+$(OUT):
 	mkdir -p $@
 
 # MODELS
-$(BUILD)/messages_%.m: messages.m | $(BUILD)
+$(OUT)/messages_%.m: messages.m | $(OUT)
 	cpp -x c -P -traditional-cpp -undef $($*_DEFINES) $(DEFINES) $< > $@
 
-$(BUILD)/pipeline.m: pipeline.m | $(BUILD)
-	cpp -x c -P -traditional-cpp -undef $(DEFINES) $< > $@
+$(OUT)/pipeline_%.m: pipeline.m | $(OUT)
+	cpp -x c -P -traditional-cpp -undef $($*_DEFINES) $(DEFINES) $< > $@
 
-$(BUILD)/%.c: $(BUILD)/%.m
+$(OUT)/%.c: $(OUT)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
-$(BUILD)/%: $(BUILD)/%.c
+$(OUT)/%: $(OUT)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
-$(BUILD)/%.log: $(BUILD)/%
+$(OUT)/%.log: $(OUT)/%
 	/usr/bin/time -f "%e s, %M kB" ./$< > $@.run 2>&1 || { tail -n 40 $@.run; exit 1; }
 	mv $@.run $@
 	grep -h -e "No error found" -e "states, " $@
@@ -42,14 +52,17 @@ $(BUILD)/%.log: $(BUILD)/%
 
 # BROKEN VARIANTS
 # Each removes one rule and must fail: the COMP_ACK rule at the home, the snoop and merge
-# interlock, the tag write of a snoop to a merged entry, and the write-back buffer hold.
-BROKEN = messages_one_line:NO_COMP_ACK_RULE pipeline:NO_MERGE_INTERLOCK \
-	pipeline:NO_MERGED_TAG_WRITE pipeline:NO_BUFFER_HOLD
+# interlock, the retry of a snoop that meets a merge, the bypass from the deferred tag writes,
+# the fill's wait for the predecessor's merge, the request's wait for its victim's read, and the
+# mask clear after an ITOM grant.
+BROKEN = messages_one_line:NO_COMP_ACK_RULE pipeline_full:NO_MERGE_INTERLOCK \
+	pipeline_full:NO_SNOOP_RETRY pipeline_full:NO_DEFERRED_BYPASS pipeline_full:NO_FILL_ORDER \
+	pipeline_full:NO_VICTIM_READ_GATE pipeline_full:NO_MASK_CLEAR
 
 broken:
 	@for case in $(BROKEN); do \
-	  model=$${case%%:*}; macro=$${case##*:}; dir=$(BUILD)/$$macro; \
-	  $(MAKE) --no-print-directory BUILD=$$dir DEFINES=-D$$macro $$dir/$$model > /dev/null || exit 1; \
+	  model=$${case%%:*}; macro=$${case##*:}; dir=$(OUT)/$$macro; \
+	  $(MAKE) --no-print-directory OUT=$$dir DEFINES=-D$$macro $$dir/$$model > /dev/null || exit 1; \
 	  if ./$$dir/$$model > $$dir/$$model.log 2>&1; then \
 	    echo "$$model with $$macro passed, expected an error"; exit 1; \
 	  fi; \
@@ -57,4 +70,4 @@ broken:
 	done
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(OUT)
