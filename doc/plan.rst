@@ -79,21 +79,22 @@ Line flow
    the tracker override and the MOESI next state are computed, and the result is
    registered and fed back to the L1 of the next lookup to the same set (the
    tag loop). A lookup that allocates an entry writes its way's tag with state
-   M in the next cycle. For a miss this is the victim way.
+   M from L2, or later if a snoop holds the RAM port. For a miss this is the
+   victim way.
 4. A hit in M needs no request. A miss, or a hit in O or S, asks for ownership:
    ``ITOM`` from I or S when the line's 64 strobes are all present and set,
    ``UPGRADE`` from O, and ``RDOWN`` in every other case. A line that the burst
    covers by address waits for its beats before its request is chosen.
-5. A dirty victim is read once into the write-back buffer and sent with its
-   ``WRITEBACK``. A clean one sends ``EVICT``. The slot can be filled as soon as
-   the victim's data has been read.
+5. A dirty victim is read once into one of three line buffers and sent with
+   its ``WRITEBACK``. A clean one sends ``EVICT``. The slot can be filled as
+   soon as the victim's data has been read.
 6. Every fill is written into its slot when it arrives, and its credit returns
-   at once. The merge unit merges a line once it owns the line, its beats are
-   present and every older line request of the same AXI ID has merged. When the
-   line is already the oldest of its ID as the fill arrives, fill and merge are
-   one write.
-7. A B response leaves when the last line of its burst merges. Merges are in
-   order per ID, so B responses are too.
+   at once. A merge is picked once the entry owns the line and the previous
+   line request of the same AXI ID has merged or has had its merge picked, and
+   it goes through the fill's write pipeline. When that holds as the fill
+   arrives, fill and merge are one write.
+7. A B response leaves when the last line of its burst commits. Merged lines
+   commit in order per ID, so B responses are in order too.
 
 Protocol decisions
 ------------------
@@ -133,63 +134,205 @@ follows, and the IOCA interface note states each at the ports.
 Pipeline rules
 --------------
 
-The protocol models below forced these rules on the tracker, snoop and merge
-units. Each came from a counterexample or from a deadlock the models reported.
+The lookup pipeline has three stages. L0 arbitrates and reads the tag RAM, L1
+runs the tag loop, and L2 hands the result to the tracker, queues read jobs and
+pushes the snoop response. Fills and merges share the write pipeline of the
+data arrays, in which F0 reads, F1 holds the data and F2 writes. The rules
+below are those of the RTL, by the cycle in which each acts. The protocol
+models check them, and several of them came from a counterexample or a
+deadlock that the models reported.
 
-- The tag RAM port takes, in priority order, the tag write from the tag loop
-  (install or snoop state change), the snoop's S1 read and the lookup's L0
-  read. The tag loop bypasses the whole set word from the operation that was in
-  the loop in the cycle before, and from that one only.
-- A lookup that finds the line or victim of a live entry, no free entry, or no
-  way without a pending bit is replayed from the line-request queue. It never
-  holds the tag loop, because a held lookup would block the snoop that the home
-  may be waiting for. The younger lookup that read the tag RAM in the same cycle
-  is dropped too, to keep AW order.
-- The S2 decision uses the tracker entries as they are in S2: the S1 CAM result
-  plus a bypass of the entry that the tag loop allocated during S1. A match on
-  an entry freed since S1 is dropped.
-- A snoop that matches an entry which has merged, or merges in that cycle,
-  writes its new state into the tag word, as for a stable line. Without this
-  the tag RAM kept the M of the install after an invalidation, and the next
-  write hit without ownership.
-- A snoop in S2 waits while a merge of its line is in its array read or the
-  cycle after, at most two cycles, and then sees the merged data in S3. No
-  merge is issued while S2 holds a snoop to its line.
-- A buffered victim's beats do not leave, and its buffer is not released, while
-  a snoop to the victim's line is in S2, or in S3 reading that buffer.
-- The ownership request of a miss with a dirty victim leaves only after the
-  victim's data has been read into the write-back buffer, so a fill can never
-  overwrite an unread victim. An entry with a victim, clean or dirty, lives
-  until the victim's ``GNT_WB_DONE``.
-- The request opcode is chosen at allocation and again when a snoop takes a
-  granted line away. An unmerged write whose line drops to O sends ``UPGRADE``,
-  and one whose line drops to S or I sends ``ITOM`` or ``RDOWN``.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - rule
+   * - L0
+     - The op is chosen in this order: the snoop at the head of the snoop
+       queue when no snoop is in L1, a replay offered by the tracker, a new
+       line request, a step of the drain walk. A new request also waits while
+       any replay is pending, while its set may be full (every way pending, or
+       all but one with a lookup of the set in L1) and until a free entry has
+       been chosen, which is done a cycle ahead.
+   * - L0
+     - The tag RAM port goes to the clear after reset or MBIST, then a
+       snoop's read, then the oldest deferred tag write, then the tag write of
+       the op in L2, then the read of any other op. Ops other than snoops start
+       only when no tag write is due, so a tag write is deferred only by a
+       snoop. The deferred queue holds two writes and writes them in order.
+   * - L0
+     - The op takes the set word from the tag write in L2 or from the
+       deferred queue, the newest first, in place of the RAM data. Pending and
+       PLRU bits come from the op in L2 when there is one.
+   * - L1
+     - The op directly ahead, now in L2, supplies the set word, the pending
+       bits and the PLRU bits. A way released in the same cycle is cleared in
+       every copy of the pending bits.
+   * - L1
+     - A new request that meets the youngest live request of its line in the
+       L0 CAM is blocked. A new or replayed request whose line is a live
+       victim takes a way as a miss at once and holds its ownership request
+       until the victim's ``GNT_WB_DONE``. A victim is seen in the L0 CAM, and
+       as the victim chosen by the op in L2 or by the op that was in L2 when
+       the request was in L0.
+   * - L1
+     - A miss takes a way without a pending bit, an invalid way first, then
+       the PLRU way. A replay may also take an invalid way whose pending bit is
+       still set for it. With no way left the request waits for any commit.
+   * - L1
+     - A snoop whose line has an entry that is merging, or has merged and not
+       yet committed, is dropped and retried from the head of the snoop queue.
+       Otherwise a live victim answers, then an entry that holds the line
+       (requested, owned, or in L2 with a hit or a miss), then the tag word.
+       Only an answer from the tag word writes the tag RAM.
+   * - L2
+     - A blocked request waits in its entry for the event it met: the commit
+       of the entry ahead on its line, that entry's ``GNT_WB_DONE``, or any
+       commit when its set was full. If the event came while the lookup was in
+       flight, in this cycle or the two before, it replays at once. Replays are
+       offered one at a time, in cycles in which no fabric request reads the
+       entry addresses.
+   * - L2
+     - A snoop that matched an entry changes only that entry. Its prior state
+       becomes O, S or I, and an owned entry that has not merged asks for
+       ownership again.
+   * - L2
+     - A snoop on a dirty victim is sent the victim's data from the line
+       buffer that still holds the victim's unsent write-back beats. If the
+       victim has not been read yet, a read job of its own reads the slot.
+       Otherwise the answer is ``RSP_WB_PENDING``.
+   * - tracker
+     - The ownership request of a miss with a dirty victim leaves only once
+       the victim has been read into a line buffer. Victim requests go first,
+       and one request leaves a cycle.
+   * - commit
+     - At the commit of an entry that a blocked request waits behind on its
+       line, that request takes the entry's way over, owned in M, without a
+       lookup. The way's pending bit is cleared at a commit only when the
+       committing entry is the youngest of its line.
+   * - pick
+     - One merge is picked a cycle, for an owned entry whose predecessor of
+       the same ID has committed or been picked, with no fill beat of its own
+       in the write pipeline, no mask clear of its own offered in the cycle and
+       no snoop to its line in L0, L1 or L2. Picks also wait while the payload
+       RAM takes a new request and while two picked merges are queued.
+   * - F0
+     - Fill beats enter as they arrive, ahead of merge beats. A fill beat
+       carries the write when the entry's predecessor had committed or been
+       picked as the beat arrived. An entry whose fill carried the write in
+       both beats has merged without a pick.
+   * - F0
+     - A merge beat that reads the line (partial strobes, or a rewrite after a
+       fill that carried the write) waits while F2 writes the same pair of
+       macros. The merge ends, and the entry has merged, when its last beat is
+       in F2.
+   * - commit
+     - One merged entry commits a cycle, once its predecessor of the same ID
+       has committed and, for the last line of a burst, the B queue has room.
+       B responses therefore keep AW order per ID, although the
+       arrays may be written out of that order.
+   * - tracker
+     - After an ``ITOM`` grant the slot's byte-valid mask is cleared before
+       the ``COMP_ACK`` leaves. An entry picked for its merge before the clear
+       skips it and sends its ``COMP_ACK`` once the merge ends.
+   * - jobs
+     - Victim and snoop reads are served in order. A job takes one of three
+       line buffers and reads each half of the line in a cycle in which F2
+       does not write that pair and no merge beat reads it. A read for a
+       partial answer also waits for the byte-valid writes. Snoop beats leave
+       after their response, write-back beats after their request.
+   * - out
+     - A ``COMP_ACK`` leaves only in a cycle without a queued snoop response.
 
 Protocol models
 ---------------
 
 Two Murphi models are run by ``make model``, outside CI. Both check ownership
 (at most one writable copy of a line, and no copy beside it), data (every
-response, write-back, fill and final image equals a reference copy built from
-the merged writes), order (a write merges only after every older write of its
-ID) and deadlock (the stuck detector, and the liveness property that every
-write can still reach its B).
+response, write-back, fill and merge equals a reference copy built from the
+merged writes), order and deadlock (the stuck detector, and the liveness
+property that every write can still reach its B). The message model checks
+that a write merges only after every older write of its ID. The pipeline
+model checks the order that the rules above give. A write is written into the
+arrays, and shown in snoop data or a write-back, only once every older write
+of its ID has been picked or has merged, and commits follow the ID order.
 
 - The message model has the home, two agents of this kind, lines X and Y, and
   two writes on one ID in each agent, one of which crosses the other agent's
-  order. A message that a state does not expect is an error. It explores about
-  1.8 million states in about 90 s on four threads.
-- The pipeline model has one set of two ways, two tracker entries, three lines,
-  three writes on one ID and three snoops, cycle by cycle, with the tag loop, its
-  bypass, the tracker override, the merge and snoop pipelines and grants in
-  either order. It explores about 380,000 states in about 12 s.
+  order. A message that a state does not expect is an error.
+- The pipeline model is the RTL cycle by cycle at its smallest size: one set
+  of two ways, two tracker entries, three lines, three writes on one ID,
+  grants and fills in either order, and snoops. It has the lookup stages with
+  the deferred tag writes and both bypasses, the tracker's blocking, replay,
+  hand-off and release history, the merge pick and its queue, the write
+  pipeline shared by fills and merges, the byte-valid clear after ``ITOM``,
+  the read jobs, the three line buffers, and data-out credits that the home
+  returns when it likes.
 
-What they left out: credits and buffer depths, fill beats as separate messages,
-the drain, resets, the link handshake and MBIST (message model); full-line
-writes and ``ITOM``, data-macro port conflicts, more than one set and more than
-one ID (pipeline model). The first message model tried every mix of full and
-partial writes and ran for 23 minutes without an error, so it was cut down to a
-full-line first write and a partial second write in each agent.
+The pipeline model runs in four variants. The table gives the runs of
+``make model`` on four threads with the model files of commit ``430cddb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 14 10 12
+
+   * - variant
+     - start and size
+     - states
+     - time
+     - result
+   * - ``messages_two_lines``
+     - lines X and Y, written crosswise by the two agents
+     - 1,780,028
+     - 53 s
+     - no error
+   * - ``messages_one_line``
+     - one line, written twice by each agent
+     - 29,311
+     - 0.5 s
+     - no error
+   * - ``pipeline_full``
+     - empty set, one full-line write in any place or none, two snoops
+     - 3,654,178
+     - 95 s
+     - no error
+   * - ``pipeline_snoops``
+     - empty set, partial writes, three snoops
+     - 4,884,566
+     - 127 s
+     - no error
+   * - ``pipeline_held``
+     - both ways start with a line in I, S, O or M, partial writes, two
+       snoops, no liveness pass
+     - 19,643,784
+     - 127 s
+     - no error
+   * - ``pipeline_victims``
+     - four lines, two partial writes, both ways start held, two snoops, no
+       liveness pass
+     - about 5.5 million at the error
+     - 33 s
+     - P4
+
+The held variant needs 2 GB of memory, the others less than 600 MB. Where
+the run stops at an error, the state count depends on how the four threads
+share the search.
+
+What they leave out: credits and buffer depths, fill beats as separate
+messages, the drain, resets, the link handshake and MBIST (message model).
+The pipeline model has one beat a line and so one pair of data macros, no
+credit on the request and response channels, no room checks on the read-job,
+payload and snoop queues, no drain walk, no unsupported bursts, and one AXI
+ID. Its ``COMP_ACK`` goes to the lowest entry rather than in turns. A
+fill or grant is taken in the cycle after the home sends it, a cycle earlier
+than through the RTL's input registers, and the home sees a ``COMP_ACK`` in
+the cycle it leaves. The first message model tried every mix of full and
+partial writes and ran for 23 minutes without an error, so it was cut down to
+a full-line first write and a partial second write in each agent. A pipeline
+model with its ways holding lines and a full-line write at once came to more
+than 80 million states, so the held variant has no full-line write, and the
+liveness pass is left out of the held and victims variants.
 
 Each counterexample is a directed case of the bench.
 
@@ -212,6 +355,11 @@ Each counterexample is a directed case of the bench.
      - pipeline
      - A buffered victim's beats left and its buffer was released while a
        snoop was about to read it in S3.
+   * - P4
+     - pipeline, victims
+     - A snoop on a dirty victim read the victim's slot after the fill of
+       the new line had been written into it, and sent that line's bytes as
+       the victim's data. The sequence is given below.
    * - M1
      - messages
      - A snoop response and a write-back of the same line reached the home in
@@ -220,6 +368,33 @@ Each counterexample is a directed case of the bench.
      - messages
      - With the home freeing a line at its grant, a snoop arrived between the
        grant and the ``COMP_ACK``.
+
+P1 to P3 were found on the pipeline as first built, with snoops in stages S0
+to S4. P4 is found on the RTL as built and is open. Ways 0 and 1 hold lines 1
+and 2 in O, writes A (line 0) and B (line 3) are partial, and the home returns
+no data-out credit until cycle 11. Cycles are those of the model.
+
+#. Cycles 1 to 3: A misses and takes way 0, line 1 is its dirty victim, and
+   the victim's read job is queued. ``SNP_INV`` for line 1 meets the victim in
+   L1 through the bypass from L2.
+#. Cycle 4: the victim's read takes line buffer 0. The snoop in L2 sees no
+   buffer holding the victim yet and the victim unread, so it answers
+   ``RSP_DATA_I`` and queues a read of way 0, which takes buffer 1.
+#. Cycles 4 to 7: B misses and takes way 1 with line 2 as its victim, and
+   ``SNP_INV`` for line 2 does the same as the first snoop. Its read finds
+   all three buffers busy and waits.
+#. Cycles 8 and 9: line 2 has been read, so B's ``RDOWN`` leaves.
+#. Cycles 10 to 12: the fill of line 3 goes through F0 to F2 and is written
+   into way 1.
+#. Cycles 11 to 13: a data-out credit sends buffer 0's write-back, and the
+   waiting snoop read takes buffer 0 and reads way 1. Line 3's bytes go out as
+   the data of line 2.
+
+The request of a miss waits only for its victim's own read, and not for a
+snoop's read of the same slot that is queued behind it. The race needs the
+snoop in L2 no later than the cycle in which the victim's read takes its
+buffer, and all three buffers held by beats that cannot leave. A pipeline
+model with one line buffer finds the same case with three lines.
 
 Memories
 --------
