@@ -88,6 +88,7 @@ type
     acknowledge: boolean;
     clear_mask: boolean;
     acknowledge_after: boolean;
+    snooped: boolean;           -- a snoop met the line after its merge was picked
     victim_live: boolean;
     victim_dirty: boolean;
     victim_requested: boolean;
@@ -116,7 +117,7 @@ type
   end;
 
   Stage2: record
-    present: boolean;           -- an op left L1 last cycle, killed or not
+    present: boolean;           -- an op left L1 last cycle
     valid: boolean;
     kind: Kind;
     entry: Index;
@@ -238,6 +239,7 @@ var
   next_entry: Index;
   offer_valid: boolean;
   offer_entry: Index;
+  payload_write: boolean;       -- merge copy of the payload written in this cycle
   line_released: array [0..1] of Match;
   victim_released: array [0..1] of Match;
   any_released: array [0..1] of boolean;
@@ -411,6 +413,7 @@ begin
   x.acknowledge := false;
   x.clear_mask := false;
   x.acknowledge_after := false;
+  x.snooped := false;
   x.victim_live := false;
   x.victim_dirty := false;
   x.victim_requested := false;
@@ -620,6 +623,7 @@ startstate "reset"
   next_entry := 0;
   offer_valid := false;
   undefine offer_entry;
+  payload_write := false;
   for h: 0..1 do
     for e: Index do
       line_released[h][e] := false;
@@ -785,7 +789,6 @@ var old: array [Index] of Entry;
     ent: Index;
     ent_class: Coherence;
     ent_way: Way;
-    kill: boolean;
     next_state: Coherence;
     has_data: boolean;
     response: Response;
@@ -817,6 +820,7 @@ var old: array [Index] of Entry;
     free_buffer: Buffer;
     job_start: boolean;
     job_read: boolean;
+    read_hold: boolean;
     n_job: ReadJob;
     send: boolean;
     send_buffer: Buffer;
@@ -893,9 +897,6 @@ begin
     new_pend := l2.pend;
   else
     new_pend := pend;
-  endif;
-  if release then
-    new_pend[release_way] := false;
   endif;
   pending_count := 0;
   for u: Way do
@@ -995,7 +996,6 @@ begin
 
   -- L1 TAG LOOP
   clear_stage2(n2);
-  kill := false;
   if l1.valid then
     n2.present := true;
     n2.valid := true;
@@ -1047,6 +1047,13 @@ begin
     empty_found := false;
     for u: Way do
       if !empty_found & candidate[u] & word[u].state = I then
+        empty_found := true;
+        victim_way := u;
+      endif;
+    endfor;
+    empty_found := false;
+    for u: Way do
+      if !empty_found & l1.kind = REPLAY_OP & set_pend[u] & word[u].state = I then
         empty_found := true;
         victim_way := u;
       endif;
@@ -1119,7 +1126,8 @@ begin
         n2.word[hit_way].state := M;
       elsif found then
         for i: Index do
-          assert !(holding(old[i].phase) & old[i].way = victim_way) "way reused while its entry lives";
+          assert !(holding(old[i].phase) & old[i].way = victim_way & !(release & commit_entry = i))
+            "way reused while its entry lives";
           assert !(old[i].phase = LOOKUP & l2.valid & l2.kind != SNOOP & l2.entry = i
                    & (l2.outcome = OWNED | l2.outcome = NEED_OWN | l2.outcome = MISS) & l2.way = victim_way)
             "way reused while its entry lives";
@@ -1153,14 +1161,6 @@ begin
       n2.snoop_victim := false;
       n2.snoop_update := false;
       n2.snoop_match := l1.cam_line;
-      for i: Index do
-        if l1.cam_line[i] & merge_locked(old[i].phase) then
-          kill := true;
-        endif;
-      endfor;
-#ifdef NO_SNOOP_RETRY
-      kill := false;
-#endif
 
       l2_active := l2.valid & l2.kind != SNOOP
                    & (l2.outcome = OWNED | l2.outcome = NEED_OWN | l2.outcome = MISS);
@@ -1193,10 +1193,7 @@ begin
         endif;
       endif;
 
-      if kill then
-        n2.valid := false;
-        n2.response_valid := false;
-      elsif victim_pick_found | (l2.valid & l2.victim_valid & l2.victim_line = l1.line) | l1.victim_bypass then
+      if victim_pick_found | (l2.valid & l2.victim_valid & l2.victim_line = l1.line) | l1.victim_bypass then
         n2.response := RSP_I;
         if victim_pick_found then
           n2.snoop_victim := old[victim_pick].victim_dirty;
@@ -1241,7 +1238,7 @@ begin
     endif;
   endif;
 
-  snoop_pop := l1.valid & l1.kind = SNOOP & !kill;
+  snoop_pop := l1.valid & l1.kind = SNOOP;
 
   -- MERGE PICK
   -- A merge waits while a snoop to its line is in L0, L1 or L2, since that snoop may still take the line.
@@ -1267,7 +1264,14 @@ begin
       pick_entry := i;
     endif;
   endfor;
-  pick := pick & !(m1.valid & context[0].valid) & !context[1].valid & !take_new;
+  pick := pick & !(m1.valid & context[0].valid) & !context[1].valid & !payload_write;
+
+  -- A line that a snoop met after its merge was picked may no longer be M, so its waiter replays.
+#ifndef NO_SNOOPED_REPLAY
+  if handoff & (old[commit_entry].snooped | near[commit_entry]) then
+    handoff := false;
+  endif;
+#endif
 
   -- WRITE PIPELINE F0
   fill_valid := fill_in.valid;
@@ -1312,7 +1316,20 @@ begin
     endif;
   endfor;
   job_start := job[0].valid & !head_started & free_found;
-  job_read := job[0].valid & (head_started | job_start) & !f2.valid & !(inject & read_line)
+  -- A snoop may have met a merge of its line that is still queued or in the write pipeline.
+  read_hold := false;
+  if job[0].valid then
+    read_hold := (m1.valid & old[m1.entry].way = job[0].way)
+                 | (context[0].valid & old[context[0].entry].way = job[0].way)
+                 | (context[1].valid & old[context[1].entry].way = job[0].way)
+                 | (source.valid & old[source.entry].way = job[0].way)
+                 | (f1.valid & f1.kind != FILL & old[f1.entry].way = job[0].way)
+                 | (f2.valid & f2.kind != FILL & old[f2.entry].way = job[0].way);
+  endif;
+#ifdef NO_READ_HOLD
+  read_hold := false;
+#endif
+  job_read := job[0].valid & (head_started | job_start) & !read_hold & !f2.valid & !(inject & read_line)
               & !(job[0].partial & (mask_busy | clear_pick_found));
   clear_issue := clear_pick_found & !mask_busy;
 
@@ -1570,7 +1587,6 @@ begin
     endif;
     if f2.merge then
       w := old[e].write;
-      assert view[l] = OWNER "merge into a line the home does not list as owned";
       assert older_settled(w) "write merged before an older one was picked";
       if f2.kind != FULL then
         assert d.contents = truth[l] "merge into a stale copy";
@@ -1616,12 +1632,14 @@ begin
   endif;
   clear_picked(m1);
   if pick then
+    assert view[old[pick_entry].line] = OWNER "merge picked for a line the home does not list as owned";
     m1.valid := true;
     m1.entry := pick_entry;
     m1.empty := old[pick_entry].merged;
     settled[old[pick_entry].write] := true;
   endif;
   if fill_valid & fill_merge then
+    assert view[old[fill_in.entry].line] = OWNER "fill merged into a line the home does not list as owned";
     settled[old[fill_in.entry].write] := true;
   endif;
 
@@ -1701,6 +1719,9 @@ begin
     endif;
 
     -- snoop result at L2
+    if l2.present & l2.kind = SNOOP & l2.snoop_match[i] & merge_locked(old[i].phase) then
+      entry[i].snooped := true;
+    endif;
     if l2.valid & l2.kind = SNOOP & l2.snoop_update & l2.snoop_entry = i then
       if l2.snoop_class = O then
         entry[i].prior := O;
@@ -1882,6 +1903,7 @@ begin
   if take_new then
     next_write := next_write + 1;
   endif;
+  payload_write := take_new;
 
   -- pipeline registers
   l2 := n2;
@@ -1931,7 +1953,7 @@ invariant "one way per line"
 
 invariant "owned only when the home lists the agent as owner"
   forall i: Index do
-    !(entry[i].phase = OWN | merge_locked(entry[i].phase)) | view[entry[i].line] = OWNER
+    entry[i].phase != OWN | view[entry[i].line] = OWNER
   endforall;
 
 invariant "held ways are pending"
