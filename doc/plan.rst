@@ -154,7 +154,8 @@ deadlock that the models reported.
        line request, a step of the drain walk. A new request also waits while
        any replay is pending, while its set may be full (every way pending, or
        all but one with a lookup of the set in L1) and until a free entry has
-       been chosen, which is done a cycle ahead.
+       been chosen, which is done a cycle ahead. A way released in the same
+       cycle counts for the set-full test only from the next cycle.
    * - L0
      - The tag RAM port goes to the clear after reset or MBIST, then a
        snoop's read, then the oldest deferred tag write, then the tag write of
@@ -178,14 +179,15 @@ deadlock that the models reported.
        the request was in L0.
    * - L1
      - A miss takes a way without a pending bit, an invalid way first, then
-       the PLRU way. A replay may also take an invalid way whose pending bit is
-       still set for it. With no way left the request waits for any commit.
+       the PLRU way. A replay takes an invalid way whose pending bit is still
+       set for it before any other way. With no way left the request waits for
+       any commit.
    * - L1
-     - A snoop whose line has an entry that is merging, or has merged and not
-       yet committed, is dropped and retried from the head of the snoop queue.
-       Otherwise a live victim answers, then an entry that holds the line
-       (requested, owned, or in L2 with a hit or a miss), then the tag word.
-       Only an answer from the tag word writes the tag RAM.
+     - A live victim answers a snoop first, then an entry that holds the line
+       and has not had its merge picked (requested, owned, or in L2 with a hit
+       or a miss), then the tag word. A line whose merge has been picked is
+       therefore answered from the tag word, which holds M for it. Only an
+       answer from the tag word writes the tag RAM.
    * - L2
      - A blocked request waits in its entry for the event it met: the commit
        of the entry ahead on its line, that entry's ``GNT_WB_DONE``, or any
@@ -196,7 +198,8 @@ deadlock that the models reported.
    * - L2
      - A snoop that matched an entry changes only that entry. Its prior state
        becomes O, S or I, and an owned entry that has not merged asks for
-       ownership again.
+       ownership again. A snoop that meets a line whose merge has been picked
+       marks the entry as snooped.
    * - L2
      - A snoop on a dirty victim is sent the victim's data from the line
        buffer that still holds the victim's unsent write-back beats. If the
@@ -209,14 +212,17 @@ deadlock that the models reported.
    * - commit
      - At the commit of an entry that a blocked request waits behind on its
        line, that request takes the entry's way over, owned in M, without a
-       lookup. The way's pending bit is cleared at a commit only when the
-       committing entry is the youngest of its line.
+       lookup. If the entry was snooped, or a snoop to its line is in L0, L1
+       or L2, the request replays instead, since the line may no longer be M.
+       The way's pending bit is cleared at a commit only when the committing
+       entry is the youngest of its line.
    * - pick
      - One merge is picked a cycle, for an owned entry whose predecessor of
        the same ID has committed or been picked, with no fill beat of its own
        in the write pipeline, no mask clear of its own offered in the cycle and
-       no snoop to its line in L0, L1 or L2. Picks also wait while the payload
-       RAM takes a new request and while two picked merges are queued.
+       no snoop to its line in L0, L1 or L2. Picks also wait in the cycle after
+       a new request is allocated, while the payload RAM takes its merge copy,
+       and while two picked merges are queued.
    * - F0
      - Fill beats enter as they arrive, ahead of merge beats. A fill beat
        carries the write when the entry's predecessor had committed or been
@@ -239,9 +245,11 @@ deadlock that the models reported.
    * - jobs
      - Victim and snoop reads are served in order. A job takes one of three
        line buffers and reads each half of the line in a cycle in which F2
-       does not write that pair and no merge beat reads it. A read for a
-       partial answer also waits for the byte-valid writes. Snoop beats leave
-       after their response, write-back beats after their request.
+       does not write that pair and no merge beat reads it. A read waits while
+       a merge of its slot is picked and queued, in the merge unit, or in F1
+       or F2, so a snoop that met the merge sends the merged line. A read for
+       a partial answer also waits for the byte-valid writes. Snoop beats
+       leave after their response, write-back beats after their request.
    * - out
      - A ``COMP_ACK`` leaves only in a cycle without a queued snoop response.
 
@@ -271,7 +279,7 @@ of its ID has been picked or has merged, and commits follow the ID order.
   returns when it likes.
 
 The pipeline model runs in four variants. The table gives the runs of
-``make model`` on four threads with the model files of commit ``430cddb``.
+``make model`` on four threads with the model files of commit ``aff4105``.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +293,7 @@ The pipeline model runs in four variants. The table gives the runs of
    * - ``messages_two_lines``
      - lines X and Y, written crosswise by the two agents
      - 1,780,028
-     - 53 s
+     - 51 s
      - no error
    * - ``messages_one_line``
      - one line, written twice by each agent
@@ -294,28 +302,28 @@ The pipeline model runs in four variants. The table gives the runs of
      - no error
    * - ``pipeline_full``
      - empty set, one full-line write in any place or none, two snoops
-     - 3,654,178
-     - 95 s
+     - 3,957,642
+     - 94 s
      - no error
    * - ``pipeline_snoops``
      - empty set, partial writes, three snoops
-     - 4,884,566
-     - 127 s
+     - 5,128,372
+     - 130 s
      - no error
    * - ``pipeline_held``
      - both ways start with a line in I, S, O or M, partial writes, two
        snoops, no liveness pass
-     - 19,643,784
-     - 127 s
+     - 20,301,938
+     - 134 s
      - no error
    * - ``pipeline_victims``
      - four lines, two partial writes, both ways start held, two snoops, no
        liveness pass
-     - about 5.5 million at the error
-     - 33 s
+     - about 4.7 million at the error
+     - 27 s
      - P4
 
-The held variant needs 2 GB of memory, the others less than 600 MB. Where
+The held variant needs 2.1 GB of memory, the others less than 600 MB. Where
 the run stops at an error, the state count depends on how the four threads
 share the search.
 
@@ -370,9 +378,9 @@ Each counterexample is a directed case of the bench.
        grant and the ``COMP_ACK``.
 
 P1 to P3 were found on the pipeline as first built, with snoops in stages S0
-to S4. P4 is found on the RTL as built and is open. Ways 0 and 1 hold lines 1
-and 2 in O, writes A (line 0) and B (line 3) are partial, and the home returns
-no data-out credit until cycle 11. Cycles are those of the model.
+to S4. P4 is found on the RTL as built and is open. Ways 0 and 1 hold dirty
+lines 1 and 2, writes A (line 0) and B (line 3) are partial, and the home
+returns no data-out credit until cycle 11. Cycles are those of the model.
 
 #. Cycles 1 to 3: A misses and takes way 0, line 1 is its dirty victim, and
    the victim's read job is queued. ``SNP_INV`` for line 1 meets the victim in
