@@ -45,11 +45,12 @@ Units
      - fill writes, read-modify-write merges of the line and its byte-valid mask
      - four ``fakeram_256x128``, one ``fakeram_256x64``
    * - ``evict``
-     - victim and drain write-backs, a two-line buffer that stages outgoing
-       beats
+     - victim and drain write-backs, three line buffers that stage outgoing
+       beats and snoop data
      -
    * - ``snoop``
-     - snoop queue, the S0 to S4 pipeline, responses and forwarded data
+     - snoop queue, responses and forwarded data; snoops take the lookup
+       pipeline's stages
      -
    * - ``fabric_link``
      - credit counters, channel registers, link handshake
@@ -111,7 +112,7 @@ follows, and the IOCA interface note states each at the ports.
   own entry.
 - **Snoops see live entries first.** An invalidation of a line with a live
   entry used to clear the tag, and nothing wrote it back to M after the merge.
-  Snoops now match the tracker CAM in S1, beside the tag read, with a bypass for
+  Snoops now match the tracker CAM in L1, beside the tag loop, with a bypass for
   an entry allocated the cycle before. On a match only the entry's state
   changes, and the tag RAM keeps the M written at install, which is the state
   the line holds once the entry merges.
@@ -633,8 +634,8 @@ Budgets
        about 340 ps against 350
      - LVT and SLVT clock cells, two gates
    * - snoop response
-     - 5 cycles, none spare
-     - S0 to S4
+     - 5 cycles without contention, none spare
+     - snoop register, L0 to L2, response register
    * - tracker depth
      - 32 against 71 / 3 = 23.7 lines in flight
      - an entry lives from lookup to merge, about 71 cycles
