@@ -157,17 +157,22 @@ check_floorplan_bad:
 	grep -q 'FAIL bump sources of VDD' build/check_bumps_bad.log
 
 # SIGN-OFF
-# The whole run rebuilds every stage from an empty build folder, then runs every sign-off check and the project's
-# own checks. Between layouts the timing groups alone are run on a trial build: make signoff_timing BUILD=build/NAME.
+# The whole run rebuilds every stage from an empty build folder, then runs every sign-off check and, beside it,
+# the project's own checks. Between layouts the timing groups alone are run on a trial build: make signoff_timing BUILD=build/NAME.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds views
+	mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=$$?; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & \
+	signoff_pid=$$!; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) check_floorplan || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(SIGNOFF_OUT).log; \
 	exit $$status
 
 signoff_timing: $(BUILD)/8_route.odb
