@@ -8,3 +8,7 @@ signoff_first,2026-12-20,ace7e4a,sign-off (stopped in the audits),21.2,0.0,9.9,0
 route_closure,2026-12-20,fdf71fd,routing (second router call),9.4,0.0,0.2,0,0,18977
 route_closure_hold,2026-12-20,0f26806,routing,13.0,0.0,13.6,0,0,19341
 test_mode_paths,2026-12-20,0f26806,sign-off (stopped in the audits),-30.7,-90.4,13.6,0,0,19341
+whole_8f1d2e6,2026-12-20,8f1d2e6,sign-off (whole run),-96.1,-15290,4.5,0,0,19941
+power_grid_fields,2026-12-20,8f1d2e6,sign-off (power and IR on a trial grid),-129.9,-25268,8.6,0,0,
+tracker_timing_0e955f8,2026-12-20,0e955f8,detailed placement,48.0,0.0,,,,
+layout_0b0b20c,2026-12-20,0b0b20c,sign-off (slack electrical power ir crossings structure),41.6,0.0,12.9,0,0,19521
