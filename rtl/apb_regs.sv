@@ -17,6 +17,7 @@ module apb_regs
   // MAIN DOMAIN
   input  logic        clk,
   input  logic        main_rst,
+  input  logic        scan_en,
   output logic        ctrl_drain,
   output logic        mbist_start,
   input  logic        stat_link_up,
@@ -142,7 +143,16 @@ module apb_regs
   assign answer_rst = ~apb_rst_n_main;
   assign execute = ~answer_rst & req_main & ~ack_q & ~main_rst;
 
-  always_ff @(posedge clk) begin
+  logic gclk_answer;
+
+  clock_gate u_cg_answer (
+    .clk         (clk),
+    .enable      (answer_rst | req_main | ack_q),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_answer)
+  );
+
+  always_ff @(posedge gclk_answer) begin
     if (answer_rst) begin
       ack_q <= 1'b0;
       error_q <= 1'b0;
@@ -185,7 +195,16 @@ module apb_regs
   end
 
   // EVENT COUNTERS
-  always_ff @(posedge clk) begin
+  logic gclk_count_lines;
+
+  clock_gate u_cg_count_lines (
+    .clk         (clk),
+    .enable      (ev_line_merged | main_rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_count_lines)
+  );
+
+  always_ff @(posedge gclk_count_lines) begin
     if (main_rst) begin
       count_lines <= 32'd0;
     end else if (ev_line_merged) begin
@@ -193,7 +212,16 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gclk_count_snoops;
+
+  clock_gate u_cg_count_snoops (
+    .clk         (clk),
+    .enable      (ev_snoop | main_rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_count_snoops)
+  );
+
+  always_ff @(posedge gclk_count_snoops) begin
     if (main_rst) begin
       count_snoops <= 32'd0;
     end else if (ev_snoop) begin
@@ -201,7 +229,16 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gclk_count_writebacks;
+
+  clock_gate u_cg_count_writebacks (
+    .clk         (clk),
+    .enable      (ev_writeback | main_rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_count_writebacks)
+  );
+
+  always_ff @(posedge gclk_count_writebacks) begin
     if (main_rst) begin
       count_writebacks <= 32'd0;
     end else if (ev_writeback) begin
@@ -209,7 +246,16 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gclk_count_errors;
+
+  clock_gate u_cg_count_errors (
+    .clk         (clk),
+    .enable      (ev_axi_error | main_rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_count_errors)
+  );
+
+  always_ff @(posedge gclk_count_errors) begin
     if (main_rst) begin
       count_errors <= 32'd0;
     end else if (ev_axi_error) begin

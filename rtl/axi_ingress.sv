@@ -221,7 +221,16 @@ module axi_ingress
                         && {2'b0, aw_in_addr_q[11:5]} + {1'b0, aw_in_len_q} <= 9'd127;
   assign aq_write = aw_count_q - {2'd0, aq_pop};
 
-  always_ff @(posedge clk_core) begin
+  logic gclk_aw_queue;
+
+  clock_gate u_cg_aw_queue (
+    .clk         (clk_core),
+    .enable      (aq_pop | aw_in_valid_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_aw_queue)
+  );
+
+  always_ff @(posedge gclk_aw_queue) begin
     if (rst) begin
       aw_count_q <= '0;
     end else begin
@@ -273,7 +282,16 @@ module axi_ingress
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic gclk_splitter;
+
+  clock_gate u_cg_splitter (
+    .clk         (clk_core),
+    .enable      (w_in_valid_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_splitter)
+  );
+
+  always_ff @(posedge gclk_splitter) begin
     if (rst) begin
       started_q <= 1'b0;
       half_valid_q <= 1'b0;
@@ -319,7 +337,16 @@ module axi_ingress
   // LINE REQUEST QUEUE
   assign lq_write = lq_count_q - {2'd0, lreq_pop};
 
-  always_ff @(posedge clk_core) begin
+  logic gclk_line_queue;
+
+  clock_gate u_cg_line_queue (
+    .clk         (clk_core),
+    .enable      (lreq_pop | emit | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_line_queue)
+  );
+
+  always_ff @(posedge gclk_line_queue) begin
     if (rst) begin
       lq_count_q <= '0;
       for (int q = 0; q < LINE_DEPTH; q++) begin
@@ -381,7 +408,16 @@ module axi_ingress
   assign bq_next = bq_write + {2'd0, b_push};
   assign b_room = b_room_q;
 
-  always_ff @(posedge clk_core) begin
+  logic gclk_b_queue;
+
+  clock_gate u_cg_b_queue (
+    .clk         (clk_core),
+    .enable      (b_pop | b_push | (bvalid_q & axi_bready) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_b_queue)
+  );
+
+  always_ff @(posedge gclk_b_queue) begin
     if (rst) begin
       bq_count_q <= '0;
       b_room_q <= 1'b1;

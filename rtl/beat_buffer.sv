@@ -4,6 +4,7 @@ module beat_buffer
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // FREE LIST
   output logic [BEAT_W-1:0] slot,
@@ -60,7 +61,16 @@ module beat_buffer
 
   assign pick = pick_found && (!next_valid_q || slot_take);
 
-  always_ff @(posedge clk) begin
+  logic gclk_free_list;
+
+  clock_gate u_cg_free_list (
+    .clk         (clk),
+    .enable      (pick | slot_take | release_count != 2'd0 | (|release_mask) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_free_list)
+  );
+
+  always_ff @(posedge gclk_free_list) begin
     if (rst) begin
       free_q <= '1;
       next_valid_q <= 1'b0;

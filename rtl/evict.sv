@@ -139,6 +139,17 @@ module evict
   assign dout_beat = send_beat;
 
   // BUFFERS
+  // The control fields of all three buffers share one gate.
+  logic [BUFS-1:0] control_enable;
+  logic            gclk_control;
+
+  clock_gate u_cg_control (
+    .clk         (clk),
+    .enable      (|control_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_control)
+  );
+
   for (genvar g = 0; g < BUFS; g++) begin : g_buffer
     logic [1:0]   capture;
     logic         gclk_low;
@@ -175,7 +186,10 @@ module evict
     assign data_q[g] = {high_r, low_r};
     assign be_q[g] = be_r;
 
-    always_ff @(posedge clk) begin
+    assign control_enable[g] = (snp_q[g] && sent_now[g] && !snp_go_q[g]) || (cap_alloc && alloc_buf == 2'(g))
+                               || capture != 2'b00 || (attach_ok && attach_hit[g]) || (dout_taken && send_buf == 2'(g));
+
+    always_ff @(posedge gclk_control) begin
       if (rst) begin
         busy_q[g] <= 1'b0;
         have_q[g] <= '0;

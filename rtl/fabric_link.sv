@@ -203,7 +203,19 @@ module fabric_link
   assign dat_send = dout_valid && dat_credits_q != '0;
   assign dout_taken = dat_send;
 
-  always_ff @(posedge clk_core) begin
+  logic credits_enable;
+  logic gclk_credits;
+
+  assign credits_enable = req_credit_q | rsp_credit_q | dat_credit_q | req_send | rsp_send | dat_send | !link_ok_q;
+
+  clock_gate u_cg_credits (
+    .clk         (clk_core),
+    .enable      (credits_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_credits)
+  );
+
+  always_ff @(posedge gclk_credits) begin
     if (rst || !link_ok_q) begin
       req_credits_q <= '0;
       rsp_credits_q <= '0;
@@ -226,7 +238,22 @@ module fabric_link
 
   assign link_start = link_ok_q && !ack_seen_q;
 
-  always_ff @(posedge clk_core) begin
+  logic returns_enable;
+  logic gclk_returns;
+
+  assign returns_enable = link_ok_q ? !ack_seen_q | snp_rsp_taken | rsp_in_valid_q | dat_in_valid_q
+                                      | snp_return_q != '0 | rsp_return_q != '0 | dat_return_q != '0
+                                      | snp_credit_q | rsp_in_credit_q | dat_in_credit_q
+                                    : ack_seen_q;
+
+  clock_gate u_cg_returns (
+    .clk         (clk_core),
+    .enable      (returns_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_returns)
+  );
+
+  always_ff @(posedge gclk_returns) begin
     if (rst || !link_ok_q) begin
       ack_seen_q <= 1'b0;
       snp_return_q <= '0;
@@ -267,25 +294,44 @@ module fabric_link
       rsp_valid_q <= rsp_send;
       dat_valid_q <= dat_send;
     end
-    if (req_send) begin
-      req_addr_q <= req_addr;
-    end
+  end
 
-    // Opcode and ID fields are reset, so no control output is unknown after reset.
+  // Opcode and ID fields are reset, so no control output is unknown after reset.
+  logic gclk_req_out;
+  logic gclk_rsp_out;
+
+  clock_gate u_cg_req_out (
+    .clk         (clk_core),
+    .enable      (req_send | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_req_out)
+  );
+
+  clock_gate u_cg_rsp_out (
+    .clk         (clk_core),
+    .enable      (rsp_send | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_rsp_out)
+  );
+
+  always_ff @(posedge gclk_req_out) begin
+    req_addr_q <= req_addr;
     if (rst) begin
       req_opcode_q <= '0;
       req_txn_q <= '0;
+    end else begin
+      req_opcode_q <= req_opcode;
+      req_txn_q <= req_txn;
+    end
+  end
+
+  always_ff @(posedge gclk_rsp_out) begin
+    if (rst) begin
       rsp_opcode_q <= '0;
       rsp_id_q <= '0;
     end else begin
-      if (req_send) begin
-        req_opcode_q <= req_opcode;
-        req_txn_q <= req_txn;
-      end
-      if (rsp_send) begin
-        rsp_opcode_q <= snp_rsp_valid ? snp_rsp_opcode : RSP_COMP_ACK;
-        rsp_id_q <= snp_rsp_valid ? snp_rsp_id : ack_txn;
-      end
+      rsp_opcode_q <= snp_rsp_valid ? snp_rsp_opcode : RSP_COMP_ACK;
+      rsp_id_q <= snp_rsp_valid ? snp_rsp_id : ack_txn;
     end
   end
 

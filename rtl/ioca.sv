@@ -390,6 +390,7 @@ module ioca
   beat_buffer u_beat_buffer (
     .clk          (clk_core),
     .rst          (rst),
+    .scan_en      (scan_en),
     .slot         (slot),
     .free_count   (free_count),
     .slot_take    (slot_take),
@@ -830,6 +831,7 @@ module ioca
     .apb_pslverr      (apb_pslverr),
     .clk              (clk),
     .main_rst         (rst),
+    .scan_en          (scan_en),
     .ctrl_drain       (ctrl_drain),
     .mbist_start      (mbist_start_apb),
     .stat_link_up     (fab_link_up),
@@ -848,6 +850,7 @@ module ioca
   mbist u_mbist (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .start_apb   (mbist_start_apb),
     .test_mode   (test_mode),
     .start_pin   (mbist_start),

@@ -423,24 +423,25 @@ module lookup
   end
 
   // L1 REGISTERS
-  logic l1_enable;
+  // The fields are written only with a new op, not when the stage empties.
   logic gclk_l1;
 
-  assign l1_enable = l0_fire || l1_valid_q;
-
-  clock_gate u_cg_l1 (
-    .clk         (clk),
-    .enable      (l1_enable | rst),
-    .test_enable (scan_en),
-    .gated_clk   (gclk_l1)
-  );
-
-  always_ff @(posedge gclk_l1) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       l1_valid_q <= 1'b0;
     end else begin
       l1_valid_q <= l0_fire;
     end
+  end
+
+  clock_gate u_cg_l1 (
+    .clk         (clk),
+    .enable      (l0_fire | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_l1)
+  );
+
+  always_ff @(posedge gclk_l1) begin
     l1_kind_q <= l0_kind;
     l1_addr_q <= l0_addr;
     l1_entry_q <= l0_entry;
@@ -480,7 +481,16 @@ module lookup
   assign l2_write_now = l2_write_q && !dw_valid_q[0] && !snoop_read && !clear_active_q;
   assign l2_defer = l2_write_q && !l2_write_now;
 
-  always_ff @(posedge clk) begin
+  logic gclk_deferred;
+
+  clock_gate u_cg_deferred (
+    .clk         (clk),
+    .enable      (dw_write | l2_defer | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_deferred)
+  );
+
+  always_ff @(posedge gclk_deferred) begin
     if (rst) begin
       dw_valid_q[0] <= 1'b0;
       dw_valid_q[1] <= 1'b0;
@@ -807,19 +817,16 @@ module lookup
   end
 
   // L2 REGISTERS
-  logic l2_enable;
   logic gclk_l2;
-
-  assign l2_enable = l1_valid_q || l2_valid_q;
 
   clock_gate u_cg_l2 (
     .clk         (clk),
-    .enable      (l2_enable | rst),
+    .enable      (l1_valid_q | rst),
     .test_enable (scan_en),
     .gated_clk   (gclk_l2)
   );
 
-  always_ff @(posedge gclk_l2) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       l2_valid_q <= 1'b0;
       l2_write_q <= 1'b0;
@@ -829,6 +836,9 @@ module lookup
       l2_write_q <= l1_valid_q && n_write;
       l2_rsp_valid_q <= l1_valid_q && n_rsp_valid;
     end
+  end
+
+  always_ff @(posedge gclk_l2) begin
     l2_kind_q <= l1_kind_q;
     l2_set_q <= l1_addr_q[SET_W-1:0];
     l2_entry_q <= l1_entry_q;

@@ -2,6 +2,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // START AND RESULT
   input  logic        start_apb,
@@ -83,7 +84,18 @@ module mbist (
   assign read_value = (element_q == 3'd2) | (element_q == 3'd4);
 
   // SEQUENCE
-  always_ff @(posedge clk) begin
+  // The engine's registers are clocked only from the start of a run until
+  // the cycle after its end.
+  logic gclk_engine;
+
+  clock_gate u_cg_engine (
+    .clk         (clk),
+    .enable      (busy | start | run_end | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_engine)
+  );
+
+  always_ff @(posedge gclk_engine) begin
     if (rst) begin
       running_q <= 1'b0;
       macro_q <= 4'd0;
@@ -119,7 +131,7 @@ module mbist (
   end
 
   // MACRO PORT REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_engine) begin
     if (rst) begin
       bist_sel <= 12'd0;
       bist_ce <= 1'b0;
@@ -144,7 +156,7 @@ module mbist (
   // cycles later and is registered here once more, because the wrappers are
   // spread over the die. The run therefore ends four cycles after its last
   // state.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_engine) begin
     if (rst) begin
       tail_q <= 4'd0;
       error_q <= 12'd0;
@@ -163,7 +175,7 @@ module mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_engine) begin
     if (rst) begin
       busy <= 1'b0;
       done <= 1'b0;

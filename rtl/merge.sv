@@ -200,7 +200,16 @@ module merge
   assign mreq_take = mreq_valid && (!m_valid_q || (inject && m_last));
   assign mreq_beats = mreq_mask & mreq_payload[13:12];
 
-  always_ff @(posedge clk) begin
+  logic gclk_merge_beats;
+
+  clock_gate u_cg_merge_beats (
+    .clk         (clk),
+    .enable      (inject | mreq_take | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_merge_beats)
+  );
+
+  always_ff @(posedge gclk_merge_beats) begin
     if (rst) begin
       m_valid_q <= 1'b0;
       m_left_q <= '0;
@@ -242,29 +251,44 @@ module merge
   assign f1_line = f1_kind_q == KIND_RMW ? pair_rdata[f1_beat_q] : f1_data_q;
   assign strobe_slot = f1_beat_slot;
 
+  // The fields of F1 and F2 are written only with a new beat, and F1 takes
+  // the fill data only from a fill, because merges do not use it.
   logic gclk_f1;
+  logic gclk_f1_data;
   logic gclk_f2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f1_valid_q <= 1'b0;
+      f2_valid_q <= 1'b0;
+    end else begin
+      f1_valid_q <= f0_valid;
+      f2_valid_q <= f1_valid_q;
+    end
+  end
 
   clock_gate u_cg_f1 (
     .clk         (clk),
-    .enable      (f0_valid | f1_valid_q | rst),
+    .enable      (f0_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (gclk_f1)
   );
 
+  clock_gate u_cg_f1_data (
+    .clk         (clk),
+    .enable      (fill_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_f1_data)
+  );
+
   clock_gate u_cg_f2 (
     .clk         (clk),
-    .enable      (f1_valid_q | f2_valid_q | rst),
+    .enable      (f1_valid_q | rst),
     .test_enable (scan_en),
     .gated_clk   (gclk_f2)
   );
 
   always_ff @(posedge gclk_f1) begin
-    if (rst) begin
-      f1_valid_q <= 1'b0;
-    end else begin
-      f1_valid_q <= f0_valid;
-    end
     f1_kind_q <= f0_kind;
     f1_txn_q <= f0_txn;
     f1_beat_q <= f0_beat;
@@ -273,15 +297,13 @@ module merge
     f1_pseudo_q <= !fill_valid;
     f1_last_q <= m_last;
     f1_payload_q <= m_payload_q;
+  end
+
+  always_ff @(posedge gclk_f1_data) begin
     f1_data_q <= fill_data;
   end
 
   always_ff @(posedge gclk_f2) begin
-    if (rst) begin
-      f2_valid_q <= 1'b0;
-    end else begin
-      f2_valid_q <= f1_valid_q;
-    end
     f2_kind_q <= f1_kind_q;
     f2_last_q <= f1_last_q && f1_pseudo_q;
     f2_txn_q <= f1_txn_q;
@@ -542,7 +564,16 @@ module merge
   end
 
   // CAPTURE INTO THE WRITE-BACK BUFFER
-  always_ff @(posedge clk) begin
+  logic gclk_capture;
+
+  clock_gate u_cg_capture (
+    .clk         (clk),
+    .enable      (half_issue != 2'b00 | cap_valid_q != 2'b00 | job_pop | cap_last_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_capture)
+  );
+
+  always_ff @(posedge gclk_capture) begin
     if (rst) begin
       cap_valid_q <= '0;
     end else begin

@@ -107,7 +107,16 @@ module snoop
 
   assign rwrite_slot = rcount_q - {2'd0, out_taken};
 
-  always_ff @(posedge clk_core) begin
+  logic gclk_responses;
+
+  clock_gate u_cg_responses (
+    .clk         (clk_core),
+    .enable      (rsp_push | out_taken | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_responses)
+  );
+
+  always_ff @(posedge gclk_responses) begin
     if (rst) begin
       rcount_q <= '0;
       data_sent_q <= '0;

@@ -385,7 +385,16 @@ module tracker
   assign pred_picked = (commit && commit_entry == pred_entry) || (merge_pick && merge_entry == pred_entry)
                        || merge_locked[pred_entry[IDX_W-1:0]];
 
-  always_ff @(posedge clk) begin
+  logic gclk_stage;
+
+  clock_gate u_cg_stage (
+    .clk         (clk),
+    .enable      (l0_fire | l1_valid_q | (|l2_snoop_line_q) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_stage)
+  );
+
+  always_ff @(posedge gclk_stage) begin
     if (rst) begin
       l1_valid_q <= 1'b0;
     end else begin
@@ -476,7 +485,19 @@ module tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic release_enable;
+  logic gclk_release;
+
+  assign release_enable = rel_any | victim_done | rel_any_q != 2'b00 | (|rel_victim_q[0]) | (|rel_victim_q[1]);
+
+  clock_gate u_cg_release (
+    .clk         (clk),
+    .enable      (release_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_release)
+  );
+
+  always_ff @(posedge gclk_release) begin
     if (rst) begin
       rel_line_q[0] <= '0;
       rel_line_q[1] <= '0;
@@ -583,7 +604,16 @@ module tracker
 
   assign ctx_write_high = mreq_take ? ctx_valid_q[1] : ctx_valid_q[0];
 
-  always_ff @(posedge clk) begin
+  logic gclk_merge_queue;
+
+  clock_gate u_cg_merge_queue (
+    .clk         (clk),
+    .enable      (merge_pick | m1_valid_q | mreq_take | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_merge_queue)
+  );
+
+  always_ff @(posedge gclk_merge_queue) begin
     if (rst) begin
       m1_valid_q <= 1'b0;
       ctx_valid_q[0] <= 1'b0;
@@ -699,7 +729,19 @@ module tracker
     replay_pick = first_one(replay_ready);
   end
 
-  always_ff @(posedge clk) begin
+  logic replay_enable;
+  logic gclk_replay;
+
+  assign replay_enable = (((!rp_valid_q & replay_pick[TXN_W]) | replay_take) & !issue) | replay_take;
+
+  clock_gate u_cg_replay (
+    .clk         (clk),
+    .enable      (replay_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_replay)
+  );
+
+  always_ff @(posedge gclk_replay) begin
     if (rst) begin
       rp_valid_q <= 1'b0;
     end else if ((!rp_valid_q || replay_take) && !issue) begin
@@ -812,193 +854,246 @@ module tracker
   end
 
   // ENTRY STATE
-  always_ff @(posedge clk) begin
+  logic [3:0]          state_next [N];
+  logic [WAY_W-1:0]    way_next [N];
+  logic [2:0]          prior_next [N];
+  logic [1:0]          own_next [N];
+  logic [2:0]          req_kind_next [N];
+  logic [N-1:0]        line_tail_next;
+  logic [N-1:0]        id_tail_next;
+  logic [N-1:0]        pred_done_next;
+  logic [N-1:0]        pred_issued_next;
+  logic [TXN_W-1:0]    pred_next [N];
+  logic [TXN_W-1:0]    wait_entry_next [N];
+  logic [N-1:0]        wait_victim_next;
+  logic [N-1:0]        wait_any_next;
+  logic [N-1:0]        gate_next;
+  logic [1:0]          fill_got_next [N];
+  logic [1:0]          fill_busy_next [N];
+  logic [1:0]          merged_next [N];
+  logic [N-1:0]        ack_next;
+  logic [N-1:0]        bvc_next;
+  logic [N-1:0]        ack_after_next;
+  logic [N-1:0]        snooped_next;
+  logic [N-1:0]        vic_live_next;
+  logic [N-1:0]        vic_dirty_next;
+  logic [N-1:0]        vic_req_next;
+  logic [N-1:0]        vic_read_next;
+  logic [N-1:0]        vic_out_next;
+
+  always_comb begin
     for (int e = 0; e < N; e++) begin
+      state_next[e] = state_q[e];
+      way_next[e] = way_q[e];
+      prior_next[e] = prior_q[e];
+      own_next[e] = own_q[e];
+      req_kind_next[e] = req_kind_q[e];
+      line_tail_next[e] = line_tail_q[e];
+      id_tail_next[e] = id_tail_q[e];
+      pred_done_next[e] = pred_done_q[e];
+      pred_issued_next[e] = pred_issued_q[e];
+      pred_next[e] = pred_q[e];
+      wait_entry_next[e] = wait_entry_q[e];
+      wait_victim_next[e] = wait_victim_q[e];
+      wait_any_next[e] = wait_any_q[e];
+      gate_next[e] = gate_q[e];
+      fill_got_next[e] = fill_got_q[e];
+      fill_busy_next[e] = fill_busy_q[e];
+      merged_next[e] = merged_q[e];
+      ack_next[e] = ack_q[e];
+      bvc_next[e] = bvc_q[e];
+      ack_after_next[e] = ack_after_q[e];
+      snooped_next[e] = snooped_q[e];
+      vic_live_next[e] = vic_live_q[e];
+      vic_dirty_next[e] = vic_dirty_q[e];
+      vic_req_next[e] = vic_req_q[e];
+      vic_read_next[e] = vic_read_q[e];
+      vic_out_next[e] = vic_out_q[e];
       if (rst) begin
-        state_q[e] <= E_FREE;
-        way_q[e] <= '0;
-        prior_q[e] <= CL_I;
-        own_q[e] <= OWN_E;
-        req_kind_q[e] <= REQ_RDOWN;
-        line_tail_q[e] <= 1'b0;
-        id_tail_q[e] <= 1'b0;
-        pred_done_q[e] <= 1'b1;
-        pred_issued_q[e] <= 1'b1;
-        pred_q[e] <= '0;
-        wait_entry_q[e] <= '0;
-        wait_victim_q[e] <= 1'b0;
-        wait_any_q[e] <= 1'b0;
-        gate_q[e] <= 1'b0;
-        fill_got_q[e] <= '0;
-        fill_busy_q[e] <= '0;
-        merged_q[e] <= '0;
-        ack_q[e] <= 1'b0;
-        bvc_q[e] <= 1'b0;
-        ack_after_q[e] <= 1'b0;
-        snooped_q[e] <= 1'b0;
-        vic_live_q[e] <= 1'b0;
-        vic_dirty_q[e] <= 1'b0;
-        vic_req_q[e] <= 1'b0;
-        vic_read_q[e] <= 1'b0;
-        vic_out_q[e] <= 1'b0;
+        state_next[e] = E_FREE;
+        way_next[e] = '0;
+        prior_next[e] = CL_I;
+        own_next[e] = OWN_E;
+        req_kind_next[e] = REQ_RDOWN;
+        line_tail_next[e] = 1'b0;
+        id_tail_next[e] = 1'b0;
+        pred_done_next[e] = 1'b1;
+        pred_issued_next[e] = 1'b1;
+        pred_next[e] = '0;
+        wait_entry_next[e] = '0;
+        wait_victim_next[e] = 1'b0;
+        wait_any_next[e] = 1'b0;
+        gate_next[e] = 1'b0;
+        fill_got_next[e] = '0;
+        fill_busy_next[e] = '0;
+        merged_next[e] = '0;
+        ack_next[e] = 1'b0;
+        bvc_next[e] = 1'b0;
+        ack_after_next[e] = 1'b0;
+        snooped_next[e] = 1'b0;
+        vic_live_next[e] = 1'b0;
+        vic_dirty_next[e] = 1'b0;
+        vic_req_next[e] = 1'b0;
+        vic_read_next[e] = 1'b0;
+        vic_out_next[e] = 1'b0;
       end else begin
 
         // allocation at L0
         if (alloc_any && next_entry_q == TXN_W'(e)) begin
           case (l0_kind)
-            OP_NULL: state_q[e] <= E_NULL;
-            OP_DRAIN: state_q[e] <= E_DRAIN;
-            default: state_q[e] <= E_LOOKUP;
+            OP_NULL: state_next[e] = E_NULL;
+            OP_DRAIN: state_next[e] = E_DRAIN;
+            default: state_next[e] = E_LOOKUP;
           endcase
-          line_tail_q[e] <= l0_kind == OP_NEW;
-          id_tail_q[e] <= l0_kind != OP_DRAIN;
-          pred_done_q[e] <= l0_kind == OP_DRAIN || !pred_found || (commit && commit_entry == pred_entry);
-          pred_issued_q[e] <= l0_kind == OP_DRAIN || !pred_found || pred_picked;
-          pred_q[e] <= pred_entry;
-          wait_any_q[e] <= 1'b0;
-          fill_got_q[e] <= '0;
-          merged_q[e] <= '0;
-          ack_q[e] <= 1'b0;
-          bvc_q[e] <= 1'b0;
-          ack_after_q[e] <= 1'b0;
-          snooped_q[e] <= 1'b0;
-          vic_live_q[e] <= 1'b0;
-          vic_req_q[e] <= 1'b0;
-          vic_read_q[e] <= 1'b0;
-          vic_out_q[e] <= 1'b0;
+          line_tail_next[e] = l0_kind == OP_NEW;
+          id_tail_next[e] = l0_kind != OP_DRAIN;
+          pred_done_next[e] = l0_kind == OP_DRAIN || !pred_found || (commit && commit_entry == pred_entry);
+          pred_issued_next[e] = l0_kind == OP_DRAIN || !pred_found || pred_picked;
+          pred_next[e] = pred_entry;
+          wait_any_next[e] = 1'b0;
+          fill_got_next[e] = '0;
+          merged_next[e] = '0;
+          ack_next[e] = 1'b0;
+          bvc_next[e] = 1'b0;
+          ack_after_next[e] = 1'b0;
+          snooped_next[e] = 1'b0;
+          vic_live_next[e] = 1'b0;
+          vic_req_next[e] = 1'b0;
+          vic_read_next[e] = 1'b0;
+          vic_out_next[e] = 1'b0;
         end
         if (alloc_line && tail_pick[TXN_W] && tail_pick[TXN_W-1:0] == TXN_W'(e)) begin
-          line_tail_q[e] <= 1'b0;
+          line_tail_next[e] = 1'b0;
         end
         if (alloc_any && l0_kind != OP_DRAIN && pred_found && pred_entry == TXN_W'(e)) begin
-          id_tail_q[e] <= 1'b0;
+          id_tail_next[e] = 1'b0;
         end
 
         // replay taken at L0
         if (replay_take && l0_entry == TXN_W'(e)) begin
-          state_q[e] <= E_LOOKUP;
+          state_next[e] = E_LOOKUP;
         end
 
         // lookup result at L2
         if (l2_valid && l2_entry == TXN_W'(e) && (l2_kind == OP_NEW || l2_kind == OP_REPLAY)) begin
-          way_q[e] <= l2_way;
-          prior_q[e] <= l2_prior;
+          way_next[e] = l2_way;
+          prior_next[e] = l2_prior;
           case (l2_outcome)
             OUT_BLOCKED: begin
-              state_q[e] <= l2_blk_released ? E_REPLAY : E_WAIT;
-              wait_entry_q[e] <= l2_blk_entry;
-              wait_victim_q[e] <= l2_blk_victim_side;
-              wait_any_q[e] <= 1'b0;
+              state_next[e] = l2_blk_released ? E_REPLAY : E_WAIT;
+              wait_entry_next[e] = l2_blk_entry;
+              wait_victim_next[e] = l2_blk_victim_side;
+              wait_any_next[e] = 1'b0;
             end
             OUT_SET_FULL: begin
-              state_q[e] <= (rel_any || rel_any_q != 2'b00) ? E_REPLAY : E_WAIT;
-              wait_any_q[e] <= 1'b1;
+              state_next[e] = (rel_any || rel_any_q != 2'b00) ? E_REPLAY : E_WAIT;
+              wait_any_next[e] = 1'b1;
             end
             OUT_OWN: begin
-              state_q[e] <= E_OWN;
-              own_q[e] <= OWN_M;
+              state_next[e] = E_OWN;
+              own_next[e] = OWN_M;
             end
             OUT_NEED: begin
-              state_q[e] <= E_NEED;
+              state_next[e] = E_NEED;
             end
             default: begin
-              state_q[e] <= E_NEED;
-              prior_q[e] <= CL_I;
-              vic_live_q[e] <= l2_vic_valid;
-              vic_dirty_q[e] <= l2_vic_dirty;
-              gate_q[e] <= l2_gate && !l2_blk_released;
-              wait_entry_q[e] <= l2_blk_entry;
+              state_next[e] = E_NEED;
+              prior_next[e] = CL_I;
+              vic_live_next[e] = l2_vic_valid;
+              vic_dirty_next[e] = l2_vic_dirty;
+              gate_next[e] = l2_gate && !l2_blk_released;
+              wait_entry_next[e] = l2_blk_entry;
             end
           endcase
         end
         if (l2_valid && l2_entry == TXN_W'(e) && l2_kind == OP_DRAIN) begin
-          way_q[e] <= l2_way;
-          state_q[e] <= l2_vic_valid ? E_VICTIM : E_FREE;
-          vic_live_q[e] <= l2_vic_valid;
-          vic_dirty_q[e] <= l2_vic_dirty;
+          way_next[e] = l2_way;
+          state_next[e] = l2_vic_valid ? E_VICTIM : E_FREE;
+          vic_live_next[e] = l2_vic_valid;
+          vic_dirty_next[e] = l2_vic_dirty;
         end
 
         // snoop result at L2
         if (l2_snoop_line_q[e] && merge_locked[e]) begin
-          snooped_q[e] <= 1'b1;
+          snooped_next[e] = 1'b1;
         end
         if (l2_snp_update && l2_snp_entry == TXN_W'(e)) begin
-          prior_q[e] <= l2_snp_class == CL_O ? CL_O : (l2_snp_class == CL_S ? CL_S : CL_I);
+          prior_next[e] = l2_snp_class == CL_O ? CL_O : (l2_snp_class == CL_S ? CL_S : CL_I);
           if (state_q[e] == E_OWN) begin
-            state_q[e] <= E_NEED;
+            state_next[e] = E_NEED;
           end
         end
 
         // releases of waiting requests
         if (gate_q[e] && victim_done && wait_entry_q[e] == rsp_in_txn) begin
-          gate_q[e] <= 1'b0;
+          gate_next[e] = 1'b0;
         end
         if (state_q[e] == E_WAIT) begin
           if (wait_any_q[e] ? rel_any
               : (wait_victim_q[e] ? (victim_done && wait_entry_q[e] == rsp_in_txn)
                                   : (commit && wait_entry_q[e] == commit_entry))) begin
-            state_q[e] <= E_REPLAY;
+            state_next[e] = E_REPLAY;
           end
         end
         if (handoff && handoff_match[e]) begin
-          state_q[e] <= E_OWN;
-          own_q[e] <= OWN_M;
-          way_q[e] <= way_q[commit_entry[IDX_W-1:0]];
+          state_next[e] = E_OWN;
+          own_next[e] = OWN_M;
+          way_next[e] = way_q[commit_entry[IDX_W-1:0]];
         end
         if (commit && pred_q[e] == commit_entry && !(alloc_any && next_entry_q == TXN_W'(e))) begin
-          pred_done_q[e] <= 1'b1;
+          pred_done_next[e] = 1'b1;
         end
         if (merge_pick && pred_q[e] == merge_entry && !(alloc_any && next_entry_q == TXN_W'(e))) begin
-          pred_issued_q[e] <= 1'b1;
+          pred_issued_next[e] = 1'b1;
         end
 
         // request issue
         if (issue && issue_victim && issue_entry == TXN_W'(e)) begin
-          vic_out_q[e] <= 1'b1;
+          vic_out_next[e] = 1'b1;
         end
         if (issue && issue_entry == TXN_W'(e)) begin
           if (issue_victim) begin
-            vic_req_q[e] <= 1'b1;
+            vic_req_next[e] = 1'b1;
           end else begin
-            state_q[e] <= E_SENT;
-            req_kind_q[e] <= issue_opcode;
-            fill_got_q[e] <= '0;
+            state_next[e] = E_SENT;
+            req_kind_next[e] = issue_opcode;
+            fill_got_next[e] = '0;
           end
         end
 
         // grants and write-back completions
         if (rsp_in_valid && rsp_in_txn == TXN_W'(e)) begin
           if (rsp_in_opcode == GNT_OWN && state_q[e] == E_SENT) begin
-            state_q[e] <= E_OWN;
+            state_next[e] = E_OWN;
             if (req_kind_q[e] == REQ_ITOM) begin
-              own_q[e] <= OWN_P;
-              bvc_q[e] <= 1'b1;
+              own_next[e] = OWN_P;
+              bvc_next[e] = 1'b1;
             end else begin
-              own_q[e] <= OWN_M;
-              ack_q[e] <= 1'b1;
+              own_next[e] = OWN_M;
+              ack_next[e] = 1'b1;
             end
           end
           if (rsp_in_opcode == GNT_WB_DONE) begin
-            vic_live_q[e] <= 1'b0;
+            vic_live_next[e] = 1'b0;
           end
         end
 
         // fill beats
         if (fill_valid && fill_txn == TXN_W'(e)) begin
-          fill_got_q[e][fill_beat] <= 1'b1;
-          fill_busy_q[e][fill_beat] <= 1'b1;
+          fill_got_next[e][fill_beat] = 1'b1;
+          fill_busy_next[e][fill_beat] = 1'b1;
           if (fill_got_q[e][!fill_beat] && state_q[e] == E_SENT) begin
-            state_q[e] <= E_OWN;
-            own_q[e] <= OWN_E;
-            ack_q[e] <= 1'b1;
+            state_next[e] = E_OWN;
+            own_next[e] = OWN_E;
+            ack_next[e] = 1'b1;
           end
         end
         if (fill_done_valid && fill_done_entry == TXN_W'(e)) begin
-          fill_busy_q[e][fill_done_beat] <= 1'b0;
+          fill_busy_next[e][fill_done_beat] = 1'b0;
           if (fill_done_merged) begin
-            merged_q[e][fill_done_beat] <= 1'b1;
+            merged_next[e][fill_done_beat] = 1'b1;
             if (merged_q[e][!fill_done_beat] && state_q[e] == E_OWN) begin
-              state_q[e] <= E_MERGED;
+              state_next[e] = E_MERGED;
             end
           end
         end
@@ -1008,45 +1103,102 @@ module tracker
         // skips the clear and acknowledges after the merge, so no snoop can
         // find it half written.
         if (merge_pick && merge_entry == TXN_W'(e)) begin
-          state_q[e] <= E_MERGING;
+          state_next[e] = E_MERGING;
           if (bvc_q[e]) begin
-            bvc_q[e] <= 1'b0;
-            ack_after_q[e] <= 1'b1;
+            bvc_next[e] = 1'b0;
+            ack_after_next[e] = 1'b1;
           end
         end
         if (merge_done_valid && merge_done_entry == TXN_W'(e)) begin
-          state_q[e] <= E_MERGED;
+          state_next[e] = E_MERGED;
           if (ack_after_q[e]) begin
-            ack_after_q[e] <= 1'b0;
-            ack_q[e] <= 1'b1;
+            ack_after_next[e] = 1'b0;
+            ack_next[e] = 1'b1;
           end
         end
 
         // byte-valid clear, acknowledge
         if (bvc_done && bvc_entry == TXN_W'(e)) begin
-          bvc_q[e] <= 1'b0;
-          ack_q[e] <= 1'b1;
+          bvc_next[e] = 1'b0;
+          ack_next[e] = 1'b1;
         end
         if (ack_taken && ack_txn == TXN_W'(e)) begin
-          ack_q[e] <= 1'b0;
+          ack_next[e] = 1'b0;
         end
 
         // victim data
         if (vread_done_valid && vread_done_txn == TXN_W'(e)) begin
-          vic_read_q[e] <= 1'b1;
+          vic_read_next[e] = 1'b1;
         end
 
         // commit, and the end of an entry once its victim and acknowledge are done
         if (state_q[e] == E_VICTIM && !vic_live_q[e] && !ack_q[e]) begin
-          state_q[e] <= E_FREE;
+          state_next[e] = E_FREE;
         end
         if (commit && commit_entry == TXN_W'(e)) begin
-          line_tail_q[e] <= 1'b0;
-          id_tail_q[e] <= 1'b0;
-          state_q[e] <= E_VICTIM;
+          line_tail_next[e] = 1'b0;
+          id_tail_next[e] = 1'b0;
+          state_next[e] = E_VICTIM;
         end
       end
     end
+  end
+
+  localparam int ENTRY_W = 48;
+
+  // An entry's gate opens for the events that change it, in the same terms
+  // as the updates below, so the decoders are shared.
+  logic [N-1:0] entry_enable;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      entry_enable[e] = (alloc_any && next_entry_q == TXN_W'(e))
+                        || (alloc_line && tail_pick[TXN_W] && tail_pick[TXN_W-1:0] == TXN_W'(e))
+                        || (alloc_any && l0_kind != OP_DRAIN && pred_found && pred_entry == TXN_W'(e))
+                        || (replay_take && l0_entry == TXN_W'(e))
+                        || (l2_valid && l2_entry == TXN_W'(e)) || (l2_snoop_line_q[e] && merge_locked[e])
+                        || (l2_snp_update && l2_snp_entry == TXN_W'(e))
+                        || ((gate_q[e] || state_q[e] == E_WAIT) && victim_done && wait_entry_q[e] == rsp_in_txn)
+                        || (state_q[e] == E_WAIT && (wait_any_q[e] ? rel_any : commit && wait_entry_q[e] == commit_entry))
+                        || (commit && (commit_entry == TXN_W'(e) || pred_q[e] == commit_entry))
+                        || (merge_pick && (merge_entry == TXN_W'(e) || pred_q[e] == merge_entry))
+                        || (issue && issue_entry == TXN_W'(e))
+                        || (rsp_in_valid && rsp_in_txn == TXN_W'(e)) || (fill_valid && fill_txn == TXN_W'(e))
+                        || (fill_done_valid && fill_done_entry == TXN_W'(e))
+                        || (merge_done_valid && merge_done_entry == TXN_W'(e))
+                        || (bvc_done && bvc_entry == TXN_W'(e)) || (ack_taken && ack_txn == TXN_W'(e))
+                        || (vread_done_valid && vread_done_txn == TXN_W'(e))
+                        || (state_q[e] == E_VICTIM && !vic_live_q[e] && !ack_q[e]);
+    end
+  end
+
+  for (genvar g = 0; g < N; g++) begin : g_entry
+    logic [ENTRY_W-1:0] entry_r;
+    logic [ENTRY_W-1:0] entry_next;
+    logic               gclk_entry;
+
+    assign entry_next = {state_next[g], way_next[g], prior_next[g], own_next[g], req_kind_next[g],
+                        line_tail_next[g], id_tail_next[g], pred_done_next[g], pred_issued_next[g],
+                        pred_next[g], wait_entry_next[g], wait_victim_next[g], wait_any_next[g], gate_next[g],
+                        fill_got_next[g], fill_busy_next[g], merged_next[g], ack_next[g], bvc_next[g],
+                        ack_after_next[g], snooped_next[g], vic_live_next[g], vic_dirty_next[g],
+                        vic_req_next[g], vic_read_next[g], vic_out_next[g]};
+
+    clock_gate u_cg_entry (
+      .clk         (clk),
+      .enable      (entry_enable[g] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (gclk_entry)
+    );
+
+    always_ff @(posedge gclk_entry) begin
+      entry_r <= entry_next;
+    end
+
+    assign {state_q[g], way_q[g], prior_q[g], own_q[g], req_kind_q[g], line_tail_q[g], id_tail_q[g],
+            pred_done_q[g], pred_issued_q[g], pred_q[g], wait_entry_q[g], wait_victim_q[g], wait_any_q[g],
+            gate_q[g], fill_got_q[g], fill_busy_q[g], merged_q[g], ack_q[g], bvc_q[g], ack_after_q[g],
+            snooped_q[g], vic_live_q[g], vic_dirty_q[g], vic_req_q[g], vic_read_q[g], vic_out_q[g]} = entry_r;
   end
 
   // PAYLOAD RAMS
@@ -1072,7 +1224,16 @@ module tracker
 
   assign payload_new = {lreq_has, lreq_beat1, lreq_beat0};
 
-  always_ff @(posedge clk) begin
+  logic gclk_payload_write;
+
+  clock_gate u_cg_payload_write (
+    .clk         (clk),
+    .enable      (alloc_line | pw_valid_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_payload_write)
+  );
+
+  always_ff @(posedge gclk_payload_write) begin
     if (rst) begin
       pw_valid_q <= 1'b0;
     end else begin
@@ -1088,7 +1249,16 @@ module tracker
   assign pq_tail = pq_count_q - {2'd0, pq_drain};
   assign payload_wdata = {14'd0, pq_data_q[0]};
 
-  always_ff @(posedge clk) begin
+  logic gclk_payload_queue;
+
+  clock_gate u_cg_payload_queue (
+    .clk         (clk),
+    .enable      (pq_drain | alloc_line | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_payload_queue)
+  );
+
+  always_ff @(posedge gclk_payload_queue) begin
     if (rst) begin
       pq_count_q <= '0;
       for (int q = 0; q < PQ; q++) begin
@@ -1126,7 +1296,16 @@ module tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gclk_fill_hit;
+
+  clock_gate u_cg_fill_hit (
+    .clk         (clk),
+    .enable      (fill_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_fill_hit)
+  );
+
+  always_ff @(posedge gclk_fill_hit) begin
     f1_hit_q <= pq_hit;
     f1_hit_data_q <= pq_hit_data;
   end
