@@ -1014,6 +1014,74 @@
     end
   endtask
 
+  // A snoop on a dirty victim whose read waits for a line buffer must send
+  // the victim, not the fill written into the slot meanwhile. The home keeps
+  // data-out credits back so that the three buffers stay busy, and the two
+  // invalidations are swept around the cycles in which the misses take their
+  // victims, since only one offset of each meets the victim before its read.
+  task automatic snoop_read_behind_fill();
+    line_t held_lines[4];
+    line_t first;
+    line_t second;
+    line_t line;
+    int    forwards;
+    int    waited;
+    int    both_left;
+
+    both_left = 0;
+    for (int run = 0; run < 30; run++) begin
+      for (int t = 0; t < 4; t++) begin
+        held_lines[t] = line_at(22, 220 + run * 8 + t);
+        void'(write_line(t, held_lines[t]));
+      end
+      wait_quiet();
+      wait_cycles(8);
+
+      // spend every data-out credit on forwards
+      dat_out_held = 1'b1;
+      forwards = 0;
+      while (out_credit[CH_DAT_OUT] >= 2) begin
+        snoop_now(held_lines[forwards % 4], SNP_FWD);
+        wait_snoops();
+        forwards++;
+      end
+
+      // two partial misses take ways 0 and 2, each met by an invalidation
+      first = line_at(22, 220 + run * 8 + 4);
+      second = line_at(22, 220 + run * 8 + 5);
+      void'(write_line(15, first, 1));
+      void'(write_line(15, second, 1));
+      plan_snoop(held_lines[0], SNP_INV, cycle + 4 + run / 5);
+      plan_snoop(held_lines[2], SNP_INV, cycle + 5 + run / 5 + run % 5);
+
+      // the second miss's fill goes in before the credits come back
+      waited = 0;
+      while ((get_line(second).grants == 0 || get_line(second).ack_wait) && waited < 300) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(10);
+      dat_out_held = 1'b0;
+      wait_quiet();
+      if (get_line(held_lines[0]).req_count[4] > 0 && get_line(held_lines[2]).req_count[4] > 0) begin
+        both_left++;
+      end
+
+      // empty the set for the next run
+      for (int t = 0; t < 6; t++) begin
+        line = line_at(22, 220 + run * 8 + t);
+        if (get_line(line).dir != DIR_I) begin
+          snoop_now(line, SNP_INV);
+        end
+      end
+      wait_snoops();
+      wait_quiet();
+    end
+    if (both_left == 0) begin
+      fail("no run of the snooped-victim sweep wrote back both victims");
+    end
+  endtask
+
   task automatic test_model_cases();
     merged_entry_snooped();
     merge_meets_snoop();
@@ -1021,6 +1089,7 @@
     forward_crosses_writeback();
     crossing_writes();
     snoop_leaving_lines();
+    snoop_read_behind_fill();
   endtask
 
   // MAIN SEQUENCE
