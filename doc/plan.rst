@@ -555,7 +555,14 @@ No clock path passes more than two gates. A root gate near the clock pin stops
 everything but the always-on input stage when the agent is idle. Branch gates
 near their register groups carry the unit and register-group enables. The wide
 port registers are gated by their own valid inputs. At least 92% of the flops
-must be behind a gate.
+must be behind a gate. Every register group behind the root
+has a branch gate of its own, opened only in cycles that write it: each
+tracker entry, the fields of the lookup and merge stages, each queue, the
+deferred tag writes, the fabric output fields, the MBIST engine and the event
+counters. The root closes only when nothing is in flight, which at quarter load
+is almost never, so there only the branch gates save power. A root enable that
+opened only for a cycle with an edge to deliver was tried: it stayed open in
+99.9% of quarter-load cycles and cost 200 to 300 ps of placed slack.
 
 Test
 ----
