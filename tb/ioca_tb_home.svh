@@ -621,6 +621,7 @@
     f.data = mem_read(pick.line);
     f.sent = 2'b00;
     f.first_beat = chance(fill_swap_percent) ? 1 : 0;
+    f.resume = 0;
     grant_sent(pick, 1'b1);
     return f;
   endfunction
@@ -636,11 +637,20 @@
         fills.push_front(f);
       end
     end
-    if (f == null && fills.size() > 0) begin
-      f = fills[0];
+    if (f == null) begin
+      foreach (fills[i]) begin
+        if (fills[i].resume <= cycle) begin
+          f = fills[i];
+          break;
+        end
+      end
     end
     if (f == null) begin
-      return;
+      f = start_fill();
+      if (f == null) begin
+        return;
+      end
+      fills.push_front(f);
     end
     beat = f.sent[f.first_beat] ? 1 - f.first_beat : f.first_beat;
     nx_dat_in_valid = 1'b1;
@@ -649,6 +659,7 @@
     nx_dat_in_beat = beat[0];
     trace($sformatf("DATI txn=%0d beat=%0d data=%h", f.txn, beat, f.data[beat*256 +: 256]));
     f.sent[beat] = 1'b1;
+    f.resume = cycle + lines[f.line].fill_gap;
     if (f.sent == 2'b11) begin
       foreach (fills[i]) begin
         if (fills[i] == f) begin

@@ -100,6 +100,7 @@ package ioca_tb_pkg;
     int         snoop_ack_delay;
     int         shown;      // writes made visible so far
     int         shown_at_grant;
+    int         fill_gap;   // cycles the home waits between the two beats of a fill
 
     function new(line_t l);
       line = l;
@@ -124,6 +125,7 @@ package ioca_tb_pkg;
       snoop_ack_delay = 0;
       shown = 0;
       shown_at_grant = 0;
+      fill_gap = 0;
       foreach (req_count[i]) begin
         req_count[i] = 0;
       end
@@ -170,6 +172,7 @@ package ioca_tb_pkg;
     line_data_t data;
     bit [1:0]   sent;
     int         first_beat;
+    longint     resume;     // the second beat waits until this cycle
   endclass
 
   function automatic line_data_t spread_mask(bit [63:0] mask);

@@ -485,7 +485,40 @@
     wait_quiet();
   endtask
 
+  // A full set takes four misses in flight at once, each on its own way
+  task automatic four_misses_in_one_set();
+    line_t incoming[4];
+    int    asked;
+
+    for (int t = 0; t < 4; t++) begin
+      void'(write_line(t, line_at(7, 210 + t)));
+    end
+    wait_quiet();
+    for (int t = 0; t < 4; t++) begin
+      incoming[t] = line_at(7, 220 + t);
+      hold(incoming[t], 1'b1);
+      void'(write_line(t, incoming[t], t % 2));
+      wait_cycles(12);
+    end
+    wait_cycles(200);
+    asked = 0;
+    for (int t = 0; t < 4; t++) begin
+      LineRec r;
+
+      r = get_line(incoming[t]);
+      if (r.req_count[1] + r.req_count[2] > 0) begin
+        asked++;
+      end
+      hold(incoming[t], 1'b0);
+    end
+    if (asked != 4) begin
+      fail($sformatf("%0d of four misses to a full set asked for ownership while the grants were held", asked));
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_same_set();
+    four_misses_in_one_set();
     same_set_interleave();
     victim_write();
     queued_hit_keeps_way();
@@ -542,7 +575,29 @@
     wait_quiet();
   endtask
 
+  // A fill whose two beats straddle the merge of the older write of its ID
+  task automatic fill_split_by_merge();
+    line_t older;
+    line_t upper;
+    Burst  b;
+
+    for (int round = 0; round < 2; round++) begin
+      older = line_at(62, 230 + round);
+      upper = line_at(63, 230 + round);
+      hold(older, 1'b1);
+      void'(write_line(3, older, round));
+      b = make_burst(3, {upper, 6'd0} + 52'd32, 1);
+      post_burst(b);
+      get_line(upper).fill_gap = 150;
+      wait_request(upper, 1, 1);
+      wait_cycles(home_latency + 20);
+      hold(older, 1'b0);
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_late_grant();
+    fill_split_by_merge();
     late_oldest_grant();
     snooped_hit_full_tracker(SNP_INV);
     snooped_hit_full_tracker(SNP_FWD);
