@@ -148,18 +148,51 @@ plusargs (``test=NAME``).
 Results
 -------
 
-On the RTL at commit ``f63add0``, in the sign-off command's bench check:
+We ran the sign-off command's bench check (run ``tb_bench2``) at commit
+``4fea19f``. Every run named in the table above exists under that name. All
+runs pass except ``test=model_cases``, which fails on P4.
 
-- ``test=same_set``, ``test=late_grant``, ``test=snoops``, ``test=resets``
-  and ``test=model_cases`` pass, so R1, R3 to R6, R8 and C1 to C6 hold in
-  simulation.
-- ``test=stride`` and ``test=workload`` fail their throughput figures (11,093
-  and 14,682 cycles per 1000 lines against 3,000), so R2 and R10 are open.
-- R7: the four-state reset check of the placed netlist found six outputs
-  unknown until their channel's first transfer. Their registers are reset
-  since commit ``a7617ff``, and the check has not been run on a netlist since.
-- R9: the routed clock tree gives 251 to 284 ps of insertion delay and 45.3 ps
-  of skew with the macros at SS (run ``route_closure``).
+.. list-table::
+   :header-rows: 1
 
-The message and pipeline models pass with the rules above, and each of their
-counterexamples is a case of ``test=model_cases``.
+   * - run
+     - result
+     - cases
+   * - ``test=same_set``
+     - pass
+     - R1, R5, C3
+   * - ``test=stride``
+     - pass, 2,764 cycles per 1000 lines
+     - R2
+   * - ``test=late_grant``
+     - pass
+     - R3
+   * - ``test=snoops``
+     - pass
+     - R4, R6, C1, C2, C4, C5
+   * - ``test=resets``
+     - pass
+     - R7, R8, C6
+   * - ``test=workload``
+     - pass, 2,851 cycles per 1000 lines at ``TRACKER_DEPTH`` 32
+     - R1, R10
+   * - ``test=model_cases``
+     - fail at cycle 8086: the ``RSP_DATA_I`` data of a snooped victim
+       carries the fill of the miss that took its way
+     - P1 to P4, M1, M2
+
+We ran the protocol models at the same commit. Both message variants and the
+full, snoops and held variants of the pipeline model found no error. The
+victims variant stops on its assertion that snoop data comes from the snooped
+line after 7,034,248 states, which is the fault of P4.
+
+R4 now stands on a stricter rule. The interface note no longer lets a snoop
+wait for a merge, and every run checks each snoop response against five cycles
+plus the cycles in which response-out carried another message or the agent
+held no response-out credit. The largest excused wait was 89 cycles in
+``test=random +seed=1`` under credit stalls, and no response was late.
+
+Two cases were not rerun. R7 also needs the four-state reset check of a
+netlist, which has not been run since commit ``a7617ff``. R9 is a layout
+result, 251 to 284 ps of insertion delay and 45.3 ps of skew with the macros
+at SS (run ``route_closure``).
