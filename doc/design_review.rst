@@ -50,9 +50,10 @@ plusargs (``test=NAME``).
      - A snoop that waited for a queued merge deadlocked two agents writing
        crossing lines on one ID each, and broke the 5-cycle response.
      - high
-     - A snoop waits only for a merge that has already read the arrays. Queued
-       and granted, unmerged lines are snooped as they stand and ask for
-       ownership again.
+     - A snoop never waits for a merge: one that meets a picked or merging
+       write is answered as for M from the tag word, and its data read waits
+       for the merge. Queued and granted, unmerged lines are snooped as they
+       stand and ask for ownership again.
      - ``test=snoops``, message model
    * - R5
      - A write to a line just chosen as a victim hit the stale tag, merged,

@@ -117,7 +117,9 @@ Fabric channels
 
 The fabric has six credit-based channels. A sender may send one message each
 cycle for which it holds a credit. The receiver returns one credit for each
-cycle its credit pulse is high. Each message is a single cycle with ``valid``
+cycle its credit pulse is high. The agent registers an arriving credit pulse
+and then its counter, so a credit returned with the pulse sampled at edge n
+can carry a message sampled at edge n+3 at the earliest. Each message is a single cycle with ``valid``
 high, except data, which is one cycle for each beat.
 
 .. list-table::
@@ -267,7 +269,9 @@ The response to a snoop sampled at clock edge n (``fab_snp_valid`` high) is
 sampled at edge n+5 at the latest (``fab_rsp_out_valid`` high with the snoop's
 ID). The only exceptions are a cycle between the two edges in which the agent
 holds no response-out credit, and a cycle in which ``fab_rsp_out`` carries
-another message, the response to an earlier snoop or a ``COMP_ACK``.
+another message, the response to an earlier snoop or a ``COMP_ACK``. A
+response-out credit counts as held from the third edge after its pulse was
+sampled, as above.
 
 Rules for the home
 ------------------
