@@ -54,10 +54,12 @@ $(OUT)/%.log: $(OUT)/%
 # Each removes one rule and must fail: the COMP_ACK rule at the home, the snoop and merge
 # interlock, the wait of a snoop's read for a merge of its slot, the replay of the waiter of a
 # snooped line, the bypass from the deferred tag writes, the fill's wait for the predecessor's
-# merge, the request's wait for its victim's read, and the mask clear after an ITOM grant.
+# merge, the request's wait for its victim's read, the request's wait for every queued read of
+# its slot, and the mask clear after an ITOM grant.
 BROKEN = messages_one_line:NO_COMP_ACK_RULE pipeline_full:NO_MERGE_INTERLOCK \
 	pipeline_full:NO_READ_HOLD pipeline_full:NO_SNOOPED_REPLAY pipeline_full:NO_DEFERRED_BYPASS \
-	pipeline_full:NO_FILL_ORDER pipeline_full:NO_VICTIM_READ_GATE pipeline_full:NO_MASK_CLEAR
+	pipeline_full:NO_FILL_ORDER pipeline_full:NO_VICTIM_READ_GATE pipeline_victims:NO_SLOT_READ_GATE \
+	pipeline_full:NO_MASK_CLEAR
 
 broken:
 	@for case in $(BROKEN); do \

@@ -834,6 +834,7 @@ var old: array [Index] of Entry;
     issue_entry: Index;
     issue_victim: boolean;
     issue_opcode: Opcode;
+    read_queued: Flags;
     replay_found: boolean;
     replay_entry: Index;
     free_next: boolean;
@@ -1361,6 +1362,22 @@ begin
     endfor;
   endif;
 
+  -- A queued read job must find the slot's old line, so no request for the slot
+  -- leaves before the job has read it.
+  for w: Way do
+    read_queued[w] := false;
+  endfor;
+  for j: Job do
+    if job[j].valid then
+      read_queued[job[j].way] := true;
+    endif;
+  endfor;
+#ifdef NO_SLOT_READ_GATE
+  for w: Way do
+    read_queued[w] := false;
+  endfor;
+#endif
+
   issue := false;
   issue_victim := false;
   for i: Index do
@@ -1372,7 +1389,7 @@ begin
   endfor;
   for i: Index do
     if !issue & old[i].phase = NEED & !old[i].gate
-       & (!old[i].victim_live | !old[i].victim_dirty | old[i].victim_read) then
+       & (!old[i].victim_live | !old[i].victim_dirty | old[i].victim_read) & !read_queued[old[i].way] then
       issue := true;
       issue_entry := i;
     endif;
