@@ -254,6 +254,8 @@ module ioca
   logic [SNP_ID_W-1:0]      cap_snoop_id;
   logic [511:0]             cap_data;
   logic [63:0]              cap_be;
+  logic                     job_pop;
+  logic [3:0]               job_slot_wait;
   logic                     vread_done_valid;
   logic [TXN_W-1:0]         vread_done_txn;
 
@@ -595,6 +597,10 @@ module ioca
     .bvc_valid          (bvc_valid),
     .bvc_slot           (bvc_slot),
     .bvc_done           (bvc_done),
+    .job_push           (job_push),
+    .job_slot           (job_slot),
+    .job_pop            (job_pop),
+    .job_slot_wait      (job_slot_wait),
     .vread_done_valid   (vread_done_valid),
     .vread_done_txn     (vread_done_txn),
     .b_room             (b_room),
@@ -655,6 +661,8 @@ module ioca
     .job_partial       (job_partial),
     .job_seq           (job_seq),
     .job_space         (job_space),
+    .job_pop           (job_pop),
+    .job_slot_wait     (job_slot_wait),
     .vread_done_valid  (vread_done_valid),
     .vread_done_txn    (vread_done_txn),
     .buf_free          (buf_free),

@@ -46,6 +46,8 @@ module merge
   input  logic                  job_partial,
   input  logic [2:0]            job_seq,
   output logic [3:0]            job_space,
+  output logic                  job_pop,
+  output logic [3:0]            job_slot_wait,
   output logic                  vread_done_valid,
   output logic [TXN_W-1:0]      vread_done_txn,
 
@@ -151,7 +153,6 @@ module merge
   logic                head_alloc_q;             // head job has its buffer
   logic [1:0]          head_read_q;              // halves of the head job read
   logic [1:0]          half_issue;
-  logic                job_pop;
   logic                bvc_issue;
   logic [1:0]          cap_valid_q;
   logic                cap_partial_q;
@@ -549,6 +550,25 @@ module merge
   end
 
   assign job_space = 4'(JOBS) - job_count_q;
+
+  // SLOT WAIT
+  // Pops still needed after this cycle until no queued job reads the slot on
+  // job_slot. A job pushed now is the last one queued.
+  logic [3:0] slot_last;
+
+  always_comb begin
+    slot_last = '0;
+    for (int j = 0; j < JOBS; j++) begin
+      if (job_valid_q[j] && job_slot_q[j] == job_slot) begin
+        slot_last = 4'(j + 1);
+      end
+    end
+    if (job_push) begin
+      slot_last = job_count_q + 4'd1;
+    end
+  end
+
+  assign job_slot_wait = slot_last - {3'd0, job_pop && slot_last != 4'd0};
 
   // HEAD JOB
   always_ff @(posedge clk) begin

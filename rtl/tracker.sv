@@ -115,6 +115,12 @@ module tracker
   output logic [SLOT_W-1:0]        bvc_slot,
   input  logic                     bvc_done,
 
+  // READ JOBS ON THE LINE DATA
+  input  logic                     job_push,
+  input  logic [SLOT_W-1:0]        job_slot,
+  input  logic                     job_pop,
+  input  logic [3:0]               job_slot_wait,
+
   // VICTIM DATA
   input  logic                     vread_done_valid,
   input  logic [TXN_W-1:0]         vread_done_txn,
@@ -668,12 +674,54 @@ module tracker
   assign fill_merge = pred_done_q[fill_txn[IDX_W-1:0]] || pred_issued_q[fill_txn[IDX_W-1:0]];
   assign payload_busy = pq_count_q >= 3'd3;
 
+  // READS QUEUED ON AN ENTRY'S SLOT
+  // A read job queued for a slot, whether for a victim or for a snoop, must
+  // still find the slot's old line, so the entry's request waits until the
+  // last such job has left the queue. Each entry counts the pops it still
+  // needs, loaded when its slot is chosen and when a job of its slot is pushed.
+  logic [3:0]   read_wait_q [N];
+  logic [3:0]   read_wait_next [N];
+  logic [N-1:0] job_slot_match;
+  logic         gclk_read_wait;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      job_slot_match[e] = {addr_q[e][SET_W-1:0], way_q[e]} == job_slot;
+      read_wait_next[e] = read_wait_q[e] - {3'd0, job_pop && read_wait_q[e] != 4'd0};
+      if ((l2_valid && l2_entry == TXN_W'(e) && (l2_kind == OP_NEW || l2_kind == OP_REPLAY))
+          || (job_push && job_slot_match[e])) begin
+        read_wait_next[e] = job_slot_wait;
+      end
+    end
+  end
+
+  clock_gate u_cg_read_wait (
+    .clk         (clk),
+    .enable      (job_push | job_pop | l2_valid | handoff | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_read_wait)
+  );
+
+  // A request handed a way at commit inherits the count of the way's entry.
+  always_ff @(posedge gclk_read_wait) begin
+    for (int e = 0; e < N; e++) begin
+      if (rst) begin
+        read_wait_q[e] <= '0;
+      end else if (handoff && handoff_match[e]) begin
+        read_wait_q[e] <= read_wait_next[commit_entry[IDX_W-1:0]];
+      end else begin
+        read_wait_q[e] <= read_wait_next[e];
+      end
+    end
+  end
+
   // REQUEST ISSUE
   // Victims go first, since each holds a write-back buffer or a slot.
   always_comb begin
     for (int e = 0; e < N; e++) begin
       vic_req_ready[e] = vic_live_q[e] && !vic_req_q[e] && state_q[e] != E_DRAIN && !is_lookup[e];
-      own_req_ready[e] = state_q[e] == E_NEED && !gate_q[e] && (!vic_live_q[e] || !vic_dirty_q[e] || vic_read_q[e]);
+      own_req_ready[e] = state_q[e] == E_NEED && !gate_q[e] && (!vic_live_q[e] || !vic_dirty_q[e] || vic_read_q[e])
+                         && read_wait_q[e] == 4'd0;
     end
   end
 
