@@ -210,6 +210,12 @@ deadlock that the models reported.
      - The ownership request of a miss with a dirty victim leaves only once
        the victim has been read into a line buffer. Victim requests go first,
        and one request leaves a cycle.
+   * - tracker
+     - An ownership request also waits while any queued read job, for a
+       victim or a snoop, reads the entry's slot, so that the job still finds
+       the slot's old line. Each entry counts the job pops it needs. The count
+       is loaded in L2, when a job of its slot is pushed and, for a request
+       that takes a way over at a commit, from the committing entry.
    * - commit
      - At the commit of an entry that a blocked request waits behind on its
        line, that request takes the entry's way over, owned in M, without a
@@ -280,7 +286,7 @@ of its ID has been picked or has merged, and commits follow the ID order.
   returns when it likes.
 
 The pipeline model runs in four variants. The table gives the runs of
-``make model`` on four threads with the model files of commit ``aff4105``.
+``make model`` on four threads with the model files of commit ``9e8a073``.
 
 .. list-table::
    :header-rows: 1
@@ -303,30 +309,30 @@ The pipeline model runs in four variants. The table gives the runs of
      - no error
    * - ``pipeline_full``
      - empty set, one full-line write in any place or none, two snoops
-     - 3,957,642
-     - 94 s
+     - 3,952,668
+     - 102 s
      - no error
    * - ``pipeline_snoops``
      - empty set, partial writes, three snoops
-     - 5,128,372
-     - 130 s
+     - 5,124,610
+     - 124 s
      - no error
    * - ``pipeline_held``
      - both ways start with a line in I, S, O or M, partial writes, two
        snoops, no liveness pass
-     - 20,301,938
-     - 134 s
+     - 20,298,344
+     - 137 s
      - no error
    * - ``pipeline_victims``
      - four lines, two partial writes, both ways start held, two snoops, no
        liveness pass
-     - about 4.7 million at the error
-     - 27 s
-     - P4
+     - 10,509,494
+     - 73 s
+     - no error
 
-The held variant needs 2.1 GB of memory, the others less than 600 MB. Where
-the run stops at an error, the state count depends on how the four threads
-share the search.
+The held variant needs 2.1 GB of memory, the victims variant 1.1 GB and the
+others less than 600 MB. Where a run stops at an error, the state count
+depends on how the four threads share the search.
 
 What they leave out: credits and buffer depths, fill beats as separate
 messages, the drain, resets, the link handshake and MBIST (message model).
@@ -379,7 +385,7 @@ Each counterexample is a directed case of the bench.
        grant and the ``COMP_ACK``.
 
 P1 to P3 were found on the pipeline as first built, with snoops in stages S0
-to S4. P4 is found on the RTL as built and is open. Ways 0 and 1 hold dirty
+to S4. P4 was found on the RTL at ``aff4105``. Ways 0 and 1 hold dirty
 lines 1 and 2, writes A (line 0) and B (line 3) are partial, and the home
 returns no data-out credit until cycle 11. Cycles are those of the model.
 
@@ -399,11 +405,21 @@ returns no data-out credit until cycle 11. Cycles are those of the model.
    waiting snoop read takes buffer 0 and reads way 1. Line 3's bytes go out as
    the data of line 2.
 
-The request of a miss waits only for its victim's own read, and not for a
-snoop's read of the same slot that is queued behind it. The race needs the
+The request of a miss waited only for its victim's own read, and not for a
+snoop's read of the same slot that was queued behind it. The race needs the
 snoop in L2 no later than the cycle in which the victim's read takes its
 buffer, and all three buffers held by beats that cannot leave. A pipeline
-model with one line buffer finds the same case with three lines.
+model with one line buffer finds the same case with three lines. With one
+buffer and a rule that held only misses with a dirty victim, the held
+variant found a second form: an invalidation of a line in M queues a read of
+its way, a miss then takes the invalid way without a victim, and its fill is
+written before the read.
+
+Both forms are fixed by the tracker rule that holds an ownership request
+while any queued read job reads the entry's slot (commit ``64a530d``, model
+rule in ``9e8a073``). Removing the rule brings P4 back in the victims
+variant. With one line buffer and the rule in place, the held variant passes
+with 17,285,424 states and the victims variant with 9,439,420.
 
 Memories
 --------
