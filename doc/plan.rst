@@ -527,6 +527,29 @@ because every request now holds an entry and the dependency matrix grows with
 the square of the depth. We set ``TRACKER_DEPTH`` to 32. A power of two also
 keeps every index of the tracker's arrays in range.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``dc3368f``. Later RTL changes need a reason from a
+report, a review or a failing test. At the freeze, synthesis gives 53,231 cells
+and 16,809 um2 with the twelve macros (8,988 um2), at ``TRACKER_DEPTH`` 32.
+The cells grew from the trial syntheses' 47,839 with the merge picks, the
+branch clock gates and the read-job hold of P4. We keep the depth at 32 and
+correct the cell estimate, as the depth rule says. Depth 24 was not measured
+again against the throughput figure.
+
+The floorplan sizes the core from the placed estimate (9,754 um2 of standard
+cells after scan) and the macros at 54% utilization and 3:2. This gives a core
+of 226.80 x 151.20 um and a die of 231.12 x 155.52 um, which is the outline
+fixed at the freeze.
+
+Flat timing
+~~~~~~~~~~~
+
+The block is one level with no hardened partition, so flat timing is the
+sign-off timing of the routed database itself, and no separate flat run
+exists.
+
 Clocks, resets and modes
 ------------------------
 
