@@ -12,7 +12,6 @@ read_def $::env(PICTURE_DEF)
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M9" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/*" visible true
