@@ -149,9 +149,10 @@ plusargs (``test=NAME``).
 Results
 -------
 
-We ran the sign-off command's bench check (run ``tb_bench2``) at commit
-``4fea19f``. Every run named in the table above exists under that name. All
-runs pass except ``test=model_cases``, which fails on P4.
+We ran the whole sign-off of commit ``dc3368f``, the RTL freeze (record
+``runs/signoff.rst``). Its bench check passed every run named in the table
+above, under that name, and so did the same runs on the synthesized and the
+final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -178,22 +179,20 @@ runs pass except ``test=model_cases``, which fails on P4.
      - pass, 2,851 cycles per 1000 lines at ``TRACKER_DEPTH`` 32
      - R1, R10
    * - ``test=model_cases``
-     - fail at cycle 8086: the ``RSP_DATA_I`` data of a snooped victim
-       carries the fill of the miss that took its way
+     - pass, with P4 swept over 30 snoop timings
      - P1 to P4, M1, M2
 
-We ran the protocol models at the same commit. Both message variants and the
-full, snoops and held variants of the pipeline model found no error. The
-victims variant stops on its assertion that snoop data comes from the snooped
-line after 7,034,248 states, which is the fault of P4.
+The protocol models were run at commit ``9e8a073``, whose model files the
+freeze keeps. Both message variants and the full, snoops, held and victims
+variants of the pipeline model found no error, and each of the nine rules
+that ``make -C model broken`` removes brings its counterexample back.
 
-R4 now stands on a stricter rule. The interface note no longer lets a snoop
-wait for a merge, and every run checks each snoop response against five cycles
-plus the cycles in which response-out carried another message or the agent
-held no response-out credit. The largest excused wait was 89 cycles in
-``test=random +seed=1`` under credit stalls, and no response was late.
+R4 stands on a stricter rule than the first fix. A snoop never waits for a
+merge, and every run checks each snoop response against five cycles plus the
+cycles in which response-out carried another message or the agent held no
+response-out credit. No response was late.
 
-Two cases were not rerun. R7 also needs the four-state reset check of a
-netlist, which has not been run since commit ``a7617ff``. R9 is a layout
-result, 251 to 284 ps of insertion delay and 45.3 ps of skew with the macros
-at SS (run ``route_closure``).
+R7's four-state reset check of the final netlist found no control output
+unknown after reset in either clock domain, and R9's clock check measured
+313.6 ps of insertion delay and 46.2 ps of skew at SS with the macros, in the
+same run.
