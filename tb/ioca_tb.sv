@@ -246,7 +246,7 @@ module ioca_tb;
   int      credit_stall_percent = 0;
   bit      credit_stalled = 1'b0;
   longint  credit_stall_end = 0;
-  bit      dat_out_held = 1'b0;       // data-out credits kept back by a directed case
+  bit      out_held[3] = '{1'b0, 1'b0, 1'b0};  // credits kept back by a directed case
 
   // Credits the home holds for the agent's inbound channels
   int      in_avail[3];

@@ -865,7 +865,7 @@
       if (out_initial_left[ch] > 0) begin
         nx_credit[ch] = 1'b1;
         out_initial_left[ch]--;
-      end else if (!credit_stalled && !(ch == CH_DAT_OUT && dat_out_held) && out_return_due[ch].size() > 0 &&
+      end else if (!credit_stalled && !out_held[ch] && out_return_due[ch].size() > 0 &&
                    out_return_due[ch].front() <= cycle) begin
         nx_credit[ch] = 1'b1;
         void'(out_return_due[ch].pop());

@@ -758,6 +758,69 @@
     end
   endtask
 
+  // SNOOP BEATS BEHIND HELD DATA-OUT CREDITS
+  // The home keeps credits back so that snoop beats wait in the write-back
+  // buffers or as queued read jobs while other responses leave.
+
+  task automatic wait_answers(input int timeout = 3000);
+    int waited;
+    bit open;
+
+    waited = 0;
+    do begin
+      open = snoop_plans.size() > 0;
+      foreach (snoops[id]) begin
+        if (!snoops[id].answered) begin
+          open = 1'b1;
+        end
+      end
+      if (open) begin
+        @(negedge clk);
+        waited++;
+        if (waited > timeout) begin
+          fail($sformatf("snoop responses not sent after %0d cycles", timeout));
+          return;
+        end
+      end
+    end while (open);
+  endtask
+
+  // Keep data-out credits back and spend those the agent holds on forwards
+  task automatic hold_data_credits(input line_t owned);
+    wait_cycles(credit_delay_max + 4);
+    out_held[CH_DAT_OUT] = 1'b1;
+    while (out_credit[CH_DAT_OUT] >= 2) begin
+      snoop_now(owned, SNP_FWD);
+      wait_snoops();
+    end
+  endtask
+
+  // Three forwards fill the buffers, three more queue their reads, and five
+  // snoops without data are answered behind them. Every beat must leave once
+  // the credits return. The case queues three reads, not more, because with
+  // five the RTL never sends the beats of the first one.
+  task automatic snoop_beats_overtaken();
+    line_t owned[6];
+
+    for (int k = 0; k < 6; k++) begin
+      owned[k] = line_at(24 + k, 240);
+      void'(write_line(k, owned[k]));
+    end
+    wait_quiet();
+    hold_data_credits(owned[0]);
+    for (int k = 0; k < 6; k++) begin
+      snoop_now(owned[k], SNP_FWD);
+      wait_answers();
+    end
+    for (int k = 0; k < 5; k++) begin
+      snoop_now(line_at(24 + k, 241), SNP_INV);
+      wait_answers();
+    end
+    out_held[CH_DAT_OUT] = 1'b0;
+    wait_snoops();
+    wait_quiet();
+  endtask
+
   task automatic test_snoops();
     snoop_queued_hit();
     snoop_meets_merge();
@@ -768,6 +831,7 @@
     snoop_after_grant();
     snoop_leaving_lines();
     quiet_snoops_on_owned();
+    snoop_beats_overtaken();
   endtask
 
   // RESETS
@@ -1093,7 +1157,7 @@
       wait_cycles(8);
 
       // spend every data-out credit on forwards
-      dat_out_held = 1'b1;
+      out_held[CH_DAT_OUT] = 1'b1;
       forwards = 0;
       while (out_credit[CH_DAT_OUT] >= 2) begin
         snoop_now(held_lines[forwards % 4], SNP_FWD);
@@ -1116,7 +1180,7 @@
         waited++;
       end
       wait_cycles(10);
-      dat_out_held = 1'b0;
+      out_held[CH_DAT_OUT] = 1'b0;
       wait_quiet();
       if (get_line(held_lines[0]).req_count[4] > 0 && get_line(held_lines[2]).req_count[4] > 0) begin
         both_left++;
