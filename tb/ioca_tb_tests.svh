@@ -795,6 +795,17 @@
     end
   endtask
 
+  // Keep response-out credits back and spend those the agent holds on snoops
+  // of lines it never held
+  task automatic hold_response_credits(input line_t unheld);
+    wait_cycles(credit_delay_max + 4);
+    out_held[CH_RSP_OUT] = 1'b1;
+    for (int k = 0; out_credit[CH_RSP_OUT] > 0; k++) begin
+      snoop_now(unheld + line_t'(k * 64), SNP_FWD);
+      wait_answers();
+    end
+  endtask
+
   // Three forwards fill the buffers, three more queue their reads, and five
   // snoops without data are answered behind them. Every beat must leave once
   // the credits return. The case queues three reads, not more, because with
@@ -821,6 +832,47 @@
     wait_quiet();
   endtask
 
+  // Forwards queue their reads behind full buffers: the first ones with their
+  // responses sent, the last four with their responses held for lack of a
+  // response-out credit. Each read then reaches a buffer, but the beats of a
+  // held response must wait for it. The first round fills all eight places of
+  // the read queue and the second seven.
+  task automatic snoop_reads_behind_held_responses(input int sent, input int tag);
+    line_t owned[11];
+
+    for (int k = 0; k < sent + 7; k++) begin
+      owned[k] = line_at(33 + k, tag);
+      void'(write_line(k % 8, owned[k]));
+    end
+    wait_quiet();
+    hold_data_credits(owned[0]);
+    for (int k = 0; k < sent + 3; k++) begin
+      snoop_now(owned[k], SNP_FWD);
+      wait_answers();
+    end
+    hold_response_credits(line_at(33, tag + 1));
+    for (int k = sent + 3; k < sent + 7; k++) begin
+      snoop_now(owned[k], SNP_FWD);
+    end
+    while (snoop_plans.size() > 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+
+    // data credits first, then one response-out credit every 20 cycles
+    out_held[CH_DAT_OUT] = 1'b0;
+    wait_cycles(100);
+    for (int k = 0; k < 4; k++) begin
+      out_held[CH_RSP_OUT] = 1'b0;
+      wait_cycles(1);
+      out_held[CH_RSP_OUT] = 1'b1;
+      wait_cycles(20);
+    end
+    out_held[CH_RSP_OUT] = 1'b0;
+    wait_snoops();
+    wait_quiet();
+  endtask
+
   task automatic test_snoops();
     snoop_queued_hit();
     snoop_meets_merge();
@@ -832,6 +884,8 @@
     snoop_leaving_lines();
     quiet_snoops_on_owned();
     snoop_beats_overtaken();
+    snoop_reads_behind_held_responses(4, 244);
+    snoop_reads_behind_held_responses(3, 254);
   endtask
 
   // RESETS
