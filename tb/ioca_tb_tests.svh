@@ -806,6 +806,17 @@
     end
   endtask
 
+  // One credit every 20 cycles, then all of them
+  task automatic release_response_credits(input int count);
+    for (int k = 0; k < count; k++) begin
+      out_held[CH_RSP_OUT] = 1'b0;
+      wait_cycles(1);
+      out_held[CH_RSP_OUT] = 1'b1;
+      wait_cycles(20);
+    end
+    out_held[CH_RSP_OUT] = 1'b0;
+  endtask
+
   // Three forwards fill the buffers, three more queue their reads, and five
   // snoops without data are answered behind them. Every beat must leave once
   // the credits return. The case queues three reads, not more, because with
@@ -859,17 +870,53 @@
     end
     wait_cycles(20);
 
-    // data credits first, then one response-out credit every 20 cycles
     out_held[CH_DAT_OUT] = 1'b0;
     wait_cycles(100);
-    for (int k = 0; k < 4; k++) begin
-      out_held[CH_RSP_OUT] = 1'b0;
-      wait_cycles(1);
-      out_held[CH_RSP_OUT] = 1'b1;
-      wait_cycles(20);
-    end
-    out_held[CH_RSP_OUT] = 1'b0;
+    release_response_credits(4);
     wait_snoops();
+    wait_quiet();
+  endtask
+
+  // A forward of a line granted by ITOM and not yet merged queues its read
+  // fifth behind full buffers, after a forward whose read takes the whole
+  // line, and must send only the bytes the line holds (none here). The ITOM
+  // line cannot merge because the older write of its ID waits for a held
+  // grant.
+  task automatic partial_read_queued();
+    line_t owned[7];
+    line_t blocker;
+    line_t granted;
+
+    for (int k = 0; k < 7; k++) begin
+      owned[k] = line_at(1 + k, 248);
+      void'(write_line(k, owned[k]));
+    end
+    wait_quiet();
+    blocker = line_at(8, 248);
+    granted = line_at(9, 248);
+    hold(blocker, 1'b1);
+    void'(write_line(7, blocker, 2));
+    void'(write_line(7, granted));
+    wait_comp_ack(granted);
+
+    hold_data_credits(owned[0]);
+    for (int k = 0; k < 6; k++) begin
+      snoop_now(owned[k], SNP_FWD);
+      wait_answers();
+    end
+    hold_response_credits(line_at(1, 249));
+    snoop_now(owned[6], SNP_FWD);
+    snoop_now(granted, SNP_FWD);
+    while (snoop_plans.size() > 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+
+    out_held[CH_DAT_OUT] = 1'b0;
+    wait_cycles(100);
+    release_response_credits(2);
+    wait_snoops();
+    hold(blocker, 1'b0);
     wait_quiet();
   endtask
 
@@ -886,6 +933,7 @@
     snoop_beats_overtaken();
     snoop_reads_behind_held_responses(4, 244);
     snoop_reads_behind_held_responses(3, 254);
+    partial_read_queued();
   endtask
 
   // RESETS
