@@ -100,11 +100,14 @@ module evict
 
   assign attach_ok = attach_valid && |attach_hit;
 
-  // A snoop's beats follow its response. At most four responses are out at
-  // once, so a short distance from the sent count means this one has left.
+  // A snoop's beats follow its response. The responses with data still queued
+  // are numbered from data_sent up to attach_seq, the number the next one will
+  // take, and a response outside that range has left. A distance from
+  // data_sent alone is not enough because a queued read can reach its buffer
+  // after more than four later responses have gone.
   always_comb begin
     for (int b = 0; b < BUFS; b++) begin
-      sent_now[b] = snp_go_q[b] || (3'(data_sent - snp_seq_q[b]) != 3'd0 && 3'(data_sent - snp_seq_q[b]) <= 3'd4);
+      sent_now[b] = snp_go_q[b] || 3'(snp_seq_q[b] - data_sent) >= 3'(attach_seq - data_sent);
     end
   end
 
