@@ -817,20 +817,19 @@
     out_held[CH_RSP_OUT] = 1'b0;
   endtask
 
-  // Three forwards fill the buffers, three more queue their reads, and five
-  // snoops without data are answered behind them. Every beat must leave once
-  // the credits return. The case queues three reads, not more, because with
-  // five the RTL never sends the beats of the first one.
-  task automatic snoop_beats_overtaken();
-    line_t owned[6];
+  // Three forwards fill the buffers, the next ones queue their reads with
+  // their responses sent, and five snoops without data are answered behind
+  // them. Every beat must leave once the credits return.
+  task automatic snoop_beats_overtaken(input int queued, input int tag);
+    line_t owned[9];
 
-    for (int k = 0; k < 6; k++) begin
-      owned[k] = line_at(24 + k, 240);
-      void'(write_line(k, owned[k]));
+    for (int k = 0; k < queued + 3; k++) begin
+      owned[k] = line_at(24 + k, tag);
+      void'(write_line(k % 8, owned[k]));
     end
     wait_quiet();
     hold_data_credits(owned[0]);
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < queued + 3; k++) begin
       snoop_now(owned[k], SNP_FWD);
       wait_answers();
     end
@@ -930,7 +929,10 @@
     snoop_after_grant();
     snoop_leaving_lines();
     quiet_snoops_on_owned();
-    snoop_beats_overtaken();
+    snoop_beats_overtaken(3, 240);
+    snoop_beats_overtaken(4, 242);
+    snoop_beats_overtaken(5, 243);
+    snoop_beats_overtaken(6, 246);
     snoop_reads_behind_held_responses(4, 244);
     snoop_reads_behind_held_responses(3, 254);
     partial_read_queued();
