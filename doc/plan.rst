@@ -543,6 +543,13 @@ cells after scan) and the macros at 54% utilization and 3:2. This gives a core
 of 226.80 x 151.20 um and a die of 231.12 x 155.52 um, which is the outline
 fixed at the freeze.
 
+One RTL change came after the freeze, for a failing case. With data-out
+credits held back, three forwards filling the line buffers and five more
+queueing their reads, the first queued read never sent its beats, because the
+3-bit sequence number of its response had wrapped past the four that a buffer
+compared. A buffer now counts its response as sent once its number lies outside
+those still queued (``b1bd30b``, bench case ``snoop_beats_overtaken``).
+
 Flat timing
 ~~~~~~~~~~~
 
