@@ -705,3 +705,18 @@ Budgets
    * - SLVT
      - at most 25% of cells
      - leakage budget of the bridge
+
+Power is taken from three bench runs on the routed netlist. Full load is the
+workload run, which offers a line every two cycles with a forward snoop on
+every third line. The agent holds it to 2,851 cycles per 1000 lines, measured
+on the RTL at ``dc3368f`` and again at ``52f0112`` by ``+test=workload``, so
+the sustained full-load rate is one line every 2.851 cycles. Quarter load
+carries a quarter of that rate, one line every 4 x 2.851 = 11.404 cycles on
+average, with the same bursts, snoops and stride. The quarter run offers its
+lines at gaps of 11 and 12 cycles that average 11.404, and it must merge them
+at no more than a tenth above that interval, that is at most 12,544 cycles per
+1000 lines. The idle run keeps the link up with no traffic.
+
+The quarter run first offered a line every 8 cycles, which is 36% of the
+full-load rate. The plusarg ``+quarter_interval_milli=8000`` still gives that
+rate, so that the power ratio at the earlier load can be compared.

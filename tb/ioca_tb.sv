@@ -308,8 +308,8 @@ module ioca_tb;
 
   // Traffic generator
   int       gen_mode = 0;                // 0 none, 1 stream, 2 random
-  int       gen_interval = 2;
-  longint   gen_next = 0;
+  int       gen_interval_milli = 2000;   // thousandths of a cycle between lines
+  longint   gen_next_milli = 0;
   int       gen_total = 0;
   int       gen_count = 0;
   line_t    gen_base = 46'h0_1234_5600;

@@ -280,8 +280,10 @@
 
   // TRAFFIC GENERATOR
   // Stream: two-beat bursts to successive lines, some with strobe holes, at
-  // one line every gen_interval cycles. Random: bursts of one to eight beats
-  // into a few sets, so that sets fill and victims are chosen.
+  // one line every gen_interval_milli thousandths of a cycle on average. A
+  // fractional interval mixes the two whole gaps around it. Random: bursts of
+  // one to eight beats into a few sets, so that sets fill and victims are
+  // chosen.
 
   function automatic bit [51:0] stream_address(int index);
     line_t line;
@@ -359,11 +361,11 @@
   function automatic void generator_tick();
     case (gen_mode)
       1: begin
-        if (gen_count < gen_total && cycle >= gen_next && aw_pending.size() < 4) begin
+        if (gen_count < gen_total && cycle * 1000 >= gen_next_milli && aw_pending.size() < 4) begin
           stream_burst();
-          gen_next = gen_next + gen_interval;
-          if (gen_next < cycle - 4) begin
-            gen_next = cycle;
+          gen_next_milli = gen_next_milli + gen_interval_milli;
+          if (gen_next_milli < (cycle - 4) * 1000) begin
+            gen_next_milli = cycle * 1000;
           end
         end
       end

@@ -287,12 +287,12 @@
 
   // LOADS FOR THROUGHPUT AND POWER
 
-  task automatic run_stream(input int interval, input int total, input int snoop_every, input int stride);
+  task automatic run_stream(input int interval_milli, input int total, input int snoop_every, input int stride);
     gen_mode = 1;
-    gen_interval = interval;
+    gen_interval_milli = interval_milli;
     gen_total = total;
     gen_count = 0;
-    gen_next = cycle;
+    gen_next_milli = cycle * 1000;
     gen_stride_lines = stride;
     snoop_every_lines = snoop_every;
     window_from_lines = lines_merged + total / 6;
@@ -306,14 +306,21 @@
   endtask
 
   task automatic test_workload();
-    run_stream(2, 2400, 3, 1);
+    run_stream(2000, 2400, 3, 1);
     report_window("merge_cycles_per_1000_lines", 3000);
     check_counters_running();
   endtask
 
+  // Quarter load offers a quarter of the line rate that the workload run
+  // sustains (2,851 cycles per 1000 lines), so one line every 11.404 cycles.
+  // The bound allows a tenth above the offered interval.
   task automatic test_quarter();
-    run_stream(8, 800, 3, 1);
-    report_window("quarter_cycles_per_1000_lines", 8800);
+    int interval_milli;
+
+    interval_milli = 11404;
+    void'($value$plusargs("quarter_interval_milli=%d", interval_milli));
+    run_stream(interval_milli, 800, 3, 1);
+    report_window("quarter_cycles_per_1000_lines", interval_milli * 11 / 10);
   endtask
 
   task automatic test_idle();
@@ -326,7 +333,7 @@
 
   task automatic test_stride();
     // fill every way with dirty lines, then a 4 KB stride that evicts one on every miss
-    run_stream(2, 1600, 0, 64);
+    run_stream(2000, 1600, 0, 64);
     report_window("stride_cycles_per_1000_lines", 3000);
   endtask
 
@@ -946,10 +953,10 @@
     Burst      b;
 
     gen_mode = 1;
-    gen_interval = 3;
+    gen_interval_milli = 3000;
     gen_total = 400;
     gen_count = 0;
-    gen_next = cycle;
+    gen_next_milli = cycle * 1000;
     snoop_every_lines = 4;
     wait_cycles(400);
     fork
@@ -982,10 +989,10 @@
     Burst      b;
 
     gen_mode = 1;
-    gen_interval = 3;
+    gen_interval_milli = 3000;
     gen_total = 300;
     gen_count = 0;
-    gen_next = cycle;
+    gen_next_milli = cycle * 1000;
     set_ctrl(1'b1);
     set_ctrl(1'b0);
     wait_cycles(200);
