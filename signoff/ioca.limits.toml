@@ -59,3 +59,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_merge_cycles_per_1000_lines"
 max = 3000
+
+# OUTLINE
+# Fixed at RTL freeze: a 3:2 core of 226.80 x 151.20 um at 54% utilization, in a die of 231.12 x 155.52 um.
+[[goal]]
+figure = "die_area_um2"
+max = 35944
