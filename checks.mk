@@ -17,7 +17,7 @@ export SIM_FOUR_STATE
 CHECK_NAMES := clock_tree slvt clock_gating power sram_idle mbist outputs_known scan
 CHECK_TARGETS := $(addprefix check_,$(CHECK_NAMES))
 
-.PHONY: checks checks_bad $(CHECK_TARGETS)
+.PHONY: checks checks_bad power_breakdown $(CHECK_TARGETS)
 
 # Every check runs even after one fails, and the summary lists each report's figures.
 checks:
@@ -70,6 +70,14 @@ check_power: $(addprefix $(CHECK_SIM)/,workload.vcd quarter.vcd idle.vcd)
 	    --sdc $(FLOW_SDC) --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
 	    $(foreach run,workload quarter idle,--run $(run) $(CHECK_SIM)/$(run).log $(CHECK_SIM)/$(run).vcd) \
 	    --full workload --limit-pct idle 15 --limit-pct quarter 40 --report $(CHECKS)/power.rpt
+
+# Where the power of each run goes, by class and by unit, from the windows that check_power has cut. It judges
+# nothing, so it runs after check_power and apart from the checks.
+power_breakdown:
+	$(PYTHON) scripts/power_breakdown.py --def $(CHECK_POWER_DEF) $(if $(CHECK_POWER_SPEF),--spef $(CHECK_POWER_SPEF)) \
+	    --sdc $(FLOW_SDC) --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) --macros $(MACROS) \
+	    $(foreach run,workload quarter idle,--run $(run) $(CHECKS)/power/$(run).vcd) \
+	    --full workload --report $(CHECKS)/power_breakdown.rpt
 
 check_sram_idle: $(addprefix $(CHECK_SIM)/,idle.vcd workload.vcd)
 	$(PYTHON) scripts/check_sram_idle.py --netlist $(CHECK_NETLIST) --macros $(MACROS) \
