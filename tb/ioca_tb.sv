@@ -386,6 +386,7 @@ module ioca_tb;
   `include "ioca_tb_lines.svh"
   `include "ioca_tb_axi.svh"
   `include "ioca_tb_home.svh"
+  `include "ioca_tb_plru.svh"
   `include "ioca_tb_apb.svh"
 
   // PER-CYCLE MONITOR

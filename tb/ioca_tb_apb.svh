@@ -101,6 +101,9 @@
   // DRAIN is expected from the end of a write that sets it and from the start
   // of one that clears it.
   task automatic set_ctrl(input bit drain, input bit mbist_start_bit = 1'b0);
+    if (drain) begin
+      plru_drain_start();
+    end
     if (!drain) begin
       drain_on = 1'b0;
     end

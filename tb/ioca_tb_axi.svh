@@ -150,6 +150,7 @@
     if (drain_on && !b.aw_taken) begin
       fail("W beat without its AW accepted while CTRL.DRAIN is set");
     end
+    plru_beat(b, k);
     b.w_taken++;
     if (b.w_taken == b.len + 1) begin
       void'(w_pending.pop_front());
@@ -179,6 +180,9 @@
                      id, b.addr, b.len, b.size, b.burst_type, resp, b.supported ? 0 : 2));
     end
     bursts_done++;
+    if (b.supported) begin
+      plru_burst_done(b);
+    end
     if (!b.supported) begin
       exp_errors++;
       errors_unacked--;

@@ -44,6 +44,7 @@
     abandon_bursts();
     home_purge();
     rebaseline();
+    plru_reset();
     drain_on = 1'b0;
     exp_lines = 0;
     exp_errors = 0;
@@ -236,6 +237,7 @@
     r.own_op = op;
     r.own_due = cycle + home_latency + rnd_below(latency_jitter + 1);
     own_by_txn[txn] = r;
+    plru_asked(r.line, txn);
   endfunction
 
   function automatic void wb_request(LineRec r, int op, int txn);
@@ -269,6 +271,7 @@
     w.due = cycle + home_latency + rnd_below(latency_jitter + 1);
     wb_by_txn[txn] = w;
     r.wb_txn = txn;
+    plru_victim(r.line, txn);
     if (op == 4) begin
       exp_writebacks++;
       if (snoop_on_writeback != 0) begin
@@ -381,6 +384,7 @@
                      id, latency, s.excused));
     end
     r = lines[s.line];
+    plru_snoop_answered(s.line, s.op);
     if (!s.allowed[op]) begin
       held = dir_name(r.dir);
       if (r.wb_txn >= 0) begin
@@ -828,6 +832,7 @@
           s.beats = 2'b00;
           snoops[id] = s;
           r.snoop_id = id;
+          plru_snoop_sent(p.line, p.op);
           nx_snp_valid = 1'b1;
           nx_snp_opcode = 2'(p.op);
           nx_snp_addr = p.line;

@@ -46,6 +46,7 @@
     end
     r.writes.push_back(w);
     id_writes[w.id].push(w);
+    plru_register(w);
     r.aw_count++;
     set_aw_count[w.line[5:0]]++;
     r.unacked++;

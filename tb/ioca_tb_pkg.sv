@@ -35,6 +35,10 @@ package ioca_tb_pkg;
       return items[0];
     endfunction
 
+    function T at(int index);
+      return items[index];
+    endfunction
+
     function T back();
       return items[$];
     endfunction
@@ -57,6 +61,13 @@ package ioca_tb_pkg;
     longint     seq;
     bit         visible;
     bit         acked;
+    longint     aw_cycle;
+    longint     w_cycle;    // last W beat of the line taken, 0 before
+    longint     b_cycle;    // B of its burst taken, 0 before
+    LineWrite   prev_same;  // previous write to the same line
+    bit         asked;      // first ownership request seen
+    bit         evicted;    // a write-back or eviction went first
+    line_t      victim;
   endclass
 
   class Burst;
@@ -101,6 +112,7 @@ package ioca_tb_pkg;
     int         shown;      // writes made visible so far
     int         shown_at_grant;
     int         fill_gap;   // cycles the home waits between the two beats of a fill
+    LineWrite   last_write;
 
     function new(line_t l);
       line = l;

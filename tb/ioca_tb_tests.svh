@@ -120,6 +120,7 @@
         $finish;
       end
     end
+    plru_drained();
     if (accepted_outstanding() != 0 || accepted_beats_left()) begin
       fail($sformatf("DRAINED with accepted AXI bursts outstanding (%s)", outstanding_summary()));
     end
@@ -276,6 +277,7 @@
     $display("snoops %0d, latency max %0d with up to %0d cycles excused; without contention %0d, max %0d",
              snoops_sent, snoop_latency_max, excused_max, quiet_snoops, quiet_latency_max);
     $display("bursts %0d; write-backs %0d; lines merged %0d", bursts_done, exp_writebacks, lines_merged);
+    plru_summary();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -309,6 +311,7 @@
     run_stream(2000, 2400, 3, 1);
     report_window("merge_cycles_per_1000_lines", 3000);
     check_counters_running();
+    require_victims_checked();
   endtask
 
   // Quarter load offers a quarter of the line rate that the workload run
@@ -321,6 +324,7 @@
     void'($value$plusargs("quarter_interval_milli=%d", interval_milli));
     run_stream(interval_milli, 800, 3, 1);
     report_window("quarter_cycles_per_1000_lines", interval_milli * 11 / 10);
+    require_victims_checked();
   endtask
 
   task automatic test_idle();
@@ -335,6 +339,7 @@
     // fill every way with dirty lines, then a 4 KB stride that evicts one on every miss
     run_stream(2000, 1600, 0, 64);
     report_window("stride_cycles_per_1000_lines", 3000);
+    require_victims_checked();
   endtask
 
   // RANDOM MIX
@@ -524,11 +529,138 @@
     wait_quiet();
   endtask
 
+  // Victims of one set in the order of the replacement rule: misses one at
+  // a time, a hit, a pending PLRU way and an invalidated way
+  task automatic replacement_order();
+    line_t ways[4];
+    line_t held_line;
+    int    exact_before;
+    int    empty_before;
+
+    exact_before = victims_exact;
+    empty_before = empty_takes;
+    for (int t = 0; t < 4; t++) begin
+      void'(write_line(t, line_at(60, 300 + t)));
+    end
+    wait_quiet();
+    for (int t = 0; t < 6; t++) begin
+      void'(write_line(t % 4, line_at(60, 304 + t)));
+      wait_quiet();
+    end
+
+    // ways now hold 308, 306, 309 and 307 with the PLRU way at way 1, and a
+    // hit there moves it to way 3
+    void'(write_line(1, line_at(60, 306), 2));
+    wait_quiet();
+    void'(write_line(2, line_at(60, 310)));
+    wait_quiet();
+
+    // way 0 waits for its upgrade while ways 1 and 2 are touched, so the
+    // PLRU way is pending and the lowest free way goes
+    held_line = line_at(60, 308);
+    snoop_now(held_line, SNP_FWD);
+    wait_snoops();
+    hold(held_line, 1'b1);
+    void'(write_line(3, held_line, 1));
+    wait_request(held_line, 3, 1);
+    void'(write_line(1, line_at(60, 306), 2));
+    void'(write_line(2, line_at(60, 309), 2));
+    wait_cycles(200);
+    void'(write_line(0, line_at(60, 311)));
+    wait_cycles(300);
+    hold(held_line, 1'b0);
+    wait_quiet();
+
+    // an invalidated way goes before the PLRU way
+    snoop_now(line_at(60, 309), SNP_INV);
+    wait_snoops();
+    void'(write_line(0, line_at(60, 312)));
+    wait_quiet();
+
+    if (victims_exact - exact_before != 8 || empty_takes - empty_before != 5) begin
+      fail($sformatf("replacement order: %0d victims checked exactly and %0d empty ways taken, expected 8 and 5",
+                     victims_exact - exact_before, empty_takes - empty_before));
+    end
+  endtask
+
+  // A merged line that is not the last of its burst commits while the B
+  // queue is full, so its way is free for the next miss. Set 58 holds four
+  // dirty lines; the first line of a two-line burst hits way 0, hits on ways
+  // 1 and 3 then wait for B room, and the PLRU way is way 0 again. The miss
+  // that follows must write back way 0 and not way 2. The burst's first line
+  // takes each tracker entry in turn, behind live hits that fill the entries
+  // below it.
+  task automatic commit_without_b_room();
+    line_t spare[27];
+    line_t queued[5];
+    line_t ways[4];
+    line_t incoming;
+    Burst  b;
+    int    waited;
+
+    for (int j = 0; j < 27; j++) begin
+      spare[j] = line_at(21 + j, 400);
+      void'(write_line(j % 8, spare[j]));
+    end
+    for (int j = 0; j < 5; j++) begin
+      queued[j] = line_at(48 + j, 400);
+      void'(write_line(j, queued[j]));
+    end
+    wait_quiet();
+
+    for (int k = 0; k < 28; k++) begin
+      for (int t = 0; t < 4; t++) begin
+        ways[t] = line_at(58, 401 + k * 5 + t);
+        void'(write_line(t, ways[t]));
+      end
+      incoming = line_at(58, 405 + k * 5);
+      wait_quiet();
+      wait_cycles(20);
+
+      bready_percent = 0;
+      for (int j = 0; j < 5; j++) begin
+        void'(write_line(8, queued[j], 1));
+      end
+      wait_cycles(150);
+      for (int j = 0; j < k; j++) begin
+        void'(write_line(9, spare[j], 1));
+      end
+      b = make_burst(10, {ways[0], 6'd0}, 4);
+      post_burst(b);
+      void'(write_line(11, ways[1], 1));
+      void'(write_line(12, ways[3], 1));
+      wait_cycles(200);
+      void'(write_line(13, incoming));
+      waited = 0;
+      while (get_line(incoming).req_count[1] + get_line(incoming).req_count[2] == 0 && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (get_line(ways[0]).req_count[4] != 1 || get_line(ways[2]).req_count[4] != 0) begin
+        fail($sformatf("round %0d: the miss to set 58 wrote back way 0 %0d times and way 2 %0d times, expected once and never",
+                       k, get_line(ways[0]).req_count[4], get_line(ways[2]).req_count[4]));
+      end
+      bready_percent = 100;
+      wait_quiet();
+
+      // empty the set for the next round
+      for (int t = 0; t < 4; t++) begin
+        snoop_now(ways[t], SNP_INV);
+        wait_snoops();
+      end
+      snoop_now(incoming, SNP_INV);
+      wait_snoops();
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_same_set();
     four_misses_in_one_set();
     same_set_interleave();
     victim_write();
     queued_hit_keeps_way();
+    replacement_order();
+    commit_without_b_room();
   endtask
 
   // The oldest grant of a 16-line burst comes last
@@ -1338,6 +1470,9 @@
     foreach (ack_by_txn[i]) begin
       ack_by_txn[i] = new;
     end
+    foreach (set_queue[i]) begin
+      set_queue[i] = new;
+    end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mbist_fault_macro=%d", mbist_fault_macro));
@@ -1377,7 +1512,10 @@
         max_cycles = 60000;
         test_random();
       end
-      "same_set": test_same_set();
+      "same_set": begin
+        max_cycles = 90000;
+        test_same_set();
+      end
       "late_grant": test_late_grant();
       "snoops": test_snoops();
       "resets": test_resets();
