@@ -206,6 +206,11 @@ it back in ``fab_rsp_in_txn`` or ``fab_dat_in_txn``. One entry has at most one
 ownership request and one write-back or eviction outstanding. The two beats of
 a fill may come in either order and may interleave with other fills.
 
+A miss that replaces a valid line sends the victim's ``WRITEBACK`` or
+``EVICT`` with its own txn, before its ownership request. Which line of the
+set leaves is given by the replacement rule of the IOCA implementation plan
+(section Replacement).
+
 Once the agent has a ``GNT_OWN`` or both beats of a fill, it sends
 ``COMP_ACK`` on response out with the txn in ``fab_rsp_out_id``. The home must
 not send a snoop for that line to this agent between sending the grant or fill

@@ -180,9 +180,10 @@ deadlock that the models reported.
        the request was in L0.
    * - L1
      - A miss takes a way without a pending bit, an invalid way first, then
-       the PLRU way. A replay takes an invalid way whose pending bit is still
-       set for it before any other way. With no way left the request waits for
-       any commit.
+       the PLRU way, then the lowest-numbered way (section Replacement). A
+       replay takes an invalid way whose pending bit is still set for it
+       before any other way. With no way left the request waits for any
+       commit.
    * - L1
      - A live victim answers a snoop first, then an entry that holds the line
        and has not had its merge picked (requested, owned, or in L2 with a hit
@@ -259,6 +260,67 @@ deadlock that the models reported.
        leave after their response, write-back beats after their request.
    * - out
      - A ``COMP_ACK`` leaves only in a cycle without a queued snoop response.
+
+Replacement
+-----------
+
+Each set keeps three PLRU bits beside its four pending bits. Bit 0 chooses
+between the pairs of ways, ways 0 and 1 when it is clear and ways 2 and 3 when
+it is set. Bit 1 then chooses way 1 over way 0 when set, and bit 2 chooses way
+3 over way 2. The way the bits point to is the PLRU way. Reset clears the bits,
+so the PLRU way of every set starts at way 0. The tag clear after MBIST, the
+drain walk and snoops leave them as they are.
+
+A lookup touches a way when a new or replayed request hits it, in any state,
+or takes it on a miss. The touch points the bits on the way's path away from
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - way touched
+     - bit 0
+     - bit 1
+     - bit 2
+   * - 0
+     - 1
+     - 1
+     - unchanged
+   * - 1
+     - 1
+     - 0
+     - unchanged
+   * - 2
+     - 0
+     - unchanged
+     - 1
+   * - 3
+     - 0
+     - unchanged
+     - 0
+
+A lookup that is blocked or finds its set full touches nothing, and neither
+does a request that takes a way over at a commit, a snoop or a drain step.
+Touches act in lookup order, so a lookup of the same set in the next cycle
+already sees the touch of the one before it.
+
+A miss takes a way whose pending bit is clear, chosen in this order:
+
+#. for a replay, the lowest-numbered invalid way whose pending bit is still
+   set, which is the way held for it,
+#. the lowest-numbered invalid way,
+#. the PLRU way,
+#. the lowest-numbered way.
+
+With no way left the request waits for a commit. A way's pending bit is set by
+the lookup that touches it and cleared at the commit of the youngest live
+request of its line. The victim's ``WRITEBACK`` or ``EVICT`` carries the
+miss's txn and leaves before the miss's ownership request, so each victim is
+seen at the ports beside the line that replaced it.
+
+The first plan named PLRU replacement and left the tree, the touches and the
+case of a pending PLRU way open. The rule above is the one the RTL was built
+with, and the bench checks it.
 
 Protocol models
 ---------------
@@ -620,6 +682,103 @@ Test
 - The MBIST controller runs March C- on each macro, including both ports of
   the beat-buffer register files. Its paths to the macros are timed at 900 MHz
   in ``mbist``.
+
+Victim check
+~~~~~~~~~~~~
+
+The testbench checks every victim that leaves the agent against the
+replacement rule. It replays the line requests of each set in AW order, with
+the set's lines and the PLRU values that the touches so far allow. The ports
+do not show when a lookup runs, so we bound each way's pending bit instead.
+A way is free when the last write of its line had its B before the new
+request's line was formed, and pending while that line still waits for an
+ownership grant. A way between the two may be either, and the victim must then
+be a way that the rule gives for some mix of them. The observed victim also
+narrows the PLRU values kept for the set.
+
+A set is given up until the next drain or reset when the order of its lookups
+cannot be bounded. That is the case for a request that may meet a live request
+of its own line (it would be blocked and replay later), an invalidation while
+a request of the set is in flight, and a drain. The workload, quarter and
+stride runs have none of these and must check every victim. The same_set run
+adds two cases. ``replacement_order`` walks one set through the rule, with a
+hit, a pending PLRU way and an invalidated way. In ``commit_without_b_room``
+a merged line that is not the last of its burst must commit while the B queue
+is full, and the next miss of its set must then take its way. Live hits below
+it move that line through tracker entries 0 to 27, one round each.
+
+Victims checked by the runs of ``scripts/run_bench.sh`` at commit
+``6e7de94``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - victims
+     - checked exactly
+     - against two or more ways
+   * - workload
+     - 2,144
+     - 2,144
+     - 0
+   * - quarter
+     - 544
+     - 544
+     - 0
+   * - stride
+     - 1,344
+     - 1,344
+     - 0
+   * - same_set
+     - 110
+     - 53
+     - 30
+   * - late_grant
+     - 16
+     - 16
+     - 0
+   * - snoops
+     - 8
+     - 4
+     - 0
+   * - model_cases
+     - 68
+     - 12
+     - 0
+   * - random, seeds 1 and 2
+     - 1,076 and 1,009
+     - 4 and 5
+     - 4 and 4
+
+The random runs give up their three sets almost at once, because they write
+the same lines again and again with snoops among them, so their victims are
+checked only for being lines that the agent held.
+
+The sign-off mutant run on that commit catches 28 of 30 mutants and 18 of 20
+in control logic. The victim check catches 91 (the set's pending and PLRU bits
+never written back), 100 (the PLRU bits of set 41 cleared in every cycle the
+set state is clocked) and 104 (tracker entry 18 waits for B room at every
+commit). Four survive.
+
+- 107 can be seen at no port. It writes the has-beats field of the fourth
+  place of the line request queue in every cycle in which the queue is
+  clocked. A line request is only formed while the queue and the W beats in
+  flight leave room, so that place is written by a new request only when it
+  is empty, and while it is full the queue is clocked only for a pop, which
+  moves its contents to the third place in the same edge. The extra write
+  therefore lands on an empty place, or on one whose value the shift has
+  already taken.
+- 24 counts an owned entry whose predecessor is done as idle for the root
+  clock gate, so the gate could stop the clock before the entry's merge is
+  picked. Such an entry is picked in the cycle it becomes ready unless a
+  queued merge, a payload write, one of its own fill beats, a byte-valid
+  clear or a snoop to its line holds it back, and each of these keeps its own
+  unit busy. We found no case that shows the mutant at the ports, and the
+  sign-off's proof did not finish, so it may be equivalent.
+- 27 and 93 were caught by ``snoop_beats_overtaken`` before the fix of
+  ``b1bd30b``. With a buffer now taking its response as sent from the
+  responses still queued, neither leaves beats waiting, and both survive in
+  the whole run of ``52f0112`` as well.
 
 Floorplan
 ---------
