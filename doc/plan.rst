@@ -706,6 +706,8 @@ hit, a pending PLRU way and an invalidated way. In ``commit_without_b_room``
 a merged line that is not the last of its burst must commit while the B queue
 is full, and the next miss of its set must then take its way. Live hits below
 it move that line through tracker entries 0 to 27, one round each.
+``scripts/bench_bad_victims.sh`` builds the bench on a lookup that never
+touches its PLRU bits and expects the stride run to fail its victim check.
 
 Victims checked by the runs of ``scripts/run_bench.sh`` at commit
 ``6e7de94``:
