@@ -140,3 +140,30 @@ checks_bad:
 	    --chains 2 --report $(CHECK_BAD)/scan.rpt
 	grep -q '^FAIL chain1_length 7' $(CHECK_BAD)/scan.rpt
 	@echo "checks_bad: every check failed on its bad case"
+
+# POWER AND IR DROP OF EACH LOAD
+# The sign-off command's power and ir checks on the sustained window of each load run, one output folder a run,
+# then the table of their figures, with the full-load drop scaled to 1.25 times its power.
+WORKLOADS := workload quarter idle
+WORKLOAD_THREADS ?= 1
+WORKLOAD_IR_RUNS := $(addprefix workload_ir_,$(WORKLOADS))
+
+.PHONY: workload_ir $(WORKLOAD_IR_RUNS) workload_ir_bad
+
+workload_ir: $(WORKLOAD_IR_RUNS)
+	$(PYTHON) scripts/workload_ir.py $(foreach run,$(WORKLOADS),--run $(run) build/signoff/ir_$(run)) \
+	    --table $(CHECKS)/workload_ir.rst --report $(CHECKS)/workload_ir.rpt
+
+# A failed run still leaves its report, which the table then rejects.
+$(WORKLOAD_IR_RUNS): workload_ir_%:
+	@mkdir -p build/signoff
+	signoff run signoff/$(TOP)_workloads.toml -D build=$(BUILD) -D workload=$* -j $(WORKLOAD_THREADS) \
+	    --only power,ir --out build/signoff/ir_$* > build/signoff/ir_$*.log 2>&1 || true
+	tail -n 12 build/signoff/ir_$*.log
+
+workload_ir_bad:
+	@mkdir -p $(CHECK_BAD)
+	! $(PYTHON) scripts/workload_ir.py $(foreach run,$(WORKLOADS),--run $(run) $(CHECK_CASES)/workload_ir/$(run)) \
+	    --table $(CHECK_BAD)/workload_ir.rst --report $(CHECK_BAD)/workload_ir.rpt
+	grep -q '^FAIL drop_VSS_quarter' $(CHECK_BAD)/workload_ir.rpt
+	grep -q '^FAIL run_idle' $(CHECK_BAD)/workload_ir.rpt
