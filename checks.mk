@@ -102,7 +102,7 @@ check_scan: $(CHECK_SIM)/scan.log
 CHECK_BAD := $(CHECKS)/bad
 CHECK_CASES := tests/cases
 
-checks_bad:
+checks_bad: workload_ir_bad
 	@mkdir -p $(CHECK_BAD)
 	! $(PYTHON) scripts/check_clock_tree.py --def $(CHECK_CASES)/clock_skewed.def \
 	    --spef $(CHECK_CASES)/clock_skewed.spef --sdc $(CHECK_CASES)/clock_skewed.sdc \
