@@ -102,7 +102,7 @@ check_scan: $(CHECK_SIM)/scan.log
 CHECK_BAD := $(CHECKS)/bad
 CHECK_CASES := tests/cases
 
-checks_bad: workload_ir_bad
+checks_bad: workload_ir_bad check_pin_table_bad
 	@mkdir -p $(CHECK_BAD)
 	! $(PYTHON) scripts/check_clock_tree.py --def $(CHECK_CASES)/clock_skewed.def \
 	    --spef $(CHECK_CASES)/clock_skewed.spef --sdc $(CHECK_CASES)/clock_skewed.sdc \
@@ -167,3 +167,22 @@ workload_ir_bad:
 	    --table $(CHECK_BAD)/workload_ir.rst --report $(CHECK_BAD)/workload_ir.rpt
 	grep -q '^FAIL drop_VSS_quarter' $(CHECK_BAD)/workload_ir.rpt
 	grep -q '^FAIL run_idle' $(CHECK_BAD)/workload_ir.rpt
+
+# PIN TABLE
+# The integration note's pin table and the list of every signal pin beside it are written from the routed DEF.
+PIN_TABLE := --def $(BUILD)/8_route.def --doc doc/integration.rst --csv doc/ioca_pins.csv
+
+.PHONY: pin_table check_pin_table check_pin_table_bad
+
+pin_table:
+	$(PYTHON) scripts/pin_table.py $(PIN_TABLE)
+
+check_pin_table:
+	$(PYTHON) scripts/pin_table.py --check $(PIN_TABLE)
+
+# A pin inside the die must stop the table.
+check_pin_table_bad:
+	@mkdir -p $(CHECK_BAD)
+	! $(PYTHON) scripts/pin_table.py --check --def $(CHECK_CASES)/pins_off_edge.def --doc doc/integration.rst \
+	    --csv doc/ioca_pins.csv > $(CHECK_BAD)/pin_table.log 2>&1
+	grep -q 'rst_n at (12.042, 62.364) is not on an edge' $(CHECK_BAD)/pin_table.log
