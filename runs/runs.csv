@@ -14,3 +14,4 @@ tracker_timing_0e955f8,2026-12-20,0e955f8,detailed placement,48.0,0.0,,,,
 layout_0b0b20c,2026-12-20,0b0b20c,sign-off (slack electrical power ir crossings structure),41.6,0.0,12.9,0,0,19521
 signoff_dc3368f,2026-12-20,dc3368f,sign-off (whole run; command PASS; quarter-load power check fails),20.5,0.0,14.2,0,0,20285
 signoff_52f0112,2026-12-20,52f0112,sign-off (whole run; command PASS; quarter-load power check fails),25.5,0.0,10.1,0,0,20332
+workload_power,2026-12-20,619a512,sign-off (power and IR of the workload quarter and idle windows),,,,,,
