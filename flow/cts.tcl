@@ -95,29 +95,40 @@ foreach inst [$block getInsts] {
 puts "root gate [$root getName], [llength $branches] branch gates"
 
 # GATE PLACES
-# The root gate stands at the clock pin in the south-west corner, and each branch gate at the centre of its registers.
+# The root gate stands at the clock pin in the south-west corner, each macro's gate beside the macro's clock pin, and
+# every other branch gate at the centre of its registers.
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set pin_box [$clock_port getBBox]
 set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 place_inst -name [$root getName] -location [list [expr {$core_x + 2.0}] $pin_y]
 
-foreach gate $branches {
-    set registers [lmap iterm [loads_of [[$gate findITerm GCLK] getNet]] { $iterm getInst }]
-    place_inst -name [$gate getName] -location [centre_of $registers]
+proc beside_pin {iterm} {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -4.0 : 2.0}]
+    set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+    list [expr {[ord::dbu_to_microns $edge] + $side}] [ord::dbu_to_microns $pin_y]
 }
 
-# MACRO CLOCK PINS
-# The macros come off the root's net while the tree is built, and are hung on the register tree afterwards.
-set core_net [[$root findITerm GCLK] getNet]
-set macro_pins {}
-foreach iterm [loads_of $core_net] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_pins $iterm
-        $iterm disconnect
+set macro_gates {}
+foreach gate $branches {
+    set loads [loads_of [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        lappend macro_gates $gate
+        place_inst -name [$gate getName] -location [beside_pin [lindex $loads 0]]
+    } else {
+        place_inst -name [$gate getName] -location [centre_of [lmap iterm $loads { $iterm getInst }]]
     }
 }
-puts "macro clock pins taken off the root: [llength $macro_pins]"
+
+# MACRO CLOCK GATES
+# The macros' gates come off the root's net while the tree is built, and are hung on the register tree afterwards.
+set core_net [[$root findITerm GCLK] getNet]
+foreach gate $macro_gates {
+    [$gate findITerm CLK] disconnect
+}
+puts "macro clock gates taken off the root: [llength $macro_gates]"
 
 # TRUNK
 # The root gate drives a strong buffer beside it, and the trunk runs from there to the tap at the centre of all the
@@ -169,8 +180,9 @@ clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx8_A
     -max_skew 60 -max_slew 55 -no_gate_clones
 
 # MACROS ON THE REGISTER TREE
-# Each macro clock pin gets a buffer of its own beside the pin, a twin of the leaf buffer of the root's tree nearest
-# to it on the same input net, so that the macro is clocked with that leaf's registers.
+# Each macro's gate is hung on the tree one level above the leaf buffer nearest to the macro's clock pin, on the
+# input net of that leaf's driver. A gate in place of the leaf itself clocked the macros up to 60 ps after the
+# registers at SS, because the gate is slower than a buffer, and the skew rose from 46 to 77 ps.
 proc leaf_buffers {net} {
     set found {}
     foreach iterm [loads_of $net] {
@@ -190,10 +202,8 @@ proc leaf_buffers {net} {
 set leaves [leaf_buffers $core_net]
 puts "leaf buffers of the root's tree: [llength $leaves]"
 
-set count 0
-foreach iterm $macro_pins {
-    set macro [$iterm getInst]
-    set box [$macro getBBox]
+foreach gate $macro_gates {
+    set iterm [lindex [loads_of [[$gate findITerm GCLK] getNet]] 0]
     lassign [$iterm getAvgXY] ok pin_x pin_y
     set nearest NULL
     set distance 1e12
@@ -205,17 +215,11 @@ foreach iterm $macro_pins {
             set distance $apart
         }
     }
-    set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -4.0 : 2.0}]
-    set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] clk_macro_buffer_$count]
-    set net [odb::dbNet_create $block clk_macro_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    place_inst -name [$buffer getName] -location [list [expr {[ord::dbu_to_microns $edge] + $side}] [ord::dbu_to_microns $pin_y]]
-    puts "[$macro getName]/[[$iterm getMTerm] getName] beside its pin, twin of [$nearest getName] [ord::dbu_to_microns [expr {round($distance)}]] um away"
-    incr count
+    set parent [driver_of [[$nearest findITerm A] getNet]]
+    set hook [expr {[is_buffer $parent] ? $parent : $nearest}]
+    [$gate findITerm CLK] connect [[$hook findITerm A] getNet]
+    place_inst -name [$gate getName] -location [beside_pin $iterm]
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] gated beside its pin, on the input of [$hook getName], driver of [$nearest getName] [ord::dbu_to_microns [expr {round($distance)}]] um away"
 }
 global_connect
 detailed_placement

@@ -96,6 +96,7 @@ module beat_buffer
   for (genvar g = 0; g < 4; g++) begin : g_file
     sram_rf_64x64 u_file (
       .clk         (clk),
+      .scan_en     (scan_en),
       .we          (we),
       .waddr       (waddr),
       .wdata       (wdata[g*64 +: 64]),

@@ -544,6 +544,7 @@ module lookup
 
   sram_64x256 u_tag_ram (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (ram_ce),
     .we          (ram_we),
     .addr        (ram_addr),

@@ -419,6 +419,7 @@ module merge
   // beat 1 (bytes 32-47 and 48-63).
   sram_256x128 u_d0 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (pair_ce[0]),
     .we          (pair_we[0]),
     .addr        (pair_addr[0]),
@@ -436,6 +437,7 @@ module merge
 
   sram_256x128 u_d1 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (pair_ce[1]),
     .we          (pair_we[1]),
     .addr        (pair_addr[1]),
@@ -453,6 +455,7 @@ module merge
 
   sram_256x128 u_d2 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (pair_ce[0]),
     .we          (pair_we[0]),
     .addr        (pair_addr[0]),
@@ -470,6 +473,7 @@ module merge
 
   sram_256x128 u_d3 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (pair_ce[1]),
     .we          (pair_we[1]),
     .addr        (pair_addr[1]),
@@ -487,6 +491,7 @@ module merge
 
   sram_256x64 u_byte_valid (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (bv_ce),
     .we          (bv_we),
     .addr        (bv_addr),

@@ -1,6 +1,7 @@
 // Line data RAM of 256 words by 128 bits behind its MBIST mux.
 module sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
 
   // MISSION PORT
   input  logic         ce,
@@ -31,9 +32,20 @@ module sram_256x128 (
   assign macro_addr = bist_sel ? bist_addr : addr;
   assign macro_wdata = bist_sel ? {128{bist_data}} : wdata;
 
+  // MACRO CLOCK GATE
+  // The macro takes a clock edge only when it is enabled, because its clock pin draws power at every edge.
+  logic macro_clk;
+
+  clock_gate u_cg_macro (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   // MACRO
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

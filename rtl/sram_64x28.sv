@@ -1,6 +1,7 @@
 // Tracker payload RAM of 64 words by 28 bits behind its MBIST mux.
 module sram_64x28 (
   input  logic         clk,
+  input  logic         scan_en,
 
   // MISSION PORT
   input  logic         ce,
@@ -31,9 +32,20 @@ module sram_64x28 (
   assign macro_addr = bist_sel ? bist_addr[5:0] : addr;
   assign macro_wdata = bist_sel ? {28{bist_data}} : wdata;
 
+  // MACRO CLOCK GATE
+  // The macro takes a clock edge only when it is enabled, because its clock pin draws power at every edge.
+  logic macro_clk;
+
+  clock_gate u_cg_macro (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   // MACRO
   fakeram7_64x28 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

@@ -1,6 +1,7 @@
 // Beat buffer register file of 64 words by 64 bits behind its MBIST mux.
 module sram_rf_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
 
   // WRITE PORT
   input  logic        we,
@@ -36,15 +37,34 @@ module sram_rf_64x64 (
   assign macro_ren = bist_sel ? (bist_ce & ~bist_we) : re;
   assign macro_raddr = bist_sel ? bist_addr[5:0] : raddr;
 
+  // MACRO CLOCK GATES
+  // Each port takes a clock edge only when it is enabled, because its clock pin draws power at every edge.
+  logic macro_wclk;
+  logic macro_rclk;
+
+  clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (scan_en),
+    .gated_clk   (macro_wclk)
+  );
+
+  clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (scan_en),
+    .gated_clk   (macro_rclk)
+  );
+
   // MACRO
-  // Both ports run on the one clock and every write stores the whole word.
+  // Every write stores the whole word.
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
+    .wclk      (macro_wclk),
     .wen_in    (macro_wen),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (clk),
+    .rclk      (macro_rclk),
     .ren_in    (macro_ren),
     .raddr_in  (macro_raddr),
     .rdata_out (rdata)

@@ -1385,6 +1385,7 @@ module tracker
 
   sram_64x28 u_payload0 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (p0_ce),
     .we          (p0_we),
     .addr        (p0_addr),
@@ -1402,6 +1403,7 @@ module tracker
 
   sram_64x28 u_payload1 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (p1_ce),
     .we          (p1_we),
     .addr        (p1_addr),

@@ -56,6 +56,7 @@ module apb_regs_tb;
 
   apb_regs u_dut (
     .apb_clk          (apb_clk),
+    .scan_en          (1'b0),
     .apb_rst_n_sync   (apb_rst_n_sync),
     .apb_psel         (psel),
     .apb_penable      (penable),

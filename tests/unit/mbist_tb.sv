@@ -32,6 +32,7 @@ module mbist_tb;
 
   mbist u_mbist (
     .clk         (clk),
+    .scan_en     (1'b0),
     .rst         (rst),
     .start_apb   (start_apb),
     .test_mode   (test_mode),
@@ -55,27 +56,27 @@ module mbist_tb;
   // Mission ports stay idle, so every access comes from the controller.
   for (genvar index = 0; index < 4; index++) begin : g_data
     sram_256x128 u_sram (
-      .clk (clk), .ce (1'b0), .we (1'b0), .addr (8'd0), .wdata (128'd0), .rdata (),
+      .clk (clk), .scan_en (1'b0), .ce (1'b0), .we (1'b0), .addr (8'd0), .wdata (128'd0), .rdata (),
       .bist_sel (bist_sel[index]), .bist_ce (bist_ce), .bist_we (bist_we), .bist_addr (bist_addr),
       .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect), .bist_err (bist_err[index])
     );
   end
 
   sram_256x64 u_byte_valid (
-    .clk (clk), .ce (1'b0), .we (1'b0), .addr (8'd0), .wdata (64'd0), .rdata (),
+    .clk (clk), .scan_en (1'b0), .ce (1'b0), .we (1'b0), .addr (8'd0), .wdata (64'd0), .rdata (),
     .bist_sel (bist_sel[4]), .bist_ce (bist_ce), .bist_we (bist_we), .bist_addr (bist_addr),
     .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect), .bist_err (bist_err[4])
   );
 
   sram_64x256 u_tag (
-    .clk (clk), .ce (1'b0), .we (1'b0), .addr (6'd0), .wdata (256'd0), .rdata (),
+    .clk (clk), .scan_en (1'b0), .ce (1'b0), .we (1'b0), .addr (6'd0), .wdata (256'd0), .rdata (),
     .bist_sel (bist_sel[5]), .bist_ce (bist_ce), .bist_we (bist_we), .bist_addr (bist_addr),
     .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect), .bist_err (bist_err[5])
   );
 
   for (genvar index = 0; index < 4; index++) begin : g_beats
     sram_rf_64x64 u_sram (
-      .clk (clk), .we (1'b0), .waddr (6'd0), .wdata (64'd0), .re (1'b0), .raddr (6'd0), .rdata (),
+      .clk (clk), .scan_en (1'b0), .we (1'b0), .waddr (6'd0), .wdata (64'd0), .re (1'b0), .raddr (6'd0), .rdata (),
       .bist_sel (bist_sel[6 + index]), .bist_ce (bist_ce), .bist_we (bist_we), .bist_addr (bist_addr),
       .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect), .bist_err (bist_err[6 + index])
     );
@@ -83,7 +84,7 @@ module mbist_tb;
 
   for (genvar index = 0; index < 2; index++) begin : g_payload
     sram_64x28 u_sram (
-      .clk (clk), .ce (1'b0), .we (1'b0), .addr (6'd0), .wdata (28'd0), .rdata (),
+      .clk (clk), .scan_en (1'b0), .ce (1'b0), .we (1'b0), .addr (6'd0), .wdata (28'd0), .rdata (),
       .bist_sel (bist_sel[10 + index]), .bist_ce (bist_ce), .bist_we (bist_we), .bist_addr (bist_addr),
       .bist_data (bist_data), .bist_check (bist_check), .bist_expect (bist_expect), .bist_err (bist_err[10 + index])
     );

@@ -35,6 +35,7 @@ module sram_tb;
 
   sram_256x128 u_line (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr),
@@ -52,6 +53,7 @@ module sram_tb;
 
   sram_rf_64x64 u_beats (
     .clk         (clk),
+    .scan_en     (1'b0),
     .we          (rf_we),
     .waddr       (rf_waddr),
     .wdata       (rf_wdata),
