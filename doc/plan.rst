@@ -756,11 +756,12 @@ The random runs give up their three sets almost at once, because they write
 the same lines again and again with snoops among them, so their victims are
 checked only for being lines that the agent held.
 
-The sign-off mutant run on that commit catches 28 of 30 mutants and 18 of 20
-in control logic. The victim check catches 91 (the set's pending and PLRU bits
-never written back), 100 (the PLRU bits of set 41 cleared in every cycle the
-set state is clocked) and 104 (tracker entry 18 waits for B room at every
-commit). Four survive.
+The sign-off mutant run on that commit (``signoff run signoff/ioca.toml
+--only mutants``) catches 28 of 30 mutants and 18 of 20 in control logic,
+against 28 of 30 and 15 of 20 in the whole run of ``52f0112``. The victim
+check catches 91 (the set's pending and PLRU bits never written back), 100
+(the PLRU bits of set 41 cleared in every cycle the set state is clocked) and
+104 (tracker entry 18 waits for B room at every commit). Four survive.
 
 - 107 can be seen at no port. It writes the has-beats field of the fourth
   place of the line request queue in every cycle in which the queue is
@@ -778,9 +779,17 @@ commit). Four survive.
   unit busy. We found no case that shows the mutant at the ports, and the
   sign-off's proof did not finish, so it may be equivalent.
 - 27 and 93 were caught by ``snoop_beats_overtaken`` before the fix of
-  ``b1bd30b``. With a buffer now taking its response as sent from the
-  responses still queued, neither leaves beats waiting, and both survive in
-  the whole run of ``52f0112`` as well.
+  ``b1bd30b``, and both survive in the whole run of ``52f0112`` as well. A
+  buffer now takes its response as sent once the response's number lies
+  outside those still queued. 27 numbers every response instead of those
+  with data, on the side that numbers them and on the side that counts them
+  out alike, and at most four are queued, so each buffer still sees its own
+  response leave. 93 never latches that a buffer's response has left, so a
+  buffer whose beats wait for data-out credits can count its response as
+  queued again once eight later responses with data have moved the numbers
+  round. Its beats then wait until the queue empties. That is a delay and not
+  a lost beat, and the interface sets no bound on it, so no check at the
+  ports can tell.
 
 Floorplan
 ---------
