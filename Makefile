@@ -99,22 +99,43 @@ $(BUILD)/9_final.gds: $(BUILD)/8_route.odb flow/gds.py
 	    --allow-empty 'fake.*' -o $@ 2>&1 | tee $(BUILD)/logs/9_gds.log
 
 # HAND-OFF VIEWS
-# A timing model and parasitics for each corner, each corner in a session of its own, the constraints of each mode,
+# The views come from the routed database, or from a later stage's (make views VIEW_STAGE=NAME): the parasitics of
+# each corner, a timing model for each mode and corner, each in a session of its own, the constraints of each mode,
 # the LEF abstract, the netlist and the GDS.
 HANDOFF := $(BUILD)/handoff
+VIEW_STAGE ?= 8_route
+VIEW_DB := $(BUILD)/$(VIEW_STAGE).odb
 VIEW_CORNERS := SS TT FF
 MODES := func shift mbist
-HANDOFF_VIEWS := $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(c).lib) $(foreach m,$(MODES),$(HANDOFF)/$(TOP)_$(m).sdc) \
-    $(HANDOFF)/$(TOP).gds
+# Both test modes hold test_mode at 1, which opens the reset synchronizers: the resets then reach the reset-gated
+# outputs (axi_awready, axi_wready, the credit returns, fab_link_up) through logic alone, and the clock-to-output
+# delays of those outputs and the resets' own checks differ from func. Each mode therefore has its own models.
+MODEL_VIEWS := $(foreach m,$(MODES),$(foreach c,$(VIEW_CORNERS),$(m)_$(c)))
+HANDOFF_VIEWS := $(foreach v,$(MODEL_VIEWS),$(HANDOFF)/$(TOP)_$(v).lib) $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(c).spef) \
+    $(foreach m,$(MODES),$(HANDOFF)/$(TOP)_$(m).sdc) $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds
+export VIEW_STAGE
 views: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/8_route.odb flow/view_model.tcl $(LAYOUT_INPUTS)
+$(HANDOFF)/$(TOP)_%.spef: $(VIEW_DB) flow/view_parasitics.tcl $(LAYOUT_INPUTS)
 	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=$* $(RUN_LAYOUT) flow/view_model.tcl > $(BUILD)/logs/view_model_$*.log 2>&1
+	VIEW_CORNER=$* $(RUN_LAYOUT) flow/view_parasitics.tcl > $(BUILD)/logs/view_parasitics_$*.log 2>&1
 
-$(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/8_route.odb flow/view_block.tcl constraints/%.sdc $(LAYOUT_INPUTS)
-	@mkdir -p $(HANDOFF)
+define model_view
+$(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(VIEW_DB) $(HANDOFF)/$(TOP)_$(2).spef flow/view_model.tcl constraints/$(1).sdc $(LAYOUT_INPUTS)
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(RUN_LAYOUT) flow/view_model.tcl > $(BUILD)/logs/view_model_$(1)_$(2).log 2>&1
+endef
+$(foreach m,$(MODES),$(foreach c,$(VIEW_CORNERS),$(eval $(call model_view,$(m),$(c)))))
+
+$(HANDOFF)/$(TOP)_%.sdc: $(VIEW_DB) $(HANDOFF)/$(TOP)_SS.spef flow/view_block.tcl constraints/%.sdc $(LAYOUT_INPUTS)
 	VIEW_MODE=$* $(RUN_LAYOUT) flow/view_block.tcl > $(BUILD)/logs/view_block_$*.log 2>&1
+
+# The abstract's M9 power pins are cut to the straps under the bumps that the sign-off configuration lists.
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(VIEW_DB) flow/view_abstract.tcl flow/view_abstract.py signoff/$(TOP).toml \
+    $(LAYOUT_INPUTS)
+	@mkdir -p $(HANDOFF)
+	$(RUN_LAYOUT) flow/view_abstract.tcl > $(BUILD)/logs/view_abstract.log 2>&1
+	$(PYTHON) flow/view_abstract.py $(BUILD)/views/$(TOP)_abstract.lef --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --config signoff/$(TOP).toml -o $(HANDOFF)/$(TOP).lef | tee -a $(BUILD)/logs/view_abstract.log
 
 $(HANDOFF)/$(TOP).gds: $(BUILD)/9_final.gds
 	@mkdir -p $(HANDOFF)
