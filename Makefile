@@ -102,6 +102,7 @@ $(BUILD)/9_final.gds: $(BUILD)/8_route.odb flow/gds.py
 # The views come from the routed database, or from a later stage's (make views VIEW_STAGE=NAME): the parasitics of
 # each corner, a timing model for each mode and corner, each in a session of its own, the constraints of each mode,
 # the LEF abstract, the netlist and the GDS.
+.PHONY: check_views check_views_bad
 HANDOFF := $(BUILD)/handoff
 VIEW_STAGE ?= 8_route
 VIEW_DB := $(BUILD)/$(VIEW_STAGE).odb
@@ -140,6 +141,46 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(VIEW_DB) flow/view_abstract.tcl f
 $(HANDOFF)/$(TOP).gds: $(BUILD)/9_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# CHECKS OF THE VIEWS
+# Each model against OpenSTA's timing of the block at its ports, with the same constraints and parasitics. Every
+# model is checked even after one fails, and the summary gives each one's verdict and worst differences.
+VIEW_CHECKS := build/checks/views
+corner_libs = $(foreach v,LVT RVT SLVT,$(foreach g,AO_$(v)_$(1)_nldm_211120.lib.gz INVBUF_$(v)_$(1)_nldm_220122.lib.gz \
+    OA_$(v)_$(1)_nldm_211120.lib.gz SIMPLE_$(v)_$(1)_nldm_211120.lib.gz SEQ_$(v)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(g))) \
+    $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+check_model = $(PYTHON) scripts/check_views_timing.py --model $(1) --sdc $(BUILD)/views/$(TOP)_$(2)_$(3).sdc \
+    --netlist $(HANDOFF)/$(TOP).v --spef $(HANDOFF)/$(TOP)_$(3).spef --libs $(call corner_libs,$(3)) --top $(TOP) \
+    --work $(4) --report $(4).rpt
+
+check_views: views
+	@mkdir -p $(VIEW_CHECKS)
+	@rm -f $(foreach v,$(MODEL_VIEWS),$(VIEW_CHECKS)/$(v).rpt)
+	-@$(MAKE) --no-print-directory -k $(addprefix check_view_,$(MODEL_VIEWS))
+	@status=0; for view in $(MODEL_VIEWS); do \
+	  if [ -f $(VIEW_CHECKS)/$$view.rpt ]; then grep -E '^(PASS|FAIL) model|^INFO worst' $(VIEW_CHECKS)/$$view.rpt | sed "s/^/$$view: /"; \
+	  else echo "$$view: FAIL no report"; status=1; fi; \
+	  ! grep -q '^FAIL' $(VIEW_CHECKS)/$$view.rpt 2>/dev/null || status=1; \
+	done; exit $$status
+
+check_view_%:
+	@echo "model of $* against the block: $(VIEW_CHECKS)/$*.rpt"
+	@$(call check_model,$(HANDOFF)/$(TOP)_$*.lib,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(VIEW_CHECKS)/$*) \
+	    > $(VIEW_CHECKS)/$*.log 2>&1
+
+# The check must fail on a model with one arc moved, one pin dropped, and one cut short.
+check_views_bad: views
+	@mkdir -p $(VIEW_CHECKS)/bad
+	$(PYTHON) tests/cases/bad_model.py $(HANDOFF)/$(TOP)_func_SS.lib --shift axi_awvalid setup_rising 40 \
+	    -o $(VIEW_CHECKS)/bad/arc_moved.lib
+	! $(call check_model,$(VIEW_CHECKS)/bad/arc_moved.lib,func,SS,$(VIEW_CHECKS)/bad/arc_moved) > $(VIEW_CHECKS)/bad/arc_moved.log 2>&1
+	grep -q 'FAIL axi_awvalid: setup against clk' $(VIEW_CHECKS)/bad/arc_moved.log
+	$(PYTHON) tests/cases/bad_model.py $(HANDOFF)/$(TOP)_func_SS.lib --drop axi_bvalid -o $(VIEW_CHECKS)/bad/pin_dropped.lib
+	! $(call check_model,$(VIEW_CHECKS)/bad/pin_dropped.lib,func,SS,$(VIEW_CHECKS)/bad/pin_dropped) > $(VIEW_CHECKS)/bad/pin_dropped.log 2>&1
+	grep -q 'FAIL axi_bvalid: port of the netlist missing from the model' $(VIEW_CHECKS)/bad/pin_dropped.log
+	head -c 100000 $(HANDOFF)/$(TOP)_func_SS.lib > $(VIEW_CHECKS)/bad/cut_short.lib
+	! $(call check_model,$(VIEW_CHECKS)/bad/cut_short.lib,func,SS,$(VIEW_CHECKS)/bad/cut_short) > $(VIEW_CHECKS)/bad/cut_short.log 2>&1
+	grep -q 'FAIL cannot read' $(VIEW_CHECKS)/bad/cut_short.log
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ \
