@@ -102,7 +102,7 @@ $(BUILD)/9_final.gds: $(BUILD)/8_route.odb flow/gds.py
 # The views come from the routed database, or from a later stage's (make views VIEW_STAGE=NAME): the parasitics of
 # each corner, a timing model for each mode and corner, each in a session of its own, the constraints of each mode,
 # the LEF abstract, the netlist and the GDS.
-.PHONY: check_views check_views_bad
+.PHONY: check_views check_views_bad check_placement check_placement_bad
 HANDOFF := $(BUILD)/handoff
 VIEW_STAGE ?= 8_route
 VIEW_DB := $(BUILD)/$(VIEW_STAGE).odb
@@ -181,6 +181,30 @@ check_views_bad: views
 	head -c 100000 $(HANDOFF)/$(TOP)_func_SS.lib > $(VIEW_CHECKS)/bad/cut_short.lib
 	! $(call check_model,$(VIEW_CHECKS)/bad/cut_short.lib,func,SS,$(VIEW_CHECKS)/bad/cut_short) > $(VIEW_CHECKS)/bad/cut_short.log 2>&1
 	grep -q 'FAIL cannot read' $(VIEW_CHECKS)/bad/cut_short.log
+
+# The block placed in an empty top with its abstract, its slow model and a netlist that gives every port a top pin.
+PLACEMENT := build/checks/placement
+top_netlist = $(PYTHON) scripts/top_netlist.py $(HANDOFF)/$(TOP).v --block $(TOP) --top $(TOP)_top -o $(PLACEMENT)/$(TOP)_top.v
+place_block = PLACEMENT_LEF=$(1) PLACEMENT_LIB=$(HANDOFF)/$(TOP)_func_SS.lib PLACEMENT_NETLIST=$(PLACEMENT)/$(TOP)_top.v \
+    PLACEMENT_TOP=$(TOP)_top PLACEMENT_PLAN=$(BUILD)/floorplan_plan.json PLACEMENT_REPORT=$(2).rpt \
+    openroad -no_splash -exit -threads $(THREADS) scripts/check_placement.tcl > $(2).log 2>&1
+
+check_placement: views
+	@mkdir -p $(PLACEMENT)
+	$(top_netlist)
+	$(call place_block,$(HANDOFF)/$(TOP).lef,$(PLACEMENT)/$(TOP)) || { cat $(PLACEMENT)/$(TOP).rpt; exit 1; }
+	cat $(PLACEMENT)/$(TOP).rpt
+
+# The check must fail on an abstract without one pin, and on one with a pin on a layer that runs along its edge.
+check_placement_bad: views
+	@mkdir -p $(PLACEMENT)
+	$(top_netlist)
+	sed '/^  PIN axi_awvalid$$/,/^  END axi_awvalid$$/d' $(HANDOFF)/$(TOP).lef > $(PLACEMENT)/pin_dropped.lef
+	! $(call place_block,$(PLACEMENT)/pin_dropped.lef,$(PLACEMENT)/pin_dropped)
+	grep -q 'FAIL axi_awvalid: netlist port without a LEF pin' $(PLACEMENT)/pin_dropped.rpt
+	sed '/^  PIN apb_penable$$/,/^  END apb_penable$$/s/LAYER M4/LAYER M5/' $(HANDOFF)/$(TOP).lef > $(PLACEMENT)/pin_turned.lef
+	! $(call place_block,$(PLACEMENT)/pin_turned.lef,$(PLACEMENT)/pin_turned)
+	grep -q 'FAIL apb_penable: .*M5 runs along the left edge' $(PLACEMENT)/pin_turned.rpt
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ \
