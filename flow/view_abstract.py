@@ -129,11 +129,10 @@ def clip(rect):
 
 # POWER PINS
 # The router gives every M9 strap as a pin. The pins become the pieces of the straps under the bumps of their own
-# net, and the rest of each strap an obstruction.
+# net.
 with open(arguments.config, "rb") as stream:
     sources = tomllib.load(stream).get("power", {}).get("sources", {})
 power_pins = {}
-strap_rest = []
 for net in ("VDD", "VSS"):
     if net not in pins or not sources.get(net):
         fail(f"{net}: no pin in the abstract or no bump sources in {arguments.config}")
@@ -157,17 +156,12 @@ for net in ("VDD", "VSS"):
         for group in groups:
             centre = (group[0] + group[-1]) // 2
             ports.append((strap[0], max(strap[1], centre - nm(PAD / 2)), strap[2], min(strap[3], centre + nm(PAD / 2))))
-    for strap in straps:
-        rest = [strap]
-        for port in ports:
-            rest = subtract(rest, port)
-        strap_rest.extend(rest)
     power_pins[net] = ports
 
 # OBSTRUCTIONS
 # Every routing layer the block uses is closed but for a notch round each signal pin, so that the top's router can
 # reach the pin from outside the outline. The router takes an obstruction for wide metal, so the notch keeps the
-# layer's wide-metal spacing from the pin; with less, it finds no way in. M9 keeps only its straps.
+# layer's wide-metal spacing from the pin; with less, it finds no way in. M9 is closed but for the power pins.
 closed = []
 for layer in sorted({shape[0] for shape in obstructions}, key=lambda name: (name not in routing, name)):
     if layer == POWER_LAYER:
@@ -186,7 +180,10 @@ for layer in sorted({shape[0] for shape in obstructions}, key=lambda name: (name
                     fail(f"{layer} carries signal pins but has no spacing in {arguments.tech}")
                 pieces = subtract(pieces, clip((x0 - gap, y0 - gap, x1 + gap, y1 + gap)))
     closed.extend((layer, *piece) for piece in pieces)
-closed.extend((POWER_LAYER, *piece) for piece in strap_rest)
+pieces = [(0, 0, width, height)]
+for port in (port for ports in power_pins.values() for port in ports):
+    pieces = subtract(pieces, port)
+closed.extend((POWER_LAYER, *piece) for piece in pieces)
 
 
 def rect(shape):
