@@ -3,12 +3,11 @@ Hand-off views
 
 We built the hand-off views of the routed block and ran both of their checks with::
 
+    make route gds THREADS=3
     make -k -j3 THREADS=1 views check_views check_views_bad check_placement check_placement_bad
 
-at commit ``8a760c8``. The routed database is that of the sign-off run of ``52f0112``, whose stage signatures
-match main at ``aede0fe``. It was copied rather than routed again, and make was given ``-o`` for
-``8_route.odb`` and ``9_final.gds``, because the new Makefile section renews the signature of every layout
-stage. The views took 1.5 minutes and the whole run 12.9 minutes.
+at commit ``833a468``, whose RTL and flow are those of main at ``3d94a65`` (macro clock gates of
+``4bbc6d5``). Routing took 5.3 minutes, the views 1.5 minutes and the views with all checks 9.9 minutes.
 
 Views
 -----
@@ -30,14 +29,14 @@ The models are written from the mode's constraints without ``set_driving_cell``,
 kept in ``build/ioca/views`` for the check. The kit has one set of extraction rules, so the three SPEF files
 hold the same wires. Both test modes hold ``test_mode`` at 1, which opens the reset synchronizers. The models
 of ``shift`` and ``mbist`` therefore have 12 arcs from ``rst_n`` through logic to the reset-gated outputs
-(``axi_awready`` 321 ps at SS), a different ``rst_n`` check, and a different clock-to-output on those outputs
-(``axi_awready`` 674 ps in ``func`` and 500 ps in the test modes). Their port arcs are the same in both test
+(``axi_awready`` 292 ps at SS), a different ``rst_n`` check, and a different clock-to-output on those outputs
+(``axi_awready`` 540 ps in ``func`` and 464 ps in the test modes). Their port arcs are the same in both test
 modes.
 
 The router's own abstract closes every layer over the whole block, pins included, and openroad's router then
 finds no access to any pin (``DRT-0073``). ``flow/view_abstract.py`` leaves a notch round each signal pin at
-the layer's wide-metal spacing (0.072 um on M4, M5 and M7). It keeps M1 to M8 closed otherwise, and on M9 it
-keeps the straps alone. VDD and VSS become the pieces of the M9 straps under the 16 um pads of their own
+the layer's wide-metal spacing (0.072 um on M4, M5 and M7) and keeps M1 to M9 closed otherwise, since the top
+may not route over the block. VDD and VSS become the pieces of the M9 straps under the 16 um pads of their own
 bumps: 24 pieces under the 8 VDD bumps and 14 under the 7 VSS bumps. Each source point of the sign-off
 configuration lies on one of them.
 
@@ -45,37 +44,37 @@ Models against the block
 ------------------------
 
 ``make check_views`` compares 2,325 arcs of each ``func`` model, and 2,332 of each test-mode model, with
-OpenSTA's timing of the block at the same corner, with the same constraints and parasitics. Setup,
-clock-to-output and the test modes' paths through logic agree within 1.7 ps everywhere. Hold does not:
+OpenSTA's timing of the block at the same corner, with the same constraints and parasitics. Clock-to-output
+and the test modes' paths through logic agree within 0.8 ps everywhere. Setup and hold do not:
 
-====== ============== ============== ============== ============== ======================
-Corner setup (ps)     hold (ps)      late (ps)      early (ps)     hold arcs beyond 5 ps
-====== ============== ============== ============== ============== ======================
-SS     +0.62          +15.28         +0.59          -0.55          23
-TT     +0.71          +12.47         +0.76          -0.29          21
-FF     +1.68          +7.53          +0.58          -0.28          16
-====== ============== ============== ============== ============== ======================
+====== ============== ============== ============== ============== ==================
+Corner setup (ps)     hold (ps)      late (ps)      early (ps)     arcs beyond 5 ps
+====== ============== ============== ============== ============== ==================
+SS     +12.64         +15.20         +0.78          -0.48          7 setup, 14 hold
+TT     +8.41          +10.71         +0.76          -0.33          5 setup, 9 hold
+FF     +4.38          +7.57          +0.62          -0.33          5 hold
+====== ============== ============== ============== ============== ==================
 
 Each figure is the worst difference of the model from the block. The three modes give the same figures at
-each corner. Every failing arc is a hold arc of a snoop or APB address input, and the model is always the
-larger, so the models are pessimistic there::
+each corner. Every failing arc belongs to a snoop or APB address input, and the model is always the larger, so
+the models are pessimistic there::
 
-    FAIL fab_snp_id[3]: hold against clk is 140.76 ps in the model and 125.48 ps on the block (+15.28 ps, beyond 5.0)
-    FAIL apb_paddr[0]: hold against apb_clk is -113.17 ps in the model and -127.02 ps on the block (+13.85 ps, beyond 5.0)
+    FAIL fab_snp_addr[39]: setup against clk is 90.36 ps in the model and 77.72 ps on the block (+12.64 ps, beyond 5.0)
 
 On each of these paths one net drives both A2 and A3 of an ``AO32x1`` or ``AO332x1``. The layout tool, which
-writes the models, takes 15 to 25 ps through that input (``_079509_``, A2 to Y, 20.1 ps), where OpenSTA takes
-35 to 45 ps (34.6 ps). The check stays at 5 ps or 2%, and the row ``views_model_hold`` of ``tb/pending`` lists
-this miss.
+writes the models, gives that input a wider spread than OpenSTA does. Through ``_081153_`` (A2 to Y, rising)
+it takes 51.4 ps late against OpenSTA's 38.8 ps, and through ``_081138_`` (A2 to Y, falling) 19.6 ps early
+against 34.1 ps. The check stays at 5 ps or 2%, and the row ``views_model_arcs`` of ``tb/pending`` lists this
+miss.
 
 Clock-to-output follows the corner, so no corner model carries another corner's delay (``axi_bvalid``, late:
-556 ps at SS, 397 ps at TT, 309 ps at FF). The models' clock-to-output arcs carry no timing derate, while their
-setup and hold arcs do. A top that sets the block's derates (0.95 and 1.05) reads the block's figures. One
-without them reads the late clock-to-output 5% short (530 ps for 556 ps at SS).
+521 ps at SS, 368 ps at TT, 281 ps at FF). The models' clock-to-output arcs carry no timing derate, while their
+setup and hold arcs do. A top that sets the block's derates (0.95 and 1.05) reads the block's figures. On the
+layout of ``52f0112`` a top without them read the late clock-to-output 5% short (530 ps for 556 ps at SS).
 
 OpenSTA reads the kit's clock gates as closed once their SE input is held at 1, as in ``shift``. The check
-therefore times the block with copies of the sequential libraries without that condition (120 clock arcs).
-Without them, 2,176 arcs of the SS ``shift`` model had no counterpart on the block.
+therefore times the block with copies of the sequential libraries without that condition (120 clock arcs). On
+the layout of ``52f0112``, without them, 2,176 arcs of the SS ``shift`` model had no counterpart on the block.
 
 Placement
 ---------
@@ -100,10 +99,10 @@ Bad cases
 ========================================== ==================================================================
 Case                                       Message
 ========================================== ==================================================================
-``axi_awvalid`` setup arc moved by 40 ps   ``FAIL axi_awvalid: setup against clk is -11.90 ps in the model
-                                           and -51.78 ps on the block (+39.88 ps, beyond 5.0)``
+``axi_awvalid`` setup arc moved by 40 ps   ``FAIL axi_awvalid: setup against clk is 17.13 ps in the model
+                                           and -22.81 ps on the block (+39.94 ps, beyond 5.0)``
 model without ``axi_bvalid``               ``FAIL axi_bvalid: port of the netlist missing from the model``
-model cut at 100,000 characters            ``FAIL cannot read ...: unread text at character 99965``
+model cut at 100,000 characters            ``FAIL cannot read ...: unread text at character 99982``
 abstract without ``axi_awvalid``           ``FAIL axi_awvalid: netlist port without a LEF pin``
 ``apb_penable`` turned onto M5             ``FAIL apb_penable: M5 runs along the left edge, off the top's M5
                                            tracks, under an obstruction on M5`` and ``FAIL pin access``
@@ -117,5 +116,6 @@ Not checked
 - The models' clock tree latencies, minimum period and pulse width, and the hand-off SDC files, were written
   but not compared with anything.
 - ``ioca.gds`` is always the copy of ``9_final.gds``, also when ``VIEW_STAGE`` names a later stage.
-- The M9 straps stand 0.9 um west of the centres that the plan gives them. Each bump source lies on its strap's
-  east edge, and the westernmost VDD strap of a pad passes 0.05 um outside it.
+- The M9 straps stand 0.9 um west of the centres that the plan gives them (the VDD strap of the bump column at
+  x 15.56 um spans 13.76 to 15.56 um). Each bump source lies on its strap's east edge, and the westernmost VDD
+  strap of a pad passes 0.05 um outside it.
