@@ -180,46 +180,83 @@ clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx8_A
     -max_skew 60 -max_slew 55 -no_gate_clones
 
 # MACROS ON THE REGISTER TREE
-# Each macro's gate is hung on the tree one level above the leaf buffer nearest to the macro's clock pin, on the
-# input net of that leaf's driver. A gate in place of the leaf itself clocked the macros up to 60 ps after the
-# registers at SS, because the gate is slower than a buffer, and the skew rose from 46 to 77 ps.
-proc leaf_buffers {net} {
+# Each macro's gate is hung on the input of the tree buffer whose arrival at SS, with the delay from there to the
+# macro pin added, comes closest to the mean arrival at the outputs of the leaf buffers, with 0.2 ps for each um
+# between buffer and pin. That delay is taken as 45 ps first and measured after a first hanging, and the second
+# choice rests on it. A gate in place of the nearest leaf clocked the macros up to 60 ps after the registers, and
+# one a level above it up to 80 ps in another run, because the tree's depth near a macro differs from run to run.
+proc tree_buffers {net} {
     set found {}
     foreach iterm [loads_of $net] {
         set inst [$iterm getInst]
         if {![is_buffer $inst]} continue
-        set output [[$inst findITerm Y] getNet]
-        foreach load [loads_of $output] {
-            if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
-                lappend found $inst
-                break
-            }
-        }
-        lappend found {*}[leaf_buffers $output]
+        lappend found $inst [leaf_or_not $inst]
+        lappend found {*}[tree_buffers [[$inst findITerm Y] getNet]]
     }
     return $found
 }
-set leaves [leaf_buffers $core_net]
-puts "leaf buffers of the root's tree: [llength $leaves]"
+
+proc leaf_or_not {inst} {
+    foreach load [loads_of [[$inst findITerm Y] getNet]] {
+        if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set buffers {}
+set leaf_sum 0.0
+set leaf_count 0
+foreach {inst leaf} [tree_buffers $core_net] {
+    lappend buffers $inst
+    if {$leaf} {
+        set leaf_sum [expr {$leaf_sum + [arrival [$inst getName]/Y]}]
+        incr leaf_count
+    }
+}
+set target [expr {$leaf_sum / $leaf_count}]
+puts "tree buffers [llength $buffers], mean arrival at [format %.1f $target] ps over $leaf_count leaves"
 
 foreach gate $macro_gates {
-    set iterm [lindex [loads_of [[$gate findITerm GCLK] getNet]] 0]
-    lassign [$iterm getAvgXY] ok pin_x pin_y
-    set nearest NULL
-    set distance 1e12
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        set apart [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$apart < $distance} {
-            set nearest $leaf
-            set distance $apart
+    set gate_delay($gate) 45.0
+}
+foreach pass {1 2} {
+    foreach gate $macro_gates {
+        set iterm [lindex [loads_of [[$gate findITerm GCLK] getNet]] 0]
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set best NULL
+        set miss 1e12
+        foreach inst $buffers {
+            lassign [$inst getLocation] x y
+            set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+            set apart [expr {abs([arrival [$inst getName]/A] + $gate_delay($gate) - $target) + 0.2 * $distance}]
+            if {$apart < $miss} {
+                set best $inst
+                set miss $apart
+            }
+        }
+        set clock_pin [$gate findITerm CLK]
+        if {[$clock_pin getNet] ne "NULL"} {
+            $clock_pin disconnect
+        }
+        $clock_pin connect [[$best findITerm A] getNet]
+        place_inst -name [$gate getName] -location [beside_pin $iterm]
+        set hook($gate) $best
+    }
+    estimate_parasitics -placement
+    foreach gate $macro_gates {
+        set iterm [lindex [loads_of [[$gate findITerm GCLK] getNet]] 0]
+        set macro_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set gate_delay($gate) [expr {[arrival $macro_pin] - [arrival [$hook($gate) getName]/A]}]
+        if {$pass == 2} {
+            puts "$macro_pin on the input of [$hook($gate) getName], arrival [format %.1f [arrival $macro_pin]] ps"
         }
     }
-    set parent [driver_of [[$nearest findITerm A] getNet]]
-    set hook [expr {[is_buffer $parent] ? $parent : $nearest}]
-    [$gate findITerm CLK] connect [[$hook findITerm A] getNet]
-    place_inst -name [$gate getName] -location [beside_pin $iterm]
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] gated beside its pin, on the input of [$hook getName], driver of [$nearest getName] [ord::dbu_to_microns [expr {round($distance)}]] um away"
 }
 global_connect
 detailed_placement
