@@ -27,7 +27,7 @@ foreach region $pin_regions {
     set_io_pin_constraint -region $edge:$low-$high -pin_names $names
 }
 lassign $clock_pin name layer x y
-place_pin -pin_name $name -layer $layer -location [list $x $y]
+place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # TAP CELLS

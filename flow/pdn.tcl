@@ -24,10 +24,11 @@ set core_y [ord::dbu_to_microns [$core yMin]]
 set bump_x [expr {$die_w / 2 - $bump_pitch * floor(($die_w / 2 - 8.0) / $bump_pitch)}]
 set bump_y [expr {$die_h / 2 - $bump_pitch * floor(($die_h / 2 - 8.0) / $bump_pitch)}]
 
-# A VDD strap is centred on every bump column and row, and a VSS strap half a pair pitch on.
+# A VDD strap is centred on every bump column and row, and a VSS strap half a pair pitch on. The offset gives a
+# strap's centre.
 proc strap_offset {bump core} {
-    global pair_pitch mesh_width
-    set first [expr {$bump - $core - $mesh_width / 2}]
+    global pair_pitch
+    set first [expr {$bump - $core}]
     return [expr {$first - $pair_pitch * floor($first / $pair_pitch)}]
 }
 
