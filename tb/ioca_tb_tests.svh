@@ -1480,6 +1480,15 @@
     if ($test$plusargs("trace")) begin
       trace_on = 1'b1;
     end
+
+    // AXI gaps, late B ready and slow credit returns
+    if ($test$plusargs("jitter")) begin
+      aw_gap_percent = 20;
+      w_gap_percent = 20;
+      bready_percent = 70;
+      credit_delay_max = 6;
+    end
+
     seed_bits = 32'(seed);
     rng_state = {seed_bits ^ 32'h9E37_79B9, ~seed_bits ^ 32'h7F4A_7C15};
     for (int i = 0; i < test_name.len(); i++) begin
