@@ -18,7 +18,7 @@ export TOP BUILD PLATFORM_DIR THREADS MACROS RTL_FILES FLOW_SDC
 include tools/tools.mk
 
 .PHONY: model all synth floorplan pdn scan place_global place cts route gds views picture equiv early check_flow \
-        check_floorplan check_floorplan_bad signoff signoff_timing ci clean FORCE
+        check_floorplan check_floorplan_bad signoff signoff_timing ci regress regress_bad depth_sweep clean FORCE
 
 all: place
 
@@ -271,6 +271,50 @@ ci:
 # Run outside CI: the message model alone takes about a minute and a half.
 model:
 	$(MAKE) -C model
+
+# RANDOM REGRESSION
+# Run outside CI. One build of the bench runs each test over a fixed seed list. A run fails on an error, on a
+# time-out, on a crash, or when it ends without a verdict or without starting its own seed.
+REGRESS := build/regress
+REGRESS_BIN := $(REGRESS)/obj/Vioca_tb
+REGRESS_SEEDS := 1-1000
+REGRESS_JOBS ?= 4
+REGRESS_TIMEOUT := 60
+REGRESS_RUNS := --run random '+test=random' --run snoops '+test=snoops +jitter' \
+    --run resets '+test=resets +mbist_fault_macro=5' --run same_set '+test=same_set'
+BENCH_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/macros/*.sv tests/unit/*_ASAP7_75t_*.sv) \
+    scripts/run_bench.sh
+
+$(REGRESS_BIN): $(BENCH_SOURCES)
+	OUT=$(REGRESS) scripts/run_bench.sh --build
+
+regress: $(REGRESS_BIN) scripts/regress.py
+	$(PYTHON) scripts/regress.py --binary $< $(REGRESS_RUNS) --seeds $(REGRESS_SEEDS) --jobs $(REGRESS_JOBS) \
+	    --timeout $(REGRESS_TIMEOUT) --out $(REGRESS) --commit $$(git describe --always --dirty --abbrev=7)
+
+# The bad runs must each fail for their own reason: an unknown test, a run past a short time-out and a run that
+# overrides its seed on the bench, then a stand-in bench that ends without a verdict or crashes.
+REGRESS_BAD := build/regress_bad
+regress_bad: $(REGRESS_BIN) scripts/regress.py
+	! $(PYTHON) scripts/regress.py --binary $< --run unknown '+test=no_such_test' --run slow '+test=mbist' \
+	    --run pinned '+test=late_grant +seed=7' --seeds 1-2 --jobs 2 --timeout 0.6 --out $(REGRESS_BAD)/bench \
+	    > $(REGRESS_BAD).log 2>&1
+	grep -q '^FAIL unknown seed 1: BENCH FAIL test=no_such_test' $(REGRESS_BAD)/bench/summary.txt
+	grep -q '^FAIL slow seed 2: time-out after 0.6 s' $(REGRESS_BAD)/bench/summary.txt
+	grep -q '^FAIL pinned seed 1: no start line for test late_grant seed 1' $(REGRESS_BAD)/bench/summary.txt
+	grep -q '^REGRESS FAIL: 0 of 6 runs passed' $(REGRESS_BAD)/bench/summary.txt
+	! $(PYTHON) scripts/regress.py --binary tests/cases/regress_stub_bench.sh --run silent '+test=silent' \
+	    --run crash '+test=crash' --run stub '+test=stub' --seeds 1 --jobs 1 --timeout 10 --out $(REGRESS_BAD)/stub \
+	    >> $(REGRESS_BAD).log 2>&1
+	grep -q '^FAIL silent seed 1: no verdict' $(REGRESS_BAD)/stub/summary.txt
+	grep -q '^FAIL crash seed 1: killed by signal 11' $(REGRESS_BAD)/stub/summary.txt
+	grep -q '^REGRESS FAIL: 1 of 3 runs passed' $(REGRESS_BAD)/stub/summary.txt
+
+# TRACKER DEPTH SWEEP
+# Every bench run at each depth, built from a copy of the top with its depth changed, in a folder of its own.
+DEPTHS := 24 28 32
+depth_sweep:
+	DEPTHS='$(DEPTHS)' scripts/depth_sweep.sh
 
 clean:
 	rm -rf $(BUILD)
