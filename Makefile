@@ -312,6 +312,8 @@ regress_bad: $(REGRESS_BIN) scripts/regress.py
 
 # TRACKER DEPTH SWEEP
 # Every bench run at each depth, built from a copy of the top with its depth changed, in a folder of its own.
+# The table in build/depth/summary.txt gives the full-load figure and the verdicts. The sweep fails only when a
+# figure or a verdict is missing, since the smaller depths are expected to miss the throughput limit.
 DEPTHS := 24 28 32
 depth_sweep:
 	DEPTHS='$(DEPTHS)' scripts/depth_sweep.sh
