@@ -247,7 +247,8 @@ def main():
     groups.append(pin_group("bottom", middle, [(p, None) for p in ports if p.startswith("axi_")], ports, taken))
     west_names = [p for p in ports if re.match(r"(apb_|test_mode|scan_|mbist_|rst_n)", p)]
     groups.append(pin_group("left", (y0 + 6.0, y1 - 2.0), [(p, None) for p in west_names], ports, taken))
-    clock_pin = {"name": "clk", "layer": "M4", "x": 0.0, "y": snap(y0 + 1.0, M4_PITCH) + 0.012}
+    # The pin's centre stands half its length (0.042 um) inside the west edge, so that its shape starts on the edge.
+    clock_pin = {"name": "clk", "layer": "M4", "x": 0.042, "y": snap(y0 + 1.0, M4_PITCH) + 0.012}
 
     plan = {
         "top": top, "die": die, "core": core, "rows": rows,
