@@ -518,8 +518,9 @@ Memories
      - one word per entry: AXI ID, burst information, line slot, beat slots,
        last-line flag
 
-Every macro sits behind its wrapper, which holds the MBIST mux and keeps the
-macro's enables low in every cycle without an access. The kit has no usable
+Every macro sits behind its wrapper, which holds the MBIST mux and the
+macro's clock gate, and keeps the macro's enables low in every cycle without an
+access. The kit has no usable
 simulation model for ``fakeram7_64x256``, ``fakeram7_64x28`` or
 ``fakeregfile_64x64``, and the ``fakeram_*`` models OR a write into the old
 word, so we use our own models of all five macro types.
@@ -612,6 +613,18 @@ queueing their reads, the first queued read never sent its beats, because the
 compared. A buffer now counts its response as sent once its number lies outside
 those still queued (``b1bd30b``, bench case ``snoop_beats_overtaken``).
 
+A second RTL change came after the freeze for the quarter-load power ratio.
+``make power_breakdown`` on the routed netlist gave these lines::
+
+    class                          workload uW      %    quarter uW      %
+    clock to branch gates               1194.4  100.0        1194.3  100.0
+    macros                             40358.4  100.0       40315.7   99.9
+
+The clock tree that carried the 16 macro clock pins toggled in every cycle at
+any load, and the macros drew their power at every clock edge. Each macro
+wrapper now gates its macro's clock with the macro's enable (``4bbc6d5``, record
+``runs/quarter_power.rst``).
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -667,10 +680,21 @@ must be behind a gate. Every register group behind the root
 has a branch gate of its own, opened only in cycles that write it: each
 tracker entry, the fields of the lookup and merge stages, each queue, the
 deferred tag writes, the fabric output fields, the MBIST engine and the event
-counters. The root closes only when nothing is in flight, which at quarter load
-is almost never, so there only the branch gates save power. A root enable that
-opened only for a cycle with an edge to deliver was tried: it stayed open in
-99.9% of quarter-load cycles and cost 200 to 300 ps of placed slack.
+counters. Every macro clock pin has a gate of its own in the macro's wrapper,
+opened by the macro's enable, because a macro's clock pin draws power at every
+edge whether or not the macro is accessed. The tree stage hangs each of these
+gates beside its macro on the tree one level above the nearest leaf buffer, so
+that the macro is clocked with the registers around it.
+
+The root closes only when nothing is in flight, which at quarter load is almost
+never, so there the branch and macro gates save the power. The tree from the
+root to the branch gates toggles in every cycle while the root is open. A root
+enable that opened only for a cycle with an edge to deliver was tried: it
+stayed open in 99.9% of quarter-load cycles and cost 200 to 300 ps of placed
+slack. A gate per unit between the root and its branch gates would close only
+in the cycles in which none of the unit's branch gates opens, which at quarter
+load are 16% of the cycles in the tracker, 22% in the fabric link, 34% in the
+input stage and 47% in the merge unit, so we did not build one.
 
 Test
 ----
