@@ -590,6 +590,39 @@ because every request now holds an entry and the dependency matrix grows with
 the square of the depth. We set ``TRACKER_DEPTH`` to 32. A power of two also
 keeps every index of the tracker's arrays in range.
 
+The full-load figure was measured again on the RTL after the freeze, at three
+depths, by ``make depth_sweep`` on commit ``fe56fd1``. Each depth is built from a
+copy of the top with its default changed, and every bench run of the design
+is run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRACKER_DEPTH``
+     - ``merge_cycles_per_1000_lines`` (limit 3,000)
+     - ``stride_cycles_per_1000_lines`` (limit 3,000)
+     - other bench runs
+   * - 24
+     - 3,576
+     - 3,554
+     - 9 of 10 pass, ``same_set`` fails
+   * - 28
+     - 3,135
+     - 3,096
+     - 9 of 10 pass, ``same_set`` fails
+   * - 32
+     - 2,851
+     - 2,764
+     - all 10 pass
+
+Depth 32 is the smallest of the three that meets the throughput figure, so
+the depth rule keeps it. At 24 and 28 the full-load and stride runs fail only
+on their figures, and ``random`` with seeds 1 and 2 still passes. The
+``same_set`` case ``commit_without_b_room`` is written for 32 entries. Its
+round k keeps k + 10 writes in flight, and it fails from round 21 at depth 24
+and from round 25 at depth 28, where the miss that it checks has written back
+no way within its wait.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -598,8 +631,8 @@ report, a review or a failing test. At the freeze, synthesis gives 53,231 cells
 and 16,809 um2 with the twelve macros (8,988 um2), at ``TRACKER_DEPTH`` 32.
 The cells grew from the trial syntheses' 47,839 with the merge picks, the
 branch clock gates and the read-job hold of P4. We keep the depth at 32 and
-correct the cell estimate, as the depth rule says. Depth 24 was not measured
-again against the throughput figure.
+correct the cell estimate, as the depth rule says. The depth sweep above
+confirms that a smaller depth misses the throughput figure.
 
 The floorplan sizes the core from the placed estimate (9,754 um2 of standard
 cells after scan) and the macros at 54% utilization and 3:2. This gives a core
