@@ -50,6 +50,8 @@
       "+test=idle",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=80",
+      "+test=random +seed=688",
       "+test=same_set",
       "+test=stride",
       "+test=late_grant",

@@ -92,8 +92,9 @@ Line flow
 6. Every fill is written into its slot when it arrives, and its credit returns
    at once. A merge is picked once the entry owns the line and the previous
    line request of the same AXI ID has merged or has had its merge picked, and
-   it goes through the fill's write pipeline. When that holds as the fill
-   arrives, fill and merge are one write.
+   it goes through the fill's write pipeline. When that holds as the fill's
+   first beat arrives, fill and merge are one write for both beats, and
+   otherwise for neither.
 7. A B response leaves when the last line of its burst commits. Merged lines
    commit in order per ID, so B responses are in order too.
 

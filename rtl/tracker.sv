@@ -193,6 +193,7 @@ module tracker
   logic [N-1:0]        wait_any_q;
   logic [N-1:0]        gate_q;                   // request held for a victim's write-back
   logic [1:0]          fill_got_q [N];
+  logic [N-1:0]        fill_carry_q;             // the first fill beat carried the merge
   logic [1:0]          fill_busy_q [N];
   logic [1:0]          merged_q [N];
   logic [N-1:0]        ack_q;
@@ -671,7 +672,10 @@ module tracker
 
   // FILL PATH LOOKUP BY TXN
   assign fill_slot = {addr_q[fill_txn[IDX_W-1:0]][SET_W-1:0], way_q[fill_txn[IDX_W-1:0]]};
-  assign fill_merge = pred_done_q[fill_txn[IDX_W-1:0]] || pred_issued_q[fill_txn[IDX_W-1:0]];
+  // Both beats of a fill follow its first beat, so that a predecessor picked
+  // between them cannot leave one beat merged and the other not.
+  assign fill_merge = fill_got_q[fill_txn[IDX_W-1:0]] != 2'b00 ? fill_carry_q[fill_txn[IDX_W-1:0]]
+                      : pred_done_q[fill_txn[IDX_W-1:0]] || pred_issued_q[fill_txn[IDX_W-1:0]];
   assign payload_busy = pq_count_q >= 3'd3;
 
   // READS QUEUED ON AN ENTRY'S SLOT
@@ -917,6 +921,7 @@ module tracker
   logic [N-1:0]        wait_any_next;
   logic [N-1:0]        gate_next;
   logic [1:0]          fill_got_next [N];
+  logic [N-1:0]        fill_carry_next;
   logic [1:0]          fill_busy_next [N];
   logic [1:0]          merged_next [N];
   logic [N-1:0]        ack_next;
@@ -946,6 +951,7 @@ module tracker
       wait_any_next[e] = wait_any_q[e];
       gate_next[e] = gate_q[e];
       fill_got_next[e] = fill_got_q[e];
+      fill_carry_next[e] = fill_carry_q[e];
       fill_busy_next[e] = fill_busy_q[e];
       merged_next[e] = merged_q[e];
       ack_next[e] = ack_q[e];
@@ -1129,6 +1135,9 @@ module tracker
         // fill beats
         if (fill_valid && fill_txn == TXN_W'(e)) begin
           fill_got_next[e][fill_beat] = 1'b1;
+          if (fill_got_q[e] == 2'b00) begin
+            fill_carry_next[e] = fill_merge;
+          end
           fill_busy_next[e][fill_beat] = 1'b1;
           if (fill_got_q[e][!fill_beat] && state_q[e] == E_SENT) begin
             state_next[e] = E_OWN;
@@ -1192,7 +1201,7 @@ module tracker
     end
   end
 
-  localparam int ENTRY_W = 48;
+  localparam int ENTRY_W = 49;
 
   // An entry's gate opens for the events that change it, in the same terms
   // as the updates below, so the decoders are shared.
@@ -1228,7 +1237,8 @@ module tracker
     assign entry_next = {state_next[g], way_next[g], prior_next[g], own_next[g], req_kind_next[g],
                         line_tail_next[g], id_tail_next[g], pred_done_next[g], pred_issued_next[g],
                         pred_next[g], wait_entry_next[g], wait_victim_next[g], wait_any_next[g], gate_next[g],
-                        fill_got_next[g], fill_busy_next[g], merged_next[g], ack_next[g], bvc_next[g],
+                        fill_got_next[g], fill_carry_next[g], fill_busy_next[g], merged_next[g], ack_next[g],
+                        bvc_next[g],
                         ack_after_next[g], snooped_next[g], vic_live_next[g], vic_dirty_next[g],
                         vic_req_next[g], vic_read_next[g], vic_out_next[g]};
 
@@ -1245,7 +1255,8 @@ module tracker
 
     assign {state_q[g], way_q[g], prior_q[g], own_q[g], req_kind_q[g], line_tail_q[g], id_tail_q[g],
             pred_done_q[g], pred_issued_q[g], pred_q[g], wait_entry_q[g], wait_victim_q[g], wait_any_q[g],
-            gate_q[g], fill_got_q[g], fill_busy_q[g], merged_q[g], ack_q[g], bvc_q[g], ack_after_q[g],
+            gate_q[g], fill_got_q[g], fill_carry_q[g], fill_busy_q[g], merged_q[g], ack_q[g], bvc_q[g],
+            ack_after_q[g],
             snooped_q[g], vic_live_q[g], vic_dirty_q[g], vic_req_q[g], vic_read_q[g], vic_out_q[g]} = entry_r;
   end
 

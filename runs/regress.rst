@@ -121,6 +121,27 @@ three places kept for snoops are not enough, because answered snoops free
 their snoop credits while their reads still wait, so more than four snoop
 reads can be queued.
 
+After the fill fix
+------------------
+
+Each tracker entry now keeps the merge choice of its fill's first beat for the
+second beat, so both beats of a fill are written with the entry's write or
+both without it. Seeds 80 and 688 of ``random`` pass and join the directed
+runs of ``design.json``, and all 12 bench runs pass (full load 2,858 cycles
+per 1000 lines, from 2,851, since fewer fills now carry their merge). The same
+regression on that RTL, with eight jobs::
+
+    random     +test=random                          1000   995     5
+    snoops     +test=snoops +jitter                  1000  1000     0
+    resets     +test=resets +mbist_fault_macro=5     1000  1000     0
+    same_set   +test=same_set                        1000  1000     0
+    REGRESS FAIL: 3995 of 4000 runs passed
+
+All five failures are the snoop wait for a read-job place (seeds 90, 276, 502,
+741 and 984). The fill fix changes the timing of the random runs, so the wait
+now shows in three seeds that passed before. This fault is not fixed, and each
+seed stands in ``tb/pending``.
+
 Bad case
 --------
 
