@@ -9,6 +9,12 @@ RUN_SYNTH = gatesyn tools/synth.tcl
 # OpenROAD's commands, run by the layout tool.
 RUN_LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
+# Hold repair in the ECO stage pads only the ends that miss the margin. By default the layout tool also pads ends
+# that meet it narrowly: on the routed block, 110 ends under 20 ps at FF took 1,573 buffers that way, and 80
+# with -hold_missed_only.
+ECO_HOLD_REPAIR_OPTIONS = -hold_missed_only
+export ECO_HOLD_REPAIR_OPTIONS
+
 # Messages that mark a constraint that matched nothing: the timer's own, and synthesis's line that it could not
 # run, which is only a warning there.
 LOG_FAULTS = STA-03[56][0-9]|STA-047[0-9]|SDC-002|not found
