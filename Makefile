@@ -17,7 +17,7 @@ export TOP BUILD PLATFORM_DIR THREADS MACROS RTL_FILES FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: model all synth floorplan pdn scan place_global place cts route gds views picture equiv early check_flow \
+.PHONY: model all synth floorplan pdn scan place_global place cts route eco gds views picture equiv early check_flow \
         check_floorplan check_floorplan_bad signoff signoff_timing ci regress regress_bad depth_sweep clean FORCE
 
 all: place
@@ -31,7 +31,8 @@ place_global: $(BUILD)/5_place_global.odb
 place: $(BUILD)/6_place_detail.odb $(BUILD)/6_place_detail.png
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb $(BUILD)/8_route.png
-gds: $(BUILD)/9_final.gds
+eco: $(BUILD)/9_eco.odb
+gds: $(BUILD)/10_final.gds
 
 # SIGNATURES
 # A stage runs again only when the content of what it reads changes. Its signature holds the hashes of its inputs
@@ -89,22 +90,36 @@ $(BUILD)/8_route.sig: $(BUILD)/7_cts.odb flow/route.tcl flow/clock_report.tcl $(
 $(BUILD)/8_route.odb: $(BUILD)/8_route.sig
 	$(RUN_LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
 
+# ECO
+# Whatever the routed block misses in any mode, setup at SS or hold at FF on extracted wires, is repaired on the
+# routed database itself: only new and resized cells are placed and only their nets routed again. With nothing to
+# repair the stage passes the routed database on unchanged. A tighter margin can be asked for on the command line
+# (ECO_HOLD_MARGIN_PS=20).
+ECO_SETUP_MARGIN_PS ?= 5
+ECO_HOLD_MARGIN_PS ?= 5
+export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
+SETTINGS_9_eco = $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_REPAIR_OPTIONS)
+$(BUILD)/9_eco.sig: $(BUILD)/8_route.odb flow/eco.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco.sig
+	$(RUN_LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
+
 # GDS
-# The kit's cells are merged into the routed DEF by KLayout. The macros have no layout in the kit and stay empty.
+# The kit's cells are merged into the final DEF by KLayout. The macros have no layout in the kit and stay empty.
+FINAL_STAGE := 9_eco
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BUILD)/9_final.gds: $(BUILD)/8_route.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/8_route.def --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(BUILD)/10_final.gds: $(BUILD)/$(FINAL_STAGE).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(FINAL_STAGE).def --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(CELL_LEFS) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) --gds $(CELL_GDS) \
-	    --allow-empty 'fake.*' -o $@ 2>&1 | tee $(BUILD)/logs/9_gds.log
+	    --allow-empty 'fake.*' -o $@ 2>&1 | tee $(BUILD)/logs/10_gds.log
 
 # HAND-OFF VIEWS
-# The views come from the routed database, or from a later stage's (make views VIEW_STAGE=NAME): the parasitics of
-# each corner, a timing model for each mode and corner, each in a session of its own, the constraints of each mode,
-# the LEF abstract, the netlist and the GDS.
+# The views come from the final database, the ECO stage's, or from another stage's (make views VIEW_STAGE=NAME): the
+# parasitics of each corner, a timing model for each mode and corner, each in a session of its own, the constraints
+# of each mode, the LEF abstract, the netlist and the GDS.
 .PHONY: check_views check_views_bad check_placement check_placement_bad
 HANDOFF := $(BUILD)/handoff
-VIEW_STAGE ?= 8_route
+VIEW_STAGE ?= $(FINAL_STAGE)
 VIEW_DB := $(BUILD)/$(VIEW_STAGE).odb
 VIEW_CORNERS := SS TT FF
 MODES := func shift mbist
@@ -138,7 +153,7 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(VIEW_DB) flow/view_abstract.tcl f
 	$(PYTHON) flow/view_abstract.py $(BUILD)/views/$(TOP)_abstract.lef --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    --config signoff/$(TOP).toml -o $(HANDOFF)/$(TOP).lef | tee -a $(BUILD)/logs/view_abstract.log
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/9_final.gds
+$(HANDOFF)/$(TOP).gds: $(BUILD)/10_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -261,7 +276,7 @@ signoff:
 	cat $(SIGNOFF_OUT).log; \
 	exit $$status
 
-signoff_timing: $(BUILD)/8_route.odb
+signoff_timing: $(BUILD)/$(FINAL_STAGE).odb
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only slack,electrical,clocks --out build/signoff/$(notdir $(BUILD))_timing
 
 ci:
