@@ -17,7 +17,7 @@ export TOP BUILD PLATFORM_DIR THREADS MACROS RTL_FILES FLOW_SDC
 
 include tools/tools.mk
 
-.PHONY: model all synth floorplan pdn scan place_global place cts route eco gds views picture equiv early check_flow \
+.PHONY: model all synth floorplan pdn scan place_global place cts route eco eco_bad gds views picture equiv early check_flow \
         check_floorplan check_floorplan_bad signoff signoff_timing ci regress regress_bad depth_sweep clean FORCE
 
 all: place
@@ -102,6 +102,17 @@ SETTINGS_9_eco = $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_REPAIR_
 $(BUILD)/9_eco.sig: $(BUILD)/8_route.odb flow/eco.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sig
 	$(RUN_LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
+
+# The bad case: hold repair may make no pass, so a 20 ps margin stays missed, and the stage must fail on it and
+# leave no DEF behind.
+ECO_BAD := build/eco_bad
+eco_bad: $(BUILD)/8_route.odb
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)/logs $(ECO_BAD)/reports
+	for suffix in odb def v spef; do ln -s $(abspath $(BUILD))/8_route.$$suffix $(ECO_BAD)/; done
+	! BUILD=$(ECO_BAD) ECO_HOLD_MARGIN_PS=20 ECO_HOLD_REPAIR_OPTIONS="$(ECO_HOLD_REPAIR_OPTIONS) -max_iterations 0" \
+	    $(RUN_LAYOUT) flow/eco.tcl > $(ECO_BAD)/logs/9_eco.log 2>&1
+	grep -q '^violations left: func hold' $(ECO_BAD)/reports/9_eco.rpt
+	test ! -e $(ECO_BAD)/9_eco.def
 
 # GDS
 # The kit's cells are merged into the final DEF by KLayout. The macros have no layout in the kit and stay empty.

@@ -254,8 +254,8 @@ extract 9_eco
 set after [slacks]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_eco_design_rules.rpt
 set left [misses $after]
-lappend lines {*}[slack_rows after $after] \
-    "cells added [llength $added] ([join [lsort -unique [lmap name $added { [[$block findInst $name] getMaster] getName }]] {, }])" \
+set added_masters [lsort -unique [lmap name $added { [[$block findInst $name] getMaster] getName }]]
+lappend lines {*}[slack_rows after $after] "cells added [llength $added] [join $added_masters {, }]" \
     "cells resized [llength $resized]" "cells removed $removed" "nets rerouted [llength $touched]" \
     "nets rerouted for pin access [llength [lsort -unique $access_nets]]" \
     "router calls $calls violations $violations antennas $antennas"
