@@ -18,7 +18,7 @@ export TOP BUILD PLATFORM_DIR THREADS MACROS RTL_FILES FLOW_SDC
 include tools/tools.mk
 
 .PHONY: model all synth floorplan pdn scan place_global place cts route eco eco_bad gds views picture equiv early check_flow \
-        check_floorplan check_floorplan_bad signoff signoff_timing ci regress regress_bad depth_sweep clean FORCE
+        check_floorplan check_floorplan_bad signoff signoff_timing timing_record ci regress regress_bad depth_sweep clean FORCE
 
 all: place
 
@@ -289,6 +289,28 @@ signoff:
 
 signoff_timing: $(BUILD)/$(FINAL_STAGE).odb
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only slack,electrical,clocks --out build/signoff/$(notdir $(BUILD))_timing
+
+# TIMING RECORD
+# The final database's worst paths in every mode and its clock tree at SS, TT and FF, one corner a session, as
+# reStructuredText tables for the run record.
+RECORD_DIR := $(BUILD)/reports/timing_record
+RECORD_CORNERS := SS TT FF
+timing_record: $(BUILD)/reports/timing_record.rst
+
+$(RECORD_DIR)/%_summary.txt: $(BUILD)/$(FINAL_STAGE).odb scripts/timing_record.tcl flow/clock_report.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
+	@mkdir -p $(RECORD_DIR)
+	RECORD_CORNER=$* RECORD_STAGE=$(FINAL_STAGE) RECORD_DIR=$(RECORD_DIR) $(RUN_LAYOUT) scripts/timing_record.tcl \
+	    > $(RECORD_DIR)/$*.log 2>&1
+
+$(RECORD_DIR)/clock_tree.rpt: $(BUILD)/$(FINAL_STAGE).odb scripts/check_clock_tree.py scripts/clock_tree.tcl
+	@mkdir -p $(RECORD_DIR)
+	$(PYTHON) scripts/check_clock_tree.py --def $(BUILD)/$(FINAL_STAGE).def --spef $(BUILD)/$(FINAL_STAGE).spef \
+	    --sdc $(FLOW_SDC) --report $@ || test -s $@
+
+$(BUILD)/reports/timing_record.rst: $(foreach c,$(RECORD_CORNERS),$(RECORD_DIR)/$(c)_summary.txt) $(RECORD_DIR)/clock_tree.rpt \
+    scripts/timing_record.py
+	$(PYTHON) scripts/timing_record.py --dir $(RECORD_DIR) --database $(BUILD)/$(FINAL_STAGE).odb \
+	    --clock-check $(RECORD_DIR)/clock_tree.rpt -o $@
 
 ci:
 	bash .ci/run
