@@ -135,9 +135,11 @@ proc signal_nets {} {
 remove_fillers
 set masters {}
 set statuses {}
+set places {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set statuses [$inst getName] [$inst getPlacementStatus]
+    dict set places [$inst getName] [$inst getLocation]
 }
 set nets_before [signal_nets]
 
@@ -153,9 +155,11 @@ repair_design -slew_margin 20
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell that kept its master is locked while the placer legalizes, so that only the repair's cells move.
+# Hold repair itself can shift a neighbour by a site or two to make room for a buffer; such cells are counted.
 set added {}
 set resized {}
 set kept {}
+set shifted 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
@@ -164,6 +168,7 @@ foreach inst [$block getInsts] {
         lappend resized $name
     } else {
         lappend kept $inst
+        if {[dict get $places $name] ne [$inst getLocation]} { incr shifted }
     }
 }
 set removed 0
@@ -256,7 +261,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set left [misses $after]
 set added_masters [lsort -unique [lmap name $added { [[$block findInst $name] getMaster] getName }]]
 lappend lines {*}[slack_rows after $after] "cells added [llength $added] [join $added_masters {, }]" \
-    "cells resized [llength $resized]" "cells removed $removed" "nets rerouted [llength $touched]" \
+    "cells resized [llength $resized]" "cells shifted by the repair $shifted" "cells removed $removed" "nets rerouted [llength $touched]" \
     "nets rerouted for pin access [llength [lsort -unique $access_nets]]" \
     "router calls $calls violations $violations antennas $antennas"
 # A database that misses a margin is not left where the checks and the GDS would take it.
