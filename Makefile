@@ -93,10 +93,12 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sig
 # ECO
 # Whatever the routed block misses in any mode, setup at SS or hold at FF on extracted wires, is repaired on the
 # routed database itself: only new and resized cells are placed and only their nets routed again. With nothing to
-# repair the stage passes the routed database on unchanged. A tighter margin can be asked for on the command line
-# (ECO_HOLD_MARGIN_PS=20).
-ECO_SETUP_MARGIN_PS ?= 5
-ECO_HOLD_MARGIN_PS ?= 5
+# repair the stage passes the routed database on unchanged. The margins cover what the flow's extraction reads
+# better than sign-off's on the same layout. On the routed block of 4bbc6d5 that is 14 to 16 ps of hold at FF (an
+# SRAM address pin had +14.3 ps in the flow and -2.0 ps at sign-off) and 11.5 ps of setup at SS, so the margins are
+# 20 ps of hold and 15 ps of setup. Either can be set on the command line (ECO_HOLD_MARGIN_PS=10).
+ECO_SETUP_MARGIN_PS ?= 15
+ECO_HOLD_MARGIN_PS ?= 20
 export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 SETTINGS_9_eco = $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_REPAIR_OPTIONS)
 $(BUILD)/9_eco.sig: $(BUILD)/8_route.odb flow/eco.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
