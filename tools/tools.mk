@@ -10,8 +10,8 @@ RUN_SYNTH = gatesyn tools/synth.tcl
 RUN_LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
 # Hold repair in the ECO stage pads only the ends that miss the margin. By default the layout tool also pads ends
-# that meet it narrowly: on the routed block, 110 ends under 20 ps at FF took 1,573 buffers that way, and 80
-# with -hold_missed_only.
+# that meet it narrowly: on the routed block of 52f0112, 110 ends under 20 ps at FF took 1,573 buffers that way,
+# and 80 with -hold_missed_only.
 ECO_HOLD_REPAIR_OPTIONS = -hold_missed_only
 export ECO_HOLD_REPAIR_OPTIONS
 
