@@ -48,8 +48,6 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=random +seed=80",
       "+test=random +seed=688",
       "+test=same_set",

@@ -11,7 +11,8 @@ interface note. This note is the implementation plan: units, pipelines,
 memories, protocol decisions, clocks, test, floorplan and budgets.
 
 The block is built flat, as one level named ``ioca``, in ASAP7 at 900 MHz. With
-about 48,000 cells and 12 SRAM macros it does not need partitions, and one
+about 53,500 cells (48,000 in the first estimate) and 12 SRAM macros it does
+not need partitions, and one
 level keeps the clock tree, timing and IR analysis in one database. Flat timing
 across a hierarchy is therefore the block's own timing: there is no second level
 to join.
@@ -634,6 +635,11 @@ The cells grew from the trial syntheses' 47,839 with the merge picks, the
 branch clock gates and the read-job hold of P4. We keep the depth at 32 and
 correct the cell estimate, as the depth rule says. The depth sweep above
 confirms that a smaller depth misses the throughput figure.
+
+The planned size is therefore about 53,500 cells, not 48,000. After the freeze
+the count moved with the timing restructures (52,725 at ``52f0112``), the
+macro clock gates and the fill's merge choice kept per entry (53,530 at
+``a783ee0``, the synthesis report of the whole run of that commit).
 
 The floorplan sizes the core from the placed estimate (9,754 um2 of standard
 cells after scan) and the macros at 54% utilization and 3:2. This gives a core

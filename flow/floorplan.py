@@ -11,6 +11,7 @@ ROW_HEIGHT = 0.27
 ROW_GROUP = 8                 # rows per step of the outline, so that the top edge lies on an M4 track
 M4_PITCH = 0.048
 DIE_MARGIN = 2.16             # die edge to core edge
+FROZEN_ROWS = 560             # a core of 226.80 x 151.20 um
 ASPECT = 1.5                  # width over height
 
 UTILIZATION = 0.54            # cells and macros over the core
@@ -157,6 +158,11 @@ def main():
     placed_area = (cell_area + scan_area) * (1 + TREE_AND_REPAIR)
     core_target = (placed_area + macro_area) / UTILIZATION
     rows = ROW_GROUP * max(1, round(math.sqrt(core_target / ASPECT) / ROW_HEIGHT / ROW_GROUP))
+    # The outline was fixed at the RTL freeze, where the estimate gave 560 rows. Later netlists keep it, unless
+    # they would need two steps more.
+    if abs(rows - FROZEN_ROWS) > ROW_GROUP:
+        sys.exit(f"the netlist asks for {rows} rows, far from the {FROZEN_ROWS} of the frozen outline")
+    rows = FROZEN_ROWS
     core_height = round(rows * ROW_HEIGHT, 4)
     core_width = round(rows * ROW_HEIGHT * ASPECT, 4)
     core = [DIE_MARGIN, DIE_MARGIN, round(DIE_MARGIN + core_width, 4), round(DIE_MARGIN + core_height, 4)]
