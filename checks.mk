@@ -170,7 +170,7 @@ workload_ir_bad:
 
 # PIN TABLE
 # The integration note's pin table and the list of every signal pin beside it are written from the routed DEF.
-PIN_TABLE := --def $(BUILD)/8_route.def --doc doc/integration.rst --csv doc/ioca_pins.csv
+PIN_TABLE := --def $(BUILD)/$(FINAL_STAGE).def --doc doc/integration.rst --csv doc/ioca_pins.csv
 
 .PHONY: pin_table check_pin_table check_pin_table_bad
 

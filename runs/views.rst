@@ -119,3 +119,19 @@ Not checked
 - The M9 straps stand 0.9 um west of the centres that the plan gives them (the VDD strap of the bump column at
   x 15.56 um spans 13.76 to 15.56 um). Each bump source lies on its strap's east edge, and the westernmost VDD
   strap of a pad passes 0.05 um outside it.
+
+Release run
+-----------
+
+On the whole run of ``1b09737`` (``make check_placement check_views`` in the clean checkout of that run, after
+``make signoff``), the placement check passes and the model check fails on hold arcs only::
+
+    func_SS.rpt:INFO worst setup difference +0.76 ps, at fab_snp_valid against clk
+    func_SS.rpt:INFO worst hold difference +15.17 ps, at fab_snp_addr[44] against clk
+    func_SS.rpt:FAIL model build/ioca/handoff/ioca_func_SS.lib: 12 failures
+    func_TT.rpt:FAIL model build/ioca/handoff/ioca_func_TT.lib: 6 failures
+    func_FF.rpt:FAIL model build/ioca/handoff/ioca_func_FF.lib: 4 failures
+    PASS placement check
+
+The shift and mbist models give the same figures. Every failing arc is pessimistic, and the row stays in
+``tb/pending``.
