@@ -665,6 +665,12 @@ any load, and the macros drew their power at every clock edge. Each macro
 wrapper now gates its macro's clock with the macro's enable (``4bbc6d5``, record
 ``runs/quarter_power.rst``).
 
+A third change came from ``make regress``, whose random seeds 80 and 688 failed
+(``runs/regress.rst``): a fill whose entry's predecessor merged between its two
+beats wrote one beat with the entry's write and the other without it. The
+choice of the first beat now holds for the second (``ce72dd1``), and both
+seeds join the bench's directed runs.
+
 Flat timing
 ~~~~~~~~~~~
 
