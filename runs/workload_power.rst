@@ -79,3 +79,18 @@ Not checked
 - Drop at other corners: the checks run at TT only, the sign-off default.
 - Current density: ASAP7 states no limit, and the per-segment currents under
   ``build/signoff/ir_*/ir`` were not judged.
+
+Release 1.0
+-----------
+
+``make workload_ir`` in the clean clone of the whole run of ``1b09737``, after ``make signoff``, on that run's
+layout with every macro clock gated by its enable::
+
+    workload: 71.99 mW (14.90 standard cells, 57.09 macros), drop VDD 1.605% at u_tracker.u_payload0.u_macro, VSS 1.528% at u_beat_buffer.g_file[3].u_file.u_macro
+    quarter: 39.79 mW (5.37 standard cells, 34.42 macros), drop VDD 1.120% at clkbuf_leaf_11__014894_, VSS 1.141% at clkbuf_leaf_2__014894_
+    idle: 27.40 mW (0.35 standard cells, 27.05 macros), drop VDD 0.792% at u_tracker.u_payload0.u_macro, VSS 0.684% at u_tracker.u_payload0.u_macro
+    PASS drop_VDD_at_1.25x 2.01% (limit 3.0%)
+    PASS drop_VSS_at_1.25x 1.91% (limit 3.0%)
+
+The macros' power now follows their accesses, from 66 to 67 mW at every load on the layout of ``52f0112`` to 57.1
+mW at full load and 34.4 mW at quarter load. Idle still carries the stated currents of 25.5 mW.
