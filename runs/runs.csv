@@ -18,3 +18,4 @@ workload_power,2026-12-20,619a512,sign-off (power and IR of the workload quarter
 quarter_power_61ad9d9,2026-12-20,61ad9d9,route (macro clock gates; quarter-load power 36.3%),16.7,0.0,12.8,,0,
 eco_4bbc6d5,2026-12-20,4bbc6d5,ECO stage on the routed database (25 hold buffers; sign-off hold at FF -2.0 to +5.9 ps),33.5,0.0,5.9,,0,
 signoff_1b09737,2026-12-21,1b09737,sign-off (whole run with the ECO stage; command PASS; release 1.0),12.3,0.0,7.9,0,0,20142
+release_1.0,2026-12-21,1377c66,sign-off release run (command PASS; 29 checks),12.3,0.0,7.9,0,0,20142
