@@ -15,6 +15,12 @@ RUN_LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 ECO_HOLD_REPAIR_OPTIONS = -hold_missed_only
 export ECO_HOLD_REPAIR_OPTIONS
 
+# The layout tool times inputs of a gate that carry one signal as switching together, and the sign-off timer one
+# by one. On the routed block of 1b09737 that read the snoop inputs' hold arcs up to 15.2 ps earlier at SS in the
+# models than on the block (AO32x1 with A2 and A3 on one net), so the models are written with them one by one.
+VIEW_TIMING = set_joint_inputs 0
+export VIEW_TIMING
+
 # Messages that mark a constraint that matched nothing: the timer's own, and synthesis's line that it could not
 # run, which is only a warning there.
 LOG_FAULTS = STA-03[56][0-9]|STA-047[0-9]|SDC-002|not found
