@@ -17,5 +17,7 @@ file mkdir $build/views
 write_sdc $build/views/${top}_${mode}_$corner.sdc
 
 # TIMING MODEL
-# One corner and mode a session: with several corners loaded, the fast model takes the slow clock-to-output.
+# One corner and mode a session: with several corners loaded, the fast model takes the slow clock-to-output. The
+# settings of VIEW_TIMING have the router's timer read the block as the sign-off timer does.
+eval $::env(VIEW_TIMING)
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $build/handoff/${top}_${mode}_$corner.lib
