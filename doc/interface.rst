@@ -164,8 +164,19 @@ high, except data, which is one cycle for each beat.
      - 8, one a beat
 
 The agent holds a buffer for every credit it advertises, so the home is never
-stalled while it has credit. Inbound credits return within a few cycles of the
-message, because fills are written into their line slot as they arrive.
+stalled while it has credit. Response-in and data-in credits return within a
+few cycles of the message, because fills are written into their line slot as
+they arrive.
+
+A snoop credit returns once the snoop's response has left and, where the
+response's data is read from the line slot, once that read has reached a
+write-back buffer. While the home holds back data-out credits and the
+write-back buffers are full, the credits of snoops whose reads wait stay with
+the agent. The home therefore never has more snoops in flight, waiting reads
+included, than the agent keeps read places for, and every snoop that it can
+send is answered within the bound below whatever the data-out credits. Two
+snoops can end in one cycle; their credit pulses then come in successive
+cycles.
 
 Request opcodes (agent to home) and their completions:
 

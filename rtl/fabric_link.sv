@@ -53,6 +53,7 @@ module fabric_link
   input  logic [2:0]            snp_rsp_opcode,
   input  logic [SNP_ID_W-1:0]   snp_rsp_id,
   output logic                  snp_rsp_taken,
+  input  logic [1:0]            snp_credit_returns,
   input  logic                  ack_valid,
   input  logic [TXN_W-1:0]      ack_txn,
   output logic                  ack_taken,
@@ -99,6 +100,7 @@ module fabric_link
   logic [CREDIT_W-1:0]   rsp_credits_q;
   logic [CREDIT_W-1:0]   dat_credits_q;
   logic [3:0]            snp_return_q;
+  logic [3:0]            snp_owed;               // snoop credits not yet pulsed, this cycle's returns included
   logic [3:0]            rsp_return_q;
   logic [3:0]            dat_return_q;
 
@@ -230,18 +232,21 @@ module fabric_link
   // INBOUND CREDIT RETURNS
   // Every advertised credit is returned once the link takes part, and then one
   // for each message consumed. Fills and responses are consumed as they land,
-  // a snoop once its response has left. A consumed message returns its credit
-  // at once and the counts hold only the credits still owed, so a snoop's
-  // credit leaves together with its response.
+  // a snoop once its response has left and its read job, if it has one, has
+  // left the job queue (the snoop queues count these). A consumed message
+  // returns its credit at once and the counts hold only the credits still
+  // owed; two snoops may end in one cycle, and the second credit follows.
   logic ack_seen_q;
   logic link_start;
+
+  assign snp_owed = snp_return_q + 4'(snp_credit_returns);
 
   assign link_start = link_ok_q && !ack_seen_q;
 
   logic returns_enable;
   logic gclk_returns;
 
-  assign returns_enable = link_ok_q ? !ack_seen_q | snp_rsp_taken | rsp_in_valid_q | dat_in_valid_q
+  assign returns_enable = link_ok_q ? !ack_seen_q | snp_credit_returns != '0 | rsp_in_valid_q | dat_in_valid_q
                                       | snp_return_q != '0 | rsp_return_q != '0 | dat_return_q != '0
                                       | snp_credit_q | rsp_in_credit_q | dat_in_credit_q
                                     : ack_seen_q;
@@ -264,7 +269,7 @@ module fabric_link
       dat_in_credit_q <= 1'b0;
     end else begin
       ack_seen_q <= 1'b1;
-      snp_credit_q <= snp_rsp_taken || snp_return_q != '0;
+      snp_credit_q <= snp_owed != '0;
       rsp_in_credit_q <= rsp_in_valid_q || rsp_return_q != '0;
       dat_in_credit_q <= dat_in_valid_q || dat_return_q != '0;
       if (link_start) begin
@@ -272,7 +277,7 @@ module fabric_link
         rsp_return_q <= 4'(RSP_IN_CREDITS);
         dat_return_q <= 4'(DAT_IN_CREDITS);
       end else begin
-        snp_return_q <= snp_return_q - 4'(!snp_rsp_taken && snp_return_q != '0);
+        snp_return_q <= snp_owed - 4'(snp_owed != '0);
         rsp_return_q <= rsp_return_q - 4'(!rsp_in_valid_q && rsp_return_q != '0);
         dat_return_q <= dat_return_q - 4'(!dat_in_valid_q && dat_return_q != '0);
       end

@@ -255,6 +255,8 @@ module ioca
   logic [511:0]             cap_data;
   logic [63:0]              cap_be;
   logic                     job_pop;
+  logic                     snoop_job_done;
+  logic [1:0]               snp_credit_returns;
   logic [3:0]               job_slot_wait;
   logic                     vread_done_valid;
   logic [TXN_W-1:0]         vread_done_txn;
@@ -662,6 +664,7 @@ module ioca
     .job_seq           (job_seq),
     .job_space         (job_space),
     .job_pop           (job_pop),
+    .snoop_job_done    (snoop_job_done),
     .job_slot_wait     (job_slot_wait),
     .vread_done_valid  (vread_done_valid),
     .vread_done_txn    (vread_done_txn),
@@ -745,11 +748,14 @@ module ioca
     .rsp_opcode     (rsp_opcode),
     .rsp_id         (rsp_id),
     .rsp_data       (rsp_data),
+    .rsp_job        (job_push && job_kind == JOB_SNOOP),
+    .job_done       (snoop_job_done),
     .out_valid      (snp_rsp_valid),
     .out_opcode     (snp_rsp_opcode),
     .out_id         (snp_rsp_id),
     .out_taken      (snp_rsp_taken),
     .data_sent      (data_sent),
+    .credit_returns (snp_credit_returns),
     .pending        (snoop_pending)
   );
 
@@ -800,6 +806,7 @@ module ioca
     .snp_rsp_opcode     (snp_rsp_opcode),
     .snp_rsp_id         (snp_rsp_id),
     .snp_rsp_taken      (snp_rsp_taken),
+    .snp_credit_returns (snp_credit_returns),
     .ack_valid          (ack_valid),
     .ack_txn            (ack_txn),
     .ack_taken          (ack_taken),

@@ -324,11 +324,14 @@ module lookup
   // until no write is due.
   assign port_free = !l2_write_q && !dw_valid_q[0] && !clear_active_q;
   // The job room counts the ops ahead, which may still push a job, and keeps
-  // three places for snoops, so a snoop finds room without waiting.
+  // a place for each snoop credit. A snoop's credit returns only once its
+  // read job has left the queue, so the snoops that the home may have in
+  // flight never need more places than are kept, and a snoop finds room
+  // without waiting even while the home holds back data-out credits.
   logic [3:0] job_ahead;
 
   assign job_ahead = {3'd0, l1_valid_q} + {3'd0, l2_valid_q};
-  assign job_room = {1'b0, job_space} >= 4'd4 + job_ahead;
+  assign job_room = {1'b0, job_space} >= 4'(SNP_CREDITS + 1) + job_ahead;
 
   assign snoop_forced = mbist_busy || clear_active_q;
   assign take_snoop = snp_valid && !snoop_inflight_q && (snoop_forced || {1'b0, job_space} >= 4'd1 + job_ahead);

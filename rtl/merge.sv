@@ -47,6 +47,7 @@ module merge
   input  logic [2:0]            job_seq,
   output logic [3:0]            job_space,
   output logic                  job_pop,
+  output logic                  snoop_job_done,   // a snoop's read job leaves the queue
   output logic [3:0]            job_slot_wait,
   output logic                  vread_done_valid,
   output logic [TXN_W-1:0]      vread_done_txn,
@@ -372,6 +373,7 @@ module merge
   end
 
   assign job_pop = job_valid_q[0] && (head_read_q | half_issue) == 2'b11;
+  assign snoop_job_done = job_pop && job_kind_q[0] == JOB_SNOOP;
   assign bvc_issue = bvc_valid && !bv_busy;
 
   // ARRAY PORTS

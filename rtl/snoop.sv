@@ -26,6 +26,10 @@ module snoop
   input  logic [2:0]          rsp_opcode,
   input  logic [SNP_ID_W-1:0] rsp_id,
   input  logic                rsp_data,
+  input  logic                rsp_job,        // the response's data is read from the array by a queued job
+
+  // SNOOP READ JOBS LEAVING THE QUEUE
+  input  logic                job_done,
 
   // RESPONSE TO THE FABRIC LINK
   output logic                out_valid,
@@ -33,6 +37,7 @@ module snoop
   output logic [SNP_ID_W-1:0] out_id,
   input  logic                out_taken,
   output logic [2:0]          data_sent,
+  output logic [1:0]          credit_returns, // snoop credits that go back to the home
 
   output logic                pending
 );
@@ -101,6 +106,7 @@ module snoop
   logic [2:0]          ropcode_q [DEPTH];
   logic [SNP_ID_W-1:0] rid_q [DEPTH];
   logic                rdata_q [DEPTH];
+  logic                rjob_q [DEPTH];
   logic [2:0]          data_sent_q;
   logic [2:0]          rcount_q;
   logic [2:0]          rwrite_slot;
@@ -135,6 +141,7 @@ module snoop
             ropcode_q[s] <= ropcode_q[s+1];
             rid_q[s] <= rid_q[s+1];
             rdata_q[s] <= rdata_q[s+1];
+            rjob_q[s] <= rjob_q[s+1];
           end else begin
             rvalid_q[s] <= 1'b0;
           end
@@ -144,6 +151,7 @@ module snoop
           ropcode_q[s] <= rsp_opcode;
           rid_q[s] <= rsp_id;
           rdata_q[s] <= rsp_data;
+          rjob_q[s] <= rsp_job;
         end
       end
     end
@@ -153,6 +161,42 @@ module snoop
   assign out_opcode = ropcode_q[0];
   assign out_id = rid_q[0];
   assign data_sent = data_sent_q;
-  assign pending = count_q != 3'd0 || rcount_q != 3'd0;
+  // CREDIT RETURN
+  // A snoop's credit goes back once its response has left and, where its data
+  // is read from the array, once that read job has left the job queue too. The
+  // home then never has more snoops in flight, read jobs included, than the
+  // places that the lookup keeps for them, so a snoop never waits for a place
+  // while the home holds back data-out credits. Responses and snoop jobs each
+  // leave in lookup order, so the n-th response with a job and the n-th snoop
+  // job belong to one snoop: lead_q counts responses with a job that have left
+  // ahead of their jobs (positive) or jobs ahead of their responses (negative).
+  logic                job_rsp_left;
+  logic signed [3:0]   lead_q;
+  logic                gclk_lead;
+
+  // A response without a job and a snoop whose response and job have both
+  // left can return a credit each in one cycle.
+  logic                job_snoop_left;
+
+  assign job_rsp_left = out_taken && rjob_q[0];
+  assign job_snoop_left = job_rsp_left && job_done || job_rsp_left && lead_q < 0 || job_done && lead_q > 0;
+  assign credit_returns = 2'(out_taken && !rjob_q[0]) + 2'(job_snoop_left);
+
+  clock_gate u_cg_lead (
+    .clk         (clk),
+    .enable      (job_rsp_left | job_done | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_lead)
+  );
+
+  always_ff @(posedge gclk_lead) begin
+    if (rst) begin
+      lead_q <= '0;
+    end else begin
+      lead_q <= lead_q + 4'(job_rsp_left) - 4'(job_done);
+    end
+  end
+
+  assign pending = count_q != 3'd0 || rcount_q != 3'd0 || lead_q != '0;
 
 endmodule
