@@ -260,6 +260,12 @@ deadlock that the models reported.
        or F2, so a snoop that met the merge sends the merged line. A read for
        a partial answer also waits for the byte-valid writes. Snoop beats
        leave after their response, write-back beats after their request.
+   * - jobs
+     - The job queue has eight places. An op other than a snoop starts only
+       while four places stay free after it and the ops ahead of it, one for
+       each snoop credit. A snoop's credit returns once its response has left
+       and its read, if it has one, has taken a line buffer, so every snoop in
+       flight finds a place even while data-out credits are held back.
    * - out
      - A ``COMP_ACK`` leaves only in a cycle without a queued snoop response.
 
