@@ -956,11 +956,15 @@
     out_held[CH_RSP_OUT] = 1'b0;
   endtask
 
-  // Three forwards fill the buffers, the next ones queue their reads with
-  // their responses sent, and five snoops without data are answered behind
-  // them. Every beat must leave once the credits return.
+  // Three forwards fill the line buffers and the next ones queue their reads
+  // with their responses sent. A queued read keeps its snoop's credit, so no
+  // more than four can queue. With a credit to spare, five snoops without
+  // data are answered behind them. Forwards past four, and the snoops without
+  // data when no credit is left, are sent as the data-out credits return and
+  // meet the queue as it drains. Every beat must leave.
   task automatic snoop_beats_overtaken(input int queued, input int tag);
     line_t owned[9];
+    int    waiting;
 
     for (int k = 0; k < queued + 3; k++) begin
       owned[k] = line_at(24 + k, tag);
@@ -968,39 +972,86 @@
     end
     wait_quiet();
     hold_data_credits(owned[0]);
-    for (int k = 0; k < queued + 3; k++) begin
+    waiting = queued < SNP_CREDITS ? queued : SNP_CREDITS;
+    for (int k = 0; k < waiting + 3; k++) begin
       snoop_now(owned[k], SNP_FWD);
       wait_answers();
     end
-    for (int k = 0; k < 5; k++) begin
-      snoop_now(line_at(24 + k, 241), SNP_INV);
-      wait_answers();
+    if (waiting < SNP_CREDITS) begin
+      for (int k = 0; k < 5; k++) begin
+        snoop_now(line_at(24 + k, 241), SNP_INV);
+        wait_answers();
+      end
     end
+    wait_cycles(20);
+
     out_held[CH_DAT_OUT] = 1'b0;
+    for (int k = waiting + 3; k < queued + 3; k++) begin
+      snoop_now(owned[k], SNP_FWD);
+    end
+    if (waiting == SNP_CREDITS) begin
+      for (int k = 0; k < 5; k++) begin
+        snoop_now(line_at(24 + k, 241), SNP_INV);
+      end
+    end
     wait_snoops();
     wait_quiet();
   endtask
 
-  // Forwards queue their reads behind full buffers: the first ones with their
-  // responses sent, the last four with their responses held for lack of a
-  // response-out credit. Each read then reaches a buffer, but the beats of a
-  // held response must wait for it. The first round fills all eight places of
-  // the read queue and the second seven.
-  task automatic snoop_reads_behind_held_responses(input int sent, input int tag);
-    line_t owned[11];
+  // A dirty victim's WRITEBACK can leave while its read still waits, but the
+  // miss's ownership request only once that read has reached a line buffer
+  task automatic wait_writebacks(input int count, input int timeout = 3000);
+    longint already;
+    int     waited;
 
-    for (int k = 0; k < sent + 7; k++) begin
+    already = exp_writebacks;
+    waited = 0;
+    while (exp_writebacks < already + count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%0d of %0d write-backs after %0d cycles", exp_writebacks - already, count, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Victims of misses in one set take the first read places behind full line
+  // buffers, and forwards queue their reads behind them: the first ones with
+  // their responses sent, the rest with their responses held for lack of a
+  // response-out credit. Each read then reaches a buffer, but the beats of a
+  // held response must wait for it. Only four forwards can queue, one for each
+  // snoop credit, so the victims take the places ahead of them. The first
+  // round fills all eight places and the second seven.
+  task automatic snoop_reads_behind_held_responses(input int victims, input int sent, input int tag);
+    line_t owned[7];
+
+    for (int k = 0; k < 3 + SNP_CREDITS; k++) begin
       owned[k] = line_at(33 + k, tag);
       void'(write_line(k % 8, owned[k]));
     end
+    for (int k = 0; k < 4; k++) begin
+      void'(write_line(k, line_at(40, tag + 16 + k)));
+    end
     wait_quiet();
     hold_data_credits(owned[0]);
-    for (int k = 0; k < sent + 3; k++) begin
+    for (int k = 0; k < 3; k++) begin
+      snoop_now(owned[k], SNP_FWD);
+      wait_answers();
+    end
+
+    // dirty victims queue their reads before the forwards
+    for (int k = 0; k < victims; k++) begin
+      void'(write_line(k, line_at(40, tag + 20 + k)));
+    end
+    wait_writebacks(victims);
+
+    for (int k = 3; k < 3 + sent; k++) begin
       snoop_now(owned[k], SNP_FWD);
       wait_answers();
     end
     hold_response_credits(line_at(33, tag + 1));
-    for (int k = sent + 3; k < sent + 7; k++) begin
+    for (int k = 3 + sent; k < 3 + SNP_CREDITS; k++) begin
       snoop_now(owned[k], SNP_FWD);
     end
     while (snoop_plans.size() > 0) begin
@@ -1010,7 +1061,7 @@
 
     out_held[CH_DAT_OUT] = 1'b0;
     wait_cycles(100);
-    release_response_credits(4);
+    release_response_credits(SNP_CREDITS - sent);
     wait_snoops();
     wait_quiet();
   endtask
@@ -1019,15 +1070,19 @@
   // fifth behind full buffers, after a forward whose read takes the whole
   // line, and must send only the bytes the line holds (none here). The ITOM
   // line cannot merge because the older write of its ID waits for a held
-  // grant.
+  // grant. Only four forwards can queue, so a dirty victim's read takes the
+  // first place.
   task automatic partial_read_queued();
-    line_t owned[7];
+    line_t owned[6];
     line_t blocker;
     line_t granted;
 
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 6; k++) begin
       owned[k] = line_at(1 + k, 248);
       void'(write_line(k, owned[k]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(write_line(k, line_at(12, 250 + k)));
     end
     wait_quiet();
     blocker = line_at(8, 248);
@@ -1038,12 +1093,18 @@
     wait_comp_ack(granted);
 
     hold_data_credits(owned[0]);
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 3; k++) begin
+      snoop_now(owned[k], SNP_FWD);
+      wait_answers();
+    end
+    void'(write_line(0, line_at(12, 254)));
+    wait_writebacks(1);
+    for (int k = 3; k < 5; k++) begin
       snoop_now(owned[k], SNP_FWD);
       wait_answers();
     end
     hold_response_credits(line_at(1, 249));
-    snoop_now(owned[6], SNP_FWD);
+    snoop_now(owned[5], SNP_FWD);
     snoop_now(granted, SNP_FWD);
     while (snoop_plans.size() > 0) begin
       wait_cycles(1);
@@ -1072,8 +1133,8 @@
     snoop_beats_overtaken(4, 242);
     snoop_beats_overtaken(5, 243);
     snoop_beats_overtaken(6, 246);
-    snoop_reads_behind_held_responses(4, 244);
-    snoop_reads_behind_held_responses(3, 254);
+    snoop_reads_behind_held_responses(4, 2, 244);
+    snoop_reads_behind_held_responses(3, 1, 254);
     partial_read_queued();
   endtask
 
