@@ -256,6 +256,18 @@ module ioca_tb;
   int      in_return_bound[3] = '{1000, 64, 64};
   bit      in_late_reported[3];
 
+  // Snoop credits counted against snoops
+  localparam int LINE_BUFFERS = 3;
+  Fifo #(longint) snoop_ended;           // ended snoops not yet credited, by cycle
+  int      snoop_credit_bound = 16;
+  int      snoop_credit_lag_max = 0;
+  bit      snoop_credit_late_reported = 1'b0;
+  int      credited_waiting = 0;         // credits ahead of the snoops that have ended
+  int      credited_waiting_max = 0;
+  string   snoop_credit_bad = "";        // early or lost, a bad case of the credit checks
+  bit      snoop_credit_bad_done = 1'b0;
+  longint  early_credit_cycle = 0;
+
   // Memory and lines
   line_data_t mem[line_t];
   LineRec     lines[line_t];

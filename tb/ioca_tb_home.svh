@@ -34,6 +34,9 @@
       nx_credit[i] = 1'b0;
     end
     rsp_credit_recent = '0;
+    snoop_ended.clear();
+    credited_waiting = 0;
+    snoop_credit_late_reported = 1'b0;
     nx_snp_valid = 1'b0;
     nx_rsp_in_valid = 1'b0;
     nx_dat_in_valid = 1'b0;
@@ -155,6 +158,44 @@
 
   // INBOUND CREDITS
 
+  // A snoop credit needs a snoop behind it whose response has left and whose
+  // read, if it has one, has reached a line buffer. The ports do not say which
+  // snoop a credit is for, so the home only counts. A credit first pays the
+  // oldest snoop that has ended without one, and otherwise goes to an answered
+  // snoop whose beats are still to come. Such a snoop holds a line buffer
+  // until its beats have left, so no more credits than there are buffers can
+  // be ahead of the snoops that have ended.
+  function automatic void credit_snoop();
+    int lag;
+    int waiting;
+
+    if (snoop_ended.size() > 0) begin
+      lag = int'(cycle - snoop_ended.pop());
+      if (lag > snoop_credit_lag_max) begin
+        snoop_credit_lag_max = lag;
+      end
+      return;
+    end
+    waiting = 0;
+    foreach (snoops[id]) begin
+      if (snoops[id].answered) begin
+        waiting++;
+      end
+    end
+    if (credited_waiting >= waiting) begin
+      fail("snoop credit returned with no uncredited snoop response before it");
+      return;
+    end
+    credited_waiting++;
+    if (credited_waiting > credited_waiting_max) begin
+      credited_waiting_max = credited_waiting;
+    end
+    if (credited_waiting > LINE_BUFFERS) begin
+      fail($sformatf("%0d snoops credited while their beats wait, more than the %0d line buffers hold",
+                     credited_waiting, LINE_BUFFERS));
+    end
+  endfunction
+
   function automatic void count_in_credits();
     logic pulse[3];
     string name[3];
@@ -163,6 +204,16 @@
     pulse[CH_RSP_IN] = fab_rsp_in_credit;
     pulse[CH_DAT_IN] = fab_dat_in_credit;
     name = '{"snoop", "response-in", "data-in"};
+
+    // bad cases: a credit counted the cycle after its snoop was sent, or one dropped
+    if (snoop_credit_bad == "early" && cycle == early_credit_cycle) begin
+      pulse[CH_SNP] = 1'b1;
+    end
+    if (snoop_credit_bad == "lost" && !snoop_credit_bad_done && pulse[CH_SNP] === 1'b1 &&
+        in_initial[CH_SNP] == in_max[CH_SNP]) begin
+      pulse[CH_SNP] = 1'b0;
+      snoop_credit_bad_done = 1'b1;
+    end
     for (int ch = 0; ch < 3; ch++) begin
       if (pulse[ch] === 1'b1 && link_active) begin
         in_avail[ch]++;
@@ -172,8 +223,13 @@
         end
         if (in_initial[ch] < in_max[ch]) begin
           in_initial[ch]++;
-        end else if (in_sent[ch].size() > 0) begin
-          void'(in_sent[ch].pop());
+        end else begin
+          if (in_sent[ch].size() > 0) begin
+            void'(in_sent[ch].pop());
+          end
+          if (ch == CH_SNP) begin
+            credit_snoop();
+          end
         end
       end
       if (link_active && link_state == 2 && cycle - link_est_cycle == 48 && in_initial[ch] != in_max[ch]) begin
@@ -183,6 +239,10 @@
         fail($sformatf("%s credit not returned %0d cycles after its message", name[ch], in_return_bound[ch]));
         in_late_reported[ch] = 1'b1;
       end
+    end
+    if (snoop_ended.size() > 0 && cycle - snoop_ended.front() > snoop_credit_bound && !snoop_credit_late_reported) begin
+      fail($sformatf("snoop credit not returned %0d cycles after its snoop ended", snoop_credit_bound));
+      snoop_credit_late_reported = 1'b1;
     end
   endfunction
 
@@ -414,6 +474,7 @@
       end
     endcase
     if (!has_data(op)) begin
+      snoop_ended.push(cycle);
       finish_snoop(s);
     end
   endfunction
@@ -437,6 +498,11 @@
         mem[s.line] = value;
       end
     endcase
+    if (credited_waiting > 0) begin
+      credited_waiting--;
+    end else begin
+      snoop_ended.push(cycle);
+    end
     finish_snoop(s);
   endfunction
 
@@ -840,6 +906,10 @@
           trace($sformatf("SNP op=%0d addr=%h id=%0d", p.op, p.line, id));
           snoops_sent++;
           send_in(CH_SNP);
+          if (snoop_credit_bad == "early" && !snoop_credit_bad_done) begin
+            early_credit_cycle = cycle + 1;
+            snoop_credit_bad_done = 1'b1;
+          end
           return;
         end
       end

@@ -276,6 +276,8 @@
     trace("END");
     $display("snoops %0d, latency max %0d with up to %0d cycles excused; without contention %0d, max %0d",
              snoops_sent, snoop_latency_max, excused_max, quiet_snoops, quiet_latency_max);
+    $display("snoop credits %0d cycles at most after the snoop ended; up to %0d credited while their beats waited",
+             snoop_credit_lag_max, credited_waiting_max);
     $display("bursts %0d; write-backs %0d; lines merged %0d", bursts_done, exp_writebacks, lines_merged);
     plru_summary();
     $display("FIGURE cycles %0d", cycle);
@@ -1534,10 +1536,12 @@
     foreach (set_queue[i]) begin
       set_queue[i] = new;
     end
+    snoop_ended = new;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mbist_fault_macro=%d", mbist_fault_macro));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("snoop_credit_bad=%s", snoop_credit_bad));
     if ($test$plusargs("trace")) begin
       trace_on = 1'b1;
     end
