@@ -867,6 +867,55 @@ check catches 91 (the set's pending and PLRU bits never written back), 100
   a lost beat, and the interface sets no bound on it, so no check at the
   ports can tell.
 
+Snoops behind held data-out credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's home can keep data-out credits back, as the interface allows.
+Four cases of the snoops run do so after spending the agent's data-out credits
+on forwards of one line. Three forwards then fill the line buffers, and later
+reads queue. A snoop's credit stays with the agent while its read waits, so at
+most four forwards can queue, and while the credits are held the home sends
+only the snoops it holds credits for. The others go once the credits return.
+
+- ``snoop_beats_overtaken`` queues three to six forwards with their responses
+  sent. With three queued, five snoops without data are answered through the
+  spare credit. In the rounds of five and six only four queue, and the last
+  forwards are sent as the queue drains. These rounds were written when eight
+  and nine responses with data could wait at once, past the eight numbers of
+  the 3-bit response sequence (the fault fixed in ``b1bd30b``). With the
+  credit rule at most seven responses with data can wait while the credits
+  are held, so these rounds no longer reach eight.
+- ``snoop_reads_behind_held_responses`` queues the reads of dirty victims of
+  misses in one set first, then four forwards, the last of them with their
+  responses held for lack of a response-out credit. The first round fills all
+  eight read places, with held responses in the seventh and eighth, and the
+  second fills seven, with held responses in the fifth to seventh. No beat may
+  leave before its own response.
+- ``partial_read_queued`` queues one victim's read first, so the forward of a
+  line granted by ``ITOM`` and not yet merged still takes the fifth place
+  behind a forward that reads the whole line, and must send only the bytes the
+  line holds.
+
+The home checks the credit rule at the ports. The ports do not show which
+snoop a credit is for, so the home counts. A returned snoop credit first pays
+the oldest snoop that has ended without one (its response and any beats have
+left), and otherwise goes to an answered snoop whose beats are still to come.
+The run fails on a credit with neither behind it, on more credits ahead of the
+ended snoops than the three line buffers can hold, and on an ended snoop whose
+credit is not back within 16 cycles. The 1000-cycle bound from a snoop to its
+credit stays. ``scripts/bench_bad_snoop_credit.sh`` builds the bench on a snoop
+unit that returns each credit with its response, as before the rule, and
+expects the snoops run to fail the buffer bound. On the same build
+``+snoop_credit_bad=early`` makes the home count the first snoop's credit as
+soon as it is sent, and ``+snoop_credit_bad=lost`` makes it drop one credit.
+Each must fail its own check.
+
+In the twelve runs of ``scripts/run_bench.sh`` at ``cbf445d`` every snoop
+credit came back in the cycle its snoop ended. The snoops, workload and
+model_cases runs reached three credits ahead of the ended snoops, the most the
+buffers allow. ``make regress REGRESS_SEEDS=1-200`` at the same commit passed
+800 of 800 runs with no credit late and none beyond three.
+
 Floorplan
 ---------
 
