@@ -142,6 +142,18 @@ All five failures are the snoop wait for a read-job place (seeds 90, 276, 502,
 now shows in three seeds that passed before. This fault is not fixed, and each
 seed stands in ``tb/pending``.
 
+Snoop credit rule
+-----------------
+
+The snoop wait is fixed by holding a snoop's credit until its read has left
+the job queue (run record "Snoop credits held until the read has a buffer").
+On ``8eabe69`` every run of the four tests passes over seeds 1 to 1000::
+
+    regress on v1.0-10-g8eabe69: seeds 1-1000 (1000 a run), 4 jobs, time-out 60 s a run, 1096 s wall
+    REGRESS PASS: 4000 of 4000 runs passed
+
+The rows of the five seeds are gone from ``tb/pending``.
+
 Bad case
 --------
 
