@@ -59,14 +59,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The macros' supply pins run on M4 and are joined by M5 straps over each macro, tied into the core's M6. The
 # register files and payload RAMs draw 1.5 mW on 8 um widths, which the core's M6 and M7 pitches barely cross, so
 # they get their own M6 and M7 straps down to the M8 field.
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x256} \
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64} \
     -halo {1.08 1.08 1.08 1.08} -voltage_domains Core
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# With a halo of 1.08 um the core's M5 straps stop 0.03 um short of the rail beside the tag RAM's top edge and the
+# payload RAMs' bottom edges, so those rails had no via over the RAMs' widths (PDN-0257). A BUFx12f of the clock
+# tree placed on the VDD rail over the tag RAM dropped 3.9% (sign-off on the layout of 8eabe69). A halo of 1.0 um
+# on those edges lets the straps reach the rails.
+define_pdn_grid -name tag_macro -macro -cells {fakeram7_64x256} \
+    -halo {1.08 1.08 1.08 1.0} -voltage_domains Core
+add_pdn_stripe -grid tag_macro -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
+add_pdn_connect -grid tag_macro -layers {M4 M5}
+add_pdn_connect -grid tag_macro -layers {M5 M6}
+
 define_pdn_grid -name narrow_macros -macro -cells {fakeram7_64x28 fakeregfile_64x64} \
-    -halo {1.08 1.08 1.08 1.08} -voltage_domains Core
+    -halo {1.08 1.0 1.08 1.08} -voltage_domains Core
 add_pdn_stripe -grid narrow_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid narrow_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 3.072 -offset 0.768
 add_pdn_stripe -grid narrow_macros -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 1.08
