@@ -41,6 +41,23 @@ The router left no violation on the denser grid, and placement timing did not ch
 run-to-run spread. The same layout at ``0b0b20c`` met every slack check of sign-off (setup +41.6 ps, hold +12.9 ps
 at FF).
 
+Rails without vias beside three RAMs
+------------------------------------
+
+The whole run of ``8eabe69`` failed the drop limit on one row only::
+
+    fail drop/VDD: 3.8566 % (at most 2.4), 27 mV at clkbuf_1_1__f__014902_ (160.272, 68.31)
+
+The row's VDD rail at y 68.31 um runs over the tag RAM, whose top edge is at 67.20 um. With the macro grid's halo
+of 1.08 um the core's M5 straps end at 68.28 um, 0.03 um short of the rail, so no via joined it to the straps
+over the RAM's 33 um width, and the rail was fed along M1 and M2 from x 128 um. Its voltage fell from 0.6969 V
+there to 0.6761 V at the RAM's east end, and a clock-tree BUFx12f that the new placement put on it read 0.6730 V.
+On the layout of ``1b09737`` the same row had dropped 0.6% with no such cell on it. The grid stage had warned of
+this rail and of the VSS rails below the two payload RAMs (PDN-0257, "rails beside macro ... have no via up over
+two pitches of the straps"). Those three edges now have a halo of 1.0 um, the grid stage gives no such warning,
+and the straps reach each rail (``04252fc``). The next worst point of that run was the north payload RAM itself,
+at 0.6899 V (1.45%).
+
 Not checked
 -----------
 
