@@ -867,6 +867,10 @@ check catches 91 (the set's pending and PLRU bits never written back), 100
   a lost beat, and the interface sets no bound on it, so no check at the
   ports can tell.
 
+The draw follows the RTL's lines. In the whole run of ``04252fc`` the same
+changes are drawn as 25 (for 24) and 28 (for 27), with 93 and 107 unchanged,
+and the same four survive (28 of 30 and 18 of 20 caught).
+
 Snoops behind held data-out credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

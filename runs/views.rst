@@ -108,6 +108,25 @@ abstract without ``axi_awvalid``           ``FAIL axi_awvalid: netlist port with
                                            tracks, under an obstruction on M5`` and ``FAIL pin access``
 ========================================== ==================================================================
 
+Joint inputs
+------------
+
+The layout tool has a setting for gate inputs that carry one signal, ``set_joint_inputs``, which by default
+times them as switching together, while OpenSTA times each input on its own arc. The wider spread above is that
+setting. The model sessions now turn it off (``VIEW_TIMING`` in the tools' make include), and the layout stages
+keep the default. ``make check_views`` on the whole run of ``04252fc`` then passes every model:
+
+====== ============== ============== ============== ============== ==================
+Corner setup (ps)     hold (ps)      late (ps)      early (ps)     arcs beyond 5 ps
+====== ============== ============== ============== ============== ==================
+SS     +0.67          +0.27          +0.76          -0.57          none
+TT     +0.48          +0.19          +0.80          -0.36          none
+FF     +0.37          +0.16          +0.69          -0.26          none
+====== ============== ============== ============== ============== ==================
+
+The row ``views_model_arcs`` is gone from ``tb/pending``. ``make check_placement`` and both bad cases pass on
+the same build.
+
 Not checked
 -----------
 
