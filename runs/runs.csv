@@ -19,3 +19,6 @@ quarter_power_61ad9d9,2026-12-20,61ad9d9,route (macro clock gates; quarter-load 
 eco_4bbc6d5,2026-12-20,4bbc6d5,ECO stage on the routed database (25 hold buffers; sign-off hold at FF -2.0 to +5.9 ps),33.5,0.0,5.9,,0,
 signoff_1b09737,2026-12-21,1b09737,sign-off (whole run with the ECO stage; command PASS; release 1.0),12.3,0.0,7.9,0,0,20142
 release_1.0,2026-12-21,1377c66,sign-off release run (command PASS; 29 checks),12.3,0.0,7.9,0,0,20142
+trial_e922105,2026-12-21,e922105,sign-off slack electrical and clocks on a trial layout (reset synchronizers beside their pins),18.6,0.0,4.5,,,
+whole_8eabe69,2026-12-21,8eabe69,sign-off whole run stopped after ir failed (3.86% on one rail over the tag RAM; every other finished check passed),,,,0,0,
+signoff_04252fc,2026-12-21,04252fc,sign-off (whole run with the ECO stage; command PASS; release 1.1),27.2,0.0,4.6,0,0,20107

@@ -94,3 +94,19 @@ layout with every macro clock gated by its enable::
 
 The macros' power now follows their accesses, from 66 to 67 mW at every load on the layout of ``52f0112`` to 57.1
 mW at full load and 34.4 mW at quarter load. Idle still carries the stated currents of 25.5 mW.
+
+Release 1.1
+-----------
+
+``make workload_ir`` in the clean clone of the whole run of ``04252fc``, after ``make signoff``, on that run's
+layout::
+
+    workload: 71.64 mW (14.54 standard cells, 57.10 macros), drop VDD 1.621% at u_tracker.u_payload0.u_macro, VSS 1.528% at u_beat_buffer.g_file[3].u_file.u_macro
+    quarter: 39.74 mW (5.33 standard cells, 34.41 macros), drop VDD 1.009% at u_tracker.u_payload0.u_macro, VSS 0.883% at u_tracker.u_payload0.u_macro
+    idle: 27.42 mW (0.38 standard cells, 27.05 macros), drop VDD 0.792% at u_tracker.u_payload0.u_macro, VSS 0.685% at u_tracker.u_payload0.u_macro
+    PASS drop_VDD_at_1.25x 2.03% (limit 3.0%)
+    PASS drop_VSS_at_1.25x 1.91% (limit 3.0%)
+
+Power is within 0.4 mW of release 1.0 at every load. The quarter run's worst points moved from two clock-tree
+leaf buffers to the payload RAM, and its drop fell from 1.12% to 1.01%, since the rails beside the tag RAM and
+the payload RAMs now have their vias.
