@@ -22,3 +22,4 @@ release_1.0,2026-12-21,1377c66,sign-off release run (command PASS; 29 checks),12
 trial_e922105,2026-12-21,e922105,sign-off slack electrical and clocks on a trial layout (reset synchronizers beside their pins),18.6,0.0,4.5,,,
 whole_8eabe69,2026-12-21,8eabe69,sign-off whole run stopped after ir failed (3.86% on one rail over the tag RAM; every other finished check passed),,,,0,0,
 signoff_04252fc,2026-12-21,04252fc,sign-off (whole run with the ECO stage; command PASS; release 1.1),27.2,0.0,4.6,0,0,20107
+release_1.1,2026-12-21,6f5c1de,sign-off release run (command PASS; 29 checks),27.2,0.0,4.6,0,0,20107
