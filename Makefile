@@ -51,12 +51,29 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 	$(RUN_SYNTH) 2>&1 | tee $(BUILD)/logs/1_synth.log
 
 # FLOORPLAN
-# Outline, macros and pins are computed from the netlist, then laid down with the taps.
-$(BUILD)/2_floorplan.sig: $(BUILD)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(LAYOUT_INPUTS)
+# Outline and macros are computed from the netlist, the signal pins taken from the pin table, which must hold a row
+# for every port, then all is laid down with the taps.
+PIN_LIST := doc/ioca_pins.csv
+floorplan_stage = $(PYTHON) flow/floorplan.py $(1)/1_synth.v $(1)/1_synth_area.rpt $(2) $(1)/floorplan_plan.tcl \
+    $(1)/floorplan_plan.json && BUILD=$(1) $(RUN_LAYOUT) flow/floorplan.tcl
+$(BUILD)/2_floorplan.sig: $(BUILD)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(PIN_LIST) $(LAYOUT_INPUTS)
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sig
-	$(PYTHON) flow/floorplan.py $(BUILD)/1_synth.v $(BUILD)/1_synth_area.rpt \
-	    $(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan_plan.json
-	$(RUN_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+	{ $(call floorplan_stage,$(BUILD),$(PIN_LIST)); } 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+
+# The bad case: a table without the row of axi_awvalid, with apb_penable on the north edge and with a row for a
+# port that the netlist lacks. The stage must stop on each, naming the pin, before it writes a database.
+PINS_BAD := build/floorplan_pins_bad
+.PHONY: floorplan_pins_bad
+floorplan_pins_bad: $(BUILD)/1_synth.v
+	rm -rf $(PINS_BAD) && mkdir -p $(PINS_BAD)
+	for file in 1_synth.v 1_synth_area.rpt; do ln -s $(abspath $(BUILD))/$$file $(PINS_BAD)/; done
+	$(PYTHON) tests/cases/bad_pin_table.py $(PIN_LIST) --drop axi_awvalid --edge apb_penable north \
+	    --add fab_spare -o $(PINS_BAD)/ioca_pins.csv
+	! { $(call floorplan_stage,$(PINS_BAD),$(PINS_BAD)/ioca_pins.csv); } > $(PINS_BAD)/floorplan.log 2>&1
+	grep -q '^floorplan: pin axi_awvalid: port of the netlist without a row' $(PINS_BAD)/floorplan.log
+	grep -q '^floorplan: pin apb_penable: on the north edge in the table, its group on the west' $(PINS_BAD)/floorplan.log
+	grep -q '^floorplan: pin fab_spare: row names no port of the netlist' $(PINS_BAD)/floorplan.log
+	test ! -e $(PINS_BAD)/2_floorplan.odb
 
 # POWER GRID
 $(BUILD)/3_pdn.sig: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS)

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import csv
 import gzip
 import json
 import math
@@ -35,6 +36,16 @@ MACRO_MASTERS = {
     "beat": "fakeregfile_64x64",
 }
 HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
+
+# Pin shapes (x and y extent, um) as the pin placer drew them for release 1.1, and the edges each layer crosses. The
+# M7 length of 0.069 um is the layer's least area over its width.
+PIN_SHAPES = {
+    "M4": ((0.084, 0.024), ("west", "east")),
+    "M5": ((0.024, 0.084), ("north", "south")),
+    "M7": ((0.032, 0.069), ("north", "south")),
+}
+DBU = 1000                    # database units per um
+EDGES = {"top": "north", "bottom": "south", "left": "west", "right": "east"}
 
 
 def snap(value, grid):
@@ -140,7 +151,7 @@ def scan_growth(platform, flops):
 
 
 def main():
-    netlist, area_report, plan_tcl, plan_json = sys.argv[1:5]
+    netlist, area_report, pin_table, plan_tcl, plan_json = sys.argv[1:6]
     platform = os.environ["PLATFORM_DIR"]
     lef = read_lef_macros([os.path.join(platform, "lef", m + ".lef") for m in MACRO_MASTERS.values()]
                           + [os.path.join(platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef")])
@@ -233,9 +244,10 @@ def main():
             })
     check_overlaps(placed, core)
 
-    # PIN REGIONS
+    # PIN GROUPS
     # Fabric data above each slice's merge channel, the other fabric channels between the slices; AXI W lanes below
     # their slice and AW and B between them; APB, test, resets and clocks on the west edge, clk at the south-west corner.
+    # Each pin in the table must stay on its group's edge and within its span.
     lanes = {"A": (0, 127), "B": (128, 255)}
     strobes = {"A": (0, 15), "B": (16, 31)}
     channel = {"A": (slot["D0"][0] + data_w, slot["D1"][0]), "B": (slot["D2"][0] + data_w, slot["D3"][0])}
@@ -255,6 +267,7 @@ def main():
     groups.append(pin_group("left", (y0 + 6.0, y1 - 2.0), [(p, None) for p in west_names], ports, taken))
     # The pin's centre stands half its length (0.042 um) inside the west edge, so that its shape starts on the edge.
     clock_pin = {"name": "clk", "layer": "M4", "x": 0.042, "y": snap(y0 + 1.0, M4_PITCH) + 0.012}
+    pin_places = read_pin_table(pin_table, ports, groups, clock_pin, die)
 
     plan = {
         "top": top, "die": die, "core": core, "rows": rows,
@@ -264,7 +277,80 @@ def main():
         "macros": placed, "pins": groups, "clock_pin": clock_pin,
     }
     json.dump(plan, open(plan_json, "w"), indent=1)
-    write_tcl(plan, plan_tcl)
+    write_tcl(plan, pin_places, plan_tcl)
+
+
+def port_bits(ports):
+    bits = {}
+    for port, info in ports.items():
+        if info["width"] == 1:
+            bits[port] = info["direction"]
+        else:
+            bits.update(("%s[%d]" % (port, bit), info["direction"])
+                        for bit in range(info["lsb"], info["lsb"] + info["width"]))
+    return bits
+
+
+def read_pin_table(path, ports, groups, clock_pin, die):
+    """Place and shape of every signal pin but the clock, from the pin table, with every fault named by its pin."""
+    bits = port_bits(ports)
+    group_of = {pin: group for group in groups for pin in group["pins"]}
+    rows = {}
+    faults = []
+    with open(path) as text:
+        for row in csv.DictReader(line for line in text if not line.startswith("#")):
+            if row["pin"] in rows:
+                faults.append("%s: two rows" % row["pin"])
+            rows[row["pin"]] = row
+    faults += ["%s: port of the netlist without a row" % pin for pin in bits if pin not in rows]
+
+    places = []
+    die_x1, die_y1 = round(die[2] * DBU), round(die[3] * DBU)
+    for pin, row in rows.items():
+        if pin not in bits:
+            faults.append("%s: row names no port of the netlist" % pin)
+            continue
+        edge, layer = row["edge"], row["layer"]
+        x, y = float(row["x_um"]), float(row["y_um"])
+        if row["direction"] != bits[pin]:
+            faults.append("%s: %s in the table, %s in the netlist" % (pin, row["direction"], bits[pin]))
+        if pin == clock_pin["name"]:
+            if (edge, layer, x, y) != ("west", clock_pin["layer"], clock_pin["x"], round(clock_pin["y"], 3)):
+                faults.append("%s: on %s at (%.3f, %.3f) in the table, the floorplan puts it on %s at (%.3f, %.3f)"
+                              % (pin, layer, x, y, clock_pin["layer"], clock_pin["x"], clock_pin["y"]))
+            continue
+        group = group_of.get(pin)
+        if group is None:
+            faults.append("%s: in no pin group" % pin)
+            continue
+        if edge != EDGES[group["edge"]]:
+            faults.append("%s: on the %s edge in the table, its group on the %s edge"
+                          % (pin, edge, EDGES[group["edge"]]))
+            continue
+        along = y if edge in ("west", "east") else x
+        if not group["span"][0] <= along <= group["span"][1]:
+            faults.append("%s: at %.3f um along the %s edge, outside its group's span from %.3f to %.3f um"
+                          % (pin, along, edge, group["span"][0], group["span"][1]))
+        if layer not in PIN_SHAPES or edge not in PIN_SHAPES[layer][1]:
+            faults.append("%s: no pin shape on %s at the %s edge" % (pin, layer, edge))
+            continue
+
+        # The shape's outer end lies on the die edge, and its place in the DEF is the middle of it, rounded down.
+        width, height = (round(size * DBU) for size in PIN_SHAPES[layer][0])
+        left, bottom = round(x * DBU) - width // 2, round(y * DBU) - height // 2
+        left = {"west": 0, "east": die_x1 - width}.get(edge, left)
+        bottom = {"south": 0, "north": die_y1 - height}.get(edge, bottom)
+        rect = (left, bottom, left + width, bottom + height)
+        if ((rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2) != (round(x * DBU), round(y * DBU)):
+            faults.append("%s: at (%.3f, %.3f), where its %s shape does not reach the %s edge"
+                          % (pin, x, y, layer, edge))
+            continue
+        places.append((pin, layer, x, y, PIN_SHAPES[layer][0], rect))
+    if faults:
+        for fault in faults:
+            print("floorplan: pin %s" % fault, file=sys.stderr)
+        sys.exit("floorplan: %d faults in the pin table %s" % (len(faults), path))
+    return places
 
 
 def pin_group(edge, span, bits, ports, taken=()):
@@ -298,7 +384,7 @@ def check_overlaps(placed, core):
                 sys.exit("floorplan: %s and %s overlap with their halos" % (a["slot"], b["slot"]))
 
 
-def write_tcl(plan, path):
+def write_tcl(plan, pin_places, path):
     lines = []
     add = lines.append
     add("set die_area {%s}" % " ".join("%.4f" % v for v in plan["die"]))
@@ -319,10 +405,9 @@ def write_tcl(plan, path):
         add("    {%.4f %.4f %.4f %.4f}" % (x0, m["y"], x0 + m["hold_room"], m["y"] + m["height"]))
     add("}")
     add("")
-    add("set pin_regions {")
-    for group in plan["pins"]:
-        if group["pins"]:
-            add("    {%s %.3f %.3f {%s}}" % (group["edge"], group["span"][0], group["span"][1], " ".join(group["pins"])))
+    add("set pin_places {")
+    for name, layer, x, y, size, rect in pin_places:
+        add("    {{%s} %s %.3f %.3f {%.3f %.3f} {%s}}" % (name, layer, x, y, *size, " ".join(map(str, rect))))
     add("}")
     clock = plan["clock_pin"]
     add("set clock_pin {%s %s %.4f %.4f}" % (clock["name"], clock["layer"], clock["x"], clock["y"]))

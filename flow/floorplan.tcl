@@ -22,20 +22,32 @@ foreach room $hold_rooms {
 }
 
 # PINS
-foreach region $pin_regions {
-    lassign $region edge low high names
-    set_io_pin_constraint -region $edge:$low-$high -pin_names $names
+# Every signal pin is placed where the pin table has it, so that the top's wiring to the block holds from one
+# netlist to the next. place_pin centres a shape on its location and rounds an odd length up, which makes an M7 pin
+# 0.001 um longer and on the south edge moves its place in the DEF. Such a shape is drawn again as the plan gives it.
+set block [ord::get_db_block]
+set redrawn 0
+foreach place $pin_places {
+    lassign $place name layer x y size rect
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+    set pin [lindex [[$block findBTerm $name] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $rect} {
+        set shape_layer [$box getTechLayer]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $pin $shape_layer {*}$rect
+        incr redrawn
+    }
 }
+puts "pins placed from the table: [llength $pin_places], shapes drawn again: $redrawn"
 lassign $clock_pin name layer x y
 place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # TAP CELLS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # A row piece too short for a tap cell, such as a sliver beside a macro, is closed to placement.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tapped {}
 foreach inst [$block getInsts] {
