@@ -108,24 +108,37 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sig
 	$(RUN_LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
 
 # ECO
-# Whatever the routed block misses in any mode, setup at SS or hold at FF on extracted wires, is repaired on the
-# routed database itself: only new and resized cells are placed and only their nets routed again. With nothing to
-# repair the stage passes the routed database on unchanged. The margins cover what the flow's extraction reads
-# better than sign-off's on the same layout. On the routed block of 4bbc6d5 that is 14 to 16 ps of hold at FF (an
-# SRAM address pin had +14.3 ps in the flow and -2.0 ps at sign-off) and 11.5 ps of setup at SS, so the margins are
-# 20 ps of hold and 15 ps of setup. Either can be set on the command line (ECO_HOLD_MARGIN_PS=10).
+# Whatever the routed block misses in any mode, setup at SS or hold at FF, is repaired on the routed database
+# itself: only new and resized cells are placed and only their nets routed again. With nothing to repair the stage
+# passes the routed database on unchanged. The margins are judged on the sign-off command's own extraction of the
+# routed block, which reads hold up to 18 ps worse than the flow's. The hold margin of 15 ps leaves room for a top
+# that times the block flat, which read hold inside a block 4 to 6 ps worse than the block alone. Either margin can
+# be set on the command line (ECO_HOLD_MARGIN_PS=10).
 ECO_SETUP_MARGIN_PS ?= 15
-ECO_HOLD_MARGIN_PS ?= 20
+ECO_HOLD_MARGIN_PS ?= 15
 export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 SETTINGS_9_eco = $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_REPAIR_OPTIONS)
-$(BUILD)/9_eco.sig: $(BUILD)/8_route.odb flow/eco.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
+
+# The routed block is handed to the sign-off command's extraction alone, under the file names it expects.
+ECO_LAYOUT := $(BUILD)/eco_layout
+ECO_PARASITICS := $(BUILD)/eco_parasitics/parasitics/FF.spef
+$(ECO_PARASITICS): $(BUILD)/8_route.odb signoff/$(TOP).toml
+	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
+	ln -s $(abspath $(BUILD))/8_route.def $(ECO_LAYOUT)/9_eco.def
+	ln -s $(abspath $(BUILD))/1_synth.v $(ECO_LAYOUT)/1_synth.v
+	signoff run signoff/$(TOP).toml -D build=$(ECO_LAYOUT) -j $(THREADS) --only parasitics \
+	    --out $(BUILD)/eco_parasitics > $(BUILD)/logs/9_eco_parasitics.log 2>&1
+	test -s $@
+export ECO_PARASITICS
+
+$(BUILD)/9_eco.sig: $(BUILD)/8_route.odb $(ECO_PARASITICS) flow/eco.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sig
 	$(RUN_LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
 
 # The bad case: hold repair may make no pass, so a 20 ps margin stays missed, and the stage must fail on it and
 # leave no DEF behind.
 ECO_BAD := build/eco_bad
-eco_bad: $(BUILD)/8_route.odb
+eco_bad: $(BUILD)/8_route.odb $(ECO_PARASITICS)
 	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)/logs $(ECO_BAD)/reports
 	for suffix in odb def v spef; do ln -s $(abspath $(BUILD))/8_route.$$suffix $(ECO_BAD)/; done
 	! BUILD=$(ECO_BAD) ECO_HOLD_MARGIN_PS=20 ECO_HOLD_REPAIR_OPTIONS="$(ECO_HOLD_REPAIR_OPTIONS) -max_iterations 0" \

@@ -37,13 +37,10 @@ set_mode func
 wire_values
 
 # PARASITICS
-# The kit's extraction rules hold one model, so one extraction serves both corners.
-proc extract {name} {
-    global build platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$name.spef
-    read_spef $build/$name.spef
-}
+# Margins are judged on sign-off's own extraction of the routed block, one file for every corner. It reads the
+# 0.16 um clock trunk with the resistance of a minimum-width wire, so the registers behind the trunk come up to
+# 18 ps later at FF than in the flow's extraction, and hold into them up to 18 ps worse.
+read_spef $::env(ECO_PARASITICS)
 
 # SLACK
 # Setup is judged at SS and hold at FF, each against its margin. Returns {mode {setup hold}} in ps.
@@ -68,14 +65,12 @@ proc misses {table} {
     return $found
 }
 
-extract 9_eco_before
 set before [slacks]
 set missed [misses $before]
 puts "margins: setup $setup_margin ps at SS, hold $hold_margin ps at FF"
 dict for {mode pair} $before {
     puts [format "%-6s before: setup %7.2f ps  hold %7.2f ps" $mode {*}$pair]
 }
-file delete $build/9_eco_before.spef
 
 # REPORT
 proc write_report {lines} {
@@ -255,7 +250,15 @@ save_stage 9_eco
 write_verilog -remove_cells {FILLER*} $build/9_eco.v
 
 # TIMING AFTER REPAIR
-extract 9_eco
+# The nets that the repair touched take the flow's extraction over sign-off's file, and the rest keep sign-off's.
+# The whole of the flow's extraction is kept for the project's checks.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_eco.spef
+set rerouted [lsort -unique [concat $touched $access_nets]]
+if {[llength $rerouted]} {
+    write_spef -nets [get_nets [lmap name $rerouted { string map {[ {\[} ] {\]}} $name }]] $build/9_eco_touched.spef
+    read_spef $build/9_eco_touched.spef
+}
 set after [slacks]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_eco_design_rules.rpt
 set left [misses $after]

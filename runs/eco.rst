@@ -2,14 +2,16 @@ ECO stage on the routed database
 ================================
 
 Timing that the routed block misses is repaired on the routed database itself, in a stage of its own (``make
-eco``), and not by a new route. The stage extracts the routed wires and times all three modes at SS and FF in
-one session, each mode with its own constraints and so with its own case analysis on the test inputs. Setup
-at SS must keep 15 ps and hold at FF 20 ps. Where a margin is missed, the stage runs setup and hold repair under
-an incremental global route, legalizes with every unchanged cell locked, drops the wires of every net whose
-pins, cells or places changed, and calls the router again. It then extracts afresh and fails if a margin is
-still missed or the router leaves a violation. With nothing to repair it writes the routed database, DEF,
-netlist and SPEF unchanged. The GDS, the hand-off views, the project checks and sign-off all take the ECO
-stage's output.
+eco``), and not by a new route. The stage reads the sign-off command's own extraction of the routed wires
+and times all three modes at SS and FF in one session, each mode with its own constraints and so with its own
+case analysis on the test inputs. Setup at SS and hold at FF must each keep 15 ps. Where a margin is missed,
+the stage runs setup and hold repair under an incremental global route, legalizes with every unchanged cell
+locked, drops the wires of every net whose pins, cells or places changed, and calls the router again. It then
+extracts the touched nets afresh and fails if a margin is still missed or the router leaves a violation. With
+nothing to repair it writes the routed database, DEF, netlist and SPEF unchanged. The GDS, the hand-off views,
+the project checks and sign-off all take the ECO stage's output. Until ``d214e57`` the stage judged its
+margins, 20 ps of hold and 15 ps of setup, on the flow's own extraction; the sections below up to "Margins on
+sign-off's extraction" describe that stage.
 
 The routed block of c59cc01
 ---------------------------
@@ -127,6 +129,50 @@ Setup at SS went the other way on the block of ``52f0112``, where the flow read 
 sign-off, but on the blocks of ``4bbc6d5`` and ``c59cc01`` the flow reads it 11.5 and 2.9 ps higher. The
 margins are therefore 20 ps of hold and 15 ps of setup.
 
+Margins on sign-off's extraction
+--------------------------------
+
+The gap comes from the clock trunk. Its 0.16 um wires on M6 and M7 are five times the minimum width, and
+the two extractions read them differently. On the routed block of ``04252fc`` the trunk net
+``clk_trunk9798`` has 681 ohms and 39.6 fF in the flow's extraction, and 2,456 ohms and 23.0 fF in sign-off's.
+The extraction rules hold a single width, the minimum, for every layer. The stretch from the trunk driver to
+the tap's output took 36.6 ps at FF in the flow and 54.0 ps at sign-off. A path launched on the always-on
+branch and captured behind the trunk loses that difference at sign-off. On that block the flow read hold at FF
+as +21.13 ps and sign-off as +4.64 ps. Timed in the layout tool with sign-off's SPEF, the same block gave
++4.57 ps. Below a given hold slack at FF in ``func`` the two readings count these endpoints:
+
+======================== =========== =========== ===========
+reading                  under 10 ps under 15 ps under 20 ps
+======================== =========== =========== ===========
+flow's extraction        0           0           0
+sign-off's extraction    78          397         705
+======================== =========== =========== ===========
+
+A top that times the block flat reads hold inside it 4 to 6 ps worse than the block alone does, so +4.6 ps
+left too little. Raising the margin on the flow's reading would have padded thousands of endpoints, because
+5,212 lie under 30 ps there. The stage therefore judges both margins on sign-off's own extraction. ``make
+eco`` first hands the routed DEF to ``signoff run --only parasitics`` (694 s at ``-j 8``), and the stage reads
+the resulting SPEF. After the route, the nets that the repair touched take the flow's extraction over that
+file. The hold margin is now 15 ps and the setup margin stays at 15 ps.
+
+On the routed block of ``d214e57``, whose pins are fixed by the pin table and which routes as that of
+``04252fc`` did,, ``make eco THREADS=8`` gave::
+
+    margins setup_ps 15 hold_ps 15
+    state    mode    setup_SS   hold_FF
+    before   func       27.43      2.08
+    before   shift      25.14      2.08
+    before   mbist      25.14      2.08
+    after    func       26.36     15.31
+    after    shift      24.05     15.31
+    after    mbist      24.05     15.31
+    cells added 429 BUFx2_ASAP7_75t_R, BUFx4_ASAP7_75t_R
+    cells resized 16
+    cells shifted by the repair 34
+    nets rerouted 981
+    router calls 1 violations 0 antennas 0
+    every margin met
+
 Hold repair's own padding
 -------------------------
 
@@ -152,5 +198,6 @@ Not checked
 - Sign-off's clock, DRC and LVS checks and the project's checks were not run on an ECO layout, and its GDS
   (``make gds``) was built but not checked. The clock check was started once, on the block of ``52f0112``,
   and stopped in its port audits, which take about two hours.
-- The cause of the trunk's gap between the two extractions is not known. The trunk runs under a rule of
-  double width that the layout tool writes as taper.
+- The stage's reading after the repair mixes the two extractions, and the router may move wires of nets that
+  the repair did not touch, which keep sign-off's figures from before the route. Only the whole sign-off run
+  reads the repaired block alone.
