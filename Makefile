@@ -119,16 +119,19 @@ ECO_HOLD_MARGIN_PS ?= 15
 export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 SETTINGS_9_eco = $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_REPAIR_OPTIONS)
 
-# The routed block is handed to the sign-off command's extraction alone, under the file names it expects.
-ECO_LAYOUT := $(BUILD)/eco_layout
+# A stage's DEF is handed to the sign-off command's extraction alone, under the file names it expects, in a folder
+# of links (1) and an output folder (2) of their own. It writes one SPEF for each corner.
+define signoff_extraction
+	rm -rf $(1) && mkdir -p $(1)
+	ln -s $(abspath $(3)) $(1)/9_eco.def
+	ln -s $(abspath $(BUILD))/1_synth.v $(1)/1_synth.v
+	signoff run signoff/$(TOP).toml -D build=$(1) -j $(THREADS) --only parasitics --out $(2) > $(2).log 2>&1
+	test -s $(2)/parasitics/SS.spef -a -s $(2)/parasitics/TT.spef -a -s $(2)/parasitics/FF.spef
+endef
+
 ECO_PARASITICS := $(BUILD)/eco_parasitics/parasitics/FF.spef
 $(ECO_PARASITICS): $(BUILD)/8_route.odb signoff/$(TOP).toml
-	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
-	ln -s $(abspath $(BUILD))/8_route.def $(ECO_LAYOUT)/9_eco.def
-	ln -s $(abspath $(BUILD))/1_synth.v $(ECO_LAYOUT)/1_synth.v
-	signoff run signoff/$(TOP).toml -D build=$(ECO_LAYOUT) -j $(THREADS) --only parasitics \
-	    --out $(BUILD)/eco_parasitics > $(BUILD)/logs/9_eco_parasitics.log 2>&1
-	test -s $@
+	$(call signoff_extraction,$(BUILD)/eco_layout,$(BUILD)/eco_parasitics,$(BUILD)/8_route.def)
 export ECO_PARASITICS
 
 $(BUILD)/9_eco.sig: $(BUILD)/8_route.odb $(ECO_PARASITICS) flow/eco.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
@@ -175,9 +178,15 @@ HANDOFF_VIEWS := $(foreach v,$(MODEL_VIEWS),$(HANDOFF)/$(TOP)_$(v).lib) $(foreac
 export VIEW_STAGE
 views: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/$(TOP)_%.spef: $(VIEW_DB) flow/view_parasitics.tcl $(LAYOUT_INPUTS)
+# The parasitics are the sign-off command's own extraction of the final layout, so that the models, and a top
+# that reads the SPEF, see the clock trunk as sign-off does.
+VIEW_PARASITICS := $(BUILD)/view_parasitics
+$(VIEW_PARASITICS)/parasitics/SS.spef: $(VIEW_DB) signoff/$(TOP).toml
+	$(call signoff_extraction,$(BUILD)/view_layout,$(VIEW_PARASITICS),$(BUILD)/$(VIEW_STAGE).def)
+
+$(HANDOFF)/$(TOP)_%.spef: $(VIEW_PARASITICS)/parasitics/SS.spef
 	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=$* $(RUN_LAYOUT) flow/view_parasitics.tcl > $(BUILD)/logs/view_parasitics_$*.log 2>&1
+	cp $(VIEW_PARASITICS)/parasitics/$*.spef $@
 
 define model_view
 $(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(VIEW_DB) $(HANDOFF)/$(TOP)_$(2).spef flow/view_model.tcl constraints/$(1).sdc $(LAYOUT_INPUTS)
