@@ -606,5 +606,6 @@ module ioca_tb;
   end
 
   `include "ioca_tb_tests.svh"
+  `include "ioca_tb_review.svh"
 
 endmodule

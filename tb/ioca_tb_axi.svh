@@ -256,7 +256,7 @@
     // W in AW order, possibly ahead of its AW
     if (axi_wvalid === 1'b1 && !w_hs) begin
       nx_wvalid = 1'b1;
-    end else if (w_pending.size() > 0 && (w_lead || w_pending[0].aw_taken) && !chance(w_gap_percent)) begin
+    end else if (w_pending.size() > 0 && (w_lead || w_pending[0].aw_taken) && !chance(w_gap_percent) && !w_paused()) begin
       b = w_pending[0];
       k = b.w_taken;
       nx_wvalid = 1'b1;

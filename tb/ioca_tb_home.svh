@@ -276,6 +276,7 @@
     if (r.unacked == 0) begin
       fail($sformatf("%s for line %h with no write to it outstanding", req_name(op), r.line));
     end
+    check_beats_before_request(r.line, op);
 
     // a snoop in flight may have changed the line in the agent already
     if (r.snoop_id < 0) begin

@@ -1598,10 +1598,12 @@
         test_mbist();
       end
       "model_cases": test_model_cases();
+      "review": max_cycles = 100000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
       end
     endcase
+    review_cases();
     finish_run();
   end
