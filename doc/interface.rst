@@ -88,8 +88,10 @@ Supported bursts are INCR bursts of 32-byte beats that start on a 32-byte
 boundary and do not cross a 4 KB boundary. Any other burst is accepted, its W
 beats are taken and dropped, and it is answered with SLVERR. It counts in
 ``CNT_ERRORS``. A burst is split into line requests, one for each line it
-touches. The strobes of its beats give the bytes written, and a line that the
-burst covers only in part keeps its other bytes.
+touches. A line's request is formed only once the burst's W beats for that
+line have been taken, so no ownership request for a line leaves before the W
+beats that write it. The strobes of its beats give the bytes written, and a
+line that the burst covers only in part keeps its other bytes.
 
 W beats may arrive before their AW, and ``axi_wready`` may wait for the AW.
 ``axi_awready`` and ``axi_wready`` are low while the main domain is in reset,
@@ -175,8 +177,11 @@ write-back buffers are full, the credits of snoops whose reads wait stay with
 the agent. The home therefore never has more snoops in flight, waiting reads
 included, than the agent keeps read places for, and every snoop that it can
 send is answered within the bound below whatever the data-out credits. Two
-snoops can end in one cycle; their credit pulses then come in successive
-cycles.
+snoops can end in one cycle, and their credit pulses then come in successive
+cycles. A snoop's credit pulse comes within 16 cycles of the later of its
+response and, for a response with data, its second data beat. No bound is
+given from the snoop itself, because a read can wait for a write-back buffer
+for as long as the home holds back data-out credits.
 
 Request opcodes (agent to home) and their completions:
 
@@ -313,6 +318,11 @@ home keeps them, and the protocol models check the pair.
 - ``UPGRADE`` is answered with ``GNT_OWN`` only if the home lists the agent as
   owner when it processes the request, and with a fill otherwise.
 - A snoop response with data is complete once its two beats have arrived.
+- Request, response-out and data-out credits are returned without waiting for
+  any snoop to this agent to complete. Write-back beats that wait for a
+  request or data-out credit can hold all three write-back buffers, and snoops
+  whose reads wait behind them then keep every snoop credit, so a home that
+  waited would deadlock.
 
 Fabric link
 -----------
@@ -458,8 +468,10 @@ files through both ports: up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
 down(r1, w0), up(r0). ``STATUS.MBIST_MACRO`` gives the first failing macro: 0
 to 3 line data, 4 byte-valid masks, 5 tags, 6 to 9 beat buffer, 10 and 11
 tracker payload. MBIST overwrites every macro, so when it ends the agent clears
-its tag RAM again. While MBIST runs the agent holds no line and answers every
-snoop with ``RSP_I``.
+its tag RAM again (64 cycles). The link stays up. While MBIST runs and while
+the tag RAM is cleared after it, the agent holds no line and answers every
+snoop with ``RSP_I`` within the response bound. After a main reset the clear
+ends before ``fab_link_up`` rises, so no snoop meets it.
 
 Throughput
 ----------

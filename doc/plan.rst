@@ -70,10 +70,14 @@ Units
 Line flow
 ---------
 
-1. An AW burst is split into line requests as it is accepted. A request holds
-   the line address, the AXI ID, whether the burst covers the whole line by
-   address, whether it is the burst's last line, and later its beat slots. Its
-   64-bit byte mask is assembled from the strobes of its beats.
+1. Accepted AW bursts wait in the AW queue. The line splitter takes each W
+   beat into the beat buffer for the burst at the head of the queue and forms a
+   line request when the beat that ends the line arrives: the second beat of a
+   line, or a lone beat at either end of the burst. A request is therefore never
+   formed before its beats are in the buffer. It holds the line address, the
+   AXI ID, its beat slots, whether its 64 strobes are all present and set, and
+   whether it is the burst's last line. The strobes stay beside the beat
+   buffer, one word for each slot.
 2. Every line request takes a tracker entry at lookup, hits in M included. The
    entry lives until the line has merged and, for a miss with a dirty victim,
    until the victim's write-back has completed.
@@ -85,17 +89,17 @@ Line flow
    victim way.
 4. A hit in M needs no request. A miss, or a hit in O or S, asks for ownership:
    ``ITOM`` from I or S when the line's 64 strobes are all present and set,
-   ``UPGRADE`` from O, and ``RDOWN`` in every other case. A line that the burst
-   covers by address waits for its beats before its request is chosen.
+   ``UPGRADE`` from O, and ``RDOWN`` in every other case.
 5. A dirty victim is read once into one of three line buffers and sent with
    its ``WRITEBACK``. A clean one sends ``EVICT``. The slot can be filled as
    soon as the victim's data has been read.
 6. Every fill is written into its slot when it arrives, and its credit returns
-   at once. A merge is picked once the entry owns the line and the previous
-   line request of the same AXI ID has merged or has had its merge picked, and
-   it goes through the fill's write pipeline. When that holds as the fill's
-   first beat arrives, fill and merge are one write for both beats, and
-   otherwise for neither.
+   at once. A merge is picked once the entry owns the line and its predecessor,
+   the previous line request of the same AXI ID, has committed or has had its
+   merge picked, and it goes through the fill's write pipeline. When that holds
+   as the fill's first beat arrives, both beats carry the write, and the entry
+   has merged without a pick once they are written. Otherwise neither beat
+   carries it. The pipeline rules below give the exact terms.
 7. A B response leaves when the last line of its burst commits. Merged lines
    commit in order per ID, so B responses are in order too.
 
@@ -117,7 +121,10 @@ follows, and the IOCA interface note states each at the ports.
   Snoops now match the tracker CAM in L1, beside the tag loop, with a bypass for
   an entry allocated the cycle before. On a match only the entry's state
   changes, and the tag RAM keeps the M written at install, which is the state
-  the line holds once the entry merges.
+  the line holds once the entry merges. An entry that counts as picked, which
+  includes one whose fill carried its write, is no longer matched. The snoop
+  is then answered from the tag word and marks the entry, so that no request
+  takes its way over at the commit.
 - **Same-line requests are serialized.** A lookup that hits the line or victim
   address of a live entry waits until that entry is freed. Writes to one line
   therefore merge in AW order, whatever their IDs.
@@ -166,6 +173,13 @@ deadlock that the models reported.
        only when no tag write is due, so a tag write is deferred only by a
        snoop. The deferred queue holds two writes and writes them in order.
    * - L0
+     - While MBIST runs and while the clear after it runs, a snoop is taken at
+       once and answered I without a read, because the agent holds no line. In
+       the one cycle between the end of MBIST and the start of the clear a
+       snoop reads the RAM, which March C- leaves at zero, so every way is I.
+       The clear after reset ends before ``fab_link_up`` rises, so no snoop
+       meets it.
+   * - L0
      - The op takes the set word from the tag write in L2 or from the
        deferred queue, the newest first, in place of the RAM data. Pending and
        PLRU bits come from the op in L2 when there is one.
@@ -188,10 +202,12 @@ deadlock that the models reported.
        commit.
    * - L1
      - A live victim answers a snoop first, then an entry that holds the line
-       and has not had its merge picked (requested, owned, or in L2 with a hit
-       or a miss), then the tag word. A line whose merge has been picked is
-       therefore answered from the tag word, which holds M for it. Only an
-       answer from the tag word writes the tag RAM.
+       and does not count as picked (requested, owned, or in L2 with a hit or
+       a miss), then the tag word. An entry counts as picked from the cycle its
+       merge is picked, or from the cycle its second fill beat is in F2 when its
+       fill carried the write. Such a line is therefore answered from the tag
+       word, which holds M for it. Only an answer from the tag word writes the
+       tag RAM.
    * - L2
      - A blocked request waits in its entry for the event it met: the commit
        of the entry ahead on its line, that entry's ``GNT_WB_DONE``, or any
@@ -202,7 +218,7 @@ deadlock that the models reported.
    * - L2
      - A snoop that matched an entry changes only that entry. Its prior state
        becomes O, S or I, and an owned entry that has not merged asks for
-       ownership again. A snoop that meets a line whose merge has been picked
+       ownership again. A snoop that meets a line whose entry counts as picked
        marks the entry as snooped.
    * - L2
      - A snoop on a dirty victim is sent the victim's data from the line
@@ -228,21 +244,28 @@ deadlock that the models reported.
        entry is the youngest of its line.
    * - pick
      - One merge is picked a cycle, for an owned entry whose predecessor of
-       the same ID has committed or been picked, with no fill beat of its own
-       in the write pipeline, no mask clear of its own offered in the cycle and
-       no snoop to its line in L0, L1 or L2. Picks also wait in the cycle after
-       a new request is allocated, while the payload RAM takes its merge copy,
-       and while two picked merges are queued.
+       the same ID has committed or had its merge picked, with no fill beat of
+       its own in the write pipeline, no mask clear of its own offered in the
+       cycle and no snoop to its line in L0, L1 or L2. Picks also wait in the
+       cycle after a new request is allocated, while the payload RAM takes its
+       merge copy, and while two picked merges are queued. A predecessor whose
+       fill carried its write counts here only if it had merged when the entry
+       was allocated. One that merges so later counts once it commits, which
+       is slower but keeps the order.
    * - F0
-     - Fill beats enter as they arrive, ahead of merge beats. A fill beat
-       carries the write when the entry's predecessor had committed or been
-       picked as the beat arrived. An entry whose fill carried the write in
-       both beats has merged without a pick.
+     - Fill beats enter as they arrive, ahead of merge beats. The fill's first
+       beat, in either order, carries the write when the entry's predecessor
+       passes the pick test above, and the second beat follows that choice.
+       An entry whose fill carried the write has merged without a pick once its
+       second beat is in F2. Its ``COMP_ACK`` leaves no earlier than the cycle
+       after that beat entered F0, and the home sends no snoop to the line
+       before it has the ``COMP_ACK``, so such a snoop reaches L1 only after
+       the entry has merged.
    * - F0
-     - A merge beat that reads the line (partial strobes, or a rewrite after a
-       fill that carried the write) waits while F2 writes the same pair of
-       macros. The merge ends, and the entry has merged, when its last beat is
-       in F2.
+     - A merge beat that reads the line (partial strobes, or a merge left with
+       no beat to write, which rewrites beat 0 with its own bytes) waits while
+       F2 writes the same pair of macros. The merge ends, and the entry has
+       merged, when its last beat is in F2.
    * - commit
      - One merged entry commits a cycle, once its predecessor of the same ID
        has committed and, for the last line of a burst, the B queue has room.
@@ -551,7 +574,8 @@ macros about 2.3.
      - two beat reads
    * - miss or upgrade
      - read, then the install write
-     - fill write, merged with the write when the line is the oldest of its ID
+     - fill write, carrying the write when the predecessor of its ID has
+       committed or been picked as the fill arrives
      - two beat reads
    * - the same, granted out of order
      - the same
@@ -648,9 +672,13 @@ macro clock gates and the fill's merge choice kept per entry (53,530 at
 ``a783ee0``, the synthesis report of the whole run of that commit).
 
 The floorplan sizes the core from the placed estimate (9,754 um2 of standard
-cells after scan) and the macros at 54% utilization and 3:2. This gives a core
-of 226.80 x 151.20 um and a die of 231.12 x 155.52 um, which is the outline
-fixed at the freeze.
+cells after scan) and the macros (8,988 um2) at 54% utilization and 3:2, and
+rounds its height to a step of eight rows (2.16 um), so that the top edge lies
+on an M4 track. At 54% the estimate asks for 34,707 um2, a height of 563.4
+rows, and the nearest step is 560 rows. This gives a core of 226.80 x 151.20 um
+(34,292 um2) and a die of 231.12 x 155.52 um, which is the outline fixed at the
+freeze. On the estimate the outline is therefore at 18,742 / 34,292 = 54.65%.
+Placement measured 54.4% in the whole run of ``1b09737``.
 
 One RTL change came after the freeze, for a failing case. With data-out
 credits held back, three forwards filling the line buffers and five more
@@ -725,18 +753,58 @@ transition patterns should be generated along the paths that the timing
 reports list as critical.
 
 No clock path passes more than two gates. A root gate near the clock pin stops
-everything but the always-on input stage when the agent is idle. Branch gates
-near their register groups carry the unit and register-group enables. The wide
-port registers are gated by their own valid inputs. At least 92% of the flops
-must be behind a gate. Every register group behind the root
-has a branch gate of its own, opened only in cycles that write it: each
-tracker entry, the fields of the lookup and merge stages, each queue, the
-deferred tag writes, the fabric output fields, the MBIST engine and the event
-counters. Every macro clock pin has a gate of its own in the macro's wrapper,
-opened by the macro's enable, because a macro's clock pin draws power at every
-edge whether or not the macro is accessed. The tree stage hangs each of these
-gates beside its macro on the tree one level above the nearest leaf buffer, so
-that the macro is clocked with the registers around it.
+the core when the agent is idle. Branch gates near their register groups carry
+the unit and register-group enables. The wide port registers are gated by
+their own valid inputs. At least 92% of the flops must be behind a gate. Every
+register group has a branch gate of its own, opened only in cycles that write
+it: each tracker entry, the fields of the lookup and merge stages, each queue,
+the deferred tag writes, the fabric output fields, the MBIST engine and the
+event counters.
+
+Every macro clock pin has a gate of its own in the macro's wrapper, because a
+macro's clock pin draws power at every edge whether or not the macro is
+accessed. The gate takes the enable at the macro's pin, after the MBIST mux, so
+MBIST clocks the macro in every mode. The beat-buffer register files have one
+gate for each port, opened by that port's write or read enable. The tree stage
+hangs each macro gate on the tree buffer whose arrival, with the delay to the
+macro pin added, comes closest to the registers', so that the macro is clocked
+with the registers around it.
+
+These units run on the clock ahead of the root gate: the AXI input stage and
+its readies, the fabric link's input registers and link handshake, the snoop
+queue, the APB crossing with the main-domain registers and event counters, the
+MBIST controller and the reset synchronizers. A write of ``CTRL.MBIST_START`` therefore lands and starts the
+run while the root is closed after a drain. Every macro is behind the root,
+and the root is open while any of these holds:
+
+- the AXI side has a burst queued, W beats owed, a beat in its input stage,
+  half a line held, a line request queued, or a B response queued or
+  presented,
+- the lookup has an op in L1 or L2, a deferred tag write, a snoop in flight,
+  the tag clear, or a drain walk not yet finished,
+- a tracker entry has a step that needs no message from the home, or a
+  replay, a picked merge or a payload write is pending. Free entries, entries
+  waiting for a grant or fill, blocked entries, owned entries waiting for
+  their predecessor's commit and entries waiting for their write-back's
+  completion count as idle,
+- the merge unit has a beat in F0 to F2, a read job, a line buffer capture, a
+  merge or a byte-valid clear,
+- the fabric link has a credit pulse or a message in an input register, a
+  message in an output register, inbound credits still to return (the
+  link-up credits and snoop credits owed included), or the link coming up,
+- the snoop unit has a snoop or a response queued, or a response whose read
+  job has not left the job queue,
+- a write-back line buffer is in use,
+- MBIST runs, or is in the one cycle after its run that starts the tag
+  clear.
+
+``scan_en`` forces every gate open: the root, the branch gates, the port
+register gates and the macro gates. In shift each macro is therefore clocked
+at every edge, with its enables, address and data taken from flops that are
+shifting, so its contents are not kept through a scan test. ``test_mode``
+changes no gate, and only bypasses the reset synchronizers and lets the
+``mbist_start`` pin start MBIST. In capture and in ``mbist`` mode every gate
+follows its enable, as in ``func``.
 
 The root closes only when nothing is in flight, which at quarter load is almost
 never, so there the branch and macro gates save the power. The tree from the
@@ -920,6 +988,69 @@ model_cases runs reached three credits ahead of the ended snoops, the most the
 buffers allow. ``make regress REGRESS_SEEDS=1-200`` at the same commit passed
 800 of 800 runs with no credit late and none beyond three.
 
+Cases of the changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three directed cases cover the behaviour that the third design review asked
+the documents to state. They run at the end of the snoops, mbist and resets
+runs, so ``design.json`` keeps its twelve runs, and ``+test=review`` runs all
+three alone.
+
+- ``request_waits_for_beats`` (snoops run) holds one W beat of a burst for 200
+  cycles after its AW. In three rounds this is the first beat of a partial
+  line, the second beat of a full line and the last beat of a two-line burst.
+  The held line must not ask for ownership, and in the last round the first
+  line must ask while the second waits. In every run the home also fails an
+  ownership request for a line with no unacknowledged write whose W beats
+  have all been taken.
+- ``carried_fill_snooped`` (snoops run) fills the B queue with ``axi_bready``
+  low, so that a hit in M of ID 5 merges and cannot commit. The next line of
+  ID 5 is a partial miss whose fill carries its write. A snoop sent after its
+  ``COMP_ACK`` must see that write, and ``SNP_FWD`` must leave the line in O.
+  A write of another ID to the line, sent before or after the snoop and
+  blocked behind the entry, must ask for ownership again. In two more rounds
+  the older line of ID 5 is itself a partial miss that merges through its
+  fill after the next entry was allocated, so the next fill must not carry
+  its write.
+- ``mbist_after_idle_drain`` (mbist and resets runs) drains the agent and
+  leaves it idle for 400 cycles, so the root clock gate closes, then sends one
+  snoop and waits 400 cycles more before it starts MBIST from APB. From the
+  end of MBIST it sends 24 snoops, three cycles apart, and at least 16 must
+  meet the tag clear. Each must be answered within the response bound, and
+  every line written before must ask for ownership again afterwards. MBIST
+  must pass in the mbist run and must report the stuck bit of macro 5 in the
+  resets run. The MBIST compare stages sit in the macro wrappers behind the
+  root gate, so a root that stayed closed through MBIST would pass a run
+  without a fault, and only the unreported fault shows it.
+
+``scripts/bench_bad_review.sh`` builds the bench on four copies of the RTL,
+each with one line changed, and runs ``+test=review +review_case=NAME`` for
+the case that must catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change
+     - expected failure
+   * - ``carried``
+     - a snoop that meets an entry counting as picked leaves no mark
+       (``tracker.sv``)
+     - the blocked write does not ask for ownership again
+   * - ``beats``
+     - the first beat of a line forms its request (``axi_ingress.sv``)
+     - an ownership request before the line's W beats
+   * - ``clear``
+     - a snoop waits for the tag clear after MBIST (``lookup.sv``)
+     - a snoop answered late
+   * - ``mbist``
+     - the root enable leaves out MBIST (``ioca.sv``), run with
+       ``+mbist_fault_macro=5``
+     - the stuck bit of macro 5 not reported
+
+The runs and the failures that these changes gave are listed in the design
+review, under Results.
+
 Floorplan
 ---------
 
@@ -1007,14 +1138,58 @@ Budgets
 
 Power is taken from three bench runs on the routed netlist. Full load is the
 workload run, which offers a line every two cycles with a forward snoop on
-every third line. The agent holds it to 2,851 cycles per 1000 lines, measured
-on the RTL at ``dc3368f`` and again at ``52f0112`` by ``+test=workload``, so
-the sustained full-load rate is one line every 2.851 cycles. Quarter load
-carries a quarter of that rate, one line every 4 x 2.851 = 11.404 cycles on
-average, with the same bursts, snoops and stride. The quarter run offers its
-lines at gaps of 11 and 12 cycles that average 11.404, and it must merge them
-at no more than a tenth above that interval, that is at most 12,544 cycles per
-1000 lines. The idle run keeps the link up with no traffic.
+every third line. The agent held it to 2,851 cycles per 1000 lines on the RTL
+of ``dc3368f`` and again of ``52f0112`` (``+test=workload``), before any change
+after the freeze, and quarter load was defined from that figure: a quarter of
+the sustained rate, one line every 4 x 2.851 = 11.404 cycles on average, with
+the same bursts, snoops and stride. The quarter run offers its lines at gaps of
+11 and 12 cycles that average 11.404, and it must merge them at no more than a
+tenth above that interval, that is at most 12,544 cycles per 1000 lines. The
+idle run keeps the link up with no traffic.
+
+The RTL changes after ``52f0112`` (the macro clock gates, the fill's merge
+choice kept per entry and the snoop credit rule) moved these figures as below.
+The macro clock gates were made for the quarter-load ratio. The run of
+``04252fc`` has all three changes, and its full-load figure of 2,846 is within
+0.2% of the 2,851 that the quarter rate rests on, so we keep the rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``52f0112``
+     - after the macro clock gates
+     - after all three changes
+   * - full load, cycles per 1000 lines
+     - 2,851
+     - 2,851
+     - 2,846
+   * - quarter run, cycles per 1000 lines
+     - 11,408
+     - not recorded
+     - 11,408
+   * - full-load standard-cell power
+     - 15.53 mW
+     - 14.47 mW
+     - 14.54 mW
+   * - quarter load, share of full load
+     - 37.9%
+     - 36.3%
+     - 36.8%
+   * - idle, share of full load
+     - 2.6%
+     - 2.1%
+     - 2.6%
+   * - run
+     - ``scripts/run_bench.sh`` at ``8e8c85b`` and ``make check_power`` on
+       the layout of ``8b2ad1b``, both on the RTL of ``52f0112``
+     - ``scripts/run_bench.sh`` on the parent of ``ce72dd1`` and ``make
+       check_power`` on the layout of ``61ad9d9``
+     - whole ``make signoff`` of ``04252fc``
+
+The fill's merge choice kept per entry gave 2,858 cycles per 1000 lines on its
+own commit (``ce72dd1``), and after the snoop credit rule the figure was 2,846
+on ``04252fc``.
 
 The quarter run first offered a line every 8 cycles, which is 36% of the
 full-load rate. The plusarg ``+quarter_interval_milli=8000`` still gives that
