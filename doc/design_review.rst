@@ -1,11 +1,17 @@
 Design review
 =============
 
-The plan was reviewed twice by readers who had no part in it and were given
-only the requirements and the plan. They worked concrete cases through it and
-reported faults they could show. The first review (R1 to R10) came before any
-design work. The second (C1 to C6) came with the interface specification. Every
-fix is now part of the plan and of the IOCA interface note.
+The plan was reviewed three times by readers who had no part in it. They
+worked concrete cases through it and reported faults they could show. The first
+review (R1 to R10) came before any design work and had only the requirements
+and the plan. The second (C1 to C6) came with the interface specification. The
+third (F1 to F9) covered the three changes made after the RTL freeze: the macro
+clock gates, the fill's merge choice kept per entry and the snoop credit rule.
+Its reader had the requirements, the plan and the IOCA interface note, and O1
+and O2 are the faults it found outside those changes. Where the RTL already
+did the right thing, the fix is in the documents only, and the row still names
+the test that shows the RTL's behaviour. Every fix is now part of the plan and
+of the IOCA interface note.
 
 Each row names the bench run that covers it. Bench runs are named by their
 plusargs (``test=NAME``).
@@ -145,6 +151,118 @@ plusargs (``test=NAME``).
        the home has dropped the agent's transactions. The AXI master shares
        ``rst_n``.
      - ``test=resets``
+   * - F1
+     - ID 5 writes a line held in M, which merges but cannot commit with the B
+       queue full, then a partial miss whose fill carries its write. A snoop
+       after the ``COMP_ACK`` is answered by the entry as documented, the tag
+       RAM keeps M, and a write blocked behind the entry takes the way over at
+       the commit without ownership and is lost at the write-back.
+     - high
+     - Documents only. The RTL counts an entry whose fill carried its write as
+       picked once its second beat is in F2. The snoop is then answered from
+       the tag word, writes it and marks the entry, and the blocked write
+       replays and asks for ownership again. The pipeline rules and the
+       protocol decision on snoops now say so.
+     - ``carried_fill_snooped`` in ``test=snoops``, with ``SNP_INV`` and
+       ``SNP_FWD`` and the third write sent before or after the snoop
+   * - F2
+     - The F0 rows still described a choice made at each fill beat, which
+       ``ce72dd1`` replaced by one choice for the entry.
+     - low
+     - Documents only. The F0 row gives the choice of the first beat, in
+       either order, for both beats.
+     - ``fill_split_by_merge`` in ``test=late_grant``, ``test=random`` with
+       seeds 80 and 688
+   * - F3
+     - "Merged or picked" and "committed or picked" disagree for a predecessor
+       whose own fill carried its write and which waits for B room.
+     - low
+     - Documents only. Both places now give the RTL's rule. The predecessor
+       has committed or had its merge picked, and one that merged through its
+       fill counts only if it had merged when the entry was allocated. The
+       rule is stricter than the models' order property, so it costs time and
+       not order.
+     - the rounds of ``carried_fill_snooped`` in ``test=snoops`` whose older
+       write merges through its fill, where the next fill must not carry its
+       write
+   * - F4
+     - Nothing said that a line's W beats are in before its request is
+       formed, so a fast fill could carry a write whose beats were missing.
+     - low
+     - Documents only. The line splitter forms each request from the W beat
+       that ends the line, after the AW. The line flow and the interface's
+       AXI section say so.
+     - ``request_waits_for_beats`` in ``test=snoops``, with a W beat held
+       back after the AW in three places of a burst, and the home's check on
+       every ownership request of every run
+   * - F5
+     - With the line buffers held by write-back beats that wait for request or
+       data-out credits, four snoops keep every snoop credit. A home that
+       returns those credits only after a transaction needing a snoop to this
+       agent deadlocks. No bound on the snoop credit's return.
+     - low
+     - Documents only. The interface note states the home rule that request,
+       response-out and data-out credits never wait for a snoop to this agent,
+       and bounds a snoop's credit pulse at 16 cycles after its response and
+       data, with no bound from the snoop itself.
+     - ``snoop_beats_overtaken``, ``snoop_reads_behind_held_responses`` and
+       ``partial_read_queued`` in ``test=snoops``, which hold data-out
+       credits, and the home's snoop credit checks in every run
+   * - F6
+     - The macro gate's enable was not placed against the MBIST mux. Taken from
+       the functional enable, it would never clock a macro for MBIST.
+     - low
+     - Documents only. Each gate takes the enable at the macro's pin, after
+       the MBIST mux, one gate for each port of the register files.
+     - ``test=mbist`` from APB and the pins, and MBIST of the final netlist
+       in ``make checks`` of the whole run of ``04252fc``
+   * - F7
+     - The root enable's terms were not listed, nor what runs ahead of the
+       root. After a drain the root closes, and an MBIST start from APB, the
+       tag clear and owed credit pulses must still get through.
+     - low
+     - Documents only. The plan lists the root's terms (MBIST running and its
+       end among them) and the units on the ungated clock (APB crossing, MBIST
+       controller, input stages, snoop queue, link handshake).
+     - ``mbist_after_idle_drain`` in ``test=mbist`` (drain, idle, MBIST from
+       APB, traffic again) and in ``test=resets``, where MBIST must report the
+       stuck bit of macro 5
+   * - F8
+     - What ``scan_en`` and ``test_mode`` do to each class of gate was not
+       stated, nor that the macros are clocked in shift.
+     - low
+     - Documents only. ``scan_en`` opens every gate, macro gates included, so
+       macros are clocked at every shift edge and lose their contents.
+       ``test_mode`` changes no gate.
+     - scan shift of the final netlist in ``make checks`` of the whole run
+       of ``04252fc`` (16 of 16 chains)
+   * - F9
+     - No figures after the macro gate change for the power budget it was
+       made for, and the throughput and quarter-load figures predated the
+       fill change.
+     - low
+     - Documents only. The budget section gives each figure before the
+       changes, after the macro gates and after all three. With all three,
+       idle is 2.6% and quarter load 36.8% of 14.54 mW, and the runs take
+       2,846 and 11,408 cycles per 1000 lines.
+     - whole ``make signoff`` of ``04252fc``
+   * - O1
+     - A snoop during the 64-cycle tag clear after MBIST would wait for the
+       clear, against the 5-cycle bound.
+     - low
+     - Documents only. The RTL answers such snoops ``RSP_I`` without a read,
+       as during MBIST. After reset the clear ends before the link comes up.
+     - the snoops through the clear in ``mbist_after_idle_drain``, in
+       ``test=mbist``
+   * - O2
+     - On the plan's own figures the outline gives 18,742 / 34,292 um2, which
+       is 54.65% and not the 54% it was sized for.
+     - low
+     - Documents only. The floorplan rounds the core's height to a step of
+       eight rows, which gives 560 rows and 54.65% on the estimate. The
+       floorplan script is unchanged.
+     - ``make check_floorplan`` (54% within 4 points), 54.4% after placement
+       in the whole run of ``1b09737``
 
 Results
 -------
@@ -196,3 +314,53 @@ R7's four-state reset check of the final netlist found no control output
 unknown after reset in either clock domain, and R9's clock check measured
 313.6 ps of insertion delay and 46.2 ps of skew at SS with the macros, in the
 same run.
+
+The rows of the third review were run on the bench of ``214336e``, with the
+RTL of ``04252fc``, by ``signoff run signoff/ioca.toml --only bench``. Every
+run of ``design.json`` passed, with full load at 2,846 and quarter load at
+11,408 cycles per 1000 lines as on ``04252fc``. The new cases lengthen three
+runs, which stay far inside the 40 s allowed for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seconds before
+     - seconds with the cases
+     - cases
+   * - ``test=snoops``
+     - 0.67
+     - 1.36
+     - F1, F3, F4, F5
+   * - ``test=mbist``
+     - 2.32
+     - 4.61
+     - F6, F7, O1
+   * - ``test=resets``
+     - 1.77
+     - 3.00
+     - F7
+
+The times before are those of the same command on ``0fcc721``. In both runs
+every snoop credit came back in the cycle its snoop ended, and 22 snoops met
+the tag clear after MBIST in each run of ``mbist_after_idle_drain``.
+
+``scripts/bench_bad_review.sh`` showed each case fail on the RTL change it
+was written for. The first failure of each is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - first failure
+   * - ``carried``
+     - write to line 0000123499ac blocked behind a snooped entry did not ask
+       for ownership again, and its bytes were missing from memory after the
+       drain
+   * - ``beats``
+     - RDOWN for line 000012349725 before the W beats of any write to it were
+       taken
+   * - ``clear``
+     - snoop 4 answered 68 cycles after it was sampled, against 5
+   * - ``mbist``
+     - STATUS.MBIST_FAIL 0, expected 1
