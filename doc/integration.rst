@@ -1128,8 +1128,9 @@ gives ``MBIST_BUSY`` (bit 2), ``MBIST_DONE`` (bit 3), ``MBIST_FAIL`` (bit 4)
 and the first failing macro in ``MBIST_MACRO`` (bits 11:8). A run took 17,491
 cycles from APB and about 17,300 from the pins, with all 12 macros tested and
 no failure (``make checks``). MBIST overwrites every macro, and the agent
-answers every snoop with ``RSP_I`` while it runs. Its paths to the macros are
-timed at 900 MHz in ``mbist`` mode.
+answers every snoop with ``RSP_I`` while it runs and during the 64-cycle tag
+clear that follows. Its paths to the macros are timed at 900 MHz in ``mbist``
+mode.
 
 Estimates
 ---------
