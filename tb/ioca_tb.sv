@@ -259,14 +259,16 @@ module ioca_tb;
   // Snoop credits counted against snoops
   localparam int LINE_BUFFERS = 3;
   Fifo #(longint) snoop_ended;           // ended snoops not yet credited, by cycle
-  int      snoop_credit_bound = 16;
   int      snoop_credit_lag_max = 0;
   bit      snoop_credit_late_reported = 1'b0;
   int      credited_waiting = 0;         // credits ahead of the snoops that have ended
   int      credited_waiting_max = 0;
-  string   snoop_credit_bad = "";        // early or lost, a bad case of the credit checks
+  int      credits_past_owed = 0;        // credits returned while some answered snoop's read had to wait
+  string   snoop_credit_bad = "";        // early, lost, ahead or late, a bad case of the credit checks
   bit      snoop_credit_bad_done = 1'b0;
+  bit      snoop_credit_drop_next = 1'b0;
   longint  early_credit_cycle = 0;
+  Fifo #(longint) late_credits;          // pulses the late bad case moves on
 
   // Memory and lines
   line_data_t mem[line_t];

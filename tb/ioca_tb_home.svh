@@ -37,6 +37,7 @@
     snoop_ended.clear();
     credited_waiting = 0;
     snoop_credit_late_reported = 1'b0;
+    late_credits.clear();
     nx_snp_valid = 1'b0;
     nx_rsp_in_valid = 1'b0;
     nx_dat_in_valid = 1'b0;
@@ -158,16 +159,47 @@
 
   // INBOUND CREDITS
 
+  // Snoop s reads its data from the line slot by a job of its own, unless it
+  // answered RSP_DATA_I, which may instead share its victim's line buffer
+  function automatic bit owes_own_read(Snoop s);
+    return s.answered && has_data(s.response) && s.response != RSP_DATA_I && s.beats != 2'b11;
+  endfunction
+
+  // Lines of data still owed whose reads were queued ahead of snoop x's read.
+  // A victim's read is queued before its WRITEBACK leaves, and snoop reads in
+  // the order of their responses. Each such line holds a buffer from its read
+  // until its last beat.
+  function automatic int owed_ahead(Snoop x);
+    int n;
+
+    n = 0;
+    foreach (wb_by_txn[txn]) begin
+      if (wb_by_txn[txn].op == 4 && wb_by_txn[txn].beats != 2'b11 && wb_by_txn[txn].req_cycle < x.sent_cycle) begin
+        n++;
+      end
+    end
+    foreach (snoops[id]) begin
+      if (snoops[id] != x && owes_own_read(snoops[id]) && snoops[id].answer_cycle < x.answer_cycle) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
   // A snoop credit needs a snoop behind it whose response has left and whose
   // read, if it has one, has reached a line buffer. The ports do not say which
   // snoop a credit is for, so the home only counts. A credit first pays the
   // oldest snoop that has ended without one, and otherwise goes to an answered
   // snoop whose beats are still to come. Such a snoop holds a line buffer
   // until its beats have left, so no more credits than there are buffers can
-  // be ahead of the snoops that have ended.
+  // be ahead of the snoops that have ended. A read cannot have reached a
+  // buffer while three lines owed ahead of it still hold all of them.
   function automatic void credit_snoop();
     int lag;
     int waiting;
+    int readable;
+    int ahead;
+    int fewest;
 
     if (snoop_ended.size() > 0) begin
       lag = int'(cycle - snoop_ended.pop());
@@ -177,14 +209,34 @@
       return;
     end
     waiting = 0;
+    readable = 0;
+    fewest = 0;
     foreach (snoops[id]) begin
       if (snoops[id].answered) begin
         waiting++;
+        if (!owes_own_read(snoops[id])) begin
+          readable++;
+        end else begin
+          ahead = owed_ahead(snoops[id]);
+          if (ahead < LINE_BUFFERS) begin
+            readable++;
+          end else if (fewest == 0 || ahead < fewest) begin
+            fewest = ahead;
+          end
+        end
       end
     end
     if (credited_waiting >= waiting) begin
       fail("snoop credit returned with no uncredited snoop response before it");
       return;
+    end
+    if (credited_waiting >= readable) begin
+      fail($sformatf("snoop credit returned with %0d of %0d answered snoops credited and the other reads behind %0d owed lines",
+                     credited_waiting, waiting, fewest));
+      return;
+    end
+    if (readable < waiting) begin
+      credits_past_owed++;
     end
     credited_waiting++;
     if (credited_waiting > credited_waiting_max) begin
@@ -205,9 +257,24 @@
     pulse[CH_DAT_IN] = fab_dat_in_credit;
     name = '{"snoop", "response-in", "data-in"};
 
-    // bad cases: a credit counted the cycle after its snoop was sent, or one dropped
-    if (snoop_credit_bad == "early" && cycle == early_credit_cycle) begin
+    // bad cases: a credit counted the cycle after its snoop was sent or its
+    // response was seen, one dropped, or every credit seen a cycle late
+    if ((snoop_credit_bad == "early" || snoop_credit_bad == "ahead") && early_credit_cycle != 0 &&
+        cycle >= early_credit_cycle && pulse[CH_SNP] !== 1'b1) begin
       pulse[CH_SNP] = 1'b1;
+      early_credit_cycle = 0;
+    end else if (snoop_credit_drop_next && early_credit_cycle == 0 && pulse[CH_SNP] === 1'b1) begin
+      pulse[CH_SNP] = 1'b0;
+      snoop_credit_drop_next = 1'b0;
+    end
+    if (snoop_credit_bad == "late") begin
+      if (pulse[CH_SNP] === 1'b1) begin
+        late_credits.push(cycle + 1);
+      end
+      pulse[CH_SNP] = late_credits.size() > 0 && late_credits.front() == cycle;
+      if (pulse[CH_SNP]) begin
+        void'(late_credits.pop());
+      end
     end
     if (snoop_credit_bad == "lost" && !snoop_credit_bad_done && pulse[CH_SNP] === 1'b1 &&
         in_initial[CH_SNP] == in_max[CH_SNP]) begin
@@ -240,8 +307,12 @@
         in_late_reported[ch] = 1'b1;
       end
     end
-    if (snoop_ended.size() > 0 && cycle - snoop_ended.front() > snoop_credit_bound && !snoop_credit_late_reported) begin
-      fail($sformatf("snoop credit not returned %0d cycles after its snoop ended", snoop_credit_bound));
+
+    // An ended snoop's credit comes in the cycle it ends, or in the cycles
+    // right after the credits owed ahead of it, one pulse a cycle.
+    if (snoop_ended.size() > 0 && pulse[CH_SNP] !== 1'b1 && !snoop_credit_late_reported) begin
+      fail($sformatf("no snoop credit in a cycle with %0d ended snoops owed one, the oldest ended %0d cycles before",
+                     snoop_ended.size(), cycle - snoop_ended.front()));
       snoop_credit_late_reported = 1'b1;
     end
   endfunction
@@ -330,6 +401,7 @@
     w.be = '0;
     w.data = '0;
     w.due = cycle + home_latency + rnd_below(latency_jitter + 1);
+    w.req_cycle = cycle;
     wb_by_txn[txn] = w;
     r.wb_txn = txn;
     plru_victim(r.line, txn);
@@ -426,7 +498,14 @@
     end
     s.answered = 1'b1;
     s.response = op;
+    s.answer_cycle = cycle;
     exp_snoops++;
+    if (snoop_credit_bad == "ahead" && !snoop_credit_bad_done && credited_waiting == 0 && owes_own_read(s) &&
+        owed_ahead(s) >= LINE_BUFFERS) begin
+      early_credit_cycle = cycle + 1;
+      snoop_credit_drop_next = 1'b1;
+      snoop_credit_bad_done = 1'b1;
+    end
     latency = int'(cycle - s.sent_cycle);
     if (latency > snoop_latency_max) begin
       snoop_latency_max = latency;

@@ -154,6 +154,7 @@ package ioca_tb_pkg;
     bit         answered;
     int         response;
     int         excused;    // cycles lost to other responses or missing credit
+    longint     answer_cycle;
     bit [1:0]   beats;
     line_data_t data;
     bit [63:0]  be;
@@ -175,6 +176,7 @@ package ioca_tb_pkg;
     line_data_t data;
     bit [63:0]  be;
     longint     due;
+    longint     req_cycle;
   endclass
 
   // Fill on its way to the agent

@@ -278,6 +278,7 @@
              snoops_sent, snoop_latency_max, excused_max, quiet_snoops, quiet_latency_max);
     $display("snoop credits %0d cycles at most after the snoop ended; up to %0d credited while their beats waited",
              snoop_credit_lag_max, credited_waiting_max);
+    $display("snoop credits %0d while another answered snoop's read had to wait", credits_past_owed);
     $display("bursts %0d; write-backs %0d; lines merged %0d", bursts_done, exp_writebacks, lines_merged);
     plru_summary();
     $display("FIGURE cycles %0d", cycle);
@@ -1121,6 +1122,156 @@
     wait_quiet();
   endtask
 
+  // Dirty victims of three misses take the line buffers while data-out
+  // credits are held, and a forward then queues its read behind them. Its
+  // credit can come back only after a victim's last beat.
+  task automatic snoop_read_behind_victims();
+    line_t owned;
+
+    owned = line_at(19, 500);
+    void'(write_line(0, owned));
+    for (int k = 0; k < 4; k++) begin
+      void'(write_line(k, line_at(23, 500 + k)));
+    end
+    wait_quiet();
+    hold_data_credits(owned);
+    for (int k = 0; k < LINE_BUFFERS; k++) begin
+      void'(write_line(k, line_at(23, 504 + k)));
+    end
+    wait_writebacks(LINE_BUFFERS);
+    snoop_now(owned, SNP_FWD);
+    wait_answers();
+    wait_cycles(40);
+    out_held[CH_DAT_OUT] = 1'b0;
+    wait_snoops();
+    wait_quiet();
+  endtask
+
+  task automatic wait_response_credits(input int timeout = 3000);
+    int waited;
+
+    waited = 0;
+    while (out_credit[CH_RSP_OUT] < out_max[CH_RSP_OUT]) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("agent holds %0d of %0d response-out credits after %0d cycles", out_credit[CH_RSP_OUT],
+                       out_max[CH_RSP_OUT], timeout));
+        return;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  // The home completes responses in order and returns no response-out credit
+  // until the beats of the forward of line have arrived. Beats that waited
+  // for a later response to leave would never come.
+  task automatic wait_snoop_data(input line_t line, input int timeout = 3000);
+    int waited;
+
+    waited = 0;
+    while (get_line(line).snoop_id >= 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("forward of line %h sent no beats in %0d cycles, with later responses waiting for a response-out credit",
+                       line, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic give_data_credits(input int count);
+    out_held[CH_DAT_OUT] = 1'b0;
+    wait_cycles(count);
+    out_held[CH_DAT_OUT] = 1'b1;
+  endtask
+
+  // A forward's read queues behind full buffers with its response sent, and
+  // seven responses without data follow before the response-out credits run
+  // out. Three more then wait in the response queue, so that counting every
+  // response rather than those with data would bring the forward's number
+  // round into the queued range. Its read then reaches a buffer as the data-out
+  // credits return, and its beats must leave while the responses still wait,
+  // because the home returns no response-out credit before they arrive.
+  task automatic snoop_beats_past_queued_responses();
+    line_t owned[5];
+
+    for (int k = 0; k < 5; k++) begin
+      owned[k] = line_at(k, 510);
+      void'(write_line(k, owned[k]));
+    end
+    wait_quiet();
+    hold_data_credits(owned[0]);
+    for (int k = 1; k < 4; k++) begin
+      snoop_now(owned[k], SNP_FWD);
+      wait_answers();
+    end
+    wait_response_credits();
+    out_held[CH_RSP_OUT] = 1'b1;
+    snoop_now(owned[4], SNP_FWD);
+    wait_answers();
+    for (int k = 0; out_credit[CH_RSP_OUT] > 0; k++) begin
+      snoop_now(line_at(k, 511), SNP_INV);
+      wait_answers();
+    end
+    for (int k = 0; k < 3; k++) begin
+      snoop_now(line_at(k, 512), SNP_INV);
+    end
+    while (snoop_plans.size() > 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+
+    out_held[CH_DAT_OUT] = 1'b0;
+    wait_snoop_data(owned[4]);
+    release_response_credits(3);
+    wait_snoops();
+    wait_quiet();
+  endtask
+
+  // Forwards fill the three buffers, the third one's in the last buffer. The
+  // data-out credits then come back two at a time while a new forward waits
+  // for a buffer, so the first buffer always has a line ready and takes them.
+  // After seven such forwards the eighth response with data waits for a
+  // response-out credit, and the 3-bit number of the last buffer's response
+  // comes round into the queued range. That response left long ago, so its
+  // beats must still leave once the data-out credits return, ahead of the
+  // response-out credit that the home keeps until they arrive.
+  task automatic snoop_beats_past_wrapped_numbers();
+    line_t owned[12];
+
+    for (int k = 0; k < 12; k++) begin
+      owned[k] = line_at(k, 520);
+      void'(write_line(k % 8, owned[k]));
+    end
+    wait_quiet();
+    hold_data_credits(owned[0]);
+    for (int k = 1; k < 4; k++) begin
+      snoop_now(owned[k], SNP_FWD);
+      wait_answers();
+    end
+    for (int k = 4; k < 11; k++) begin
+      snoop_now(owned[k], SNP_FWD);
+      wait_answers();
+      wait_cycles(10);
+      give_data_credits(2);
+      wait_cycles(20);
+    end
+    hold_response_credits(line_at(0, 521));
+    snoop_now(owned[11], SNP_FWD);
+    while (snoop_plans.size() > 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+
+    out_held[CH_DAT_OUT] = 1'b0;
+    wait_snoop_data(owned[3]);
+    release_response_credits(1);
+    wait_snoops();
+    wait_quiet();
+  endtask
+
   task automatic test_snoops();
     snoop_queued_hit();
     snoop_meets_merge();
@@ -1138,6 +1289,9 @@
     snoop_reads_behind_held_responses(4, 2, 244);
     snoop_reads_behind_held_responses(3, 1, 254);
     partial_read_queued();
+    snoop_read_behind_victims();
+    snoop_beats_past_queued_responses();
+    snoop_beats_past_wrapped_numbers();
   endtask
 
   // RESETS
@@ -1537,6 +1691,7 @@
       set_queue[i] = new;
     end
     snoop_ended = new;
+    late_credits = new;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mbist_fault_macro=%d", mbist_fault_macro));
