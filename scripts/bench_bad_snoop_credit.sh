@@ -25,11 +25,12 @@ stand_in early_rtl snoop.sv \
   "  assign credit_returns = 2'(out_taken && !rjob_q[0]) + 2'(job_snoop_left);" \
   "  assign credit_returns = 2'(out_taken);"
 
-# Response numbers that count every response, and a buffer that never latches that its response has left
+# Response numbers that count every response, and a second buffer that never latches that its response has
+# left, as mutants 28 and 93 of the sign-off draw do
 stand_in every_response lookup.sv \
   "  assign rsp_data = rsp_opcode == RSP_DATA_O || rsp_opcode == RSP_DATA_S || rsp_opcode == RSP_DATA_I" \
   "  assign rsp_data = 1'b1 || rsp_opcode == RSP_DATA_S || rsp_opcode == RSP_DATA_I"
-stand_in no_sent_latch evict.sv "        if (snp_q[g] && sent_now[g]) begin" "        if (1'b0) begin"
+stand_in no_sent_latch evict.sv "        if (snp_q[g] && sent_now[g]) begin" "        if (g != 1 && snp_q[g] && sent_now[g]) begin"
 
 # BUILDS
 # Each build spends most of its time on one large file, so the four run side
@@ -85,5 +86,5 @@ check rtl/_test=snoops__snoop_credit_bad=late 'no snoop credit in a cycle with' 
 check early_rtl/_test=snoops 'snoops credited while their beats wait' "the buffer bound failed credits returned ahead of the reads"
 check early_rtl/_test=snoops 'other reads behind 3 owed lines' "the owed-line check failed credits returned ahead of the reads"
 check every_response/_test=snoops 'sent no beats in' "the in-order home hung on numbers that count every response"
-check no_sent_latch/_test=snoops 'sent no beats in' "the in-order home hung on a buffer that forgets its response left"
+check no_sent_latch/_test=snoops 'sent no beats in' "the in-order home hung on a second buffer that forgets its response left"
 exit $status

@@ -1230,14 +1230,14 @@
     wait_quiet();
   endtask
 
-  // Forwards fill the three buffers, the third one's in the last buffer. The
-  // data-out credits then come back two at a time while a new forward waits
-  // for a buffer, so the first buffer always has a line ready and takes them.
-  // After seven such forwards the eighth response with data waits for a
-  // response-out credit, and the 3-bit number of the last buffer's response
-  // comes round into the queued range. That response left long ago, so its
-  // beats must still leave once the data-out credits return, ahead of the
-  // response-out credit that the home keeps until they arrive.
+  // Forwards fill the three buffers. The data-out credits then come back two
+  // at a time while a new forward waits for a buffer, so the first buffer
+  // always has a line ready and takes them. After six such forwards two more
+  // responses with data wait for response-out credits, and the 3-bit numbers
+  // of the second and third buffers' responses come round into the queued
+  // range. Those responses left long ago, so their beats must still leave
+  // once the data-out credits return, ahead of the response-out credits that
+  // the home keeps until they arrive.
   task automatic snoop_beats_past_wrapped_numbers();
     line_t owned[12];
 
@@ -1251,7 +1251,7 @@
       snoop_now(owned[k], SNP_FWD);
       wait_answers();
     end
-    for (int k = 4; k < 11; k++) begin
+    for (int k = 4; k < 10; k++) begin
       snoop_now(owned[k], SNP_FWD);
       wait_answers();
       wait_cycles(10);
@@ -1259,6 +1259,7 @@
       wait_cycles(20);
     end
     hold_response_credits(line_at(0, 521));
+    snoop_now(owned[10], SNP_FWD);
     snoop_now(owned[11], SNP_FWD);
     while (snoop_plans.size() > 0) begin
       wait_cycles(1);
@@ -1266,8 +1267,9 @@
     wait_cycles(20);
 
     out_held[CH_DAT_OUT] = 1'b0;
+    wait_snoop_data(owned[2]);
     wait_snoop_data(owned[3]);
-    release_response_credits(1);
+    release_response_credits(2);
     wait_snoops();
     wait_quiet();
   endtask
