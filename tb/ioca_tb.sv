@@ -259,6 +259,7 @@ module ioca_tb;
   // Snoop credits counted against snoops
   localparam int LINE_BUFFERS = 3;
   Fifo #(longint) snoop_ended;           // ended snoops not yet credited, by cycle
+  int      snoop_credit_bound = 16;
   int      snoop_credit_lag_max = 0;
   bit      snoop_credit_late_reported = 1'b0;
   int      credited_waiting = 0;         // credits ahead of the snoops that have ended

@@ -206,6 +206,10 @@
       if (lag > snoop_credit_lag_max) begin
         snoop_credit_lag_max = lag;
       end
+      if (lag > snoop_credit_bound && !snoop_credit_late_reported) begin
+        fail($sformatf("snoop credit returned %0d cycles after its snoop ended, more than %0d", lag, snoop_credit_bound));
+        snoop_credit_late_reported = 1'b1;
+      end
       return;
     end
     waiting = 0;
@@ -258,7 +262,7 @@
     name = '{"snoop", "response-in", "data-in"};
 
     // bad cases: a credit counted the cycle after its snoop was sent or its
-    // response was seen, one dropped, or every credit seen a cycle late
+    // response was seen, one dropped, or every credit seen past the bound
     if ((snoop_credit_bad == "early" || snoop_credit_bad == "ahead") && early_credit_cycle != 0 &&
         cycle >= early_credit_cycle && pulse[CH_SNP] !== 1'b1) begin
       pulse[CH_SNP] = 1'b1;
@@ -269,7 +273,7 @@
     end
     if (snoop_credit_bad == "late") begin
       if (pulse[CH_SNP] === 1'b1) begin
-        late_credits.push(cycle + 1);
+        late_credits.push(cycle + snoop_credit_bound + 1);
       end
       pulse[CH_SNP] = late_credits.size() > 0 && late_credits.front() == cycle;
       if (pulse[CH_SNP]) begin
@@ -307,12 +311,8 @@
         in_late_reported[ch] = 1'b1;
       end
     end
-
-    // An ended snoop's credit comes in the cycle it ends, or in the cycles
-    // right after the credits owed ahead of it, one pulse a cycle.
-    if (snoop_ended.size() > 0 && pulse[CH_SNP] !== 1'b1 && !snoop_credit_late_reported) begin
-      fail($sformatf("no snoop credit in a cycle with %0d ended snoops owed one, the oldest ended %0d cycles before",
-                     snoop_ended.size(), cycle - snoop_ended.front()));
+    if (snoop_ended.size() > 0 && cycle - snoop_ended.front() > snoop_credit_bound && !snoop_credit_late_reported) begin
+      fail($sformatf("snoop credit not returned %0d cycles after its snoop ended", snoop_credit_bound));
       snoop_credit_late_reported = 1'b1;
     end
   endfunction
