@@ -939,15 +939,44 @@ The draw follows the RTL's lines. In the whole run of ``04252fc`` the same
 changes are drawn as 25 (for 24) and 28 (for 27), with 93 and 107 unchanged,
 and the same four survive (28 of 30 and 18 of 20 caught).
 
+A home that completes snoop responses in order, and returns a response-out
+credit only for a response whose beats have arrived, would turn the delays of
+28 and 93 into a deadlock. The agent would wait for a response-out credit
+before sending a held forward's beats, and the home would wait for those
+beats. The rules for the home forbid such a home, because request,
+response-out and data-out credits are returned without waiting for any snoop
+to this agent (IOCA interface note, section "Rules for the home"). With any
+home within the rules the held beats leave once a response-out credit returns,
+so 28 and 93 stay survivors.
+
+Two cases of the snoops run still bring a forward's number round into the
+queued range, so the agent's beats meet both faults, only later.
+
+- ``snoop_beats_past_queued_responses`` lets a forward's read wait behind
+  full buffers with its response sent. Seven responses without data then
+  spend the eight response-out credits, and three more wait in the response
+  queue. A lookup that numbers every response brings the forward's number
+  round into the queued range.
+- ``snoop_beats_past_wrapped_numbers`` keeps the beats of two forwards in the
+  second and third buffers while the first buffer takes the data-out credits,
+  two at a time, for six later forwards. Two more responses with data then
+  wait for response-out credits, and the numbers of both held forwards have
+  come round into the queued range. The drawn 93 drops the latch of the
+  second buffer alone, which the first buffer's priority starves.
+
+In both the data-out credits then return, and the home keeps the
+response-out credits back for another 100 cycles.
+
 Snoops behind held data-out credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench's home can keep data-out credits back, as the interface allows.
-Four cases of the snoops run do so after spending the agent's data-out credits
-on forwards of one line. Three forwards then fill the line buffers, and later
-reads queue. A snoop's credit stays with the agent while its read waits, so at
-most four forwards can queue, and while the credits are held the home sends
-only the snoops it holds credits for. The others go once the credits return.
+Five cases of the snoops run do so after spending the agent's data-out credits
+on forwards of one line. Forwards or dirty victims then fill the three line
+buffers, and later reads queue. A snoop's credit stays with the agent while
+its read waits, so at most four forwards can queue, and while the credits are
+held the home sends only the snoops it holds credits for. The others go once
+the credits return.
 
 - ``snoop_beats_overtaken`` queues three to six forwards with their responses
   sent. With three queued, five snoops without data are answered through the
@@ -967,26 +996,76 @@ only the snoops it holds credits for. The others go once the credits return.
   line granted by ``ITOM`` and not yet merged still takes the fifth place
   behind a forward that reads the whole line, and must send only the bytes the
   line holds.
+- ``snoop_read_behind_victims`` lets the dirty victims of three misses take
+  the line buffers while the credits are held, and then forwards a line. The
+  forward's read queues behind the victims, so its credit can come back only
+  after a victim's last beat.
 
 The home checks the credit rule at the ports. The ports do not show which
 snoop a credit is for, so the home counts. A returned snoop credit first pays
 the oldest snoop that has ended without one (its response and any beats have
 left), and otherwise goes to an answered snoop whose beats are still to come.
-The run fails on a credit with neither behind it, on more credits ahead of the
-ended snoops than the three line buffers can hold, and on an ended snoop whose
-credit is not back within 16 cycles. The 1000-cycle bound from a snoop to its
-credit stays. ``scripts/bench_bad_snoop_credit.sh`` builds the bench on a snoop
-unit that returns each credit with its response, as before the rule, and
-expects the snoops run to fail the buffer bound. On the same build
-``+snoop_credit_bad=early`` makes the home count the first snoop's credit as
-soon as it is sent, and ``+snoop_credit_bad=lost`` makes it drop one credit.
-Each must fail its own check.
+The run fails in these cases:
 
-In the twelve runs of ``scripts/run_bench.sh`` at ``cbf445d`` every snoop
+- a credit with neither behind it,
+- more credits ahead of the ended snoops than the three line buffers can hold,
+- a credit that could only be for a snoop whose read still waits for a line
+  buffer,
+- an ended snoop whose credit is not back within 16 cycles.
+
+A read waits for a buffer while three lines queued ahead of it still have
+beats to send, because reads are served in order and each line holds its
+buffer until its last beat has left. The home counts as ahead of a snoop's
+read every dirty victim whose ``WRITEBACK`` left before the snoop was sent,
+since the victim's read is queued before its request leaves, and every
+forward answered before it. A snoop answered ``RSP_DATA_I`` may share its
+victim's buffer and is left out on both sides. The check can only fail a
+credit that must be early. A read that waits behind fewer owed lines, for a
+victim whose ``WRITEBACK`` has not left yet, or for a merge of its slot, looks
+to the home like one that has its buffer.
+
+The interface bounds a snoop's credit at 16 cycles after the later of its
+response and its second data beat, which is where the home counts the snoop
+as ended, and the check holds that bound. It also says that the credits of
+two snoops that end in one cycle come in successive cycles. The home cannot
+check that by counting. It does not know which snoop a pulse pays, and the
+credit of an older snoop may come after the pair's. The 1000-cycle bound from
+a snoop to its credit stays.
+
+``scripts/bench_bad_snoop_credit.sh`` builds the bench on the RTL and on a
+snoop unit that returns each credit with its response, as before the rule,
+and expects every case below to fail its own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - case
+     - check that fails
+   * - RTL
+     - ``+snoop_credit_bad=early``: the home counts the first snoop's credit
+       as soon as it is sent
+     - credit with nothing behind it
+   * - RTL
+     - ``+snoop_credit_bad=lost``: one credit dropped
+     - 16-cycle bound
+   * - RTL
+     - ``+snoop_credit_bad=ahead``: a credit counted the cycle after a forward
+       is answered behind three owed lines, and the next one dropped
+     - credit for a read that waits
+   * - RTL
+     - ``+snoop_credit_bad=late``: every credit seen 17 cycles late
+     - 16-cycle bound
+   * - snoop unit that returns each credit with its response
+     - snoops run
+     - more credits than buffers, and credit for a read that waits
+
+In the twelve runs of ``signoff run --only bench`` at ``ae30409`` every snoop
 credit came back in the cycle its snoop ended. The snoops, workload and
 model_cases runs reached three credits ahead of the ended snoops, the most the
-buffers allow. ``make regress REGRESS_SEEDS=1-200`` at the same commit passed
-800 of 800 runs with no credit late and none beyond three.
+buffers allow, and ``scripts/bench_bad_snoop_credit.sh`` saw every case of the
+table fail its own check (the run record "Snoop credits held until the read
+has a buffer").
 
 Cases of the changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

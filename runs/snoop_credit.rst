@@ -70,6 +70,86 @@ the five seeds that failed included::
 Synthesis of the new RTL gives 53,317 cells and 16,841 um2 of cell area,
 against 53,530 cells and 16,847 um2 on ``1b09737``.
 
+Credit check at the ports
+-------------------------
+
+The home's first check of the rule could not see when a victim's read took a
+line buffer, so an agent that credited a queued forward while dirty victims
+held every buffer could pass it. The home now counts, for each answered
+forward with beats still to come, the lines queued ahead of its read: dirty
+victims whose ``WRITEBACK`` left before the forward was sent, and forwards
+answered before it, as long as their beats are still to come. With three of
+them the read cannot have a buffer, and a credit that could only be for such
+a forward fails. The new case ``snoop_read_behind_victims`` queues a forward
+behind three victims (the plan's test section, "Snoops behind held data-out
+credits").
+
+The bound from a snoop's end to its credit stays at 16 cycles, which is now
+the interface's own bound (IOCA interface note, section "Fabric channels").
+Every run still has the credit in the cycle its snoop ended. A check of one
+pulse a cycle from the end was tried and dropped once the interface gave 16
+cycles, because it would fail an agent within the interface.
+
+Mutants 28 and 93
+-----------------
+
+Both mutants delay a held forward's beats until the response queue empties.
+Two new cases of the snoops run bring a forward's response number round into
+the queued range, ``snoop_beats_past_queued_responses`` for 28 and
+``snoop_beats_past_wrapped_numbers`` for 93. The drawn 93 drops the sent latch
+of the second line buffer alone, so the second case holds forwards in the
+second and the third buffer.
+
+At ``22d2a65`` the home kept every response-out credit until the held
+forwards' beats had arrived, as a home that completes responses in order
+would, and the stand-ins for 28 and 93 in ``scripts/bench_bad_snoop_credit.sh``
+of that commit hung the snoops run. The rules for the home say that
+response-out credits never wait for a snoop to this agent, so that home is
+outside the interface. From ``ae30409`` the cases return the credits after a
+fixed 100 cycles instead, and 28 and 93 are delays again that a home within
+the rules always sees end.
+
+Runs at ``ae30409``
+-------------------
+
+``signoff run signoff/ioca.toml --only bench --out build/bench -j 4`` passed
+all twelve runs (16 of 16 items, 115 s): full load 2,846 and quarter load
+11,408 cycles per 1000 lines. In every run each snoop credit came back in the
+cycle its snoop ended. The snoops, workload and model_cases runs reached three
+credits ahead of the ended snoops, the most the buffers allow, and the snoops
+run returned 16 credits while another answered snoop's read waited for a
+buffer, none of them for a read behind three owed lines.
+
+``scripts/bench_bad_snoop_credit.sh`` passed its seven checks: the snoops run
+passes on the RTL, and each bad case fails its own check::
+
+    PASS the snoops run passes on the RTL
+    PASS the credit check failed a credit with no response before it
+    PASS the credit bound failed a credit never returned
+    PASS the owed-line check failed a credit for a read behind three write-backs
+    PASS the credit bound failed credits seen 17 cycles late
+    PASS the buffer bound failed credits returned ahead of the reads
+    PASS the owed-line check failed credits returned ahead of the reads
+
+``make regress REGRESS_JOBS=6`` on ``ae30409`` passed all 4,000 runs::
+
+    regress on ae30409: seeds 1-1000 (1000 a run), 6 jobs, time-out 60 s a run, 868 s wall
+
+    run        plusargs                              runs  pass  fail  cycles min-max  slowest (s)
+    random     +test=random                          1000  1000     0  12161-14095     1.3
+    snoops     +test=snoops +jitter                  1000  1000     0  13663-13951     1.1
+    resets     +test=resets +mbist_fault_macro=5     1000  1000     0  42800-42827     3.6
+    same_set   +test=same_set                        1000  1000     0  23690-26388     2.1
+
+    REGRESS PASS: 4000 of 4000 runs passed
+
+In all 4,000 runs each snoop credit came back in the cycle its snoop ended.
+Three credits ahead of the ended snoops, the most the buffers allow, came in
+all 1,000 snoops runs and in 233 random runs. The snoops runs are longer than
+on ``8eabe69`` (13,663 to 13,951 cycles against 7,800 to 8,078) and the resets
+runs too (42,800 to 42,827 against 23,537 to 23,564), by the directed cases
+added since.
+
 Placement of the reset synchronizers
 ------------------------------------
 
