@@ -23,3 +23,5 @@ trial_e922105,2026-12-21,e922105,sign-off slack electrical and clocks on a trial
 whole_8eabe69,2026-12-21,8eabe69,sign-off whole run stopped after ir failed (3.86% on one rail over the tag RAM; every other finished check passed),,,,0,0,
 signoff_04252fc,2026-12-21,04252fc,sign-off (whole run with the ECO stage; command PASS; release 1.1),27.2,0.0,4.6,0,0,20107
 release_1.1,2026-12-21,6f5c1de,sign-off release run (command PASS; 29 checks),27.2,0.0,4.6,0,0,20107
+regress_ae30409,2026-12-21,ae30409,random regression (4,000 of 4,000 runs pass; snoop credits all in the cycle their snoop ended),,,,,,
+signoff_ae30409,2026-12-21,ae30409,sign-off (whole run with the ECO stage on the sign-off extraction; command PASS; release 1.2),27.2,0.0,15.0,0,0,20139

@@ -5,16 +5,16 @@ ioca,bench_quarter_cycles_per_1000_lines,11408
 ioca,bench_stride_cycles_per_1000_lines,2762
 ioca,bench_window_end_ns,7154
 ioca,bench_window_start_ns,1458
-ioca,cell_area_um2,10953.4
+ioca,cell_area_um2,10985.4
 ioca,core_area_um2,34292.2
 ioca,die_area_um2,35943.8
 ioca,excepted_endpoints,17742
 ioca,exceptions,8
-ioca,hold_slack_ns,0.00464
+ioca,hold_slack_ns,0.015027
 ioca,max_delays_ns,1.111
 ioca,period_ns,1.111
-ioca,power_mw,63.0257
-ioca,setup_slack_ns,0.027177
+ioca,power_mw,63.0698
+ioca,setup_slack_ns,0.027206
 ioca,synth_cells,53305
 ioca,timed_endpoints,88295
-ioca,wire_length_um,607029
+ioca,wire_length_um,608186
