@@ -7,7 +7,7 @@ bridge's top level. They give the outline and pins, the power grid and the
 bumps it expects, the clock, the port budgets as timed, resets, and test.
 
 Unless a row names another run, figures come from the whole ``make signoff``
-at commit ``04252fc``, release 1.1 (the run record "Release 1.1: whole
+at commit ``ae30409``, release 1.2 (the run record "Release 1.2: whole
 sign-off run").
 
 Views
@@ -30,7 +30,8 @@ corner and mode.
    * - ``ioca_func_SS.lib`` to ``ioca_mbist_FF.lib``
      - timing models, one for each mode and corner
    * - ``ioca_SS.spef``, ``ioca_TT.spef``, ``ioca_FF.spef``
-     - extracted parasitics, one for each corner
+     - the sign-off command's extraction of the final layout, one file for
+       each corner
    * - ``ioca_func.sdc``, ``ioca_shift.sdc``, ``ioca_mbist.sdc``
      - block constraints of each mode
    * - ``ioca.gds``
@@ -41,8 +42,17 @@ cell, because a model would count that driver into every arc. Their
 clock-to-output arcs carry no derate and their setup and hold arcs do, so the
 top must set the block's derates (0.95 and 1.05) to read the block's figures.
 The test modes have models of their own, because ``test_mode`` opens the reset
-synchronizers. ``make check_views`` and ``make check_placement`` check the
-models and the abstract (the run record "Hand-off views").
+synchronizers.
+
+The SPEF files and the models come from the sign-off command's own extraction,
+so that a top sees the block's wires as sign-off does. Its rules hold one width
+a layer, so the clock trunk on M6 and M7, which is five times the minimum
+width, is read with a minimum-width wire's resistance (2,456 against 681 ohm
+on its longest net). The clock's insertion delay in the models is therefore
+8 to 11 ps longer than the flow's own extraction gives, and the ECO stage
+repairs hold on the sign-off extraction. ``make check_views`` and ``make
+check_placement`` check the models and the abstract (the run record "Hand-off
+views").
 
 Outline and placement
 ---------------------
@@ -107,7 +117,9 @@ they differ from the DEF. This table came from the ECO stage's DEF of
 ``04252fc``. Up to release 1.1 the pin placer placed the pins within their
 groups anew for each netlist: against release 1.0, every pin keeps its edge,
 layer and group, and 1,075 of the 1,199 moved within their group. A top built
-on release 1.0 must take this abstract and table.
+on release 1.0 must take this abstract and table. The whole run of release
+1.2 placed every pin from it, and ``make check_pin_table`` passes on that
+run's DEF.
 
 After release 1.1 the pins are held where ``doc/ioca_pins.csv`` puts them. The
 floorplan stage places every signal pin at the position, layer and edge of its
@@ -861,22 +873,22 @@ by the same factor, and a static drop is linear in the current, so the drop at
      - VSS drop
      - source
    * - ``test=workload``, sustained window
-     - 71.64 mW (5.20, 6.22, 3.12, 57.10)
+     - 71.69 mW (5.20, 6.27, 3.12, 57.10)
      - 1.62% (11.3 mV)
      - 1.53% (10.7 mV)
      - ``make workload_ir``
    * - the same at 1.25 times
-     - 89.54 mW
+     - 89.61 mW
      - 2.03%
      - 1.91%
      - scaled
    * - ``test=workload``, whole run
-     - 63.03 mW (4.27, 5.04, 2.69, 51.02)
+     - 63.07 mW (4.28, 5.08, 2.70, 51.02)
      - 1.45% (10.2 mV)
      - 1.32% (9.2 mV)
      - sign-off ``power``, ``ir``
    * - ``test=quarter``, sustained window
-     - 39.74 mW (1.57, 2.13, 1.62, 34.41)
+     - 39.75 mW (1.57, 2.15, 1.62, 34.41)
      - 1.01% (7.1 mV)
      - 0.88% (6.2 mV)
      - ``make workload_ir``
@@ -886,11 +898,11 @@ by the same factor, and a static drop is linear in the current, so the drop at
      - 0.68% (4.8 mV)
      - ``make workload_ir``
 
-Every row comes from the layout of ``04252fc``, the whole run of release 1.1.
+Every row comes from the layout of ``ae30409``, the whole run of release 1.2.
 The sign-off command's power, at TT, counts the macros as their Liberty and
 the stated currents give them, so the macro column is an estimate. The
-project's own power check gives the standard cells of the same runs as 14.54,
-5.35 and 0.38 mW. The worst VDD point is the payload RAM at the north edge
+project's own power check gives the standard cells of the same runs as 14.60,
+5.36 and 0.38 mW. The worst VDD point is the payload RAM at the north edge
 (``u_tracker.u_payload0``) at full load, and the worst VSS point the register
 file BB3 (``u_beat_buffer.g_file[3]``).
 
@@ -927,16 +939,26 @@ the west edge at y = 69.47 um.
    * - ``clk`` insertion delay, latest sink
      - 307.1 ps
      - 231.9 ps
-     - 191.8 ps
+     - 191.9 ps
      - ``make checks``
    * - ``clk`` skew, registers and macros
      - 55.5 ps
-     - 49.8 ps
+     - 49.9 ps
      - 47.5 ps
      - ``make checks``
+   * - ``clk`` insertion delay, on the sign-off extraction
+     - 315.3 ps
+     - 241.4 ps
+     - 202.4 ps
+     - clock check on the hand-off SPEF
+   * - ``clk`` skew, on the sign-off extraction
+     - 52.0 ps
+     - 45.2 ps
+     - 42.9 ps
+     - clock check on the hand-off SPEF
    * - ``clk`` mean arrival at the registers
      - 275.0 ps
-     - 205.1 ps
+     - 205.2 ps
      - 167.3 ps
      - ``make timing_record``
    * - ``clk`` mean arrival at the 1,314 port registers
@@ -956,9 +978,14 @@ the west edge at y = 69.47 um.
      - sign-off ``clocks``
 
 The project's clock check times the tree alone on extracted wires, without
-derates. Its latest sink is an MBIST register at SS and a snoop-queue
-register at TT and FF, and its earliest the byte-valid RAM's clock pin, which
-stands behind its own clock gate.
+derates. ``make checks`` runs it on the flow's own extraction, where the
+latest sink is an MBIST register at SS and a snoop-queue register at TT and
+FF. The rows on the sign-off extraction come from the same check given the
+hand-off SPEF (``scripts/clock_tree_handoff.sh`` after ``make views``), which
+the timing models also read, and are the latencies that a top sees through
+the views. There the latest sink is an AXI strobe register at every corner.
+The earliest is always the byte-valid RAM's clock pin, which stands behind
+its own clock gate.
 
 Every port budget below counts from the mean clock arrival at the block's port
 registers. The top's clock tree must therefore deliver ``clk`` to its own
@@ -967,11 +994,12 @@ mean (284.2 ps at SS, 180.4 ps at FF), and likewise ``apb_clk`` plus 34.7 ps.
 Any offset from that arrival comes out of the budgets. The timing models hold
 the block's own latency, so a top timed with them sees the same arrivals.
 
-Hold inside the block passes by 4.6 ps at FF. A top timed flat, with the
-block's netlist and parasitics, can read hold inside the block a few ps worse
-than the block alone, since its clock then arrives through the top's tree and
-the pin's own wire. Such a top must keep that within the 4.6 ps, or time the
-block through its models.
+Hold inside the block passes by 15.0 ps at FF in every mode (28.8 ps at SS,
+22.7 ps at TT), on the sign-off command's extraction. A top timed flat, with
+the block's netlist and parasitics, can read hold inside the block a few ps
+worse than the block alone, since its clock then arrives through the top's
+tree and the pin's own wire. Such a top must keep that within the 15.0 ps, or
+time the block through its models.
 
 Port budgets
 ------------

@@ -154,3 +154,38 @@ On the whole run of ``1b09737`` (``make check_placement check_views`` in the cle
 
 The shift and mbist models give the same figures. Every failing arc is pessimistic, and the row stays in
 ``tb/pending``.
+
+Parasitics from the sign-off extraction
+---------------------------------------
+
+From ``afe7527`` the three SPEF files are copies of the sign-off command's own extraction of the final layout
+(``VIEW_PARASITICS``), and the models are written on them. The flow's extraction reads the clock trunk on M6
+and M7, five times the minimum width, with its drawn width (681 ohm on its longest net), while the sign-off
+command's rules hold one width a layer and read it with a minimum-width wire's resistance (2,456 ohm). A top
+that reads the SPEF or the models therefore sees the tree as sign-off does. The extraction's three corner files
+are the same.
+
+``make views check_views THREADS=4`` followed by ``make check_placement check_placement_bad check_views_bad
+check_pin_table``, on main's build begun at ``dad19a9``, whose RTL, constraints, flow and sign-off configuration
+are those of ``ae30409``, passes all nine models, both bad-case targets, the placement check and the pin table.
+Its ECO stage gave the same repair as the whole run of ``ae30409`` (429 buffers, hold at FF +15.31 ps in the
+flow's timing on the sign-off extraction):
+
+====== ============== ============== ============== ============== ==================
+Corner setup (ps)     hold (ps)      late (ps)      early (ps)     arcs beyond 5 ps
+====== ============== ============== ============== ============== ==================
+SS     +0.68          +0.18          +0.62          -0.58          none
+TT     +0.48          +0.24          +0.82          -0.38          none
+FF     +0.39          +0.21          +0.65          -0.21          none
+====== ============== ============== ============== ============== ==================
+
+The figures are those of ``func``, 2,325 arcs each; ``shift`` and ``mbist`` give the same but for the early
+difference at FF (-0.26 ps). ``make check_views check_placement THREADS=4`` in the clean clone of the whole run
+of ``ae30409``, on that run's build, gave the same figures and passed both. The placement check finds 1,199 ports in the netlist, the LEF and the Liberty,
+VDD on 24 and VSS on 14 M9 shapes, every signal pin on its planned edge and on the top's tracks, and pin access
+and global routing for all 1,199 nets of the top.
+
+``scripts/clock_tree_handoff.sh`` runs the project's clock check on the hand-off SPEF. On both builds it
+gives an insertion delay of 315.3, 241.4 and 202.4 ps at SS, TT and FF and a skew of 52.0, 45.2 and 42.9 ps,
+against 307.1, 231.9 and 191.9 ps and 55.5, 49.9 and 47.5 ps on the flow's extraction. The latest sink is an
+AXI strobe register at every corner, and the earliest the byte-valid RAM's clock pin.

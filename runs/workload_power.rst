@@ -110,3 +110,19 @@ layout::
 Power is within 0.4 mW of release 1.0 at every load. The quarter run's worst points moved from two clock-tree
 leaf buffers to the payload RAM, and its drop fell from 1.12% to 1.01%, since the rails beside the tag RAM and
 the payload RAMs now have their vias.
+
+Release 1.2
+-----------
+
+``make -j3 workload_ir WORKLOAD_THREADS=2`` in the clean clone of the whole run of ``ae30409``, after ``make
+signoff``, on that run's layout::
+
+    workload: 71.69 mW (14.60 standard cells, 57.10 macros), drop VDD 1.621% at u_tracker.u_payload0.u_macro, VSS 1.531% at u_beat_buffer.g_file[3].u_file.u_macro
+    quarter: 39.75 mW (5.34 standard cells, 34.41 macros), drop VDD 1.009% at u_tracker.u_payload0.u_macro, VSS 0.883% at u_tracker.u_payload0.u_macro
+    idle: 27.42 mW (0.38 standard cells, 27.05 macros), drop VDD 0.792% at u_tracker.u_payload0.u_macro, VSS 0.685% at u_tracker.u_payload0.u_macro
+    PASS drop_VDD_at_1.25x 2.03% (limit 3.0%)
+    PASS drop_VSS_at_1.25x 1.91% (limit 3.0%)
+
+Standard-cell power is 0.06 mW above release 1.1 at full load and 0.01 mW above it at quarter load, on a layout
+with 429 more hold buffers from the ECO stage, and every drop is that of release 1.1 within 0.003 points. The
+same target on main's build of the same tree gave the same figures.
