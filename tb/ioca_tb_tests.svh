@@ -738,11 +738,58 @@
     end
   endtask
 
+  // A hit in tracker entry 22 while entries 0 to 21 wait for held grants.
+  // The hit needs no message from the home, so its B must not wait for the
+  // release of the others, and nothing else keeps the root clock open for it.
+  task automatic hit_beside_held_grants();
+    line_t hit_line;
+    line_t held[22];
+    Burst  b;
+    int    waited;
+
+    hit_line = line_at(48, 330);
+    void'(write_line(6, hit_line));
+    wait_quiet();
+    foreach (held[k]) begin
+      held[k] = line_at(k, 330);
+      hold(held[k], 1'b1);
+      void'(write_line(7, held[k]));
+    end
+    waited = 0;
+    foreach (held[k]) begin
+      while (get_line(held[k]).req_count[1] + get_line(held[k]).req_count[2] == 0 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    if (waited >= 3000) begin
+      fail("the writes of the held lines did not all ask for ownership");
+    end
+    wait_cycles(300);
+
+    b = write_line(6, hit_line);
+    waited = 0;
+    while (b.pieces[0].b_cycle == 0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (b.pieces[0].b_cycle == 0) begin
+      fail($sformatf("write hit on line %h has no B %0d cycles after its AW while %0d other lines wait for held grants",
+                     hit_line, waited, $size(held)));
+    end
+
+    foreach (held[k]) begin
+      hold(held[k], 1'b0);
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_late_grant();
     fill_split_by_merge();
     late_oldest_grant();
     snooped_hit_full_tracker(SNP_INV);
     snooped_hit_full_tracker(SNP_FWD);
+    hit_beside_held_grants();
   endtask
 
   // Snoops to queued hits, crossing writes, holes in O lines, grants and upgrades
