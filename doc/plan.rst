@@ -920,8 +920,9 @@ check catches 91 (the set's pending and PLRU bits never written back), 100
   picked. Such an entry is picked in the cycle it becomes ready unless a
   queued merge, a payload write, one of its own fill beats, a byte-valid
   clear or a snoop to its line holds it back, and each of these keeps its own
-  unit busy. We found no case that shows the mutant at the ports, and the
-  sign-off's proof did not finish, so it may be equivalent.
+  unit busy. No case of that commit shows the mutant at the ports, and the
+  sign-off's proof did not finish. It is not equivalent, and a later case
+  catches it (see "Owned entries and the root gate" below).
 - 27 and 93 were caught by ``snoop_beats_overtaken`` before the fix of
   ``b1bd30b``, and both survive in the whole run of ``52f0112`` as well. A
   buffer now takes its response as sent once the response's number lies
@@ -966,6 +967,51 @@ queued range, so the agent's beats meet both faults, only later.
 
 In both the data-out credits then return, and the home keeps the
 response-out credits back for another 100 cycles.
+
+Owned entries and the root gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 25 (24 in the run of ``6e7de94``) is not equivalent. An owned entry
+whose predecessor is done is picked for its merge in the cycle it becomes
+ready, but the pick takes effect at the next edge. With the mutant the root
+gate withholds that edge when nothing else is busy, and the agent stays stopped
+until the next AXI transfer, snoop or message from the home. The same change
+made on every entry, in a copy of the tracker in the build folder, hangs the
+same_set and snoops runs at their first write that hits a line in M while the
+agent is otherwise idle.
+
+The draw changes the elaborated netlist, where the loop over the entries is
+unrolled, and mutant 25 changes the copy of entry 22 alone. Entries are
+allocated lowest first, so a request reaches entry 22 only while entries 0 to
+21 are live, and no earlier case left an owned entry 22 as the only work. A
+request allocated before entry 22's does not wait for it by line or by ID. Each
+live older request is therefore busy or waits, itself or through the older
+requests ahead of it, for a grant, a fill or ``GNT_WB_DONE``, and that message
+from the home ends the stop. At entry 22 the mutant shows as a late B rather
+than a hang. We have not shown that no reuse of the entries can make it a hang.
+The interface sets no bound on grants, so the B is late for as long as the
+home holds the other lines.
+
+``hit_beside_held_grants`` (late_grant run) makes that case.
+
+- A write of ID 6 goes through and the run goes quiet, so the line is M in the
+  tag RAM.
+- Writes of ID 7 to a new line in each of sets 0 to 21 take entries 0 to 21,
+  and the home holds their grants. Once all 22 have asked for ownership, the
+  case waits 300 cycles so that the request credits are back.
+- A second write of ID 6 to the first line hits in M in entry 22. Its B must
+  come within 400 cycles of its AW while the grants are still held. On the RTL
+  it comes 17 cycles after the AW.
+- The home then releases the grants, and the run must end quiet.
+
+``scripts/bench_bad_root_gate.sh`` builds the bench on the RTL and on a copy of
+the tracker whose entry 22 counts as idle once it owns its line, and runs
+late_grant on both. The RTL passes, and the copy fails at cycle 3182 with
+``write hit on line 00001234a8b0 has no B 400 cycles after its AW while 22
+other lines wait for held grants``. The sign-off mutant run on ``a9a8489``
+(``signoff run signoff/ioca.toml --only mutants``) fails mutant 25 with the
+same message in the late_grant run. It catches 29 of 30 mutants and 18 of 20
+in control logic, and 28, 93 and 107 survive.
 
 Snoops behind held data-out credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
