@@ -1001,7 +1001,8 @@ home holds the other lines.
   case waits 300 cycles so that the request credits are back.
 - A second write of ID 6 to the first line hits in M in entry 22. Its B must
   come within 400 cycles of its AW while the grants are still held. On the RTL
-  it comes 17 cycles after the AW.
+  it comes 17 cycles after the AW. The interface gives no bound for a B, so
+  the 400 cycles are the bench's own, far above what a hit takes.
 - The home then releases the grants, and the run must end quiet.
 
 ``scripts/bench_bad_root_gate.sh`` builds the bench on the RTL and on a copy of
