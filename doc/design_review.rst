@@ -13,8 +13,23 @@ did the right thing, the fix is in the documents only, and the row still names
 the test that shows the RTL's behaviour. Every fix is now part of the plan and
 of the IOCA interface note.
 
-Each row names the bench run that covers it. Bench runs are named by their
-plusargs (``test=NAME``).
+The fourth group (P1 to P9) reviews the flow changes of release 1.2, which
+had no review of their own. Every signal pin is now placed at the floorplan
+from the pin table ``doc/ioca_pins.csv``, the ECO stage judges its margins on
+the sign-off command's own extraction of the routed block, and the hand-off
+SPEFs are copied from that extraction of the final layout. Its cases were
+worked on the Makefile, the floorplan and ECO scripts and
+``scripts/pin_table.py`` as they stand at release 1.2, with the floorplan
+stage alone on bad pin tables, make dry runs on a build folder of dated empty
+files and the release build of ``163f32f``. No stage after the floorplan was
+run for it. Rows whose severity is "none" are cases in which the flow already
+does the right thing. The fixes of the others touch the flow, would need a new
+layout run, and are not made.
+
+Each row of the first three groups names the bench run that covers it. Bench
+runs are named by their plusargs (``test=NAME``). The rows of the fourth group
+name the make target or the run described under "Flow changes of release 1.2"
+below.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +278,134 @@ plusargs (``test=NAME``).
        floorplan script is unchanged.
      - ``make check_floorplan`` (54% within 4 points), 54.4% after placement
        in the whole run of ``1b09737``
+   * - P1
+     - Two rows at one place, or half a track apart, are accepted. With
+       ``scan_in[8]`` moved to 8.220 um, the row of ``scan_in[9]``, or to
+       8.244 um, ``flow/floorplan.py`` writes its plan and the floorplan stage
+       its database, with both pins FIXED on one M4 shape or on two shapes
+       that touch. That shorts two ports. The layout tool only warns that the
+       pin lies on another net's metal, and neither ``make check_flow`` nor
+       ``make check_floorplan`` looks at pin overlaps, so nothing before the
+       route or sign-off meets the short.
+     - high
+     - Not made. ``flow/floorplan.py`` refuses, naming both pins, two rows on
+       one edge and layer whose centres lie less than two tracks apart, the least
+       distance that release 1.1's pin placer kept. The layout tool's warning
+       for a pin on another net's metal joins ``LOG_FAULTS``.
+     - the floorplan stage on the tables ``same_place`` and ``abutting``
+       below, and a case of ``make floorplan_pins_bad`` once fixed
+   * - P2
+     - A row off its layer's tracks is accepted, and the pin is placed where
+       the row says. With ``scan_in[8]`` at 8.300 um, between the M4 tracks at
+       8.268 and 8.316 um, the stage places it FIXED at 8.300 um with no
+       message. Only ``make check_placement`` finds such a pin off the top's
+       tracks, after the whole layout and the views, and neither CI nor ``make
+       signoff`` runs it. A row written by hand for a new port is where this
+       will be met.
+     - medium
+     - Not made. ``flow/floorplan.py`` checks each row's place along its edge
+       against the tracks of its layer as the kit's ``make_tracks.tcl`` lays
+       them, M4 at 0.012 + 0.048 n um in y, M5 at 0.012 + 0.048 n um and M7
+       at 0.016 + 0.064 n um in x. Every row of the present table is on its
+       tracks.
+     - the floorplan stage on the table ``off_track`` below
+   * - P3
+     - The faults that the stage is documented to refuse. A direction that
+       differs from the netlist, a row outside its group's span, a shape that
+       does not reach the die edge, two rows for one pin, ``clk`` away from
+       its own place and a layer without a pin shape on that edge each stop
+       ``flow/floorplan.py`` with the pin named, and no plan is written.
+     - none
+     - None needed in the stage. ``make floorplan_pins_bad`` holds three
+       faults (a missing row, a wrong edge and a row for no port), so the six
+       above were seen to fail only in the runs below. Adding them to the bad
+       case is not done.
+     - ``make floorplan_pins_bad`` (passes), ``flow/floorplan.py`` on the six
+       tables below
+   * - P4
+     - The floorplan's signature hashes the whole pin table, which includes
+       the header and the rank column that the stage does not read. Adding a
+       port as the integration note describes (a row by hand, then ``make
+       pin_table`` after the routed run, which renumbers the ranks along that
+       edge) therefore changes the table a second time, unless every rank
+       after the new row was renumbered by hand, and runs the whole layout
+       again with no pin moved. A table whose west ranks from
+       ``scan_in[8]`` on are one higher gives the same plan, byte for byte,
+       under another hash.
+     - low
+     - Not made. The signature takes only the columns that place a pin, for
+       instance through the plan's pin list in place of the file, or the rank
+       moves to the integration note's table alone.
+     - ``flow/floorplan.py`` on the table ``ranks`` below, against the plan of
+       the committed table
+   * - P5
+     - A routed block rewritten after the ECO stage's extraction. ``make -n
+       eco`` on a build folder whose ``8_route.odb`` is newer than
+       ``eco_parasitics/parasitics/FF.spef`` runs the sign-off command's
+       extraction of ``8_route.def`` before the stage, and the stage's
+       signature holds the SPEF's hash. A failed extraction leaves no SPEF to
+       be reused, because the sign-off command empties its output folder
+       first and exits 1 on a failure, and the rule tests all three files.
+     - none
+     - None needed.
+     - ``make -n eco`` on the dated build folder below
+   * - P6
+     - The ECO stage times setup at SS on the FF file, and each model reads
+       its own corner's hand-off SPEF. In the release build of ``163f32f`` the
+       SS, TT and FF files of both extractions are one file (``cmp``), since
+       the sign-off command runs a single extraction with the kit's one model,
+       and every hand-off SPEF equals its corner's file. Nothing checks this,
+       so a sign-off configuration that extracted each corner apart would
+       have the stage judge setup at SS on the FF wires.
+     - low
+     - Not made. The ECO rule fails when the SS and FF files differ, or the
+       stage reads each corner's file for its own corner.
+     - ``cmp`` of the corner files in the release build of ``163f32f``
+   * - P7
+     - An ECO database rewritten after the views. ``make -n views`` with
+       ``9_eco.odb`` newer than ``view_parasitics`` extracts ``9_eco.def``
+       again, copies the three SPEFs and rebuilds the nine models and the
+       three constraint files that read them. In the release build
+       ``view_layout/9_eco.def`` links the final DEF, and each hand-off SPEF
+       equals its corner's file of that extraction.
+     - none
+     - None needed.
+     - ``make -n views`` on the dated build folder below, ``cmp`` in the
+       release build of ``163f32f``
+   * - P8
+     - The views of another stage (``make views VIEW_STAGE=8_route``) share
+       the extraction folder and the hand-off with the final ones, and make
+       judges them by their dates alone. After ``make eco`` in a build folder
+       without views, ``make views VIEW_STAGE=8_route`` and then ``make
+       views``, the last does nothing. The hand-off SPEFs and models then
+       belong to ``8_route.def`` while the GDS is that of the ECO stage, and
+       ``make check_views``, which holds the views against each other, cannot
+       tell.
+       In the other order the ECO stage's views are handed out as those of
+       the routed block. The models had this weakness before release 1.2, and
+       the shared extraction keeps it.
+     - medium
+     - Not made. A signature for the views, written as a stage's is and with
+       ``VIEW_STAGE`` among its settings, on which the extraction and every
+       hand-off view depend, or an extraction folder and a hand-off folder
+       for each stage.
+     - ``make -n views`` on the dated build folder with ``view_layout``
+       linking ``8_route.def`` below
+   * - P9
+     - After the repair the stage judges its margins on sign-off's extraction
+       of the routed block with the flow's extraction of the touched nets laid
+       over it, and not on sign-off's extraction of the final layout. Nets
+       whose wires the router moved without being touched keep their old
+       figures. On the release build of ``163f32f`` the stage read hold at FF
+       as +15.31 ps and sign-off as +15.03 ps, so a block can pass the stage
+       and miss the 15 ps margin at sign-off by whatever part of the gap the
+       1 ps aim does not cover.
+     - low
+     - Not made. After ``make views`` the final database is timed on the view
+       extraction at SS and FF against both margins, in a check of its own
+       that fails below them.
+     - the ECO report (``reports/9_eco.rpt``) beside the sign-off command's
+       hold slack at FF in the release run
 
 Results
 -------
@@ -364,3 +507,105 @@ was written for. The first failure of each is given below.
      - snoop 4 answered 68 cycles after it was sampled, against 5
    * - ``mbist``
      - STATUS.MBIST_FAIL 0, expected 1
+
+Flow changes of release 1.2
+---------------------------
+
+The pin table cases take the synthesized netlist of the release build of
+``163f32f``, on which ``flow/floorplan.py`` writes the same plan as that build
+did. Each table is a copy of ``doc/ioca_pins.csv`` with one row changed by
+``sed``. ``flow/floorplan.py`` was run on each, and where it wrote a plan the
+floorplan stage (``flow/floorplan.tcl``, run as ``RUN_LAYOUT`` runs it) was
+run on that plan in a folder of its own under the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - change
+     - result
+   * - ``same_place``
+     - ``scan_in[8]`` at 8.220 um
+     - plan written, stage passes with a warning, both pins ``FIXED ( 42
+       8220 )``
+   * - ``abutting``
+     - ``scan_in[8]`` at 8.244 um
+     - plan written, stage passes with a warning, M4 shapes from 8.208 to
+       8.232 um and from 8.232 to 8.256 um
+   * - ``off_track``
+     - ``scan_in[8]`` at 8.300 um
+     - plan written, stage passes with no message, ``FIXED ( 42 8300 )``
+   * - ``direction``
+     - ``scan_in[8]`` an output
+     - refused, "output in the table, input in the netlist"
+   * - ``off_span``
+     - ``scan_in[8]`` at 4.188 um
+     - refused, "outside its group's span from 8.160 to 151.360 um"
+   * - ``off_edge``
+     - ``scan_in[8]`` at x 0.090 um
+     - refused, "its M4 shape does not reach the west edge"
+   * - ``duplicate``
+     - the row of ``scan_in[8]`` twice
+     - refused, "two rows"
+   * - ``clock_moved``
+     - ``clk`` at 3.228 um
+     - refused, "the floorplan puts it on M4 at (0.042, 3.180)"
+   * - ``wrong_layer``
+     - ``scan_in[8]`` on M5
+     - refused, "no pin shape on M5 at the west edge"
+   * - ``ranks``
+     - west ranks one higher from ``scan_in[8]`` on
+     - plan identical to that of the committed table, table hash
+       ``c48867af`` against ``89d94ab4``
+
+``make floorplan_pins_bad`` passed on the same netlist, with its three faults
+named.
+
+The make cases use a build folder of empty files, dated in the order in which
+a whole run writes them: the stages to the route, the ECO stage's extraction,
+the ECO stage, the GDS, the view extraction and the hand-off views. Every
+stage's signature is given to make as old (``-o``), so that the dry run
+follows the dates alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - command
+     - make's answer
+   * - as written
+     - ``make -n views``
+     - nothing to be done
+   * - ``8_route.odb`` rewritten
+     - ``make -n eco``
+     - the sign-off command's extraction of ``8_route.def``, then the ECO
+       stage
+   * - ``9_eco.odb`` rewritten
+     - ``make -n views``
+     - the extraction of ``9_eco.def``, three SPEF copies, nine models, three
+       constraint files, the abstract and the GDS
+   * - views of the ECO stage in place
+     - ``make -n views VIEW_STAGE=8_route``
+     - nothing to be done
+   * - ``view_layout`` linking ``8_route.def``, dated after ``9_eco.odb``
+     - ``make -n views``
+     - nothing to be done
+
+In the release build of ``163f32f`` the SS, TT and FF files are equal in
+``eco_parasitics`` and in ``view_parasitics``, and each hand-off SPEF equals
+its corner's file (144,167,416 bytes). Each of the two extractions took about
+750 s. The ECO report of that build gives hold at FF of +15.31 ps in every
+mode after the repair, and the release run's hold slack at FF is +15.03 ps.
+
+Not checked:
+
+- No stage after the floorplan was run. P1's short was not followed to the
+  router or to sign-off's DRC and LVS, and how the router reaches P2's pin
+  was not tried.
+- The sign-off command's extraction was not run. P5 takes its behaviour on a
+  failure from the command's own help, which says that each run empties its
+  output folder and that a failure exits 1.
+- ``make eco_bad`` was not run, because it runs the ECO stage's repair and
+  route.
+- A rebuild from a clean checkout was not compared with the release build.
+  None of the cases above points to a difference it would make.
