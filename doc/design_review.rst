@@ -288,12 +288,15 @@ below.
        ``make check_floorplan`` looks at pin overlaps, so nothing before the
        route or sign-off meets the short.
      - high
-     - Not made. ``flow/floorplan.py`` refuses, naming both pins, two rows on
-       one edge and layer whose centres lie less than two tracks apart, the least
-       distance that release 1.1's pin placer kept. The layout tool's warning
-       for a pin on another net's metal joins ``LOG_FAULTS``.
+     - Not made in the stage. ``flow/floorplan.py`` refuses, naming both
+       pins, two rows on one edge and layer whose centres lie less than two
+       tracks apart, the least distance that release 1.1's pin placer kept.
+       The layout tool's warning for a pin on another net's metal joins
+       ``LOG_FAULTS``. Until then ``scripts/check_pin_rows.py``, a CI step,
+       fails such a table before any layout run.
      - the floorplan stage on the tables ``same_place`` and ``abutting``
-       below, and a case of ``make floorplan_pins_bad`` once fixed
+       below; CI steps "pin table rows on their tracks and apart" and "pin
+       row check fails on its bad table"
    * - P2
      - A row off its layer's tracks is accepted, and the pin is placed where
        the row says. With ``scan_in[8]`` at 8.300 um, between the M4 tracks at
@@ -303,12 +306,14 @@ below.
        signoff`` runs it. A row written by hand for a new port is where this
        will be met.
      - medium
-     - Not made. ``flow/floorplan.py`` checks each row's place along its edge
-       against the tracks of its layer as the kit's ``make_tracks.tcl`` lays
-       them, M4 at 0.012 + 0.048 n um in y, M5 at 0.012 + 0.048 n um and M7
-       at 0.016 + 0.064 n um in x. Every row of the present table is on its
-       tracks.
-     - the floorplan stage on the table ``off_track`` below
+     - Not made in the stage. ``flow/floorplan.py`` checks each row's place
+       along its edge against the tracks of its layer as the kit's
+       ``make_tracks.tcl`` lays them, M4 at 0.012 + 0.048 n um in y, M5 at
+       0.012 + 0.048 n um and M7 at 0.016 + 0.064 n um in x. Until then
+       ``scripts/check_pin_rows.py`` in CI makes that check on the table.
+       Every row of the present table is on its tracks.
+     - the floorplan stage on the table ``off_track`` below; the same CI
+       steps as P1
    * - P3
      - The faults that the stage is documented to refuse. A direction that
        differs from the netlist, a row outside its group's span, a shape that
