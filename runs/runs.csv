@@ -27,3 +27,4 @@ regress_ae30409,2026-12-21,ae30409,random regression (4,000 of 4,000 runs pass; 
 signoff_ae30409,2026-12-21,ae30409,sign-off (whole run with the ECO stage on the sign-off extraction; command PASS; release 1.2),27.2,0.0,15.0,0,0,20139
 release_1.2,2026-12-21,163f32f,sign-off release run (command PASS; 29 checks),27.2,0.0,15.0,0,0,20139
 ci_7f6472d,2026-12-21,7f6472d,CI (8 of 8 steps pass; mutants 29 of 30 and 18 of 20 with hit_beside_held_grants),,,,,,
+ci_7f86abb,2026-12-21,7f86abb,CI (10 of 10 steps pass; pin table rows on their tracks; mutants 29 of 30 and 18 of 20),,,,,,
