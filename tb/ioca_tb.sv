@@ -299,6 +299,7 @@ module ioca_tb;
   int       quiet_latency_max = 0;
   int       quiet_snoops = 0;
   int       excused_max = 0;
+  int       held_beats_bound = 40;      // held forwards' beats after the data-out credits return
   int       random_snoop_percent = 0;
   int       snoop_every_lines = 0;
   int       snoop_line_counter = 0;

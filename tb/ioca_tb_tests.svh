@@ -1216,6 +1216,51 @@
     out_held[CH_DAT_OUT] = 1'b1;
   endtask
 
+  // Return the data-out credits and keep the response-out credits back for
+  // hold_cycles more. The beats of every forward whose response has left must
+  // follow within held_beats_bound cycles, although later responses still
+  // wait. The interface bounds no beat, so the bound is the bench's own, far
+  // below the cycles for which the response-out credits stay held.
+  task automatic release_data_credits(input string name, input int hold_cycles);
+    int     ids[$];
+    int     waiting;
+    int     waited;
+    Snoop   s;
+
+    foreach (snoops[id]) begin
+      if (snoops[id].answered && has_data(snoops[id].response)) begin
+        ids.push_back(id);
+      end
+    end
+    out_held[CH_DAT_OUT] = 1'b0;
+    waited = 0;
+    do begin
+      waiting = 0;
+      foreach (ids[k]) begin
+        if (snoops.exists(ids[k]) && snoops[ids[k]].answered) begin
+          waiting++;
+        end
+      end
+      if (waiting > 0 && waited < held_beats_bound) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end while (waiting > 0 && waited < held_beats_bound);
+
+    foreach (ids[k]) begin
+      if (snoops.exists(ids[k]) && snoops[ids[k]].answered) begin
+        s = snoops[ids[k]];
+        fail($sformatf("%s: forward of line %h sent %0d of its 2 data beats in the %0d cycles after the data-out credits returned",
+                       name, s.line, $countones(s.beats), held_beats_bound));
+      end
+    end
+    if (waiting == 0) begin
+      $display("%s: beats of %0d held forwards sent %0d cycles after the data-out credits returned", name,
+               ids.size(), waited);
+    end
+    wait_cycles(hold_cycles - waited);
+  endtask
+
   // A forward's read queues behind full buffers with its response sent, and
   // seven responses without data follow before the response-out credits run
   // out. Three more then wait in the response queue, so that counting every
@@ -1251,8 +1296,7 @@
     end
     wait_cycles(20);
 
-    out_held[CH_DAT_OUT] = 1'b0;
-    wait_cycles(100);
+    release_data_credits("snoop_beats_past_queued_responses", 100);
     release_response_credits(3);
     wait_snoops();
     wait_quiet();
@@ -1293,8 +1337,7 @@
     end
     wait_cycles(20);
 
-    out_held[CH_DAT_OUT] = 1'b0;
-    wait_cycles(100);
+    release_data_credits("snoop_beats_past_wrapped_numbers", 100);
     release_response_credits(2);
     wait_snoops();
     wait_quiet();
