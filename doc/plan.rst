@@ -933,12 +933,15 @@ check catches 91 (the set's pending and PLRU bits never written back), 100
   buffer whose beats wait for data-out credits can count its response as
   queued again once eight later responses with data have moved the numbers
   round. Its beats then wait until the queue empties. That is a delay and not
-  a lost beat, and the interface sets no bound on it, so no check at the
-  ports can tell.
+  a lost beat, and the interface sets no bound on it. The bench now sets a
+  bound of its own (see "Held forwards and the response numbers" below).
 
 The draw follows the RTL's lines. In the whole run of ``04252fc`` the same
 changes are drawn as 25 (for 24) and 28 (for 27), with 93 and 107 unchanged,
 and the same four survive (28 of 30 and 18 of 20 caught).
+
+Held forwards and the response numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A home that completes snoop responses in order, and returns a response-out
 credit only for a response whose beats have arrived, would turn the delays of
@@ -948,7 +951,7 @@ beats. The rules for the home forbid such a home, because request,
 response-out and data-out credits are returned without waiting for any snoop
 to this agent (IOCA interface note, section "Rules for the home"). With any
 home within the rules the held beats leave once a response-out credit returns,
-so 28 and 93 stay survivors.
+so no check of the interface's rules alone can fail 28 or 93.
 
 Two cases of the snoops run still bring a forward's number round into the
 queued range, so the agent's beats meet both faults, only later.
@@ -966,7 +969,47 @@ queued range, so the agent's beats meet both faults, only later.
   second buffer alone, which the first buffer's priority starves.
 
 In both the data-out credits then return, and the home keeps the
-response-out credits back for another 100 cycles.
+response-out credits back for another 100 cycles. From that return, every
+forward whose response has already left must send both its beats within 40
+cycles while the later responses still wait. The interface sets no bound on
+snoop beats, so the 40 cycles are the bench's own. In the sign-off bench
+run on ``27b5c9b`` (``signoff run signoff/ioca.toml --only bench``, 16 of 16
+items) the beats of the four held forwards of
+``snoop_beats_past_queued_responses`` have all left 12 cycles after the
+return, and those of the three of ``snoop_beats_past_wrapped_numbers`` after
+10 cycles. With either fault the beats wait until the response queue
+empties, which takes more than the 100 cycles. A failure names the case and
+the forward's line, for example::
+
+    snoop_beats_past_wrapped_numbers: forward of line 00001234d802 sent 0 of its 2 data beats in the 40 cycles after the data-out credits returned
+
+``scripts/bench_bad_snoop_numbers.sh`` builds the bench on the RTL and on
+three copies in the build folder, and runs the snoops run on each. On
+``03d0e1c`` it passes its four checks: the RTL passes, and each copy fails
+its case with the message above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - case that fails
+   * - ``sent_latch``
+     - no line buffer latches that its response has left (``evict.sv``)
+     - ``snoop_beats_past_wrapped_numbers``, lines ``...d802`` and ``...d803``
+   * - ``sent_latch_second``
+     - only the second buffer fails to latch it, as mutant 93 draws it
+     - ``snoop_beats_past_wrapped_numbers``, line ``...d802``
+   * - ``every_number``
+     - every response is numbered, not only those with data
+       (``lookup.sv``), as mutant 28 draws it
+     - ``snoop_beats_past_queued_responses``, line ``...d584``
+
+The sign-off mutant run on ``27b5c9b`` (``signoff run signoff/ioca.toml
+--only mutants --out build/mutants -j 4``) catches 30 of 30 mutants and 19 of
+20 in control logic, with one more proved equivalent and replaced. Mutant 28
+fails the snoops run with the bound's message in the first case and 93 in the
+second. 107 is the only survivor, for the reason given above.
 
 Owned entries and the root gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -28,3 +28,4 @@ signoff_ae30409,2026-12-21,ae30409,sign-off (whole run with the ECO stage on the
 release_1.2,2026-12-21,163f32f,sign-off release run (command PASS; 29 checks),27.2,0.0,15.0,0,0,20139
 ci_7f6472d,2026-12-21,7f6472d,CI (8 of 8 steps pass; mutants 29 of 30 and 18 of 20 with hit_beside_held_grants),,,,,,
 ci_7f86abb,2026-12-21,7f86abb,CI (10 of 10 steps pass; pin table rows on their tracks; mutants 29 of 30 and 18 of 20),,,,,,
+mutants_27b5c9b,2026-12-21,27b5c9b,sign-off mutant run (30 of 30 and 19 of 20; 28 and 93 caught by the bound on held forward beats in the snoops run; 107 survives),,,,,,
