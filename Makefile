@@ -52,27 +52,46 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 
 # FLOORPLAN
 # Outline and macros are computed from the netlist, the signal pins taken from the pin table, which must hold a row
-# for every port, then all is laid down with the taps.
+# for every port, then all is laid down with the taps. The stage reads only the columns that place a pin, so a new
+# rank along an edge or a new comment in the table does not run the layout again.
 PIN_LIST := doc/ioca_pins.csv
+PIN_ROWS := $(BUILD)/pin_rows.csv
+$(PIN_ROWS): $(PIN_LIST) flow/pin_rows.py
+	@mkdir -p $(BUILD)
+	$(PYTHON) flow/pin_rows.py $(PIN_LIST) -o $@
+
 floorplan_stage = $(PYTHON) flow/floorplan.py $(1)/1_synth.v $(1)/1_synth_area.rpt $(2) $(1)/floorplan_plan.tcl \
     $(1)/floorplan_plan.json && BUILD=$(1) $(RUN_LAYOUT) flow/floorplan.tcl
-$(BUILD)/2_floorplan.sig: $(BUILD)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(PIN_LIST) $(LAYOUT_INPUTS)
+$(BUILD)/2_floorplan.sig: $(BUILD)/1_synth.v flow/floorplan.py flow/pin_rows.py flow/floorplan.tcl $(PIN_ROWS) $(LAYOUT_INPUTS)
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sig
-	{ $(call floorplan_stage,$(BUILD),$(PIN_LIST)); } 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+	{ $(call floorplan_stage,$(BUILD),$(PIN_ROWS)); } 2>&1 | tee $(BUILD)/logs/2_floorplan.log
 
-# The bad case: a table without the row of axi_awvalid, with apb_penable on the north edge and with a row for a
-# port that the netlist lacks. The stage must stop on each, naming the pin, before it writes a database.
+# The bad case: one table with a fault of every kind the stage refuses, each on a pin of its own. The stage must
+# name every pin and stop before it writes a database.
 PINS_BAD := build/floorplan_pins_bad
+PINS_BAD_FAULTS := \
+    'axi_awvalid: port of the netlist without a row' \
+    'apb_penable: on the north edge in the table, its group on the west' \
+    'fab_spare: row names no port of the netlist' \
+    'test_mode: two rows' \
+    'apb_psel: output in the table, input in the netlist' \
+    'mbist_start: at 4.140 um along the west edge, outside its group' \
+    'rst_n: at (12.042, 62.076), where its M4 shape does not reach the west edge' \
+    'clk: on M4 at (0.042, 3.372) in the table' \
+    'apb_pwrite: no pin shape on M5 at the west edge' \
+    'scan_en: at 83.800 um along the west edge, off the M4 tracks' \
+    'scan_in\[9\]: 0.000 um from scan_in\[8\] on M4 of the west edge, closer than two tracks'
 .PHONY: floorplan_pins_bad
 floorplan_pins_bad: $(BUILD)/1_synth.v
 	rm -rf $(PINS_BAD) && mkdir -p $(PINS_BAD)
 	for file in 1_synth.v 1_synth_area.rpt; do ln -s $(abspath $(BUILD))/$$file $(PINS_BAD)/; done
-	$(PYTHON) tests/cases/bad_pin_table.py $(PIN_LIST) --drop axi_awvalid --edge apb_penable north \
-	    --add fab_spare -o $(PINS_BAD)/ioca_pins.csv
+	$(PYTHON) tests/cases/bad_pin_table.py $(PIN_LIST) --drop axi_awvalid --edge apb_penable north --add fab_spare \
+	    --twice test_mode --set apb_psel direction output --move mbist_start 4.140 --set rst_n x_um 12.042 \
+	    --move clk 3.372 --set apb_pwrite layer M5 --move scan_en 83.800 --move 'scan_in[8]' 8.220 \
+	    -o $(PINS_BAD)/ioca_pins.csv
 	! { $(call floorplan_stage,$(PINS_BAD),$(PINS_BAD)/ioca_pins.csv); } > $(PINS_BAD)/floorplan.log 2>&1
-	grep -q '^floorplan: pin axi_awvalid: port of the netlist without a row' $(PINS_BAD)/floorplan.log
-	grep -q '^floorplan: pin apb_penable: on the north edge in the table, its group on the west' $(PINS_BAD)/floorplan.log
-	grep -q '^floorplan: pin fab_spare: row names no port of the netlist' $(PINS_BAD)/floorplan.log
+	for fault in $(PINS_BAD_FAULTS); do grep -q "^floorplan: pin $$fault" $(PINS_BAD)/floorplan.log \
+	    || { echo "the stage did not refuse $$fault"; exit 1; }; done
 	test ! -e $(PINS_BAD)/2_floorplan.odb
 
 # POWER GRID

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-import csv
 import gzip
 import json
 import math
 import os
 import re
 import sys
+from collections import defaultdict
+
+from pin_rows import along_axis, crowded, on_track, read_rows, read_tracks
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -267,7 +269,8 @@ def main():
     groups.append(pin_group("left", (y0 + 6.0, y1 - 2.0), [(p, None) for p in west_names], ports, taken))
     # The pin's centre stands half its length (0.042 um) inside the west edge, so that its shape starts on the edge.
     clock_pin = {"name": "clk", "layer": "M4", "x": 0.042, "y": snap(y0 + 1.0, M4_PITCH) + 0.012}
-    pin_places = read_pin_table(pin_table, ports, groups, clock_pin, die)
+    tracks = read_tracks(os.path.join(platform, "openRoad", "make_tracks.tcl"))
+    pin_places = read_pin_table(pin_table, ports, groups, clock_pin, die, tracks)
 
     plan = {
         "top": top, "die": die, "core": core, "rows": rows,
@@ -291,20 +294,20 @@ def port_bits(ports):
     return bits
 
 
-def read_pin_table(path, ports, groups, clock_pin, die):
+def read_pin_table(path, ports, groups, clock_pin, die, tracks):
     """Place and shape of every signal pin but the clock, from the pin table, with every fault named by its pin."""
     bits = port_bits(ports)
     group_of = {pin: group for group in groups for pin in group["pins"]}
     rows = {}
     faults = []
-    with open(path) as text:
-        for row in csv.DictReader(line for line in text if not line.startswith("#")):
-            if row["pin"] in rows:
-                faults.append("%s: two rows" % row["pin"])
-            rows[row["pin"]] = row
+    for row in read_rows(path):
+        if row["pin"] in rows:
+            faults.append("%s: two rows" % row["pin"])
+        rows[row["pin"]] = row
     faults += ["%s: port of the netlist without a row" % pin for pin in bits if pin not in rows]
 
     places = []
+    along_edge = defaultdict(list)
     die_x1, die_y1 = round(die[2] * DBU), round(die[3] * DBU)
     for pin, row in rows.items():
         if pin not in bits:
@@ -312,8 +315,15 @@ def read_pin_table(path, ports, groups, clock_pin, die):
             continue
         edge, layer = row["edge"], row["layer"]
         x, y = float(row["x_um"]), float(row["y_um"])
+        along = y if edge in ("west", "east") else x
         if row["direction"] != bits[pin]:
             faults.append("%s: %s in the table, %s in the netlist" % (pin, row["direction"], bits[pin]))
+        # The pin placer kept every pin on a track of its layer and two tracks from its neighbours. The floorplan
+        # places a row where it says, so a row off the tracks or on another pin's shape must stop it here.
+        if layer in PIN_SHAPES and edge in PIN_SHAPES[layer][1]:
+            if not on_track(tracks, layer, along_axis(edge), along):
+                faults.append("%s: at %.3f um along the %s edge, off the %s tracks" % (pin, along, edge, layer))
+            along_edge[(edge, layer)].append((along, pin))
         if pin == clock_pin["name"]:
             if (edge, layer, x, y) != ("west", clock_pin["layer"], clock_pin["x"], round(clock_pin["y"], 3)):
                 faults.append("%s: on %s at (%.3f, %.3f) in the table, the floorplan puts it on %s at (%.3f, %.3f)"
@@ -327,7 +337,6 @@ def read_pin_table(path, ports, groups, clock_pin, die):
             faults.append("%s: on the %s edge in the table, its group on the %s edge"
                           % (pin, edge, EDGES[group["edge"]]))
             continue
-        along = y if edge in ("west", "east") else x
         if not group["span"][0] <= along <= group["span"][1]:
             faults.append("%s: at %.3f um along the %s edge, outside its group's span from %.3f to %.3f um"
                           % (pin, along, edge, group["span"][0], group["span"][1]))
@@ -346,6 +355,9 @@ def read_pin_table(path, ports, groups, clock_pin, die):
                           % (pin, x, y, layer, edge))
             continue
         places.append((pin, layer, x, y, PIN_SHAPES[layer][0], rect))
+    for edge, layer, first, second, distance in crowded(along_edge, tracks):
+        faults.append("%s: %.3f um from %s on %s of the %s edge, closer than two tracks"
+                      % (second, distance, first, layer, edge))
     if faults:
         for fault in faults:
             print("floorplan: pin %s" % fault, file=sys.stderr)
