@@ -148,9 +148,12 @@ define signoff_extraction
 	test -s $(2)/parasitics/SS.spef -a -s $(2)/parasitics/TT.spef -a -s $(2)/parasitics/FF.spef
 endef
 
+# The ECO stage times setup at SS and hold at FF on one file. The sign-off configuration extracts with the kit's one
+# model, so the corners' files are equal, and the rule stops if they ever differ.
 ECO_PARASITICS := $(BUILD)/eco_parasitics/parasitics/FF.spef
 $(ECO_PARASITICS): $(BUILD)/8_route.odb signoff/$(TOP).toml
 	$(call signoff_extraction,$(BUILD)/eco_layout,$(BUILD)/eco_parasitics,$(BUILD)/8_route.def)
+	cmp $(BUILD)/eco_parasitics/parasitics/SS.spef $@ || { rm $@; echo "the SS and FF extractions differ"; exit 1; }
 export ECO_PARASITICS
 
 $(BUILD)/9_eco.sig: $(BUILD)/8_route.odb $(ECO_PARASITICS) flow/eco.tcl $(SDC_FILES) $(LAYOUT_INPUTS)
@@ -173,10 +176,11 @@ eco_bad: $(BUILD)/8_route.odb $(ECO_PARASITICS)
 FINAL_STAGE := 9_eco
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_merge = $(PYTHON_EXE) flow/gds.py --def $(1) --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --lef $(CELL_LEFS) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) --gds $(CELL_GDS) \
+    --allow-empty 'fake.*' -o $(2) 2>&1 | tee $(3)
 $(BUILD)/10_final.gds: $(BUILD)/$(FINAL_STAGE).odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(FINAL_STAGE).def --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(CELL_LEFS) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) --gds $(CELL_GDS) \
-	    --allow-empty 'fake.*' -o $@ 2>&1 | tee $(BUILD)/logs/10_gds.log
+	$(call gds_merge,$(BUILD)/$(FINAL_STAGE).def,$@,$(BUILD)/logs/10_gds.log)
 
 # HAND-OFF VIEWS
 # The views come from the final database, the ECO stage's, or from another stage's (make views VIEW_STAGE=NAME): the
@@ -197,10 +201,16 @@ HANDOFF_VIEWS := $(foreach v,$(MODEL_VIEWS),$(HANDOFF)/$(TOP)_$(v).lib) $(foreac
 export VIEW_STAGE
 views: $(HANDOFF_VIEWS)
 
+# Every view depends on a signature that holds the stage's database and its name, so that views of another stage
+# (make views VIEW_STAGE=8_route) replace those of the final one, and the other way round, as a whole.
+SETTINGS_views = $(VIEW_STAGE)
+VIEW_SIG := $(BUILD)/views.sig
+$(VIEW_SIG): $(VIEW_DB)
+
 # The parasitics are the sign-off command's own extraction of the final layout, so that the models, and a top
 # that reads the SPEF, see the clock trunk as sign-off does.
 VIEW_PARASITICS := $(BUILD)/view_parasitics
-$(VIEW_PARASITICS)/parasitics/SS.spef: $(VIEW_DB) signoff/$(TOP).toml
+$(VIEW_PARASITICS)/parasitics/SS.spef: $(VIEW_SIG) signoff/$(TOP).toml
 	$(call signoff_extraction,$(BUILD)/view_layout,$(VIEW_PARASITICS),$(BUILD)/$(VIEW_STAGE).def)
 
 $(HANDOFF)/$(TOP)_%.spef: $(VIEW_PARASITICS)/parasitics/SS.spef
@@ -208,25 +218,31 @@ $(HANDOFF)/$(TOP)_%.spef: $(VIEW_PARASITICS)/parasitics/SS.spef
 	cp $(VIEW_PARASITICS)/parasitics/$*.spef $@
 
 define model_view
-$(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(VIEW_DB) $(HANDOFF)/$(TOP)_$(2).spef flow/view_model.tcl constraints/$(1).sdc $(LAYOUT_INPUTS)
+$(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(VIEW_SIG) $(HANDOFF)/$(TOP)_$(2).spef flow/view_model.tcl constraints/$(1).sdc $(LAYOUT_INPUTS)
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(RUN_LAYOUT) flow/view_model.tcl > $(BUILD)/logs/view_model_$(1)_$(2).log 2>&1
 endef
 $(foreach m,$(MODES),$(foreach c,$(VIEW_CORNERS),$(eval $(call model_view,$(m),$(c)))))
 
-$(HANDOFF)/$(TOP)_%.sdc: $(VIEW_DB) $(HANDOFF)/$(TOP)_SS.spef flow/view_block.tcl constraints/%.sdc $(LAYOUT_INPUTS)
+$(HANDOFF)/$(TOP)_%.sdc: $(VIEW_SIG) $(HANDOFF)/$(TOP)_SS.spef flow/view_block.tcl constraints/%.sdc $(LAYOUT_INPUTS)
 	VIEW_MODE=$* $(RUN_LAYOUT) flow/view_block.tcl > $(BUILD)/logs/view_block_$*.log 2>&1
 
 # The abstract's M9 power pins are cut to the straps under the bumps that the sign-off configuration lists.
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(VIEW_DB) flow/view_abstract.tcl flow/view_abstract.py signoff/$(TOP).toml \
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(VIEW_SIG) flow/view_abstract.tcl flow/view_abstract.py signoff/$(TOP).toml \
     $(LAYOUT_INPUTS)
 	@mkdir -p $(HANDOFF)
 	$(RUN_LAYOUT) flow/view_abstract.tcl > $(BUILD)/logs/view_abstract.log 2>&1
 	$(PYTHON) flow/view_abstract.py $(BUILD)/views/$(TOP)_abstract.lef --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    --config signoff/$(TOP).toml -o $(HANDOFF)/$(TOP).lef | tee -a $(BUILD)/logs/view_abstract.log
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/10_final.gds
+ifeq ($(VIEW_STAGE),$(FINAL_STAGE))
+$(HANDOFF)/$(TOP).gds: $(VIEW_SIG) $(BUILD)/10_final.gds
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	cp $(BUILD)/10_final.gds $@
+else
+$(HANDOFF)/$(TOP).gds: $(VIEW_SIG) flow/gds.py
+	@mkdir -p $(HANDOFF)
+	$(call gds_merge,$(BUILD)/$(VIEW_STAGE).def,$@,$(BUILD)/logs/view_gds.log)
+endif
 
 # CHECKS OF THE VIEWS
 # Each model against OpenSTA's timing of the block at its ports, with the same constraints and parasitics. Every
