@@ -22,8 +22,9 @@ VIEW_TIMING = set_joint_inputs 0
 export VIEW_TIMING
 
 # Messages that mark a constraint that matched nothing: the timer's own, and synthesis's line that it could not
-# run, which is only a warning there.
-LOG_FAULTS = STA-03[56][0-9]|STA-047[0-9]|SDC-002|not found
+# run, which is only a warning there. PPL-0217, a pin on another net's metal, is also only a warning, and marks
+# two ports shorted at the die edge.
+LOG_FAULTS = STA-03[56][0-9]|STA-047[0-9]|SDC-002|not found|PPL-0217
 
 # EQUIVALENCE
 # The last netlist of the flow is proved against the RTL with scan_en held at 0. The scan outputs are taken off
