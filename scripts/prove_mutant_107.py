@@ -52,7 +52,8 @@ def write_copies():
 
 
 def failed_properties(log):
-    return sorted(set(re.findall(r"Assert failed in \S+: (\w+)", log)))
+    names = re.findall(r"Assert failed in \S+: (\S+)", log)
+    return sorted(set(name.split(".")[-1] for name in names))
 
 
 def run(task, timeout):

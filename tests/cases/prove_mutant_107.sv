@@ -138,11 +138,15 @@ module prove_mutant_107_miter
   end
 
   // START
-  // Both copies start from the same state, whatever it is. The runs on the has-beats output alone start both
-  // from zeros instead, which lets the data path drop out of their model.
+  // Both copies start from the same state, whatever it is. The runs on the has-beats output alone start their
+  // flops from zeros instead, which lets the data path drop out of their model, but the has-beats fields are
+  // read as a memory and keep an open start.
   always_comb begin
+    if (first) begin
+      assume (&has_equal);
+    end
     if (first && whole) begin
-      assume (state_equal && &has_equal);
+      assume (state_equal);
     end
   end
 
