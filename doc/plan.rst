@@ -907,14 +907,17 @@ check catches 91 (the set's pending and PLRU bits never written back), 100
 (the PLRU bits of set 41 cleared in every cycle the set state is clocked) and
 104 (tracker entry 18 waits for B room at every commit). Four survive.
 
-- 107 can be seen at no port. It writes the has-beats field of the fourth
-  place of the line request queue in every cycle in which the queue is
-  clocked. A line request is only formed while the queue and the W beats in
-  flight leave room, so that place is written by a new request only when it
-  is empty, and while it is full the queue is clocked only for a pop, which
-  moves its contents to the third place in the same edge. The extra write
-  therefore lands on an empty place, or on one whose value the shift has
-  already taken.
+- 107 can be seen at no port of the agent. It writes the has-beats field of
+  the fourth place of the line request queue in every cycle in which the
+  queue is clocked. A line request is only formed while the queue and the W
+  beats in flight leave room, so that place is written by a new request only
+  when it is empty, and while it is full the queue is clocked only for a pop,
+  which moves its contents to the third place in the same edge. The extra
+  write therefore lands on an empty place, or on one whose value the shift has
+  already taken. A proof of the AXI ingress now backs this (see "The proof of
+  mutant 107" below). The ingress's own lreq_has output does change while the
+  head is empty, and the tracker reads it only when it takes the head as a
+  new line.
 - 24 counts an owned entry whose predecessor is done as idle for the root
   clock gate, so the gate could stop the clock before the entry's merge is
   picked. Such an entry is picked in the cycle it becomes ready unless a
@@ -1056,6 +1059,100 @@ other lines wait for held grants``. The sign-off mutant run on ``a9a8489``
 (``signoff run signoff/ioca.toml --only mutants``) fails mutant 25 with the
 same message in the late_grant run. It catches 29 of 30 mutants and 18 of 20
 in control logic, and 28, 93 and 107 survive.
+
+The proof of mutant 107
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove_mutant_107`` writes a copy of ``rtl/axi_ingress.sv`` with the
+mutant's write into ``build/prove_mutant_107`` and joins the RTL and the copy
+in a miter with shared inputs (``tests/cases/prove_mutant_107.sv``). The
+solver proves by k-induction, at a depth of two cycles, that from any state
+the two copies share and after a reset edge every output of the ingress
+matches in every cycle, and that lreq_has matches whenever lreq_valid is set.
+The proof holds under these conditions:
+
+- scan_en is low, as in functional mode.
+- The queue is popped only while its head is valid. The lookup's take_new,
+  which drives lreq_pop, includes lreq_valid.
+- The inputs change only with the rising edge. The root gate's enable is a
+  free input, so the proof covers any gating of the core clock.
+- The clock gates behave as the model of the kit cell that the unit benches
+  use (``tests/unit/ICGx2_ASAP7_75t_L.sv``).
+
+The induction needs these invariants, which the proof checks as well:
+
+- The places in use are exactly those below the count, and the count never
+  exceeds four.
+- The count, the W beat in the input stage and wready never add up to more
+  than four.
+- The copies agree on every register and clock gate latch except the
+  has-beats fields, which agree in every place in use.
+
+A cover run fills the queue, pops it while it is full and reaches a state in
+which the copies' fourth places differ, so the conditions leave the mutant's
+write reachable.
+
+Two steps are read from the RTL and not proven. The tracker reads lreq_has
+only into its payload write and payload queue, both under alloc_line, and
+alloc_line needs l0_kind to be OP_NEW, which the lookup sets only while
+lreq_valid is high. The lookup drives lreq_pop from take_new, which includes
+lreq_valid.
+
+``make prove_mutant_107_bad`` runs the same proof on two changes that can be
+seen (a write of the third place, and a write of the inverted value into the
+fourth place), with the base case starting from zeros. Neither proof closes,
+and the copy that writes the third place shows a valid head with other
+has-beats at the port. The bounded runs and the cover run check only lreq_has
+and start their flops from zeros. The runs of ``2c8ec54``, two tasks at once on four
+cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Change
+     - Result
+     - Time
+   * - m107, k-induction
+     - mutant 107
+     - proven
+     - 161 s
+   * - m107_reach, cover
+     - mutant 107
+     - both covers reached (steps 15 and 17)
+     - 58 s
+   * - third, k-induction
+     - third place
+     - undecided, same_has_in_use fails in the induction step
+     - 33 s
+   * - inverted, k-induction
+     - fourth place inverted
+     - undecided, same_has_in_use fails in the induction step
+     - 42 s
+   * - third_ports, bounded
+     - third place
+     - lreq_has differs at a valid head (step 21)
+     - 119 s
+   * - m107_empty_head, bounded
+     - mutant 107
+     - lreq_has differs while the head is empty (step 17)
+     - 20 s
+   * - inverted_ports, bounded
+     - fourth place inverted
+     - lreq_has differs at a valid head (step 23)
+     - 458 s
+   * - m107_scan, bounded
+     - mutant 107 with scan_en free
+     - no difference up to step 22, time-out
+     - 1,802 s
+
+A solver step is half a cycle. The last two rows were run by hand with
+``scripts/prove_mutant_107.py inverted_ports m107_scan`` on the same miter
+before ``2c8ec54`` was committed, and are not in the make target because of
+their run times. A bounded run is not a proof, and m107_scan shows nothing
+either way. With scan_en high the queue is clocked in every cycle, so the
+mutant would overwrite the fourth place of a full queue and should show
+there. The sign-off sets such a mutant aside, because it holds scan_en low.
 
 Snoops behind held data-out credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
