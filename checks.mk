@@ -186,3 +186,23 @@ check_pin_table_bad:
 	! $(PYTHON) scripts/pin_table.py --check --def $(CHECK_CASES)/pins_off_edge.def --doc doc/integration.rst \
 	    --csv doc/ioca_pins.csv > $(CHECK_BAD)/pin_table.log 2>&1
 	grep -q 'rst_n at (12.042, 62.364) is not on an edge' $(CHECK_BAD)/pin_table.log
+
+# MUTANT 107
+# The AXI ingress against a copy with the sign-off's mutant 107, proven by k-induction from any state the two
+# copies share, then a cover run that fills the queue, pops it while full and sees the copies' fourth places
+# differ. Every task must pass; an undecided proof, a time-out or an error fails the target.
+PROVE_107 := build/prove_mutant_107
+.PHONY: prove_mutant_107 prove_mutant_107_bad
+prove_mutant_107:
+	$(PYTHON) scripts/prove_mutant_107.py --jobs 2 m107 m107_reach | tee $(PROVE_107).log
+
+# The bad cases: the same proof on a copy that writes the third place, and on one that writes the fourth place
+# inverted, must not close. The copy that writes the third place must show a valid head with other has-beats at
+# the port, and mutant 107 itself must show at the port while the head is empty.
+prove_mutant_107_bad:
+	! $(PYTHON) scripts/prove_mutant_107.py --jobs 2 third inverted third_ports m107_empty_head \
+	    > $(PROVE_107)_bad.log 2>&1
+	grep -q '^prove_mutant_107: third (change third): UNKNOWN .*failed: same_has_in_use' $(PROVE_107)_bad.log
+	grep -q '^prove_mutant_107: inverted (change inverted): UNKNOWN .*failed: same_has_in_use' $(PROVE_107)_bad.log
+	grep -q '^prove_mutant_107: third_ports (change third): FAIL .*failed: same_lreq_has$$' $(PROVE_107)_bad.log
+	grep -q '^prove_mutant_107: m107_empty_head (change 107): FAIL .*failed: same_lreq_has_empty$$' $(PROVE_107)_bad.log
