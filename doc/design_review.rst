@@ -23,8 +23,8 @@ worked on the Makefile, the floorplan and ECO scripts and
 stage alone on bad pin tables, make dry runs on a build folder of dated empty
 files and the release build of ``163f32f``. No stage after the floorplan was
 run for it. Rows whose severity is "none" are cases in which the flow already
-does the right thing. The fixes of the others touch the flow, would need a new
-layout run, and are not made.
+does the right thing. The fixes of P1 to P4, P6 and P8 were made for release
+1.3 and are described under "Flow fixes of release 1.3" below. P9 is not made.
 
 Each row of the first three groups names the bench run that covers it. Bench
 runs are named by their plusargs (``test=NAME``). The rows of the fourth group
@@ -288,14 +288,14 @@ below.
        ``make check_floorplan`` looks at pin overlaps, so nothing before the
        route or sign-off meets the short.
      - high
-     - Not made in the stage. ``flow/floorplan.py`` refuses, naming both
-       pins, two rows on one edge and layer whose centres lie less than two
-       tracks apart, the least distance that release 1.1's pin placer kept.
-       The layout tool's warning for a pin on another net's metal joins
-       ``LOG_FAULTS``. Until then ``scripts/check_pin_rows.py``, a CI step,
-       fails such a table before any layout run.
-     - the floorplan stage on the tables ``same_place`` and ``abutting``
-       below; CI steps "pin table rows on their tracks and apart" and "pin
+     - Made. ``flow/floorplan.py`` refuses, naming both pins, two rows on one
+       edge and layer whose centres lie less than two tracks apart, the least
+       distance that release 1.1's pin placer kept. The layout tool's warning
+       for a pin on another net's metal joins ``LOG_FAULTS``.
+       ``scripts/check_pin_rows.py``, a CI step, makes the same check on the
+       table before any layout run, with the rules of ``flow/pin_rows.py``.
+     - ``make floorplan_pins_bad`` (``scan_in[8]`` on ``scan_in[9]``'s
+       place); CI steps "pin table rows on their tracks and apart" and "pin
        row check fails on its bad table"
    * - P2
      - A row off its layer's tracks is accepted, and the pin is placed where
@@ -306,13 +306,12 @@ below.
        signoff`` runs it. A row written by hand for a new port is where this
        will be met.
      - medium
-     - Not made in the stage. ``flow/floorplan.py`` checks each row's place
-       along its edge against the tracks of its layer as the kit's
-       ``make_tracks.tcl`` lays them, M4 at 0.012 + 0.048 n um in y, M5 at
-       0.012 + 0.048 n um and M7 at 0.016 + 0.064 n um in x. Until then
-       ``scripts/check_pin_rows.py`` in CI makes that check on the table.
-       Every row of the present table is on its tracks.
-     - the floorplan stage on the table ``off_track`` below; the same CI
+     - Made. ``flow/floorplan.py`` checks each row's place along its edge
+       against the tracks of its layer as the kit's ``make_tracks.tcl`` lays
+       them, M4 at 0.012 + 0.048 n um in y, M5 at 0.012 + 0.048 n um and M7
+       at 0.016 + 0.064 n um in x. Every row of the present table is on its
+       tracks.
+     - ``make floorplan_pins_bad`` (``scan_en`` at 83.800 um); the same CI
        steps as P1
    * - P3
      - The faults that the stage is documented to refuse. A direction that
@@ -321,12 +320,11 @@ below.
        its own place and a layer without a pin shape on that edge each stop
        ``flow/floorplan.py`` with the pin named, and no plan is written.
      - none
-     - None needed in the stage. ``make floorplan_pins_bad`` holds three
-       faults (a missing row, a wrong edge and a row for no port), so the six
-       above were seen to fail only in the runs below. Adding them to the bad
-       case is not done.
-     - ``make floorplan_pins_bad`` (passes), ``flow/floorplan.py`` on the six
-       tables below
+     - None needed in the stage. ``make floorplan_pins_bad`` held three
+       faults (a missing row, a wrong edge and a row for no port). It now
+       holds these six as well, and those of P1 and P2, each on a pin of its
+       own, and fails unless the stage names every one.
+     - ``make floorplan_pins_bad``
    * - P4
      - The floorplan's signature hashes the whole pin table, which includes
        the header and the rank column that the stage does not read. Adding a
@@ -338,11 +336,11 @@ below.
        ``scan_in[8]`` on are one higher gives the same plan, byte for byte,
        under another hash.
      - low
-     - Not made. The signature takes only the columns that place a pin, for
-       instance through the plan's pin list in place of the file, or the rank
-       moves to the integration note's table alone.
-     - ``flow/floorplan.py`` on the table ``ranks`` below, against the plan of
-       the committed table
+     - Made. The stage reads, and its signature hashes, a copy of the table
+       with only the six columns that place a pin (``build/ioca/pin_rows.csv``,
+       written by ``flow/pin_rows.py``).
+     - the copy of the table ``ranks`` below against that of the committed
+       table
    * - P5
      - A routed block rewritten after the ECO stage's extraction. ``make -n
        eco`` on a build folder whose ``8_route.odb`` is newer than
@@ -363,9 +361,9 @@ below.
        so a sign-off configuration that extracted each corner apart would
        have the stage judge setup at SS on the FF wires.
      - low
-     - Not made. The ECO rule fails when the SS and FF files differ, or the
-       stage reads each corner's file for its own corner.
-     - ``cmp`` of the corner files in the release build of ``163f32f``
+     - Made. The rule of the ECO stage's extraction fails when the SS and FF
+       files differ.
+     - the ECO extraction of the whole run of ``e0758f6``
    * - P7
      - An ECO database rewritten after the views. ``make -n views`` with
        ``9_eco.odb`` newer than ``view_parasitics`` extracts ``9_eco.def``
@@ -390,12 +388,11 @@ below.
        the routed block. The models had this weakness before release 1.2, and
        the shared extraction keeps it.
      - medium
-     - Not made. A signature for the views, written as a stage's is and with
-       ``VIEW_STAGE`` among its settings, on which the extraction and every
-       hand-off view depend, or an extraction folder and a hand-off folder
-       for each stage.
-     - ``make -n views`` on the dated build folder with ``view_layout``
-       linking ``8_route.def`` below
+     - Made. A signature for the views (``build/ioca/views.sig``), written as
+       a stage's is with ``VIEW_STAGE`` among its settings, on which the
+       extraction and every hand-off view depend. Views of another stage get
+       a GDS merged from that stage's DEF.
+     - the view signature cases under "Flow fixes of release 1.3" below
    * - P9
      - After the repair the stage judges its margins on sign-off's extraction
        of the routed block with the flow's extraction of the touched nets laid
@@ -614,3 +611,60 @@ Not checked:
   route.
 - A rebuild from a clean checkout was not compared with the release build.
   None of the cases above points to a difference it would make.
+
+Flow fixes of release 1.3
+-------------------------
+
+The fixes of P1 to P4, P6 and P8 were made after release 1.2. None of them
+moves a pin, a cell or a wire: the whole run of ``e0758f6`` gives the
+floorplan plan, the placed, routed and ECO DEFs and every hand-off model of
+release 1.2's build byte for byte.
+
+- The floorplan stage checks every row against the kit's tracks and its
+  neighbours on the same edge and layer (P1, P2), with the rules of
+  ``flow/pin_rows.py``, which the CI pin row check shares.
+- The stage reads ``build/ioca/pin_rows.csv``, the table's six placing
+  columns, and its signature hashes that file (P4).
+- ``make floorplan_pins_bad`` holds one fault of each of the eleven kinds the
+  stage refuses (P3), among them ``scan_in[8]`` on the place of
+  ``scan_in[9]`` and ``scan_en`` between two M4 tracks.
+- The extraction rule of the ECO stage fails when the SS and FF files differ
+  (P6).
+- Every hand-off view depends on ``build/ioca/views.sig``, which holds the
+  hash of the view stage's database and its name (P8).
+
+Runs on the build of the whole run of ``e0758f6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - command
+     - result
+   * - every fault kind
+     - ``make floorplan_pins_bad``
+     - passes: twelve faults named, the eleven expected among them, and no
+       database. With the two lines of the spacing fault taken out of its
+       log, the target's loop stops on ``scan_in[9]``.
+   * - ranks one higher on the west edge from ``scan_in[8]`` on
+     - ``flow/pin_rows.py`` on that table
+     - the same ``pin_rows.csv`` as the committed table's (``bc32164b``),
+       while the tables' hashes are ``c48867af`` and ``89d94ab4``
+   * - ECO extraction
+     - ``make eco``
+     - SS and FF files equal, the stage runs
+   * - views of the routed block after the final views
+     - ``make views VIEW_STAGE=8_route``
+     - the extraction of ``8_route.def``, three SPEF copies, nine models,
+       three constraint files, the abstract and netlist, and a GDS merged
+       from ``8_route.def``, in 9.4 minutes; the signature then names
+       ``8_route``
+   * - final views after those
+     - ``make views``
+     - the same eighteen recipes, the hand-off GDS copied from
+       ``10_final.gds``, in 8.7 minutes; every view equals the first final
+       views' but for the SPEF files' date lines
+
+P9 is not made. The ECO stage still judges its margins on sign-off's
+extraction of the routed block with the flow's extraction of the touched nets
+laid over it.
