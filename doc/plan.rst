@@ -1103,7 +1103,7 @@ seen (a write of the third place, and a write of the inverted value into the
 fourth place), with the base case starting from zeros. Neither proof closes,
 and the copy that writes the third place shows a valid head with other
 has-beats at the port. The bounded runs and the cover run check only lreq_has
-and start their flops from zeros. The runs of ``2c8ec54``, two tasks at once on four
+and start their flops from zeros. The runs of ``1ab9a0d``, two tasks at once on four
 cores:
 
 .. list-table::
@@ -1116,27 +1116,27 @@ cores:
    * - m107, k-induction
      - mutant 107
      - proven
-     - 161 s
+     - 158 s
    * - m107_reach, cover
      - mutant 107
      - both covers reached (steps 15 and 17)
-     - 58 s
+     - 60 s
    * - third, k-induction
      - third place
      - undecided, same_has_in_use fails in the induction step
-     - 33 s
+     - 28 s
    * - inverted, k-induction
      - fourth place inverted
      - undecided, same_has_in_use fails in the induction step
-     - 42 s
+     - 41 s
    * - third_ports, bounded
      - third place
      - lreq_has differs at a valid head (step 21)
-     - 119 s
+     - 88 s
    * - m107_empty_head, bounded
      - mutant 107
      - lreq_has differs while the head is empty (step 17)
-     - 20 s
+     - 16 s
    * - inverted_ports, bounded
      - fourth place inverted
      - lreq_has differs at a valid head (step 23)
@@ -1147,12 +1147,12 @@ cores:
      - 1,802 s
 
 A solver step is half a cycle. The last two rows were run by hand with
-``scripts/prove_mutant_107.py inverted_ports m107_scan`` on the same miter
-before ``2c8ec54`` was committed, and are not in the make target because of
-their run times. A bounded run is not a proof, and m107_scan shows nothing
+``scripts/prove_mutant_107.py inverted_ports m107_scan`` on the miter of
+``6480892``, and are not in the make targets because of their run times. A bounded run is not a proof, and m107_scan shows nothing
 either way. With scan_en high the queue is clocked in every cycle, so the
 mutant would overwrite the fourth place of a full queue and should show
-there. The sign-off sets such a mutant aside, because it holds scan_en low.
+there. The bench holds scan_en low in every run, so the sign-off's mutant run
+does not look for it in scan mode either.
 
 Snoops behind held data-out credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

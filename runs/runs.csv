@@ -29,3 +29,5 @@ release_1.2,2026-12-21,163f32f,sign-off release run (command PASS; 29 checks),27
 ci_7f6472d,2026-12-21,7f6472d,CI (8 of 8 steps pass; mutants 29 of 30 and 18 of 20 with hit_beside_held_grants),,,,,,
 ci_7f86abb,2026-12-21,7f86abb,CI (10 of 10 steps pass; pin table rows on their tracks; mutants 29 of 30 and 18 of 20),,,,,,
 mutants_27b5c9b,2026-12-21,27b5c9b,sign-off mutant run (30 of 30 and 19 of 20; 28 and 93 caught by the bound on held forward beats in the snoops run; 107 survives),,,,,,
+signoff_e0758f6,2026-12-21,e0758f6,sign-off (whole run; command PASS; layout byte for byte that of release 1.2; mutants 30 of 30 and 19 of 20; release 1.3),27.2,0.0,15.0,0,0,20139
+prove_107_1ab9a0d,2026-12-21,1ab9a0d,mutant 107 proof (k-induction proven in 158 s; cover reached; bad cases undecided or failing as expected),,,,,,
