@@ -173,3 +173,20 @@ cycles, which only ``random`` does among the four tests. The traces above come
 from a copy of the bench with extra prints of internal signals, which is not
 kept, built on the RTL before the macro clock gates. That RTL fails the same
 seeds at the same cycles.
+
+Release 1.3
+-----------
+
+``make regress REGRESS_JOBS=6`` in a fresh clone of ``20fe738`` (tag ``v1.3``), whose RTL is that of release
+1.2 and whose snoops run holds the new bound on held forwards' beats, passed every run. With ``+jitter`` that
+bound held in all 1,000 snoops runs. The summary::
+
+    regress on v1.3: seeds 1-1000 (1000 a run), 6 jobs, time-out 60 s a run, 564 s wall
+
+    run        plusargs                              runs  pass  fail  cycles min-max  slowest (s)
+    random     +test=random                          1000  1000     0  12161-14095     1.1
+    snoops     +test=snoops +jitter                  1000  1000     0  13663-13951     0.9
+    resets     +test=resets +mbist_fault_macro=5     1000  1000     0  42800-42827     2.4
+    same_set   +test=same_set                        1000  1000     0  23690-26388     1.5
+
+    REGRESS PASS: 4000 of 4000 runs passed

@@ -31,3 +31,6 @@ ci_7f86abb,2026-12-21,7f86abb,CI (10 of 10 steps pass; pin table rows on their t
 mutants_27b5c9b,2026-12-21,27b5c9b,sign-off mutant run (30 of 30 and 19 of 20; 28 and 93 caught by the bound on held forward beats in the snoops run; 107 survives),,,,,,
 signoff_e0758f6,2026-12-21,e0758f6,sign-off (whole run; command PASS; layout byte for byte that of release 1.2; mutants 30 of 30 and 19 of 20; release 1.3),27.2,0.0,15.0,0,0,20139
 prove_107_1ab9a0d,2026-12-21,1ab9a0d,mutant 107 proof (k-induction proven in 158 s; cover reached; bad cases undecided or failing as expected),,,,,,
+release_1.3,2026-12-21,20fe738,sign-off release run (command PASS; 29 checks),27.2,0.0,15.0,0,0,20139
+ci_20fe738,2026-12-21,20fe738,CI (10 of 10 steps pass; mutants 30 of 30 and 19 of 20),,,,,,
+regress_20fe738,2026-12-21,20fe738,random regression (4000 of 4000 runs pass; snoops with +jitter under the held-beat bound),,,,,,
