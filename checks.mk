@@ -206,3 +206,30 @@ prove_mutant_107_bad:
 	grep -q '^prove_mutant_107: inverted (change inverted): UNKNOWN .*failed: same_has_in_use' $(PROVE_107)_bad.log
 	grep -q '^prove_mutant_107: third_ports (change third): FAIL .*failed: same_lreq_has$$' $(PROVE_107)_bad.log
 	grep -q '^prove_mutant_107: m107_empty_head (change 107): FAIL .*failed: same_lreq_has_empty$$' $(PROVE_107)_bad.log
+
+# ECO MARGINS ON THE SIGN-OFF EXTRACTION
+# The ECO stage judges its margins on sign-off's extraction of the routed block with its own extraction of the
+# nets it touched laid over it. Here the view stage's database is timed on sign-off's extraction of that stage
+# itself, the hand-off SPEF, setup at SS and hold at FF, one corner a session, against the same margins.
+MARGIN_DIR := $(BUILD)/reports/eco_margins
+MARGIN_SUMMARIES := $(MARGIN_DIR)/SS_summary.txt $(MARGIN_DIR)/FF_summary.txt
+check_margins = $(PYTHON) scripts/check_eco_margins.py --setup $(MARGIN_DIR)/SS_summary.txt \
+    --hold $(MARGIN_DIR)/FF_summary.txt --setup-margin $(1) --hold-margin $(2)
+.PHONY: eco_margins eco_margins_bad
+$(MARGIN_DIR)/%_summary.txt: $(HANDOFF)/$(TOP)_%.spef scripts/timing_record.tcl flow/clock_report.tcl $(SDC_FILES)
+	@mkdir -p $(MARGIN_DIR)
+	RECORD_CORNER=$* RECORD_STAGE=$(VIEW_STAGE) RECORD_DIR=$(MARGIN_DIR) RECORD_SPEF=$(HANDOFF)/$(TOP)_$*.spef \
+	    $(RUN_LAYOUT) scripts/timing_record.tcl > $(MARGIN_DIR)/$*.log 2>&1
+
+eco_margins: $(MARGIN_SUMMARIES)
+	$(call check_margins,$(ECO_SETUP_MARGIN_PS),$(ECO_HOLD_MARGIN_PS)) | tee $(MARGIN_DIR)/check.rpt
+
+# The bad cases: a hold margin above every mode's slack, and a summary without the mbist line.
+eco_margins_bad: $(MARGIN_SUMMARIES)
+	@mkdir -p $(CHECK_BAD)
+	! $(call check_margins,$(ECO_SETUP_MARGIN_PS),100) > $(CHECK_BAD)/eco_margins.log 2>&1
+	grep -q '^FAIL func hold at FF: .* (margin 100 ps)' $(CHECK_BAD)/eco_margins.log
+	grep -v '^mbist' $(MARGIN_DIR)/FF_summary.txt > $(CHECK_BAD)/FF_summary.txt
+	! $(PYTHON) scripts/check_eco_margins.py --setup $(MARGIN_DIR)/SS_summary.txt --hold $(CHECK_BAD)/FF_summary.txt \
+	    --setup-margin 0 --hold-margin 0 > $(CHECK_BAD)/eco_margins_short.log 2>&1
+	grep -q '^FAIL .*FF_summary.txt has no line for mbist' $(CHECK_BAD)/eco_margins_short.log

@@ -27,8 +27,13 @@ set_mode func
 wire_values
 
 # PARASITICS
-# The stage's own extraction. The kit's rules hold one model, which serves every corner.
-read_spef $build/$stage.spef
+# The stage's own extraction, or another file of the corner (RECORD_SPEF). The kit's rules hold one model, which
+# serves every corner.
+if {[info exists ::env(RECORD_SPEF)]} {
+    read_spef $::env(RECORD_SPEF)
+} else {
+    read_spef $build/$stage.spef
+}
 
 # PATHS
 # Setup at SS, hold at FF, and both at TT; the worst paths of every group, five to a group, one to an endpoint.
