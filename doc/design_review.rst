@@ -24,7 +24,8 @@ stage alone on bad pin tables, make dry runs on a build folder of dated empty
 files and the release build of ``163f32f``. No stage after the floorplan was
 run for it. Rows whose severity is "none" are cases in which the flow already
 does the right thing. The fixes of P1 to P4, P6 and P8 were made for release
-1.3 and are described under "Flow fixes of release 1.3" below. P9 is not made.
+1.3 and are described under "Flow fixes of release 1.3" below. P9's check
+was made after release 1.3 and fails by 0.02 ps, and its fix is not made.
 
 Each row of the first three groups names the bench run that covers it. Bench
 runs are named by their plusargs (``test=NAME``). The rows of the fourth group
@@ -403,11 +404,16 @@ below.
        and miss the 15 ps margin at sign-off by whatever part of the gap the
        1 ps aim does not cover.
      - low
-     - Not made. After ``make views`` the final database is timed on the view
-       extraction at SS and FF against both margins, in a check of its own
-       that fails below them.
-     - the ECO report (``reports/9_eco.rpt``) beside the sign-off command's
-       hold slack at FF in the release run
+     - Check made, fix not made. ``make eco_margins`` times the view stage's
+       database on the hand-off SPEF, setup at SS and hold at FF, one corner
+       a session, and fails below either margin. On the build of
+       ``e0758f6`` it fails: hold at FF is +14.98 ps in every mode, on
+       ``u_fabric_link.dat_in_data_q[50]`` to ``u_merge.f1_data_q[50]``,
+       where the stage read +15.31 ps and sign-off reads +15.03 ps. Setup at
+       SS is +23.74 ps (``func``) and +21.38 ps. The stage's own figure is
+       still not taken from a new extraction of the final layout.
+     - ``make eco_margins`` (fails, a listed miss) and ``make
+       eco_margins_bad`` on the build of the whole run of ``e0758f6``
 
 Results
 -------
@@ -665,6 +671,10 @@ Runs on the build of the whole run of ``e0758f6``:
        ``10_final.gds``, in 8.7 minutes; every view equals the first final
        views' but for the SPEF files' date lines
 
-P9 is not made. The ECO stage still judges its margins on sign-off's
-extraction of the routed block with the flow's extraction of the touched nets
-laid over it.
+P9's check is made and fails by 0.02 ps (row P9 above). The ECO stage still
+judges its margins on sign-off's extraction of the routed block with the
+flow's extraction of the touched nets laid over it, so its +15.31 ps at FF
+reads 0.33 ps above the same database on sign-off's extraction of the final
+layout. The fix, a stage that extracts the final layout again before it
+judges, or an aim a picosecond higher, changes the layout and is left to the
+next release.

@@ -83,6 +83,30 @@ line except the commit named in its header (``runs/signoff_ae30409.rst``, "Timin
 views were built three times in this clone: by the run, for ``8_route`` and for the ECO stage again (row P8 of
 ``doc/design_review.rst``). The checks above read the first set, and the last set equals it.
 
+ECO margins on the sign-off extraction
+--------------------------------------
+
+After the release, ``make eco_margins eco_margins_bad THREADS=8`` in the same clone at ``79a377c`` timed the ECO
+stage's database on the hand-off SPEF, one corner a session, in 32 s. Hold at FF misses the stage's 15 ps
+margin by 0.02 ps, on the path that sign-off names too::
+
+    PASS func setup at SS: +23.74 ps (margin 15 ps)
+    PASS shift setup at SS: +21.38 ps (margin 15 ps)
+    PASS mbist setup at SS: +21.38 ps (margin 15 ps)
+    FAIL func hold at FF: +14.98 ps (margin 15 ps)
+    FAIL shift hold at FF: +14.98 ps (margin 15 ps)
+    FAIL mbist hold at FF: +14.98 ps (margin 15 ps)
+
+========================================== ========= ========================= =========
+Reading of hold at FF                      ECO stage hand-off SPEF, flow timer sign-off
+========================================== ========= ========================= =========
+``dat_in_data_q[50]`` to ``f1_data_q[50]`` +15.31 ps +14.98 ps                 +15.03 ps
+========================================== ========= ========================= =========
+
+The stage laid its own extraction of the 981 nets it touched over sign-off's extraction of the routed block.
+Sign-off's hold requirement is 0 ps, which the block meets. The bad cases (a margin of 100 ps, a summary
+without the ``mbist`` line) both fail as they must.
+
 Not checked
 -----------
 
