@@ -35,3 +35,4 @@ release_1.3,2026-12-21,20fe738,sign-off release run (command PASS; 29 checks),27
 ci_20fe738,2026-12-21,20fe738,CI (10 of 10 steps pass; mutants 30 of 30 and 19 of 20),,,,,,
 regress_20fe738,2026-12-21,20fe738,random regression (4000 of 4000 runs pass; snoops with +jitter under the held-beat bound),,,,,,
 eco_margins_79a377c,2026-12-21,79a377c,ECO margins on the hand-off SPEF (build of e0758f6; FAIL: hold at FF +14.98 ps against 15 ps; setup at SS +21.38 ps),21.4,,14.98,,,
+ci_01a4903,2026-12-21,01a4903,CI (10 of 10 steps pass; mutants 30 of 30 and 19 of 20),,,,,,
