@@ -237,4 +237,3 @@ eco_margins_bad: $(MARGIN_SUMMARIES)
 	    --setup-margin 0 --hold-margin 0 > $(CHECK_BAD)/eco_margins_short.log 2>&1
 	grep -q '^FAIL .*FF_summary.txt has no line for mbist' $(CHECK_BAD)/eco_margins_short.log
 
-include eco/eco1.mk

@@ -19,6 +19,7 @@ module apb_regs
   input  logic        main_rst,
   input  logic        scan_en,
   output logic        ctrl_drain,
+  output logic        ctrl_itom_off,
   output logic        mbist_start,
   input  logic        stat_link_up,
   input  logic        stat_drained,
@@ -42,7 +43,7 @@ module apb_regs
   logic        release_q;                        // waiting for ack to fall
   logic [2:0]  command_index;                    // paddr[4:2]
   logic        command_write;
-  logic [1:0]  command_data;                     // the writable CTRL bits
+  logic [2:0]  command_data;                     // the writable CTRL bits
 
   // MAIN DOMAIN SIGNALS
   logic        apb_rst_n_main;                   // APB reset seen on clk
@@ -112,7 +113,7 @@ module apb_regs
     if (launch) begin
       command_index <= apb_paddr[4:2];
       command_write <= apb_pwrite;
-      command_data <= apb_pwdata[1:0];
+      command_data <= apb_pwdata[2:0];
     end
   end
 
@@ -169,7 +170,7 @@ module apb_regs
   // READ MUX
   always_comb begin
     case (command_index)
-      REG_CTRL[4:2]: read_data = {31'd0, ctrl_drain};
+      REG_CTRL[4:2]: read_data = {29'd0, ctrl_itom_off, 1'b0, ctrl_drain};
       REG_STATUS[4:2]: read_data = {20'd0, mbist_fail_macro, 3'd0, mbist_fail, mbist_done, mbist_busy, stat_drained, stat_link_up};
       REG_CNT_LINES[4:2]: read_data = count_lines;
       REG_CNT_SNOOPS[4:2]: read_data = count_snoops;
@@ -185,11 +186,13 @@ module apb_regs
   always_ff @(posedge clk) begin
     if (main_rst) begin
       ctrl_drain <= 1'b0;
+      ctrl_itom_off <= 1'b0;
       mbist_start <= 1'b0;
     end else begin
       mbist_start <= ctrl_write & command_data[1] & stat_drained;
       if (ctrl_write) begin
         ctrl_drain <= command_data[0];
+        ctrl_itom_off <= command_data[2];
       end
     end
   end

@@ -104,6 +104,7 @@ module ioca
   // STATUS
   logic                     link_ok;
   logic                     ctrl_drain;
+  logic                     ctrl_itom_off;
   logic                     clear_done;
   logic                     clearing;
   logic                     walk_done;
@@ -521,6 +522,7 @@ module ioca
     .lreq_beat0         (lreq_beat0),
     .lreq_beat1         (lreq_beat1),
     .lreq_full          (lreq_full),
+    .ctrl_itom_off      (ctrl_itom_off),
     .lreq_last          (lreq_last),
     .alloc_valid        (alloc_valid),
     .alloc_entry        (alloc_entry),
@@ -848,6 +850,7 @@ module ioca
     .main_rst         (rst),
     .scan_en          (scan_en),
     .ctrl_drain       (ctrl_drain),
+    .ctrl_itom_off    (ctrl_itom_off),
     .mbist_start      (mbist_start_apb),
     .stat_link_up     (fab_link_up),
     .stat_drained     (drained),

@@ -14,6 +14,7 @@ module tracker
   input  logic [BEAT_W-1:0]        lreq_beat0,
   input  logic [BEAT_W-1:0]        lreq_beat1,
   input  logic                     lreq_full,
+  input  logic                     ctrl_itom_off,
   input  logic                     lreq_last,
 
   // LOOKUP L0
@@ -890,7 +891,7 @@ module tracker
     always_ff @(posedge gclk_fields) begin
       addr_r <= l0_addr;
       id_r <= lreq_id;
-      full_r <= lreq_full;
+      full_r <= lreq_full && !ctrl_itom_off;   // ITOM_OFF: full lines take RDOWN
       last_r <= lreq_last || l0_kind == OP_NULL;
     end
 

@@ -346,6 +346,7 @@ module ioca_tb;
   real      window_to_ns = 0.0;
 
   // Registers as the bench expects them
+  localparam bit [31:0] EXPECTED_ID = 32'h10CA_0002;
   bit       drain_on = 1'b0;
   longint   exp_lines = 0;
   longint   exp_errors = 0;
@@ -353,6 +354,19 @@ module ioca_tb;
   longint   exp_snoops = 0;
   longint   lines_unacked = 0;
   longint   errors_unacked = 0;
+
+  // CTRL.ITOM_OFF
+  // Each completed change of the bit is kept with the cycle of its PREADY, and
+  // a main reset counts as a change to 0. A write still in flight may have
+  // executed already.
+  bit       itom_off_arg = 1'b0;          // +itom_off
+  bit       itom_off_on = 1'b0;           // value of the last completed change
+  bit       itom_off_pending = 1'b0;
+  bit       itom_off_pending_value = 1'b0;
+  longint   itom_off_end[$];
+  bit       itom_off_value[$];
+  int       itom_off_changes = 0;
+  int       full_requests[4];             // requests of lines whose every outstanding write is full
 
   // MBIST
   bit       mbist_expected = 1'b0;
@@ -396,6 +410,9 @@ module ioca_tb;
     end
     foreach (set_aw_count[i]) begin
       set_aw_count[i] = 0;
+    end
+    foreach (full_requests[i]) begin
+      full_requests[i] = 0;
     end
   end
 
@@ -611,5 +628,6 @@ module ioca_tb;
 
   `include "ioca_tb_tests.svh"
   `include "ioca_tb_review.svh"
+  `include "ioca_tb_itom_off.svh"
 
 endmodule

@@ -20,6 +20,10 @@
     apb_pwrite = write;
     apb_paddr = addr;
     apb_pwdata = wdata;
+    if (write && addr == REG_CTRL) begin
+      itom_off_pending = 1'b1;
+      itom_off_pending_value = wdata[2];
+    end
     @(negedge apb_clk);
     apb_penable = 1'b1;
     waits = 0;
@@ -35,6 +39,9 @@
         end
         rdata = apb_prdata;
         slverr = apb_pslverr;
+        if (write && addr == REG_CTRL) begin
+          itom_off_written(wdata[2], slverr === 1'b1);
+        end
         break;
       end
       if (apb_pready !== 1'b0) begin
@@ -54,6 +61,59 @@
       trace($sformatf("APB write=%0d addr=%h data=%h err=%0d", write, addr, write ? wdata : rdata, slverr));
     end
   endtask
+
+  // ITOM_OFF MODEL
+  // A write that ends with PSLVERR changes nothing. One cut short by an APB
+  // reset may or may not have executed, so it stays pending until the next
+  // CTRL write completes.
+
+  function automatic void itom_off_written(bit value, bit slverr);
+    itom_off_pending = 1'b0;
+    if (slverr) begin
+      return;
+    end
+    itom_off_end.push_back(cycle);
+    itom_off_value.push_back(value);
+    if (value != itom_off_on) begin
+      itom_off_changes++;
+    end
+    itom_off_on = value;
+  endfunction
+
+  function automatic void itom_off_reset();
+    itom_off_end.delete();
+    itom_off_value.delete();
+    itom_off_end.push_back(cycle);
+    itom_off_value.push_back(1'b0);
+    itom_off_on = 1'b0;
+  endfunction
+
+  // Values the bit may have had from cycle from on: bit 1 for set, bit 0 for
+  // clear. A change whose PREADY came in that cycle or later may not have
+  // executed yet.
+  function automatic bit [1:0] itom_off_values(longint from);
+    bit [1:0] seen;
+    bit       previous;
+
+    seen = '0;
+    previous = 1'b0;
+    foreach (itom_off_end[i]) begin
+      if (itom_off_end[i] >= from) begin
+        seen[previous] = 1'b1;
+        seen[itom_off_value[i]] = 1'b1;
+      end
+      previous = itom_off_value[i];
+    end
+    seen[previous] = 1'b1;
+    if (itom_off_pending) begin
+      seen[itom_off_pending_value] = 1'b1;
+    end
+    return seen;
+  endfunction
+
+  function automatic bit [31:0] ctrl_word(bit drain, bit mbist_start_bit = 1'b0);
+    return {29'd0, itom_off_on, mbist_start_bit, drain};
+  endfunction
 
   task automatic reg_read(input bit [11:0] addr, output bit [31:0] data, output bit slverr);
     bit aborted;
@@ -107,8 +167,14 @@
     if (!drain) begin
       drain_on = 1'b0;
     end
-    expect_write(REG_CTRL, {30'd0, mbist_start_bit, drain}, 1'b0, "CTRL");
+    expect_write(REG_CTRL, ctrl_word(drain, mbist_start_bit), 1'b0, "CTRL");
     drain_on = drain;
+  endtask
+
+  // CTRL.ITOM_OFF keeps DRAIN as it is, and is read back
+  task automatic set_itom_off(input bit value);
+    expect_write(REG_CTRL, {29'd0, value, 1'b0, drain_on}, 1'b0, "CTRL.ITOM_OFF");
+    expect_read(REG_CTRL, ctrl_word(drain_on), 32'h7, 1'b0, "CTRL after an ITOM_OFF write");
   endtask
 
   task automatic read_status(output bit [31:0] status);

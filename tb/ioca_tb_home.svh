@@ -49,6 +49,7 @@
     home_purge();
     rebaseline();
     plru_reset();
+    itom_off_reset();
     drain_on = 1'b0;
     exp_lines = 0;
     exp_errors = 0;
@@ -335,7 +336,60 @@
     end
   endfunction
 
+  // Kinds a request from I or S may take for the line: bit 1 RDOWN, bit 2
+  // ITOM. The kind of a full line is fixed when its entry is allocated, which
+  // comes after its AW and its W beats, with the ITOM_OFF value of that cycle.
+  // Only writes whose beats are in can be asking.
+  function automatic bit [2:0] request_kinds(line_t line, output bit all_full);
+    Burst      b;
+    LineWrite  w;
+    bit [2:0]  kinds;
+    bit [1:0]  values;
+    bit        any;
+
+    kinds = '0;
+    all_full = 1'b1;
+    any = 1'b0;
+    for (int id = 0; id < 256; id++) begin
+      for (int k = 0; k < b_pending[id].size(); k++) begin
+        b = b_pending[id].at(k);
+        foreach (b.pieces[i]) begin
+          w = b.pieces[i];
+          if (w.line == line && w.w_cycle != 0) begin
+            any = 1'b1;
+            if (w.mask != '1) begin
+              kinds[1] = 1'b1;
+              all_full = 1'b0;
+            end else begin
+              values = itom_off_values(w.w_cycle > w.aw_cycle ? w.w_cycle : w.aw_cycle);
+              kinds[1] |= values[1];
+              kinds[2] |= values[0];
+            end
+          end
+        end
+      end
+    end
+    all_full &= any;
+    return kinds;
+  endfunction
+
+  function automatic string kind_rule(bit [2:0] kinds);
+    if (kinds[1] && kinds[2]) begin
+      return "either kind";
+    end
+    if (kinds[2]) begin
+      return "ITOM, as CTRL.ITOM_OFF was clear";
+    end
+    if (kinds[1]) begin
+      return "RDOWN";
+    end
+    return "no request";
+  endfunction
+
   function automatic void own_request(LineRec r, int op, int txn);
+    bit [2:0] kinds;
+    bit       all_full;
+
     if (own_by_txn.exists(txn)) begin
       fail($sformatf("%s with txn %0d while that txn has an ownership request outstanding", req_name(op), txn));
       return;
@@ -348,6 +402,10 @@
       fail($sformatf("%s for line %h with no write to it outstanding", req_name(op), r.line));
     end
     check_beats_before_request(r.line, op);
+    kinds = request_kinds(r.line, all_full);
+    if (all_full) begin
+      full_requests[op]++;
+    end
 
     // a snoop in flight may have changed the line in the agent already
     if (r.snoop_id < 0) begin
@@ -357,12 +415,13 @@
       if (op == 3 && !(r.dir == DIR_O || r.dir == DIR_I)) begin
         fail($sformatf("UPGRADE for line %h held as %s", r.line, dir_name(r.dir)));
       end
-      if (op == 1 && (r.dir == DIR_I || r.dir == DIR_S) && r.unacked > 0 && r.unacked == r.unacked_full) begin
-        fail($sformatf("RDOWN for line %h whose outstanding writes all set every strobe", r.line));
+      if (op == 1 && (r.dir == DIR_I || r.dir == DIR_S) && !kinds[1]) begin
+        fail($sformatf("RDOWN for line %h whose outstanding writes all set every strobe, expected %s",
+                       r.line, kind_rule(kinds)));
       end
     end
-    if (op == 2 && r.unacked_full == 0) begin
-      fail($sformatf("ITOM for line %h with no outstanding write that sets every strobe", r.line));
+    if (op == 2 && !kinds[2]) begin
+      fail($sformatf("ITOM for line %h, expected %s", r.line, kind_rule(kinds)));
     end
 
     r.own_txn = txn;

@@ -19,6 +19,9 @@
       end
     end
     wait_cycles(24);
+    if (itom_off_arg && !itom_off_on) begin
+      set_itom_off(1'b1);
+    end
   endtask
 
   task automatic start_up();
@@ -156,7 +159,7 @@
     mbist_fail_allowed = want_fail;
     link_drop_allowed = 1'b1;
     set_ctrl(1'b1, 1'b1);
-    expect_read(REG_CTRL, 32'h1, 32'h3, 1'b0, "CTRL after MBIST_START");
+    expect_read(REG_CTRL, ctrl_word(1'b1), 32'h7, 1'b0, "CTRL after MBIST_START");
     start = cycle;
     status = '0;
     read_status(status);
@@ -255,6 +258,12 @@
     end
     lines_in_window = window_to_lines - window_from_lines;
     per_thousand = ((window_to_cycle - window_from_cycle) * 1000 + lines_in_window / 2) / lines_in_window;
+    // With ITOM_OFF set every full line takes a fill through the write
+    // pipeline, and the throughput bound is given for the bit clear only.
+    if (itom_off_arg) begin
+      $display("FIGURE %s_itom_off %0d", figure, per_thousand);
+      return;
+    end
     $display("FIGURE %s %0d", figure, per_thousand);
     $display("FIGURE window_start_ns %0d", longint'(window_from_ns));
     $display("FIGURE window_end_ns %0d", longint'(window_to_ns));
@@ -280,6 +289,8 @@
              snoop_credit_lag_max, credited_waiting_max);
     $display("snoop credits %0d while another answered snoop's read had to wait", credits_past_owed);
     $display("bursts %0d; write-backs %0d; lines merged %0d", bursts_done, exp_writebacks, lines_merged);
+    $display("full lines asked by RDOWN %0d and ITOM %0d times; ITOM_OFF %0d at the end, changed %0d times",
+             full_requests[1], full_requests[2], itom_off_on, itom_off_changes);
     plru_summary();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
@@ -334,7 +345,7 @@
     $display("FIGURE window_start_ns %0d", longint'($realtime));
     wait_cycles(6000);
     $display("FIGURE window_end_ns %0d", longint'($realtime));
-    expect_read(REG_ID, ID_VALUE, '1, 1'b0, "ID");
+    expect_read(REG_ID, EXPECTED_ID, '1, 1'b0, "ID");
     check_counters_exact();
   endtask
 
@@ -837,8 +848,8 @@
     p = line_at(48, 102);
     void'(write_line(1, p));
     wait_quiet();
-    if (get_line(p).req_count[2] != 1) begin
-      fail("full-line write from I did not ask with ITOM");
+    if (get_line(p).req_count[full_line_op(itom_off_on)] != 1) begin
+      fail($sformatf("full-line write from I did not ask with %s", req_name(full_line_op(itom_off_on))));
     end
     snoop_now(p, SNP_FWD);
     wait_snoops();
@@ -853,7 +864,7 @@
     wait_snoops();
     void'(write_line(2, p));
     wait_quiet();
-    if (get_line(p).req_count[3] != 2 || get_line(p).req_count[2] != 1) begin
+    if (get_line(p).req_count[3] != 2 || get_line(p).req_count[full_line_op(itom_off_on)] != 1) begin
       fail("full-line write to an O line did not ask with UPGRADE");
     end
   endtask
@@ -873,7 +884,7 @@
     wait_cycles(50);
     hold(blocker, 1'b0);
     wait_quiet();
-    if (get_line(f).req_count[2] < 2) begin
+    if (get_line(f).req_count[full_line_op(itom_off_on)] < 2) begin
       fail("line forwarded between its ITOM grant and its merge did not ask again");
     end
   endtask
@@ -1387,8 +1398,8 @@
         if (!slverr) begin
           fail("CTRL read during main reset completed without PSLVERR");
         end
-        expect_write(REG_CTRL, 32'h1, 1'b1, "CTRL write during main reset");
-        expect_read(REG_ID, ID_VALUE, '1, 1'b0, "ID during main reset");
+        expect_write(REG_CTRL, 32'h5, 1'b1, "CTRL write during main reset");
+        expect_read(REG_ID, EXPECTED_ID, '1, 1'b0, "ID during main reset");
       end
     join
     gen_mode = 0;
@@ -1396,7 +1407,7 @@
 
     // the first cycle after the reset ends: a burst and an APB read
     b = write_line(1, gen_base + 46'd4000, 0);
-    expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL after main reset");
+    expect_read(REG_CTRL, 32'h0, 32'h7, 1'b0, "CTRL after main reset");
     wait_link();
     wait_quiet();
     check_counters_exact();
@@ -1437,7 +1448,7 @@
 
     // the first cycle after: an APB read and a burst
     fork
-      expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL after APB reset");
+      expect_read(REG_CTRL, ctrl_word(1'b0), 32'h7, 1'b0, "CTRL after APB reset");
       b = write_line(2, gen_base + 46'd5000, 1);
     join
     while (gen_count < gen_total) begin
@@ -1452,7 +1463,7 @@
     apb_rst_n = 1'b0;
     wait_cycles(40);
     apb_rst_n = 1'b1;
-    expect_read(REG_CTRL, 32'h1, 32'h3, 1'b0, "CTRL kept through an APB reset");
+    expect_read(REG_CTRL, ctrl_word(1'b1), 32'h7, 1'b0, "CTRL kept through an APB reset");
     undrain();
     check_counters_exact();
   endtask
@@ -1505,10 +1516,10 @@
   // REGISTERS, UNSUPPORTED BURSTS AND MBIST
 
   task automatic register_map();
-    expect_read(REG_ID, ID_VALUE, '1, 1'b0, "ID");
+    expect_read(REG_ID, EXPECTED_ID, '1, 1'b0, "ID");
     expect_write(REG_ID, 32'h1234_5678, 1'b0, "ID write");
-    expect_read(REG_ID, ID_VALUE, '1, 1'b0, "ID after write");
-    expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL at reset");
+    expect_read(REG_ID, EXPECTED_ID, '1, 1'b0, "ID after write");
+    expect_read(REG_CTRL, ctrl_word(1'b0), 32'h7, 1'b0, "CTRL at reset");
     expect_write(REG_STATUS, 32'hFFFF_FFFF, 1'b0, "STATUS write");
     expect_write(REG_CNT_LINES, 32'hFFFF_FFFF, 1'b0, "CNT_LINES write");
     expect_write(REG_CNT_ERRORS, 32'h5, 1'b0, "CNT_ERRORS write");
@@ -1520,9 +1531,9 @@
     expect_write(12'h00C, 32'h1, 1'b1, "write to unlisted offset 00C");
     expect_write(12'h040, 32'h1, 1'b1, "write to unlisted offset 040");
     set_ctrl(1'b1);
-    expect_read(REG_CTRL, 32'h1, 32'h3, 1'b0, "CTRL.DRAIN set");
+    expect_read(REG_CTRL, ctrl_word(1'b1), 32'h7, 1'b0, "CTRL.DRAIN set");
     undrain();
-    expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL.DRAIN cleared");
+    expect_read(REG_CTRL, ctrl_word(1'b0), 32'h7, 1'b0, "CTRL.DRAIN cleared");
   endtask
 
   task automatic unsupported_bursts();
@@ -1558,7 +1569,7 @@
       void'(write_line(k, gen_base + 46'd9000 + line_t'(k)));
     end
     wait_quiet();
-    expect_write(REG_CTRL, 32'h2, 1'b0, "MBIST_START while not drained");
+    expect_write(REG_CTRL, ctrl_word(1'b0, 1'b1), 1'b0, "MBIST_START while not drained");
     wait_cycles(100);
     read_status(status);
     if (status[2] || status[3]) begin
@@ -1567,7 +1578,7 @@
     if (status[1]) begin
       fail("STATUS.DRAINED set while the agent holds dirty lines");
     end
-    expect_read(REG_CTRL, 32'h0, 32'h3, 1'b0, "CTRL after an ignored MBIST_START");
+    expect_read(REG_CTRL, ctrl_word(1'b0), 32'h7, 1'b0, "CTRL after an ignored MBIST_START");
 
     drain_agent();
     check_memory();
@@ -1768,6 +1779,9 @@
     void'($value$plusargs("mbist_fault_macro=%d", mbist_fault_macro));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("snoop_credit_bad=%s", snoop_credit_bad));
+    if ($test$plusargs("itom_off")) begin
+      itom_off_arg = 1'b1;
+    end
     if ($test$plusargs("trace")) begin
       trace_on = 1'b1;
     end
@@ -1824,6 +1838,10 @@
         test_mbist();
       end
       "model_cases": test_model_cases();
+      "itom_off": begin
+        max_cycles = 200000;
+        test_itom_off();
+      end
       "review": max_cycles = 100000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
