@@ -330,7 +330,7 @@ module ioca_tb;
   int       gen_count = 0;
   line_t    gen_base = 46'h0_1234_5600;
   int       gen_stride_lines = 1;
-  int       gen_hole_percent = 25;
+  int       gen_hole_percent = 100;      // chance that a stream beat has strobe holes
   int       gen_ids = 4;
   int       random_sets[$];
   int       random_tags = 6;

@@ -283,7 +283,7 @@
   endfunction
 
   // TRAFFIC GENERATOR
-  // Stream: two-beat bursts to successive lines, some with strobe holes, at
+  // Stream: two-beat bursts to successive lines, with strobe holes in every beat, at
   // one line every gen_interval_milli thousandths of a cycle on average. A
   // fractional interval mixes the two whole gaps around it. Random: bursts of
   // one to eight beats into a few sets, so that sets fill and victims are
