@@ -397,15 +397,18 @@ model:
 	$(MAKE) -C model
 
 # RANDOM REGRESSION
-# Run outside CI. One build of the bench runs each test over a fixed seed list. A run fails on an error, on a
-# time-out, on a crash, or when it ends without a verdict or without starting its own seed.
+# Run outside CI. One build of the bench runs each test over a fixed seed list, with CTRL.ITOM_OFF clear and set.
+# A run fails on an error, on a time-out, on a crash, or when it ends without a verdict or without starting its own
+# seed.
 REGRESS := build/regress
 REGRESS_BIN := $(REGRESS)/obj/Vioca_tb
 REGRESS_SEEDS := 1-1000
 REGRESS_JOBS ?= 4
 REGRESS_TIMEOUT := 60
 REGRESS_RUNS := --run random '+test=random' --run snoops '+test=snoops +jitter' \
-    --run resets '+test=resets +mbist_fault_macro=5' --run same_set '+test=same_set'
+    --run resets '+test=resets +mbist_fault_macro=5' --run same_set '+test=same_set' \
+    --run random_itom_off '+test=random +itom_off' --run snoops_itom_off '+test=snoops +jitter +itom_off' \
+    --run resets_itom_off '+test=resets +mbist_fault_macro=5 +itom_off' --run same_set_itom_off '+test=same_set +itom_off'
 BENCH_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/macros/*.sv tests/unit/*_ASAP7_75t_*.sv) \
     scripts/run_bench.sh
 
