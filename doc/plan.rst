@@ -744,8 +744,8 @@ with an error and does nothing, and a reset of one side never leaves a phantom
 command.
 Each reset has its own synchronizer, which asserts at once and releases on the
 clock. The synchronized reset forces every clock-gate enable on, so synchronous
-resets reach gated flops, and it gates ``axi_awready``, ``axi_wready``, the
-inbound credit returns and ``fab_link_up`` directly.
+resets reach gated flops, and it gates ``axi_awready``, ``axi_wready``,
+``axi_bvalid``, the inbound credit returns and ``fab_link_up`` directly.
 
 At-speed capture uses launch-on-capture: a pair of functional clock pulses
 after the shift, as transition tests need ("Test methods identify small delay

@@ -450,7 +450,7 @@ module axi_ingress
     end
   end
 
-  assign axi_bvalid = bvalid_q;
+  assign axi_bvalid = bvalid_q && !rst;
   assign axi_bid = bid_q;
   assign axi_bresp = bresp_q;
 
