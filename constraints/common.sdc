@@ -74,14 +74,33 @@ set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[0]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[0]}]
 
 # ASYNCHRONOUS INPUTS
-# rst_n, apb_rst_n and mbist_start have no clock outside and enter through their own synchronizers. A zero delay
-# on the synchronizer's clock lets every path from them be timed, and the bound below replaces that check.
-set_input_delay {*}$main_clock 0 [get_ports {rst_n mbist_start}]
-set_input_delay {*}$apb_clock 0 [get_ports apb_rst_n]
-# Their wires are bounded to one main-clock period, so that the first stage sees a settled level.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n apb_rst_n mbist_start}]
+# mbist_start has no clock outside and enters through its own synchronizer. A zero delay on the synchronizer's
+# clock lets every path from it be timed, and the bound below replaces that check.
+set_input_delay {*}$main_clock 0 [get_ports mbist_start]
+# Its wire is bounded to one main-clock period, so that the first stage sees a settled level.
+set_max_delay -ignore_clock_latency 1111 -from [get_ports mbist_start]
 # A level that is sampled at any phase has no hold check.
-set_false_path -hold -from [get_ports {rst_n apb_rst_n mbist_start}]
+set_false_path -hold -from [get_ports mbist_start]
+
+# RESETS
+if {$test_mode_value} {
+    # test_mode bypasses both reset synchronizers, so in shift and mbist each reset pin is a synchronous reset input
+    # of every register of its domain. Each is timed as a test pin of its own clock, with setup and hold, so that a
+    # release reaches every register of the domain in the same cycle.
+    set_input_delay {*}$main_clock -max $test_budget [get_ports rst_n]
+    set_input_delay {*}$main_clock -min 0 [get_ports rst_n]
+    set_input_delay {*}$apb_clock -max 4000 [get_ports apb_rst_n]
+    set_input_delay {*}$apb_clock -min 0 [get_ports apb_rst_n]
+} else {
+    # In func each reset asserts at once and is released through its own synchronizer, so both pins are
+    # asynchronous and bounded as mbist_start is.
+    set_input_delay {*}$main_clock 0 [get_ports rst_n]
+    set_input_delay {*}$apb_clock 0 [get_ports apb_rst_n]
+    # One main-clock period to the first stages.
+    set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n apb_rst_n}]
+    # Sampled at any phase, so no hold check.
+    set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+}
 
 # CLOCK DOMAIN CROSSINGS
 # APB commands and status cross through four-phase handshakes on two-flop synchronizers, with the data held
