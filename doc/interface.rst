@@ -9,8 +9,9 @@ in the registers, which is what the testbench checks.
 
 Widths, opcodes, credit counts and register offsets are also in the RTL
 package (``ioca_pkg``). Physical addresses are 52 bits. A line is 64 bytes, so a
-line address is ``addr[51:6]`` (46 bits). A line travels as two 256-bit beats:
-beat 0 holds bytes 0 to 31 and beat 1 bytes 32 to 63.
+line address is ``addr[51:6]`` (46 bits). A line's set is line address bits
+[5:0], and its tag is bits [45:6]. A line travels as two 256-bit beats: beat 0
+holds bytes 0 to 31 and beat 1 bytes 32 to 63.
 
 Clocks and resets
 -----------------
@@ -94,15 +95,18 @@ beats that write it. The strobes of its beats give the bytes written, and a
 line that the burst covers only in part keeps its other bytes.
 
 W beats may arrive before their AW, and ``axi_wready`` may wait for the AW.
-``axi_awready`` and ``axi_wready`` are low while the main domain is in reset,
-while ``fab_link_up`` or ``fab_link_ack`` is low, and while ``CTRL.DRAIN`` is
-set. A burst whose AW was accepted before ``CTRL.DRAIN`` was set still takes
-its W beats and completes.
+``axi_awready`` and ``axi_wready`` are low while the main domain is in reset
+and while ``fab_link_up`` or ``fab_link_ack`` is low. ``axi_awready`` is low
+while ``CTRL.DRAIN`` is set, and ``axi_wready`` then takes only the W beats of
+bursts accepted before. A burst whose AW was accepted before ``CTRL.DRAIN`` was
+set still takes its W beats and completes.
 
 A B response is sent once every line of its burst has merged, so the bytes of
 an acknowledged write are in the agent's copy of each line and in all data the
 agent supplies from then on. Bursts on one ID get their B responses in AW
 order, SLVERR responses included. Between IDs the order of B responses is free.
+``axi_bvalid`` is low while the main domain is in reset, from the moment
+``rst_n`` falls.
 
 Ordering of writes:
 
@@ -166,9 +170,10 @@ high, except data, which is one cycle for each beat.
      - 8, one a beat
 
 The agent holds a buffer for every credit it advertises, so the home is never
-stalled while it has credit. Response-in and data-in credits return within a
-few cycles of the message, because fills are written into their line slot as
-they arrive.
+stalled while it has credit. A response-in or data-in credit pulse comes two
+clock edges after its message, because fills are written into their line slot
+as they arrive. It comes later only while the credits of a link-up are still
+going out.
 
 A snoop credit returns once the snoop's response has left and, where the
 response's data is read from the line slot, once that read has reached a
@@ -209,14 +214,16 @@ Request opcodes (agent to home) and their completions:
    * - ``WRITEBACK``
      - 4
      - a dirty (M or O) line leaving the agent: a victim or a drain. Two
-       data-out beats with ``fab_dat_out_snp`` low and ``fab_dat_out_id`` equal
-       to the request's txn go with it, in the same cycle or later.
+       data-out beats with ``fab_dat_out_snp`` low, ``fab_dat_out_id`` equal
+       to the request's txn and every byte enable set go with it, in the same
+       cycle or later.
      - ``GNT_WB_DONE`` on response in
    * - ``EVICT``
      - 5
      - a clean (E or S) line leaving the agent, no data
      - ``GNT_WB_DONE`` on response in
 
+Response-in opcodes are ``GNT_OWN`` 1 and ``GNT_WB_DONE`` 2.
 ``fab_req_txn`` is the tracker entry that sent the request. Completions carry
 it back in ``fab_rsp_in_txn`` or ``fab_dat_in_txn``. One entry has at most one
 ownership request and one write-back or eviction outstanding. The two beats of
@@ -343,12 +350,14 @@ Fabric link
        directory entry of the agent (low)
 
 After ``rst_n`` is released the agent clears its tag RAM (64 cycles) and waits
-until ``fab_link_ack`` is low. It then raises ``fab_link_up``. The home answers
+until ``fab_link_ack`` is low. It then raises ``fab_link_up``, within 68 cycles
+of the release when ``fab_link_ack`` is already low. The home answers
 by raising ``fab_link_ack``. From the first cycle in which both are high the
 agent returns its full inbound credit count on each channel (one pulse a
 cycle), starts its outbound credit counters at zero, and accepts AXI traffic.
 
-While ``fab_link_up`` is low the home sends nothing to the agent. It drops
+While ``fab_link_up`` is low the home sends nothing to the agent, and it
+ignores every channel from the agent. It drops
 every transaction of the agent and lists the agent as holding no line. It
 lowers ``fab_link_ack`` only once no message to the agent is in flight, so a
 message from before a reset never reaches the agent afterwards. The agent
@@ -369,8 +378,8 @@ An APB-domain reset (``apb_rst_n`` alone) clears the APB side of the register
 interface, including a transfer in progress, and leaves traffic running. The
 control and status registers are in the main domain and keep their values.
 
-In the first cycle after either reset ends, an access on the other interface
-completes normally.
+In the first cycle after either reset pin is released, an access on the other
+interface completes normally.
 
 APB registers
 -------------
@@ -397,7 +406,9 @@ with PSLVERR. Writes to read-only registers are ignored without an error.
      - RW
      - main
      - bit 0 ``DRAIN``; bit 1 ``MBIST_START`` (write 1 starts MBIST when
-       ``STATUS.DRAINED`` is set, otherwise ignored; reads 0); bit 2
+       ``STATUS.DRAINED`` is set, otherwise ignored; reads 0; a write that
+       sets it and clears ``DRAIN`` while ``DRAINED`` is set starts MBIST, and
+       AXI then waits until the run ends); bit 2
        ``ITOM_OFF`` (full lines ask for ownership with ``RDOWN``); bits 31:3
        ignored on write, read 0
    * - 0x008
@@ -405,12 +416,15 @@ with PSLVERR. Writes to read-only registers are ignored without an error.
      - RO
      - main
      - bit 0 ``LINK_UP``; bit 1 ``DRAINED``; bit 2 ``MBIST_BUSY``; bit 3
-       ``MBIST_DONE``; bit 4 ``MBIST_FAIL``; bits 11:8 ``MBIST_MACRO``
+       ``MBIST_DONE``; bit 4 ``MBIST_FAIL``; bits 11:8 ``MBIST_MACRO``. Other
+       bits read 0. ``MBIST_MACRO`` reads 0 while ``MBIST_FAIL`` is clear.
+       ``DRAINED`` reads 0 while ``DRAIN`` is clear.
    * - 0x010
      - ``CNT_LINES``
      - RO
      - main
-     - lines merged
+     - one for each line that a supported burst touches, zero strobes
+       included
    * - 0x014
      - ``CNT_SNOOPS``
      - RO
