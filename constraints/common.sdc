@@ -85,11 +85,13 @@ set_false_path -hold -from [get_ports mbist_start]
 # RESETS
 if {$test_mode_value} {
     # test_mode bypasses both reset synchronizers, so in shift and mbist each reset pin is a synchronous reset input
-    # of every register of its domain. Each is timed as a test pin of its own clock, with setup and hold, so that a
-    # release reaches every register of the domain in the same cycle.
-    set_input_delay {*}$main_clock -max $test_budget [get_ports rst_n]
+    # of every register of its domain, timed with setup and hold so that a release reaches them all in one cycle.
+    # Each reset also gates outputs on its way, and the fabric's output budget leaves a fifth of the functional
+    # period outside.
+    set reset_budget 222
+    set_input_delay {*}$main_clock -max $reset_budget [get_ports rst_n]
     set_input_delay {*}$main_clock -min 0 [get_ports rst_n]
-    set_input_delay {*}$apb_clock -max 4000 [get_ports apb_rst_n]
+    set_input_delay {*}$apb_clock -max $reset_budget [get_ports apb_rst_n]
     set_input_delay {*}$apb_clock -min 0 [get_ports apb_rst_n]
 } else {
     # In func each reset asserts at once and is released through its own synchronizer, so both pins are

@@ -13,9 +13,6 @@ proc free_test_inputs {} {
         unset_case_analysis [get_ports $port]
         set_false_path -from [get_ports $port]
     }
-    # Through the bypassed synchronizer the main reset pin reaches every register, and the test modes give it the
-    # test pins' budget of 40% of the period outside, so it keeps the rest of the period here.
-    set_max_delay -ignore_clock_latency [expr {0.6 * 1111}] -from [get_ports rst_n]
 }
 free_test_inputs
 set reports $build/reports

@@ -6,12 +6,11 @@ load_stage 7_cts
 set reports $build/reports
 file mkdir $reports
 
-# The test inputs are free here, and the main reset pin keeps the test modes' budget, as in the tree's stage.
+# The test inputs are free here, as in the tree's stage.
 foreach port {scan_en test_mode} {
     unset_case_analysis [get_ports $port]
     set_false_path -from [get_ports $port]
 }
-set_max_delay -ignore_clock_latency [expr {0.6 * 1111}] -from [get_ports rst_n]
 
 # LAYERS
 # Signals stay on M2 to M7, with M1 inside the cells, and M8 and M9 keep the grid alone. Clock nets that reach no
