@@ -1076,14 +1076,31 @@ the edge.
      - 4.0 ns
      - 4.0 ns
      - all
+   * - ``rst_n``
+     - ``clk``
+     - 222 ps
+     -
+     - ``shift``, ``mbist``
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 222 ps
+     -
+     - ``shift``, ``mbist``
 
 ``clk`` runs at 1.111 ns in ``func`` and ``mbist`` and at 10 ns in ``shift``,
 and ``apb_clk`` at 10 ns in every mode. The two clocks are asynchronous.
 
-``rst_n``, ``apb_rst_n`` and ``mbist_start`` are asynchronous. Each enters
-through its own two-flop synchronizer, and its wire from the pin to the first
-stage is bounded to 1.111 ns with no hold check, so the top needs no timing
-relation between these pins and either clock.
+``mbist_start`` is asynchronous in every mode, and so are ``rst_n`` and
+``apb_rst_n`` in ``func``. Each enters through its own two-flop synchronizer,
+and its wire from the pin to the first stage is bounded to 1.111 ns with no
+hold check, so in ``func`` the top needs no timing relation between these pins
+and either clock. While ``test_mode`` is high the reset synchronizers are
+bypassed, and each reset pin is a synchronous reset input of every register of
+its domain. In ``shift`` and ``mbist`` the top must therefore drive ``rst_n``
+from ``clk`` and ``apb_rst_n`` from ``apb_clk``, each settled within 222 ps of
+the edge, as in the table above. The main reset also gates the AXI readies,
+``axi_bvalid``, the fabric credit returns and ``fab_link_up`` directly, and in
+these modes it reaches those outputs within their output budgets.
 
 Resets and the first cycles
 ---------------------------
@@ -1120,7 +1137,7 @@ Resets and the first cycles
 No control output is unknown after reset in either clock domain (``make
 checks``, four-state simulation of the routed netlist). With ``test_mode``
 high the reset synchronizers are bypassed, so the resets reach the flops
-directly.
+directly and are timed as synchronous inputs (section Port budgets).
 
 Test
 ----
