@@ -313,6 +313,7 @@ module ioca_tb;
   int       aw_gap_percent = 0;
   int       w_gap_percent = 0;
   int       bready_percent = 100;
+  int       b_single_left = 0;           // B handshakes a directed case allows with bready_percent at 0
   bit       w_lead = 1'b1;
   int       bursts_posted = 0;
   int       bursts_done = 0;

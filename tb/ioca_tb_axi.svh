@@ -172,6 +172,9 @@
       return;
     end
     b = b_pending[id].pop();
+    if (b_single_left > 0) begin
+      b_single_left--;
+    end
     if (b.w_taken != b.len + 1) begin
       fail($sformatf("B for ID %0d before all %0d W beats of its burst (%0d taken)", id, b.len + 1, b.w_taken));
     end
@@ -267,7 +270,7 @@
       nx_wvalid = 1'b0;
     end
 
-    nx_bready = chance(bready_percent);
+    nx_bready = chance(bready_percent) || b_single_left > 0;
   endfunction
 
   function automatic void idle_drive();

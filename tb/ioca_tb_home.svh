@@ -51,6 +51,7 @@
     plru_reset();
     itom_off_reset();
     drain_on = 1'b0;
+    b_single_left = 0;
     exp_lines = 0;
     exp_errors = 0;
     exp_writebacks = 0;
@@ -442,6 +443,12 @@
       fail($sformatf("%s for line %h while txn %0d is writing it back", req_name(op), r.line, r.wb_txn));
       return;
     end
+    // A line that asks for ownership from I or S holds no dirty copy until
+    // its grant, so it has nothing to write back.
+    if (op == 4 && r.own_txn >= 0 && (r.own_op == 1 || r.own_op == 2)) begin
+      fail($sformatf("WRITEBACK for line %h while its %s (txn %0d) waits for its grant",
+                     r.line, req_name(r.own_op), r.own_txn));
+    end
     if (r.snoop_id < 0 && !r.gave_up) begin
       if (op == 4 && (r.dir == DIR_I || r.dir == DIR_S)) begin
         fail($sformatf("WRITEBACK for line %h held as %s", r.line, dir_name(r.dir)));
@@ -583,6 +590,7 @@
                      id, latency, s.excused));
     end
     r = lines[s.line];
+    r.last_answer = op;
     plru_snoop_answered(s.line, s.op);
     if (!s.allowed[op]) begin
       held = dir_name(r.dir);

@@ -96,6 +96,7 @@ package ioca_tb_pkg;
     int         wb_txn;     // write-back or eviction outstanding, -1 if none
     bit         ack_wait;   // grant sent, COMP_ACK not yet back
     int         snoop_id;   // snoop outstanding, -1 if none
+    int         last_answer;  // response to the latest snoop, -1 before any
     bit         held;       // a directed run holds this line's grant
     bit         gave_up;    // a snoop took the line while it may have been leaving
     int         others_at_entry;
@@ -123,6 +124,7 @@ package ioca_tb_pkg;
       wb_txn = -1;
       ack_wait = 1'b0;
       snoop_id = -1;
+      last_answer = -1;
       held = 1'b0;
       gave_up = 1'b0;
       others_at_entry = 0;

@@ -1753,6 +1753,164 @@
     snoop_read_behind_fill();
   endtask
 
+  // REPLAY INTO THE HELD WAY
+
+  int departed[line_t];                  // WRITEBACK and EVICT requests at the last look
+
+  // Lines of a list that have sent a WRITEBACK or EVICT since the last look
+  function automatic string new_departures(line_t watched[$]);
+    string text;
+    int    count;
+
+    text = "";
+    foreach (watched[i]) begin
+      count = get_line(watched[i]).req_count[4] + get_line(watched[i]).req_count[5];
+      if (departed.exists(watched[i]) && count != departed[watched[i]]) begin
+        text = {text, $sformatf(" %h", watched[i])};
+      end
+      departed[watched[i]] = count;
+    end
+    return text;
+  endfunction
+
+  // Take exactly count B responses while bready_percent is 0
+  task automatic release_b(input int count);
+    longint target;
+    int     waited;
+
+    target = bursts_done + count;
+    b_single_left = count;
+    waited = 0;
+    while (bursts_done < target) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%0d B responses not taken after %0d cycles", count, waited));
+        b_single_left = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_answer(input line_t line, input int want, input string what);
+    int got;
+
+    snoop_now(line, SNP_INV);
+    wait_snoops();
+    got = get_line(line).last_answer;
+    if (got != want) begin
+      fail($sformatf("%s: SNP_INV of line %h answered %s, expected %s",
+                     what, line, got < 0 ? "nothing" : rsp_name(got), rsp_name(want)));
+    end
+  endtask
+
+  // Lines C and A of set 62 each take an invalidated way, merge and cannot
+  // commit while the B channel is full, and are then invalidated, so ways 1
+  // and 2 are both invalid and pending. A second write to C waits behind the
+  // first and replays at its commit with its grant held. The replay must take
+  // C's own way 2. A's commit then frees way 1, and a new line D takes it
+  // without a victim while hits keep ways 0 and 3 pending.
+  task automatic replay_takes_held_way();
+    line_t ways[4];
+    line_t others[5];
+    line_t watched[$];
+    line_t line_a;
+    line_t line_c;
+    line_t line_d;
+    string left;
+
+    home_latency = 4;
+    line_c = line_at(62, 810);
+    line_a = line_at(62, 811);
+    line_d = line_at(62, 812);
+    for (int t = 0; t < 4; t++) begin
+      ways[t] = line_at(62, 800 + t);
+      watched.push_back(ways[t]);
+    end
+    watched.push_back(line_c);
+    watched.push_back(line_a);
+    watched.push_back(line_d);
+    for (int t = 0; t < 4; t++) begin
+      void'(write_line(t, ways[t]));
+      wait_quiet();
+    end
+    void'(new_departures(watched));
+
+    // B channel full, one response presented and four queued
+    bready_percent = 0;
+    for (int j = 0; j < 5; j++) begin
+      others[j] = line_at(56 + j, 800);
+      void'(write_line(1, others[j]));
+    end
+    for (int j = 0; j < 5; j++) begin
+      wait_comp_ack(others[j]);
+    end
+    wait_cycles(40);
+
+    // C into way 2, A into way 1, both merged and held by the B channel
+    expect_answer(ways[2], RSP_DATA_I, "replay case, way 2");
+    void'(write_line(2, line_c, 1));
+    wait_comp_ack(line_c);
+    wait_cycles(30);
+    expect_answer(ways[1], RSP_DATA_I, "replay case, way 1");
+    void'(write_line(3, line_a, 1));
+    wait_comp_ack(line_a);
+    wait_cycles(30);
+    left = new_departures(watched);
+    if (left != "") begin
+      fail($sformatf("replay case: misses into invalidated ways of set 62 sent victims:%s", left));
+    end
+
+    // a second write to C waits behind the first, then both lines are invalidated
+    void'(write_line(4, line_c, 2));
+    wait_cycles(40);
+    expect_answer(line_c, RSP_DATA_I, "replay case, line C");
+    expect_answer(line_a, RSP_DATA_I, "replay case, line A");
+
+    // C's first write commits and the second replays, A's write commits
+    hold(line_c, 1'b1);
+    release_b(1);
+    wait_request(line_c, 1, 2);
+    wait_cycles(20);
+    release_b(1);
+    wait_cycles(20);
+
+    // hits keep ways 0 and 3 pending, so D must take way 1
+    void'(write_line(5, ways[0], 1));
+    void'(write_line(6, ways[3], 1));
+    wait_cycles(60);
+    void'(write_line(7, line_d, 1));
+    wait_request(line_d, 1, 1);
+    wait_cycles(20);
+    left = new_departures(watched);
+    if (left != "") begin
+      fail($sformatf("replay case: the miss of line %h sent victims out of set 62 while way 1 was invalid and free:%s",
+                     line_d, left));
+    end
+
+    hold(line_c, 1'b0);
+    bready_percent = 100;
+    wait_quiet();
+    drain_agent();
+    check_memory();
+    undrain();
+
+    // the drained set holds four new lines again
+    for (int t = 0; t < 4; t++) begin
+      watched.push_back(line_at(62, 820 + t));
+    end
+    void'(new_departures(watched));
+    for (int t = 0; t < 4; t++) begin
+      void'(write_line(t, line_at(62, 820 + t)));
+      wait_quiet();
+    end
+    left = new_departures(watched);
+    if (left != "") begin
+      fail($sformatf("replay case: four new lines in drained set 62 sent victims:%s", left));
+    end
+    home_latency = 64;
+  endtask
+
   // MAIN SEQUENCE
 
   initial begin
@@ -1838,6 +1996,7 @@
         test_mbist();
       end
       "model_cases": test_model_cases();
+      "replay": replay_takes_held_way();
       "itom_off": begin
         max_cycles = 200000;
         test_itom_off();
