@@ -51,6 +51,7 @@
     plru_reset();
     itom_off_reset();
     drain_on = 1'b0;
+    prev_bvalid = 1'b0;
     b_single_left = 0;
     exp_lines = 0;
     exp_errors = 0;

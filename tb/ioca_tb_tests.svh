@@ -1499,11 +1499,47 @@
     wait_quiet();
   endtask
 
+  // A presented B response falls with rst_n, between clock edges, as the AXI
+  // readies and fab_link_up do
+  task automatic bvalid_in_reset();
+    int waited;
+
+    bready_percent = 0;
+    void'(write_line(3, gen_base + 46'd7200, 1));
+    waited = 0;
+    while (axi_bvalid !== 1'b1 && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (axi_bvalid !== 1'b1) begin
+      fail("no B response presented 3000 cycles after a one-line write with axi_bready low");
+    end
+    wait_cycles(3);
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    #0.2;
+    if (axi_bvalid !== 1'b0) begin
+      fail("axi_bvalid still high 0.2 ns after rst_n fell between clock edges");
+    end
+    if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || fab_link_up !== 1'b0) begin
+      fail("AXI ready or fab_link_up still high 0.2 ns after rst_n fell between clock edges");
+    end
+    wait_cycles(10);
+    #0.41;
+    rst_n = 1'b1;
+    bready_percent = 100;
+    wait_link();
+    void'(write_line(3, gen_base + 46'd7200, 2));
+    wait_quiet();
+  endtask
+
   task automatic test_resets();
     main_reset_in_traffic();
     apb_reset_in_traffic();
     drain_then_reset();
     idle_reset();
+    bvalid_in_reset();
     if (mbist_fault_macro >= 0) begin
       drain_agent();
       mbist_by_register();
