@@ -1866,11 +1866,20 @@
     watched.push_back(line_c);
     watched.push_back(line_a);
     watched.push_back(line_d);
+
+    // the case needs L0 to L3 in ways 0 to 3, so the set starts empty
+    wait_quiet();
+    drain_agent();
+    undrain();
+    void'(new_departures(watched));
     for (int t = 0; t < 4; t++) begin
       void'(write_line(t, ways[t]));
       wait_quiet();
     end
-    void'(new_departures(watched));
+    left = new_departures(watched);
+    if (left != "") begin
+      fail($sformatf("replay case: lines L0 to L3 of the drained set 62 sent victims:%s", left));
+    end
 
     // B channel full, one response presented and four queued
     bready_percent = 0;
@@ -2033,6 +2042,12 @@
       end
       "model_cases": test_model_cases();
       "replay": replay_takes_held_way();
+      "directed": begin
+        max_cycles = 300000;
+        test_model_cases();
+        test_itom_off();
+        replay_takes_held_way();
+      end
       "itom_off": begin
         max_cycles = 200000;
         test_itom_off();
