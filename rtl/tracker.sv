@@ -1268,6 +1268,8 @@ module tracker
   // arbitration. Its entry cannot own its line before that write. The fill
   // copy is written from a short queue in cycles without a fill, and a fill
   // whose own entry is still queued takes the word from the queue.
+  // The second beat of a fill that follows its first beat in the next cycle
+  // takes the word that beat read, so the queue can write in that cycle.
   localparam int PQ = 4;
 
   logic [13:0]      payload_new;
@@ -1281,6 +1283,9 @@ module tracker
   logic             f1_hit_q;
   logic [13:0]      f1_hit_data_q;
   logic [27:0]      p0_rdata;
+  logic             fill_prev_q;                 // a fill beat entered in the last cycle
+  logic [TXN_W-1:0] fill_prev_txn_q;
+  logic             fill_reuse;
 
   assign payload_new = {lreq_has, lreq_beat1, lreq_beat0};
 
@@ -1305,7 +1310,8 @@ module tracker
     end
   end
 
-  assign pq_drain = pq_valid_q[0] && !fill_valid;
+  assign fill_reuse = fill_valid && fill_prev_q && fill_prev_txn_q == fill_txn;
+  assign pq_drain = pq_valid_q[0] && (!fill_valid || fill_reuse);
   assign pq_tail = pq_count_q - {2'd0, pq_drain};
   assign payload_wdata = {14'd0, pq_data_q[0]};
 
@@ -1365,9 +1371,18 @@ module tracker
     .gated_clk   (gclk_fill_hit)
   );
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_prev_q <= 1'b0;
+    end else begin
+      fill_prev_q <= fill_valid;
+    end
+  end
+
   always_ff @(posedge gclk_fill_hit) begin
-    f1_hit_q <= pq_hit;
-    f1_hit_data_q <= pq_hit_data;
+    fill_prev_txn_q <= fill_txn;
+    f1_hit_q <= pq_hit || fill_reuse;
+    f1_hit_data_q <= fill_reuse ? fill_payload[13:0] : pq_hit_data;
   end
 
   assign fill_payload = f1_hit_q ? {14'd0, f1_hit_data_q} : p0_rdata;
@@ -1379,7 +1394,7 @@ module tracker
     p1_ce = 1'b0;
     p1_we = 1'b0;
     p1_addr = merge_entry;
-    if (fill_valid) begin
+    if (fill_valid && !fill_reuse) begin
       p0_ce = 1'b1;
     end else if (pq_drain) begin
       p0_ce = 1'b1;
