@@ -558,8 +558,15 @@ word, so we use our own models of all five macro types.
 
 At one line every three cycles each single-port macro has three access slots a
 line. At full load, with a forward snoop on a third of the lines and a dirty
-victim on every miss, the tag RAM needs about 2.7 accesses a line and the data
-macros about 2.3.
+victim on every miss, the tag RAM needs about 2.7 accesses a line, the data
+macros about 2.3 and the fill copy of the tracker payload 2.
+
+The fill copy is read by fill beats and written once for each new request.
+Its writes wait in a queue of four for a cycle without a read, and a new
+request waits at L0 while three are queued. The second beat of a fill that
+arrives in the cycle after the first takes the word read for the first beat,
+so such a fill reads the copy once. A fill whose beats come apart reads it
+for each beat.
 
 .. list-table::
    :header-rows: 1
@@ -568,26 +575,32 @@ macros about 2.3.
      - tag RAM
      - data and byte-valid
      - beat buffer
+     - fill copy of the payload
    * - write hit on M
      - read
      - read and write
      - two beat reads
+     - write
    * - miss or upgrade
      - read, then the install write
      - fill write, carrying the write when the predecessor of its ID has
        committed or been picked as the fill arrives
      - two beat reads
+     - write, then one read for the fill, or two if its beats come apart
    * - the same, granted out of order
      - the same
      - fill write, then read and write at the merge
      - two beat reads
+     - the same
    * - dirty victim
      - none (replaced at install)
      - one read
      -
+     -
    * - forward or invalidating snoop
      - read, write on a state change
      - one read
+     -
      -
 
 Size and tracker depth
