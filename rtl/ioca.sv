@@ -192,6 +192,8 @@ module ioca
   logic                     l2_gate;
   logic [TXN_W-1:0]         replay_entry;
   logic [LINE_W-1:0]        replay_addr;
+  logic                     replay_held;
+  logic [WAY_W-1:0]         replay_way;
   logic                     replay_take;
   logic                     alloc_valid;
   logic [TXN_W-1:0]         alloc_entry;
@@ -446,6 +448,8 @@ module ioca
     .replay_pending     (replay_pending),
     .replay_entry       (replay_entry),
     .replay_addr        (replay_addr),
+    .replay_held        (replay_held),
+    .replay_way         (replay_way),
     .replay_take        (replay_take),
     .alloc_valid        (alloc_valid),
     .alloc_entry        (alloc_entry),
@@ -563,6 +567,8 @@ module ioca
     .replay_pending     (replay_pending),
     .replay_entry       (replay_entry),
     .replay_addr        (replay_addr),
+    .replay_held        (replay_held),
+    .replay_way         (replay_way),
     .replay_take        (replay_take),
     .release_valid      (release_valid),
     .release_slot       (release_slot),

@@ -37,6 +37,8 @@ module lookup
   input  logic                     replay_pending,
   input  logic [TXN_W-1:0]         replay_entry,
   input  logic [LINE_W-1:0]        replay_addr,
+  input  logic                     replay_held,
+  input  logic [WAY_W-1:0]         replay_way,
   output logic                     replay_take,
 
   // TRACKER AT L0
@@ -154,6 +156,8 @@ module lookup
   logic              l1_bypass_q;                // previous op was on the same set
   logic              l1_mbist_q;
   logic [WAYS-1:0]   l1_pend_q;
+  logic              l1_held_q;                  // replay keeps the way of its line
+  logic [WAY_W-1:0]  l1_held_way_q;
   logic [2:0]        l1_plru_q;
   logic              l1_vic_bypass_q;            // op two ahead chose this line as victim
   logic [TXN_W-1:0]  l1_vic_bypass_entry_q;
@@ -453,6 +457,8 @@ module lookup
     l1_bypass_q <= l1_valid_q && l1_kind_q != OP_NULL && !l1_mbist_q && l1_addr_q[SET_W-1:0] == l0_set;
     l1_mbist_q <= take_snoop && snoop_forced;
     l1_pend_q <= l0_pend;
+    l1_held_q <= take_replay && replay_held;
+    l1_held_way_q <= replay_way;
     l1_plru_q <= l0_plru;
     l1_vic_bypass_q <= l2_valid_q && l2_vic_valid_q && {l2_vic_tag_q, l2_set_q} == l0_addr;
     l1_vic_bypass_entry_q <= l2_entry_q;
@@ -603,18 +609,15 @@ module lookup
   end
 
   // VICTIM CHOICE
-  // A replaying request may reuse an invalid way still held for it, which is
-  // the only way a held way can be invalid. It takes that way before any
-  // other empty one, or the way would stay held with no request to free it.
-  logic [WAYS-1:0] held_empty;
-
-  assign candidate = l1_kind_q == OP_REPLAY ? ~(pend & way_valid) : ~pend;
+  // A replay that keeps its line's way takes exactly that way. Another line's
+  // request can leave an invalid way pending as well, so the way cannot be
+  // found from the pending and state bits alone.
+  assign candidate = ~pend;
   assign empty = candidate & ~way_valid;
-  assign held_empty = l1_kind_q == OP_REPLAY ? pend & ~way_valid : '0;
   assign plru_way = plru[0] ? (plru[2] ? 2'd3 : 2'd2) : (plru[1] ? 2'd1 : 2'd0);
 
   always_comb begin
-    victim_found = |candidate;
+    victim_found = l1_held_q || |candidate;
     victim_way = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (candidate[w]) begin
@@ -629,10 +632,8 @@ module lookup
         victim_way = WAY_W'(w);
       end
     end
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (held_empty[w]) begin
-        victim_way = WAY_W'(w);
-      end
+    if (l1_held_q) begin
+      victim_way = l1_held_way_q;
     end
   end
 

@@ -63,6 +63,8 @@ module tracker
   output logic                     replay_pending,
   output logic [TXN_W-1:0]         replay_entry,
   output logic [LINE_W-1:0]        replay_addr,
+  output logic                     replay_held,
+  output logic [WAY_W-1:0]         replay_way,
   input  logic                     replay_take,
 
   // PENDING-WAY RELEASE
@@ -243,6 +245,8 @@ module tracker
   logic [N-1:0]        rel_line_q [2];
   logic [N-1:0]        rel_victim_q [2];
   logic [1:0]          rel_any_q;
+  logic                rel_kept;                 // the commit left its way pending
+  logic [1:0]          rel_kept_q;
 
   // COMMIT
   logic [N-1:0]        commit_ready;
@@ -279,6 +283,9 @@ module tracker
   logic                rp_valid_q;
   logic [TXN_W-1:0]    rp_entry_q;
   logic [LINE_W-1:0]   rp_addr_q;
+  logic                rp_held_q;
+  logic [WAY_W-1:0]    rp_way_q;
+  logic [N-1:0]        held_q;                   // replay keeps the way of its line
   logic [N-1:0]        bvc_ready;
   logic [N-1:0]        ack_ready;
   logic [TXN_W-1:0]    bvc_entry;
@@ -512,16 +519,19 @@ module tracker
       rel_victim_q[0] <= '0;
       rel_victim_q[1] <= '0;
       rel_any_q <= '0;
+      rel_kept_q <= '0;
     end else begin
       rel_line_q[0] <= rel_line;
       rel_line_q[1] <= rel_line_q[0];
       rel_victim_q[0] <= rel_victim;
       rel_victim_q[1] <= rel_victim_q[0];
       rel_any_q <= {rel_any_q[0], rel_any};
+      rel_kept_q <= {rel_kept_q[0], rel_kept};
     end
   end
 
   logic l2_blk_released;
+  logic l2_blk_kept;
 
   always_comb begin
     if (l2_blk_victim_side) begin
@@ -531,6 +541,10 @@ module tracker
       l2_blk_released = rel_line[l2_blk_entry[IDX_W-1:0]] || rel_line_q[0][l2_blk_entry[IDX_W-1:0]]
                         || rel_line_q[1][l2_blk_entry[IDX_W-1:0]];
     end
+    l2_blk_kept = !l2_blk_victim_side
+                  && (rel_line[l2_blk_entry[IDX_W-1:0]] && rel_kept
+                      || rel_line_q[0][l2_blk_entry[IDX_W-1:0]] && rel_kept_q[0]
+                      || rel_line_q[1][l2_blk_entry[IDX_W-1:0]] && rel_kept_q[1]);
   end
 
   // COMMIT
@@ -576,6 +590,8 @@ module tracker
                    && !snooped_q[commit_entry[IDX_W-1:0]] && !snoop_near[commit_entry[IDX_W-1:0]];
   assign release_valid = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED
                          && line_tail_q[commit_entry[IDX_W-1:0]];
+  assign rel_kept = commit && state_q[commit_entry[IDX_W-1:0]] == E_MERGED
+                    && !line_tail_q[commit_entry[IDX_W-1:0]];
   assign release_slot = {addr_q[commit_entry[IDX_W-1:0]][SET_W-1:0], way_q[commit_entry[IDX_W-1:0]]};
 
   // MERGE PICK
@@ -805,6 +821,8 @@ module tracker
     if ((!rp_valid_q || replay_take) && !issue) begin
       rp_entry_q <= replay_pick[TXN_W-1:0];
       rp_addr_q <= port_line;
+      rp_held_q <= held_q[port_entry];
+      rp_way_q <= way_q[port_entry];
     end
   end
 
@@ -812,6 +830,37 @@ module tracker
   assign replay_pending = rp_valid_q || |replay_ready;
   assign replay_entry = rp_entry_q;
   assign replay_addr = rp_addr_q;
+  assign replay_held = rp_held_q;
+  assign replay_way = rp_way_q;
+
+  // HELD WAYS
+  // A request that replays after the commit of the request ahead on its line
+  // keeps that request's way. The way stays pending only for it, so it must
+  // look up in that way and no other.
+  logic held_enable;
+  logic gclk_held;
+
+  assign held_enable = alloc_any | commit | l2_valid;
+
+  clock_gate u_cg_held (
+    .clk         (clk),
+    .enable      (held_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_held)
+  );
+
+  always_ff @(posedge gclk_held) begin
+    for (int e = 0; e < N; e++) begin
+      if (rst || (alloc_any && next_entry_q == TXN_W'(e))) begin
+        held_q[e] <= 1'b0;
+      end else if (state_q[e] == E_WAIT && !wait_any_q[e] && !wait_victim_q[e]
+                   && commit && wait_entry_q[e] == commit_entry) begin
+        held_q[e] <= rel_kept && !handoff;
+      end else if (l2_valid && l2_entry == TXN_W'(e) && (l2_kind == OP_NEW || l2_kind == OP_REPLAY)) begin
+        held_q[e] <= l2_outcome == OUT_BLOCKED && l2_blk_kept;
+      end
+    end
+  end
 
   // BYTE-VALID CLEAR AND COMPLETION ACKNOWLEDGE
   logic [TXN_W:0] bvc_pick;
@@ -1036,6 +1085,9 @@ module tracker
           case (l2_outcome)
             OUT_BLOCKED: begin
               state_next[e] = l2_blk_released ? E_REPLAY : E_WAIT;
+              if (l2_blk_kept) begin
+                way_next[e] = way_q[l2_blk_entry[IDX_W-1:0]];
+              end
               wait_entry_next[e] = l2_blk_entry;
               wait_victim_next[e] = l2_blk_victim_side;
               wait_any_next[e] = 1'b0;
@@ -1088,6 +1140,9 @@ module tracker
               : (wait_victim_q[e] ? (victim_done && wait_entry_q[e] == rsp_in_txn)
                                   : (commit && wait_entry_q[e] == commit_entry))) begin
             state_next[e] = E_REPLAY;
+          end
+          if (!wait_any_q[e] && !wait_victim_q[e] && commit && wait_entry_q[e] == commit_entry) begin
+            way_next[e] = way_q[commit_entry[IDX_W-1:0]];
           end
         end
         if (handoff && handoff_match[e]) begin
