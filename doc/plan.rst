@@ -197,9 +197,9 @@ deadlock that the models reported.
    * - L1
      - A miss takes a way without a pending bit, an invalid way first, then
        the PLRU way, then the lowest-numbered way (section Replacement). A
-       replay takes an invalid way whose pending bit is still set for it
-       before any other way. With no way left the request waits for any
-       commit.
+       replay that keeps its line's way takes exactly that way, which the
+       tracker offers with the replay, and every other replay chooses as a
+       miss. With no way left the request waits for any commit.
    * - L1
      - A live victim answers a snoop first, then an entry that holds the line
        and does not count as picked (requested, owned, or in L2 with a hit or
@@ -337,17 +337,26 @@ already sees the touch of the one before it.
 
 A miss takes a way whose pending bit is clear, chosen in this order:
 
-#. for a replay, the lowest-numbered invalid way whose pending bit is still
-   set, which is the way held for it,
 #. the lowest-numbered invalid way,
 #. the PLRU way,
 #. the lowest-numbered way.
 
 With no way left the request waits for a commit. A way's pending bit is set by
 the lookup that touches it and cleared at the commit of the youngest live
-request of its line. The victim's ``WRITEBACK`` or ``EVICT`` carries the
-miss's txn and leaves before the miss's ownership request, so each victim is
-seen at the ports beside the line that replaced it.
+request of its line. When the committing request is not the youngest, the way
+stays pending for the next request of its line, which was blocked behind it.
+That request takes the way over at the commit, or keeps it and replays. A
+replay that keeps the way takes exactly that way, as a hit or as a miss
+without a victim, and every other replay chooses like a new miss. The kept
+way is carried with the replay and not inferred from the set, because a snoop
+that meets a picked line writes its way as I while the bit stays set, and two
+lines of a set can each leave such a way. A pending bit is therefore cleared
+only when no other live request holds its way, and it never outlives the last
+request that holds it.
+
+The victim's ``WRITEBACK`` or ``EVICT`` carries the miss's txn and leaves
+before the miss's ownership request, so each victim is seen at the ports
+beside the line that replaced it.
 
 The first plan named PLRU replacement and left the tree, the touches and the
 case of a pending PLRU way open. The rule above is the one the RTL was built
