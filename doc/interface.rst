@@ -400,7 +400,7 @@ with PSLVERR. Writes to read-only registers are ignored without an error.
      - ``ID``
      - RO
      - APB
-     - 0x10CA0002 (release 1.3 reads 0x10CA0001)
+     - 0x10CA0003 (release 1.4 reads 0x10CA0002, release 1.3 0x10CA0001)
    * - 0x004
      - ``CTRL``
      - RW
@@ -531,13 +531,19 @@ ends before ``fab_link_up`` rises, so no snoop meets it.
 Throughput
 ----------
 
-With a line request every three cycles or faster, ownership coming back 64
-cycles after each request, and at most a third of the lines snooped, the agent
-merges at least one line every three cycles. The workload run of the testbench
-prints ``FIGURE merge_cycles_per_1000_lines N`` over its sustained window, and
-N must be at most 3000.
+With a line request every three cycles or faster, the lines spread over at
+least four AXI IDs, ownership coming back 64 cycles after each request with the
+two beats of each fill in successive cycles, and at most a third of the lines
+snooped, the agent merges at least one line every three cycles. This holds
+whether the lines are written whole or in part. The workload run of the
+testbench offers such a load with strobe holes in every beat, prints ``FIGURE
+merge_cycles_per_1000_lines N`` over its sustained window, and N must be at
+most 3000.
 
-The bound holds with ``CTRL.ITOM_OFF`` clear. With it set, every full line
-takes a fill of two beats through the same write pipeline as the merges, so
-the rate falls, and the run prints ``merge_cycles_per_1000_lines_itom_off``
-with no bound.
+On one AXI ID the bound does not hold for partial lines. A fill carries its
+write only when every older line of its ID has committed, so most lines then
+take a read-modify-write merge after their fill, and the agent merges about one
+line every five cycles.
+
+The bound is given with ``CTRL.ITOM_OFF`` clear. With it set, runs print
+``merge_cycles_per_1000_lines_itom_off`` with no bound.

@@ -67,7 +67,7 @@ package ioca_pkg;
   localparam logic [11:0] REG_CNT_SNOOPS = 12'h014;
   localparam logic [11:0] REG_CNT_WRITEBACKS = 12'h018;
   localparam logic [11:0] REG_CNT_ERRORS = 12'h01C;
-  localparam logic [31:0] ID_VALUE = 32'h10CA_0002;
+  localparam logic [31:0] ID_VALUE = 32'h10CA_0003;
 
   // INTERNAL SIZES
   localparam int BEATS = 64;            // beat buffer depth

@@ -347,7 +347,7 @@ module ioca_tb;
   real      window_to_ns = 0.0;
 
   // Registers as the bench expects them
-  localparam bit [31:0] EXPECTED_ID = 32'h10CA_0002;
+  localparam bit [31:0] EXPECTED_ID = 32'h10CA_0003;
   bit       drain_on = 1'b0;
   longint   exp_lines = 0;
   longint   exp_errors = 0;

@@ -329,12 +329,12 @@
   endtask
 
   // Quarter load offers a quarter of the line rate that the workload run
-  // sustains (2,851 cycles per 1000 lines), so one line every 11.404 cycles.
+  // sustains (2,695 cycles per 1000 lines), so one line every 10.780 cycles.
   // The bound allows a tenth above the offered interval.
   task automatic test_quarter();
     int interval_milli;
 
-    interval_milli = 11404;
+    interval_milli = 10780;
     void'($value$plusargs("quarter_interval_milli=%d", interval_milli));
     run_stream(interval_milli, 800, 3, 1);
     report_window("quarter_cycles_per_1000_lines", interval_milli * 11 / 10);
