@@ -35,6 +35,11 @@ snoops, bit changes in each tracker state and resets during a ``CTRL`` write.
 It found no wrong data, coherence fault or deadlock. E9 was found later by the
 patched bench.
 
+The sixth group (G1 to G5) holds faults found in release 1.4 after its
+release, each shown by a case at the ports or in the constraints. Release 1.5
+mends them in one new layout built from the RTL, in which ECO 1's change is
+now part of the RTL.
+
 Each row of the first three groups names the bench run that covers it. Bench
 runs are named by their plusargs (``test=NAME``). The rows of the fourth group
 name the make target or the run described under "Flow changes of release 1.2"
@@ -514,6 +519,73 @@ below.
        the runs with the bit set print their figure under a name of its own,
        with no bound. Listed among the open items.
      - ``test=workload +itom_off``, ``test=stride +itom_off``
+   * - G1
+     - Two lines of one set each left an invalid way still pending, because
+       a snoop met each line while its merged write waited for B room. A
+       replay then took the lower of the two ways, not its own. The other
+       line's commit cleared that way's pending bit under the replay, the next
+       miss sent a ``WRITEBACK`` of the replayed line before its fill, and
+       the replay's own way stayed pending until a reset.
+     - high
+     - A request that replays after the commit ahead on its line, or that was
+       blocked behind such a commit, keeps that request's way, and the lookup
+       takes exactly that way for it. Every other replay chooses like a new
+       miss. The plan's Replacement section and its L1 rule say so, and the
+       pipeline model has the same rule.
+     - ``test=directed`` (the replay case, which fails on release 1.4's RTL
+       with a ``WRITEBACK`` of a line whose ``RDOWN`` waits for its grant),
+       ``make regress``
+   * - G2
+     - A B response presented with ``axi_bready`` low stayed valid after
+       ``rst_n`` fell until the next clock edge, while the readies fell at
+       once. AMBA AXI has a slave drive BVALID low during reset.
+     - medium
+     - ``axi_bvalid`` is gated by the synchronized reset, as the readies are.
+       The interface note says it is low in reset.
+     - ``test=resets`` (fails on release 1.4's RTL 0.2 ns after ``rst_n``
+       falls between clock edges)
+   * - G3
+     - In ``shift`` and ``mbist`` the reset pins pass the bypassed
+       synchronizers to every register, but were bounded only as
+       asynchronous wires, with no hold check, and the crossing entry's
+       reason said that they reach no flop. A release could reach the MBIST
+       controller and the tag clear in different cycles.
+     - medium
+     - In the test modes both pins are synchronous inputs of their clocks
+       with setup and hold, settled by the mean register clock arrival, since
+       ``rst_n`` also opens the root clock gate at the clock pin. The only
+       crossing left is ``apb_rst_n`` into the answer half's synchronizer.
+       The integration notes give the top's timing.
+     - sign-off ``slack`` (``shift``, ``mbist``), ``crossings``,
+       ``constrained``
+   * - G4
+     - The workload run holed a quarter of its beats, so more than half its
+       lines were whole and skipped the fill. With strobe holes in every line
+       it gave 3,261 cycles per 1000 lines (stride 3,709). The fill copy of
+       the tracker payload was read for each fill beat and written for each
+       new request, three accesses a line, and new requests waited for its
+       queued writes.
+     - high
+     - The stream runs hole every beat. The second beat of a fill that
+       follows its first in the next cycle takes the payload word that the
+       first read, so the fill copy has two accesses a line. The interface
+       note gives the AXI IDs and fill beats that the bound assumes, and that
+       it does not hold on one ID. Quarter load and the power ratios follow
+       the new full load.
+     - ``test=workload``, ``test=stride``, ``test=quarter``
+   * - G5
+     - The interface note said that ``axi_wready`` is low while
+       ``CTRL.DRAIN`` is set, while the block takes the W beats of bursts
+       accepted before, and left ten behaviours open (response-in codes, set
+       and tag bits, ``WRITEBACK`` byte enables, ``STATUS`` bits, what
+       ``CNT_LINES`` counts, ``MBIST_START`` with ``DRAIN`` cleared, the
+       credit pulse delay, the link-up time, the home's handling of the
+       agent's channels while the link is down, and which end of a reset
+       counts).
+     - low
+     - The note states each. The block already behaved so, and no run was
+       added for these.
+     - none
 
 Results
 -------
