@@ -82,6 +82,7 @@ type
     wait_entry: Index;
     wait_victim: boolean;
     wait_any: boolean;
+    held: boolean;              -- replay keeps the way of its line
     gate: boolean;
     fill_busy: boolean;
     merged: boolean;            -- the fill carried the write
@@ -106,6 +107,8 @@ type
     word: SetWord;              -- RAM data, or the deferred word of the set
     pend: Flags;
     lru: Way;
+    held: boolean;
+    held_way: Way;
     victim_bypass: boolean;
     victim_entry: Index;
     victim_dirty: boolean;
@@ -243,6 +246,7 @@ var
   line_released: array [0..1] of Match;
   victim_released: array [0..1] of Match;
   any_released: array [0..1] of boolean;
+  kept: array [0..1] of boolean;          -- the commit left its way pending
 
   -- LOOKUP PIPELINE
   snoop_queue: array [Pending] of Snoop;
@@ -407,6 +411,7 @@ begin
   undefine x.wait_entry;
   x.wait_victim := false;
   x.wait_any := false;
+  x.held := false;
   x.gate := false;
   x.fill_busy := false;
   x.merged := false;
@@ -630,6 +635,7 @@ startstate "reset"
       victim_released[h][e] := false;
     endfor;
     any_released[h] := false;
+    kept[h] := false;
   endfor;
 
   clear_stage1(l1);
@@ -738,6 +744,7 @@ var old: array [Index] of Entry;
     commit_entry: Index;
     release: boolean;
     release_way: Way;
+    kept_now: boolean;
     handoff: boolean;
     handoff_match: Match;
     victim_done: boolean;
@@ -857,6 +864,7 @@ begin
     endif;
   endfor;
   release := false;
+  kept_now := false;
   handoff := false;
   for i: Index do
     handoff_match[i] := false;
@@ -864,6 +872,7 @@ begin
   if commit then
     assert older_committed(old[commit_entry].write) "B responses out of order";
     release := old[commit_entry].line_tail;
+    kept_now := !old[commit_entry].line_tail;
     release_way := old[commit_entry].way;
     for i: Index do
       handoff_match[i] := old[i].phase = WAIT & !old[i].wait_any & !old[i].wait_victim
@@ -941,6 +950,10 @@ begin
       n1.forward := snoop_queue[0].forward;
     else
       n1.entry := l0_entry;
+    endif;
+    n1.held := l0_kind = REPLAY_OP & old[offer_entry].held;
+    if n1.held then
+      n1.held_way := old[offer_entry].way;
     endif;
     n1.bypass := l1.valid;
     if l2.write then
@@ -1029,11 +1042,7 @@ begin
 
     -- victim choice
     for u: Way do
-      if l1.kind = REPLAY_OP then
-        candidate[u] := !(set_pend[u] & word[u].state != I);
-      else
-        candidate[u] := !set_pend[u];
-      endif;
+      candidate[u] := !set_pend[u];
     endfor;
     found := false;
     for u: Way do
@@ -1052,13 +1061,10 @@ begin
         victim_way := u;
       endif;
     endfor;
-    empty_found := false;
-    for u: Way do
-      if !empty_found & l1.kind = REPLAY_OP & set_pend[u] & word[u].state = I then
-        empty_found := true;
-        victim_way := u;
-      endif;
-    endfor;
+    if l1.held then
+      found := true;
+      victim_way := l1.held_way;
+    endif;
 
     -- blocking by the tracker and the two ops ahead
     victim_pick_found := false;
@@ -1127,7 +1133,8 @@ begin
         n2.word[hit_way].state := M;
       elsif found then
         for i: Index do
-          assert !(holding(old[i].phase) & old[i].way = victim_way & !(release & commit_entry = i))
+          assert !((holding(old[i].phase) | old[i].held & l1.entry != i) & old[i].way = victim_way
+                   & !(release & commit_entry = i))
             "way reused while its entry lives";
           assert !(old[i].phase = LOOKUP & l2.valid & l2.kind != SNOOP & l2.entry = i
                    & (l2.outcome = OWNED | l2.outcome = NEED_OWN | l2.outcome = MISS) & l2.way = victim_way)
@@ -1683,6 +1690,7 @@ begin
 
     -- lookup result at L2
     if l2.valid & l2.kind != SNOOP & l2.entry = i then
+      entry[i].held := false;
       if l2.outcome = BLOCKED | l2.outcome = SET_FULL then
         undefine entry[i].way;
         undefine entry[i].prior;
@@ -1703,6 +1711,12 @@ begin
           entry[i].phase := REPLAY;
         else
           entry[i].phase := WAIT;
+        endif;
+        if !l2.block_victim_side & (line_now[l2.block_entry] & kept_now
+                                    | line_released[0][l2.block_entry] & kept[0]
+                                    | line_released[1][l2.block_entry] & kept[1]) then
+          entry[i].held := true;
+          entry[i].way := old[l2.block_entry].way;
         endif;
         entry[i].wait_entry := l2.block_entry;
         entry[i].wait_victim := l2.block_victim_side;
@@ -1767,6 +1781,10 @@ begin
       endif;
       if released then
         entry[i].phase := REPLAY;
+      endif;
+      if handoff_match[i] & kept_now & !handoff then
+        entry[i].held := true;
+        entry[i].way := old[commit_entry].way;
       endif;
     endif;
     if handoff & handoff_match[i] then
@@ -1889,6 +1907,8 @@ begin
   line_released[0] := line_now;
   victim_released[0] := victim_now;
   any_released[0] := commit;
+  kept[1] := kept[0];
+  kept[0] := kept_now;
 
   -- replay offer, shared with the request issue
   if (!offer_valid | take_replay) & !issue then
@@ -1975,8 +1995,20 @@ invariant "owned only when the home lists the agent as owner"
 
 invariant "held ways are pending"
   forall i: Index do
-    !holding(entry[i].phase) | pend[entry[i].way]
+    !(holding(entry[i].phase) | entry[i].held) | pend[entry[i].way]
   endforall;
+
+invariant "one entry holds a way"
+  forall i: Index do
+    forall j: Index do
+      i = j | !(holding(entry[i].phase) | entry[i].held) | !(holding(entry[j].phase) | entry[j].held)
+      | entry[i].way != entry[j].way
+    endforall
+  endforall;
+
+invariant "no pending way without a request"
+  exists i: Index do line_live(entry[i].phase) endexists
+  | forall v: Way do !pend[v] endforall;
 
 invariant "one entry holds a line"
   forall i: Index do
