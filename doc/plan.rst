@@ -388,7 +388,9 @@ of its ID has been picked or has merged, and commits follow the ID order.
   returns when it likes.
 
 The pipeline model runs in four variants. The table gives the runs of
-``make model`` on four threads with the model files of commit ``9e8a073``.
+``make model``: the message model on four threads with the model files of
+commit ``9e8a073``, and the pipeline model on three threads with those of
+``60756a2``.
 
 .. list-table::
    :header-rows: 1
@@ -412,24 +414,24 @@ The pipeline model runs in four variants. The table gives the runs of
    * - ``pipeline_full``
      - empty set, one full-line write in any place or none, two snoops
      - 3,952,668
-     - 102 s
+     - 90 s
      - no error
    * - ``pipeline_snoops``
      - empty set, partial writes, three snoops
      - 5,124,610
-     - 124 s
+     - 120 s
      - no error
    * - ``pipeline_held``
      - both ways start with a line in I, S, O or M, partial writes, two
        snoops, no liveness pass
      - 20,298,344
-     - 137 s
+     - 162 s
      - no error
    * - ``pipeline_victims``
      - four lines, two partial writes, both ways start held, two snoops, no
        liveness pass
      - 10,509,494
-     - 73 s
+     - 89 s
      - no error
 
 The held variant needs 2.1 GB of memory, the victims variant 1.1 GB and the
@@ -450,6 +452,13 @@ a full-line first write and a partial second write in each agent. A pipeline
 model with its ways holding lines and a full-line write at once came to more
 than 80 million states, so the held variant has no full-line write, and the
 liveness pass is left out of the held and victims variants.
+
+The pipeline model has no B channel, so a merged write commits at once, and
+with two entries it cannot reach a replay beside another line's invalid
+pending way (G1 in the design review), which needs three live requests and a
+commit held for B room. A run with three entries and the earlier replay rule
+found no error in 26,264,020 states. The bench's directed replay case covers
+it.
 
 Each counterexample is a directed case of the bench.
 
