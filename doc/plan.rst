@@ -456,9 +456,7 @@ liveness pass is left out of the held and victims variants.
 The pipeline model has no B channel, so a merged write commits at once, and
 with two entries it cannot reach a replay beside another line's invalid
 pending way (G1 in the design review), which needs three live requests and a
-commit held for B room. A run with three entries and the earlier replay rule
-found no error in 26,264,020 states. The bench's directed replay case covers
-it.
+commit held for B room. The bench's directed replay case covers it.
 
 Each counterexample is a directed case of the bench.
 
