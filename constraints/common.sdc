@@ -86,10 +86,13 @@ set_false_path -hold -from [get_ports mbist_start]
 if {$test_mode_value} {
     # test_mode bypasses both reset synchronizers, so in shift and mbist each reset pin is a synchronous reset input
     # of every register of its domain, timed with setup and hold so that a release reaches them all in one cycle.
-    # The main reset also opens the root clock gate, which is clocked at the pin some 330 ps ahead of the registers
-    # that the budgets count from, so both pins must be settled by that mean arrival.
-    set_input_delay {*}$main_clock 0 [get_ports rst_n]
-    set_input_delay {*}$apb_clock 0 [get_ports apb_rst_n]
+    # The main reset also opens the root clock gate, which is clocked at the pin some 300 ps ahead of the registers
+    # that the budgets count from, so each pin gets only 50 ps outside.
+    set reset_budget 50
+    set_input_delay {*}$main_clock -max $reset_budget [get_ports rst_n]
+    set_input_delay {*}$main_clock -min 0 [get_ports rst_n]
+    set_input_delay {*}$apb_clock -max $reset_budget [get_ports apb_rst_n]
+    set_input_delay {*}$apb_clock -min 0 [get_ports apb_rst_n]
 } else {
     # In func each reset asserts at once and is released through its own synchronizer, so both pins are
     # asynchronous and bounded as mbist_start is.

@@ -1078,12 +1078,12 @@ the edge.
      - all
    * - ``rst_n``
      - ``clk``
-     - 0 ps
+     - 50 ps
      -
      - ``shift``, ``mbist``
    * - ``apb_rst_n``
      - ``apb_clk``
-     - 0 ps
+     - 50 ps
      -
      - ``shift``, ``mbist``
 
@@ -1097,12 +1097,12 @@ hold check, so in ``func`` the top needs no timing relation between these pins
 and either clock. While ``test_mode`` is high the reset synchronizers are
 bypassed, and each reset pin is a synchronous reset input of every register of
 its domain. In ``shift`` and ``mbist`` the top must therefore drive ``rst_n``
-from ``clk`` and ``apb_rst_n`` from ``apb_clk``, each settled at the pin by the
-mean clock arrival at the block's registers, with no time outside (the table
-above). The main reset also opens the root clock gate, which is clocked at the
-clock pin, so the top launches ``rst_n`` from a register whose clock runs at
-least its clock-to-output and wire delay ahead of that mean arrival. The main
-reset also gates the AXI readies, ``axi_bvalid``, the fabric credit returns
+from ``clk`` and ``apb_rst_n`` from ``apb_clk``, each settled at the pin within
+50 ps of the mean clock arrival at the block's registers (the table above).
+The main reset also opens the root clock gate, which is clocked at the clock
+pin, about 300 ps ahead of that mean arrival, so the top launches ``rst_n``
+from a register whose clock runs ahead of its own port registers' by at least
+its clock-to-output and wire delay less 50 ps. The main reset also gates the AXI readies, ``axi_bvalid``, the fabric credit returns
 and ``fab_link_up`` directly, and in these modes it reaches those outputs
 within their output budgets.
 
