@@ -654,7 +654,10 @@ keeps every index of the tracker's arrays in range.
 The full-load figure was measured again on the RTL after the freeze, at three
 depths, by ``make depth_sweep`` on commit ``fe56fd1``. Each depth is built from a
 copy of the top with its default changed, and every bench run of the design
-is run on it.
+is run on it. That workload holed a quarter of its beats, so a little over
+half of its lines were whole, and the tracker still read its fill payload for
+each fill beat. The sweep was not run again on the RTL and load of release
+1.5, on which depth 32 gives 2,695 and 2,555.
 
 .. list-table::
    :header-rows: 1
@@ -1435,60 +1438,15 @@ Budgets
      - leakage budget of the bridge
 
 Power is taken from three bench runs on the routed netlist. Full load is the
-workload run, which offers a line every two cycles with a forward snoop on
-every third line. The agent held it to 2,851 cycles per 1000 lines on the RTL
-of ``dc3368f`` and again of ``52f0112`` (``+test=workload``), before any change
-after the freeze, and quarter load was defined from that figure: a quarter of
-the sustained rate, one line every 4 x 2.851 = 11.404 cycles on average, with
-the same bursts, snoops and stride. The quarter run offers its lines at gaps of
-11 and 12 cycles that average 11.404, and it must merge them at no more than a
-tenth above that interval, that is at most 12,544 cycles per 1000 lines. The
-idle run keeps the link up with no traffic.
+workload run, which offers a line every two cycles on four AXI IDs, with strobe
+holes in every beat, so that every line is a partial write, and a forward
+snoop on every third line. The agent holds it to 2,695 cycles per 1000 lines
+(``+test=workload`` on the RTL of release 1.5). Quarter load is a quarter of
+that sustained rate, one line every 4 x 2.695 = 10.780 cycles on average, with
+the same bursts, snoops and stride. The quarter run offers its lines at gaps
+of 10 and 11 cycles that average 10.780, and it must merge them at no more
+than a tenth above that interval, that is at most 11,858 cycles per 1000
+lines. The idle run keeps the link up with no traffic.
 
-The RTL changes after ``52f0112`` (the macro clock gates, the fill's merge
-choice kept per entry and the snoop credit rule) moved these figures as below.
-The macro clock gates were made for the quarter-load ratio. The run of
-``04252fc`` has all three changes, and its full-load figure of 2,846 is within
-0.2% of the 2,851 that the quarter rate rests on, so we keep the rate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - ``52f0112``
-     - after the macro clock gates
-     - after all three changes
-   * - full load, cycles per 1000 lines
-     - 2,851
-     - 2,851
-     - 2,846
-   * - quarter run, cycles per 1000 lines
-     - 11,408
-     - not recorded
-     - 11,408
-   * - full-load standard-cell power
-     - 15.53 mW
-     - 14.47 mW
-     - 14.54 mW
-   * - quarter load, share of full load
-     - 37.9%
-     - 36.3%
-     - 36.8%
-   * - idle, share of full load
-     - 2.6%
-     - 2.1%
-     - 2.6%
-   * - run
-     - ``scripts/run_bench.sh`` at ``8e8c85b`` and ``make check_power`` on
-       the layout of ``8b2ad1b``, both on the RTL of ``52f0112``
-     - ``scripts/run_bench.sh`` on the parent of ``ce72dd1`` and ``make
-       check_power`` on the layout of ``61ad9d9``
-     - whole ``make signoff`` of ``04252fc``
-
-The fill's merge choice kept per entry gave 2,858 cycles per 1000 lines on its
-own commit (``ce72dd1``), and after the snoop credit rule the figure was 2,846
-on ``04252fc``.
-
-The quarter run first offered a line every 8 cycles, which is 36% of the
-full-load rate. The plusarg ``+quarter_interval_milli=8000`` still gives that
-rate, so that the power ratio at the earlier load can be compared.
+The plusarg ``+quarter_interval_milli=N`` sets another quarter interval, so
+that the power ratio at another load can be compared.
