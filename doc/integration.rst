@@ -7,32 +7,28 @@ bridge's top level. They give the outline and pins, the power grid and the
 bumps it expects, the clock, the port budgets as timed, resets, and test.
 
 Unless a row names another run, figures come from the whole ``make signoff``
-at commit ``ae30409``, release 1.2 (the run record "Release 1.2: whole
+at commit ``c84bef3``, release 1.5 (the run record "Release 1.5: whole
 sign-off run").
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is ECO 1 of release 1.3, made on release 1.3's routed database.
-For the top nothing changes at the block's edge: the outline, every pin's
-place, layer and shape, the pin order, the power pins and bumps, and the
-clock entry are those of release 1.3, which the sign-off command's frozen
-check confirms, and the LEF abstract is release 1.3's byte for byte. The
-timing models differ inside the block by the new cells and the repair's
-buffers. Two things change for software:
+Release 1.5 is a new layout of the block, built from the RTL, which now holds
+the ``CTRL.ITOM_OFF`` change of release 1.4. The outline, the pin table (every
+pin's place, layer and shape), the power grid and bumps and the clock entry are
+those of release 1.4. The abstract, the netlist, the timing models and the
+parasitics are written again from the new layout. For the top and for
+software:
 
-- ``ID`` reads 0x10CA0002 (release 1.3: 0x10CA0001);
+- ``ID`` reads 0x10CA0003 (release 1.4: 0x10CA0002);
+- ``axi_bvalid`` falls as soon as ``rst_n`` falls, as the AXI readies do;
+- in ``shift`` and ``mbist`` both reset pins are synchronous inputs of their
+  clocks (section Port budgets);
+- a replay takes only the way held for it, so a ``WRITEBACK`` carries only its
+  own line's bytes (row G1 of the design review);
 - ``CTRL`` bit 2, ``ITOM_OFF``, makes full lines ask for ownership with
   ``RDOWN`` in place of ``ITOM`` (IOCA interface note, section Full lines and
-  ``ITOM_OFF``). It is clear after the main reset, so a system that does not
-  set it sees the agent of release 1.3. With it set the home sends a fill for
-  every full line, and the agent's throughput falls below the bound that
-  holds with the bit clear.
-
-``make eco1_views`` writes the ECO's views to ``build/eco1/handoff/`` under
-the same names as release 1.3's, and the top takes them in their place. The
-figures below are release 1.2's layout, which release 1.3 kept byte for byte;
-the ECO's own figures are in the README and in the run record of the ECO.
+  ``ITOM_OFF``). It is clear after the main reset.
 
 Views
 -----
@@ -71,10 +67,9 @@ synchronizers.
 The SPEF files and the models come from the sign-off command's own extraction,
 so that a top sees the block's wires as sign-off does. Its rules hold one width
 a layer, so the clock trunk on M6 and M7, which is five times the minimum
-width, is read with a minimum-width wire's resistance (2,456 against 681 ohm
-on its longest net). The clock's insertion delay in the models is therefore
-8 to 11 ps longer than the flow's own extraction gives, and the ECO stage
-repairs hold on the sign-off extraction. ``make check_views`` and ``make
+width, is read with a minimum-width wire's resistance. In this layout the
+clock's insertion delay on that extraction is within 5 ps of the flow's own
+(section Clock), and the ECO stage repairs hold on the sign-off extraction. ``make check_views`` and ``make
 check_placement`` check the models and the abstract (the run record "Hand-off
 views").
 
@@ -95,7 +90,7 @@ Outline and placement
    * - macros
      - 12, all inside the core, each with a 1.08 um halo of its own
    * - placed utilization
-     - 58.6% of the core with macros and taps (OpenROAD's
+     - 59.2% of the core with macros and taps (20,315 um2, OpenROAD's
        ``report_design_area`` on the ECO stage's DEF)
 
 The clock pin, the pin sides and the bump grid below all assume R0. A
@@ -900,47 +895,47 @@ by the same factor, and a static drop is linear in the current, so the drop at
      - VSS drop
      - source
    * - ``test=workload``, sustained window
-     - 71.69 mW (5.20, 6.27, 3.12, 57.10)
-     - 1.62% (11.3 mV)
-     - 1.53% (10.7 mV)
+     - 74.32 mW (6.01, 6.99, 3.36, 57.96)
+     - 1.67% (11.7 mV)
+     - 1.57% (11.0 mV)
      - ``make workload_ir``
    * - the same at 1.25 times
-     - 89.61 mW
-     - 2.03%
-     - 1.91%
+     - 92.91 mW
+     - 2.09%
+     - 1.96%
      - scaled
    * - ``test=workload``, whole run
-     - 63.07 mW (4.28, 5.08, 2.70, 51.02)
-     - 1.45% (10.2 mV)
-     - 1.32% (9.2 mV)
+     - 64.43 mW (4.84, 5.54, 2.84, 51.20)
+     - 1.47% (10.3 mV)
+     - 1.33% (9.3 mV)
      - sign-off ``power``, ``ir``
    * - ``test=quarter``, sustained window
-     - 39.75 mW (1.57, 2.15, 1.62, 34.41)
-     - 1.01% (7.1 mV)
-     - 0.88% (6.2 mV)
+     - 40.44 mW (1.79, 2.37, 1.65, 34.62)
+     - 1.02% (7.1 mV)
+     - 0.89% (6.2 mV)
      - ``make workload_ir``
    * - ``test=idle``, sustained window
-     - 27.42 mW (0.06, 0.09, 0.23, 27.05)
+     - 27.42 mW (0.06, 0.10, 0.21, 27.05)
      - 0.79% (5.5 mV)
      - 0.68% (4.8 mV)
      - ``make workload_ir``
 
-Every row comes from the layout of ``ae30409``, the whole run of release 1.2.
+Every row comes from the layout of the whole run of release 1.5.
 The sign-off command's power, at TT, counts the macros as their Liberty and
 the stated currents give them, so the macro column is an estimate. The
-project's own power check gives the standard cells of the same runs as 14.60,
-5.36 and 0.38 mW. The worst VDD point is the payload RAM at the north edge
+project's own power check gives the standard cells of the same runs as 16.34,
+5.84 and 0.37 mW. The worst VDD point is the payload RAM at the north edge
 (``u_tracker.u_payload0``) at full load, and the worst VSS point the register
 file BB3 (``u_beat_buffer.g_file[3]``).
 
 With every macro clock now gated by its enable, the macros' power follows
-their accesses (57.1 mW at full load, 34.4 mW at quarter load), and the drop
+their accesses (58.0 mW at full load, 34.6 mW at quarter load), and the drop
 with it.
 
 We read the 3% as the budget from the bump pad to the cells. The block's
-figures start at ideal bumps, so they are its own share: 2.03% of the supply at
-1.25 times full load over the sustained window (1.81% from the whole run). That
-leaves 0.97% (6.8 mV at 0.7 V) for whatever the top puts between its bumps and
+figures start at ideal bumps, so they are its own share: 2.09% of the supply at
+1.25 times full load over the sustained window (1.84% from the whole run).
+That leaves 0.91% (6.4 mV at 0.7 V) for whatever the top puts between its bumps and
 the block's M9, such as the bump's via stack or a redistribution layer. The
 specification gives the 3% as one figure, so this split must be agreed with
 the bridge's owner. The figures hold only with every bump of the grid above
@@ -964,68 +959,67 @@ the west edge at y = 69.47 um.
      - FF
      - run
    * - ``clk`` insertion delay, latest sink
-     - 307.1 ps
-     - 231.9 ps
-     - 191.9 ps
+     - 337.0 ps
+     - 253.3 ps
+     - 208.7 ps
      - ``make checks``
    * - ``clk`` skew, registers and macros
-     - 55.5 ps
-     - 49.9 ps
-     - 47.5 ps
+     - 63.1 ps
+     - 50.9 ps
+     - 46.5 ps
      - ``make checks``
    * - ``clk`` insertion delay, on the sign-off extraction
-     - 315.3 ps
-     - 241.4 ps
-     - 202.4 ps
+     - 336.8 ps
+     - 256.2 ps
+     - 213.0 ps
      - clock check on the hand-off SPEF
    * - ``clk`` skew, on the sign-off extraction
-     - 52.0 ps
-     - 45.2 ps
-     - 42.9 ps
+     - 62.3 ps
+     - 50.6 ps
+     - 46.0 ps
      - clock check on the hand-off SPEF
    * - ``clk`` mean arrival at the registers
-     - 275.0 ps
-     - 205.2 ps
-     - 167.3 ps
+     - 300.2 ps
+     - 225.2 ps
+     - 184.8 ps
      - ``make timing_record``
-   * - ``clk`` mean arrival at the 1,314 port registers
-     - 284.2 ps
-     - 217.0 ps
-     - 180.4 ps
+   * - ``clk`` mean arrival at the 1,317 port registers
+     - 299.4 ps
+     - 227.5 ps
+     - 188.7 ps
      - sign-off ``clocks``
    * - ``clk`` spread of the port registers about their mean
-     - 20.8 ps
-     - 16.5 ps
-     - 14.8 ps
+     - 30.5 ps
+     - 23.4 ps
+     - 20.3 ps
      - sign-off ``clocks``
-   * - ``apb_clk`` mean arrival at the 41 port registers
-     - 34.7 ps
-     - 25.0 ps
-     - 20.1 ps
+   * - ``apb_clk`` mean arrival at the 42 port registers
+     - 45.3 ps
+     - 34.0 ps
+     - 28.2 ps
      - sign-off ``clocks``
 
 The project's clock check times the tree alone on extracted wires, without
 derates. ``make checks`` runs it on the flow's own extraction, where the
-latest sink is an MBIST register at SS and a snoop-queue register at TT and
-FF. The rows on the sign-off extraction come from the same check given the
+latest sink is an AXI strobe register at every corner. The rows on the sign-off extraction come from the same check given the
 hand-off SPEF (``scripts/clock_tree_handoff.sh`` after ``make views``), which
 the timing models also read, and are the latencies that a top sees through
-the views. There the latest sink is an AXI strobe register at every corner.
-The earliest is always the byte-valid RAM's clock pin, which stands behind
-its own clock gate.
+the views. There too the latest sink is an AXI strobe register at every
+corner. The earliest is a fabric input register at SS and the byte-valid RAM's
+clock pin, which stands behind its own clock gate, at TT and FF.
 
 Every port budget below counts from the mean clock arrival at the block's port
 registers. The top's clock tree must therefore deliver ``clk`` to its own
 registers on the AXI and fabric ports at the block's pin arrival plus that
-mean (284.2 ps at SS, 180.4 ps at FF), and likewise ``apb_clk`` plus 34.7 ps.
+mean (299.4 ps at SS, 188.7 ps at FF), and likewise ``apb_clk`` plus 45.3 ps.
 Any offset from that arrival comes out of the budgets. The timing models hold
 the block's own latency, so a top timed with them sees the same arrivals.
 
-Hold inside the block passes by 15.0 ps at FF in every mode (28.8 ps at SS,
-22.7 ps at TT), on the sign-off command's extraction. A top timed flat, with
+Hold inside the block passes by 16.2 ps at FF in every mode (29.5 ps at SS,
+24.4 ps at TT), on the sign-off command's extraction. A top timed flat, with
 the block's netlist and parasitics, can read hold inside the block a few ps
 worse than the block alone, since its clock then arrives through the top's
-tree and the pin's own wire. Such a top must keep that within the 15.0 ps, or
+tree and the pin's own wire. Such a top must keep that within the 16.2 ps, or
 time the block through its models.
 
 Port budgets
@@ -1099,12 +1093,13 @@ bypassed, and each reset pin is a synchronous reset input of every register of
 its domain. In ``shift`` and ``mbist`` the top must therefore drive ``rst_n``
 from ``clk`` and ``apb_rst_n`` from ``apb_clk``, each settled at the pin within
 50 ps of the mean clock arrival at the block's registers (the table above).
-The main reset also opens the root clock gate, which is clocked at the clock
-pin, about 300 ps ahead of that mean arrival, so the top launches ``rst_n``
-from a register whose clock runs ahead of its own port registers' by at least
-its clock-to-output and wire delay less 50 ps. The main reset also gates the AXI readies, ``axi_bvalid``, the fabric credit returns
-and ``fab_link_up`` directly, and in these modes it reaches those outputs
-within their output budgets.
+The budget is small because the main reset also opens the root clock gate,
+which is clocked at the clock pin, about 300 ps ahead of that mean arrival.
+The top therefore launches ``rst_n`` from a register clocked early enough for
+its clock-to-output and wire delay to end within those 50 ps. The main reset
+also gates the AXI readies, ``axi_bvalid``, the fabric credit returns and
+``fab_link_up`` directly, and in these modes it reaches those outputs within
+their output budgets.
 
 Resets and the first cycles
 ---------------------------

@@ -45,3 +45,8 @@ eco1_whole_9d1ea32,2026-12-22,9d1ea32,whole run of ECO 1 (release 1.3 rebuilt by
 eco1_final_bec4040,2026-12-22,bec4040,ECO 1 on the release database of 9d1ea32 (SIGNOFF PASS 29; frozen 33 cells added 93 nets rerouted; eco margins +23.69/+19.42 setup +16.19 hold),25.4,,16.21,,0,
 ci_ea3bb0e,2026-12-22,ea3bb0e,CI on v1.4 (11 of 11 steps pass; the ECO 1 bench in 20 runs; 27 min beside the release run),,,,,,
 release_1.4,2026-12-22,ea3bb0e,release run of signoff/ioca_eco1.toml on v1.4 (SIGNOFF PASS 30; record 21 of 21),25.4,,16.21,,0,
+trial_3083e22,2026-12-22,3083e22,route (test-mode reset pins 40% outside and the layout holding rst_n to 60% of the period; rst_n to fab_snp_credit -482.6 ps),-461.8,-80745.2,22.2,,,
+trial_847c981,2026-12-22,847c981,ECO stage (test-mode reset pins 222 ps outside; FAIL mbist setup -156.96 ps at SS on rst_n to the root clock gate),-156.96,,16.80,,0,
+regress_c84bef3,2026-12-23,c84bef3,random regression (8000 of 8000 runs pass; four tests with CTRL.ITOM_OFF clear and set),,,,,,
+signoff_b6c2b8a,2026-12-22,b6c2b8a,sign-off whole run (FAIL structure on apb_pwdata[2] and sdc on zero reset input delays in shift and mbist; every project check passes),39.9,0.0,16.2,0,0,20315
+signoff_c84bef3,2026-12-23,c84bef3,sign-off (whole run; command PASS with 28 checks; every project check passes; release 1.5),39.9,0.0,16.2,0,0,20315

@@ -1,23 +1,23 @@
 name,figure,value
-ioca,bench_cycles,8636
-ioca,bench_merge_cycles_per_1000_lines,2846
-ioca,bench_quarter_cycles_per_1000_lines,11408
-ioca,bench_stride_cycles_per_1000_lines,2762
-ioca,bench_window_end_ns,7154
-ioca,bench_window_start_ns,1458
-ioca,cell_area_um2,10985.4
+ioca,bench_cycles,8339
+ioca,bench_merge_cycles_per_1000_lines,2695
+ioca,bench_quarter_cycles_per_1000_lines,10784
+ioca,bench_stride_cycles_per_1000_lines,2555
+ioca,bench_window_end_ns,6789
+ioca,bench_window_start_ns,1395
+ioca,cell_area_um2,11161
 ioca,core_area_um2,34292.2
 ioca,die_area_um2,35943.8
-ioca,excepted_endpoints,17742
-ioca,exceptions,8
-ioca,hold_slack_ns,0.015027
+ioca,excepted_endpoints,444
+ioca,exceptions,10
+ioca,hold_slack_ns,0.016185
 ioca,max_delays_ns,1.111
 ioca,period_ns,1.111
-ioca,power_mw,63.0698
-ioca,setup_slack_ns,0.027206
-ioca,synth_cells,53305
-ioca,timed_endpoints,88295
-ioca,wire_length_um,608186
+ioca,power_mw,64.4273
+ioca,setup_slack_ns,0.039889
+ioca,synth_cells,53923
+ioca,timed_endpoints,88592
+ioca,wire_length_um,654678
 ioca_eco1,bench_cycles,8636
 ioca_eco1,bench_merge_cycles_per_1000_lines,2846
 ioca_eco1,bench_quarter_cycles_per_1000_lines,11408
