@@ -504,9 +504,9 @@ below.
      - low
      - The size is the patched netlist's cells in the changed cones, new
        registers included (69). The tests are ``random``, ``snoops``,
-       ``resets`` and ``same_set``. The workload stream punches holes in a
-       quarter of its beats, so a little over half its lines are full and
-       its figure does depend on the bit.
+       ``resets`` and ``same_set``. At release 1.4 the workload stream
+       punched holes in a quarter of its beats, so its figure depended on the
+       bit. Since release 1.5 every line is partial (G4).
      - ``make eco1_regress``, ``test=workload +itom_off``
    * - E9
      - Found by the patched bench, not by the review: with the bit set every
@@ -517,7 +517,8 @@ below.
      - No fix: the cost follows from the request kind that the bit asks for.
        The interface note gives the throughput bound for the bit clear, and
        the runs with the bit set print their figure under a name of its own,
-       with no bound. Listed among the open items.
+       with no bound. Since release 1.5 every line of the workload is partial
+       and takes a fill whatever the bit, and the fill costs less (G4).
      - ``test=workload +itom_off``, ``test=stride +itom_off``
    * - G1
      - Two lines of one set each left an invalid way still pending, because
