@@ -50,3 +50,5 @@ trial_847c981,2026-12-22,847c981,ECO stage (test-mode reset pins 222 ps outside;
 regress_c84bef3,2026-12-23,c84bef3,random regression (8000 of 8000 runs pass; four tests with CTRL.ITOM_OFF clear and set),,,,,,
 signoff_b6c2b8a,2026-12-22,b6c2b8a,sign-off whole run (FAIL structure on apb_pwdata[2] and sdc on zero reset input delays in shift and mbist; every project check passes),39.9,0.0,16.2,0,0,20315
 signoff_c84bef3,2026-12-23,c84bef3,sign-off (whole run; command PASS with 28 checks; every project check passes; release 1.5),39.9,0.0,16.2,0,0,20315
+ci_2b0eaa9,2026-12-23,2b0eaa9,CI on v1.5 (10 of 10 steps pass; 10 min beside the release run),,,,,,
+release_1.5,2026-12-23,2b0eaa9,release run of signoff/ioca.toml on v1.5 (SIGNOFF PASS 29; record 21 of 21),39.9,0.0,16.2,0,0,20315
